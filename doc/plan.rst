@@ -1,0 +1,405 @@
+Umnak-MOD design plan
+=====================
+
+Umnak-MOD is the downlink modulator of a regenerative satellite payload. It
+takes the frequency-domain OFDM symbols of eight beams from a 128-bit
+AXI4-Stream, turns each beam's symbols into a time-domain stream of 16-bit
+complex samples at 122.88 Msps, and shifts each stream in time and frequency
+to precompensate the beam-center delay and Doppler. Each SoC holds two
+instances, for sixteen Ka-band beams.
+
+The design is one top level, ``umnak_mod``, over eight copies of one hardened
+lane partition, ``umnak_lane`` (instances ``u_lane0`` to ``u_lane7``). The top
+receives and stores the symbols and the slot headers, and feeds one beam to each
+lane at every symbol start. Each lane runs the inverse transform, the
+fractional-delay interpolator and the Doppler rotator, and hands one sample
+every 9 core cycles to an output FIFO at the top, which passes it to the
+converter on the converter's own clock.
+
+This page is the specification. Port and register details are in
+:doc:`interface`, the review findings in :doc:`design_review`, and what an
+integrator needs in :doc:`integration`.
+
+Symbol and slot timing
+----------------------
+
+``core_clk`` runs at 1105.92 MHz (904.2 ps), which is 9 x 122.88 MHz. One
+output sample is made every 9 core cycles.
+
+A symbol is a 1,024-point inverse transform plus a 72-sample cyclic prefix,
+1,096 samples in all, so the symbol period is 1,096 x 9 = 9,864 core cycles.
+A slot is 14 symbols. The sequencer issues a symbol start (``sym_start``, one
+cycle) every 9,864 cycles while the run bit is set, and counts the symbol index
+within the slot (0 to 13) and the slot number.
+
+Every lane is driven by the same symbol starts. The period that begins with
+symbol start ``S(p)`` is called period *p*. Symbol *p* is the symbol of each
+beam that the top feeds to the lanes at ``S(p)``. It is transformed during
+period *p* and played during period *p* + 1.
+
+Data formats
+------------
+
+Complex samples
+~~~~~~~~~~~~~~~
+
+A complex sample is 32 bits: I in bits 15:0 and Q in bits 31:16, each a 16-bit
+two's complement number. This holds for subcarriers on the ingress, for the
+symbol buffers and for the converter ports.
+
+Feed words and subcarrier mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beam's symbol arrives as 198 words of 128 bits. Word *w* (0 to 197) holds
+subcarriers 4 *w* to 4 *w* + 3, subcarrier 4 *w* + *j* in bits 32 *j* + 31 to
+32 *j*.
+
+The 792 subcarriers map onto the transform's bins as follows, and the 232 bins
+from 396 to 627 are zero:
+
+=================  ========================
+Subcarrier *s*      Bin
+=================  ========================
+0 to 395            628 + *s* (628 to 1,023)
+396 to 791          *s* - 396 (0 to 395)
+=================  ========================
+
+Bins are grouped in bin words of four: bin word *q* (0 to 255) holds bins
+4 *q* to 4 *q* + 3. Grid word *w* is bin word *q* = *w* + 157 for *w* up to 98,
+and *q* = *w* - 99 above. Bin words 99 to 156 are zero.
+
+Slot header
+~~~~~~~~~~~
+
+A slot header holds one 64-bit parameter entry for each beam and symbol of
+the slot, 14 x 8 = 112 entries. Entry *e* = 8 x *symbol* + *beam*. It arrives
+as 56 words of 128 bits, with ``s_axis_tuser[0]`` high and ``s_axis_tlast`` on
+the 56th; word *h* holds entry 2 *h* in bits 63:0 and entry 2 *h* + 1 in bits
+127:64. ``s_axis_tdest`` is ignored on header words.
+
+A parameter entry has four 16-bit fields:
+
+=======  ==============  ========================================================
+Bits     Field           Format
+=======  ==============  ========================================================
+15:0     Doppler offset  signed, 2^-20 turn per output sample (range +-1/32 turn,
+                         +-3.84 MHz, step 117.2 Hz)
+31:16    Delay           unsigned, 2^-5 sample (0 to 2,047.97 samples); the lane
+                         accepts 0 to 1,080 samples
+47:32    Delay rate      signed, 2^-28 sample per sample (range +-122 ppm)
+63:48    Rate change     signed, 2^-40 sample per sample per sample
+=======  ==============  ========================================================
+
+The delay is the beam's delay at the first sample of the symbol. A positive
+delay rate makes the delay grow.
+
+Twiddle table
+~~~~~~~~~~~~~
+
+Each lane's ``u_twiddle`` (256 x 32) holds a quarter wave. Entry *k* holds
+C(*k*) in bits 15:0 and S(*k*) in bits 31:16, both signed Q1.15. Software
+normally loads C(*k*) = round(32767 cos(2 pi *k* / 1024)) and
+S(*k*) = round(32767 sin(2 pi *k* / 1024)). The lane uses whatever is loaded.
+
+Coefficient table
+~~~~~~~~~~~~~~~~~
+
+Each lane's ``u_coef`` (128 x 64) holds the polyphase filter h(*phi*, *t*) for
+phase *phi* (0 to 63) and tap *t* (0 to ``TAPS`` - 1), each a signed Q1.15
+number, tap *t* in bits 16 (*t* mod 4) + 15 to 16 (*t* mod 4) of its word.
+
+==================  ============================================  =============
+``TAPS``            Word holding h(*phi*, *t*)                    Phases stored
+==================  ============================================  =============
+6 to 8              2 *phi* + floor(*t* / 4)                      0 to 63
+9 to 12             4 *phi* + floor(*t* / 4)                      0 to 31
+==================  ============================================  =============
+
+Above 8 taps, phase *phi* of 32 or more is read as
+h(*phi*, *t*) = h(63 - *phi*, ``TAPS`` - 1 - *t*), which is exact for a
+linear-phase prototype.
+
+Top level
+---------
+
+Ingress
+~~~~~~~
+
+The ingress is an AXI4-Stream slave with a skid buffer, so ``s_axis_tready``
+comes from a register. Header words (``s_axis_tuser[0]`` high) go to the
+inactive slot bank, two entries per word, so header words are taken at most
+one every two cycles. Symbol words go to the grid bank of beam
+``s_axis_tdest``.
+
+A beam's grid bank is a circular buffer of 256 words with a write pointer, a
+read pointer and a count of complete symbols. A symbol is complete when its
+198th word arrives with ``s_axis_tlast``. The bank holds one complete symbol
+plus 58 words of the next. When a word would overwrite an unfed symbol, or
+while the bank's feed engine is reading, the word waits and ``s_axis_tready``
+is low, which stalls the whole stream.
+
+A symbol word that breaks the framing (``s_axis_tlast`` before the 198th word,
+or a 198th word without it) sets the beam's framing flag, and the words of that
+symbol are dropped up to and including its ``s_axis_tlast``.
+
+Missed symbols
+~~~~~~~~~~~~~~
+
+At every symbol start, each beam whose bank holds no complete symbol misses
+the symbol. Its lane is fed zeros with its parameters marked missing, the
+beam's underrun flag is set, and the missed symbol is dropped whole: the words
+of it already stored are discarded at once, and its remaining words are
+discarded up to ``s_axis_tlast`` as they arrive. A beam that has no word of the
+missed symbol yet counts one symbol to discard, and then drops the next whole
+symbol that arrives. The count saturates at 15. In this way a stall of the
+source costs its beams the symbols that were late and nothing after them.
+
+Slot banks
+~~~~~~~~~~
+
+``u_slot0`` and ``u_slot1`` form a ping-pong pair. The header of slot *m* + 1
+is written into the inactive bank while slot *m* is read from the active one.
+A bank is loaded when its 56th header word has arrived with
+``s_axis_tlast``. A header word that arrives while the inactive bank is loaded
+waits.
+
+At the first symbol start of a slot (symbol index 0) the banks swap if the
+inactive bank is loaded. If it is not, the slot is missed: the header-late
+flag is set, every beam of the slot is fed zeros with its parameters marked
+missing (its symbols are still taken from the banks), and the late header is
+discarded up to its ``s_axis_tlast``. A header whose words are partly written
+at that symbol start is discarded in the same way. Headers use the same
+saturating count of headers to discard as symbols do.
+
+Feed engines
+~~~~~~~~~~~~
+
+At each symbol start, each of the eight feed engines sends its lane 256 feed
+words on 256 consecutive cycles, starting at most 16 cycles after
+``sym_start``. The words go in 64 groups of four, group *g* (0 to 63) holding
+bin words *g*, *g* + 64, *g* + 128 and *g* + 192 in that order. A zero bin
+word, or every word of a missed symbol, is sent as zero. ``prm_data`` holds
+the symbol's parameter entry and ``prm_valid`` says whether it is present; both
+are steady while ``feed_valid`` is high.
+
+Sequencer and run control
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setting ``CTRL.run`` gives a symbol start 16 cycles later and every 9,864
+cycles after it, with symbol index 0 and slot number 0 first. Clearing it
+stops the symbol starts. The slot header of slot 0 and symbol 0 of every beam
+should be loaded before the run bit is set.
+
+Output FIFOs and converter registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's samples go through an asynchronous FIFO of 8 words with Gray
+pointers into the domain of its ``dac_clkN``. The read side starts when it sees
+2 or more words, which leaves about 4 words inside once the write pointer's
+synchronizer delay is counted. From then on it reads one word per converter
+clock into the converter register, which drives ``dac_dataN`` with
+``dac_validN`` high.
+
+The write side sets the lane's overflow flag when a sample arrives while the
+FIFO is full, and the read side sets the underflow flag when it has started
+and finds the FIFO empty. On either, both pointers are flushed through the
+FIFO's reset handshake and the read side waits for its start level again.
+While flushed or not yet started, ``dac_dataN`` is zero and ``dac_validN`` is
+low. A sample is never repeated.
+
+Every ``dac_clkN`` is frequency-locked to ``core_clk`` / 9, and the FIFO
+absorbs phase wander only.
+
+Lane
+----
+
+Feed writer
+~~~~~~~~~~~
+
+The transform works in place by decimation in time from bit-reversed input.
+Sample address *a* (0 to 1,023) of a symbol buffer is word floor(*a* / 4),
+lane *a* mod 4. Before the transform, address *a* holds bin bitrev10(*a*).
+Buffer word *m* therefore holds bins *b*, *b* + 512, *b* + 256 and *b* + 768
+in lanes 0 to 3, with *b* = bitrev8(*m*).
+
+A feed group *g* holds bins 4 *g* + *j* + 256 *i* for *j* and *i* from 0 to 3,
+so it fills exactly the four buffer words *m* = bitrev8(4 *g* + *j*). The feed
+writer collects each group in a 4 x 4 sample register and writes those four
+words while the next group arrives. All 256 words are written in the 256 cycles
+of the feed plus a few cycles of pipeline.
+
+Transform
+~~~~~~~~~
+
+After the feed, the transform runs 10 stages in place. In stage *s* (0 to 9),
+with half-span *h* = 2^*s*, butterfly *k* (0 to 511) joins addresses
+
+- top *a* = 2 *h* floor(*k* / *h*) + (*k* mod *h*), bottom *a* + *h*,
+- with twiddle index *t* = (*k* mod *h*) x 512 / *h*.
+
+The twiddle W(*t*) = (*wc*, *ws*) is read from the table as
+(C(*t*), S(*t*)) for *t* below 256, and as (-S(*t* - 256), C(*t* - 256))
+above; *wc* and *ws* are 17-bit signed values, so negation is exact.
+
+With top sample A and bottom sample B, the butterfly computes
+
+- *pr* = B.I *wc* - B.Q *ws*, *pi* = B.I *ws* + B.Q *wc* (exact),
+- P.I = (*pr* + 2^14) >> 15, P.Q = (*pi* + 2^14) >> 15,
+- A' = sat16((A + P + 1) >> 1), B' = sat16((A - P + 1) >> 1), per component,
+
+where >> is an arithmetic shift (rounding toward minus infinity) and sat16
+clamps to -32,768 and 32,767. After stage 9, address *a* holds time sample
+*y*(*a*), about (1/1024) sum X(*k*) exp(+j 2 pi *k a* / 1024), in natural
+order, four consecutive samples per word.
+
+In stages 0 and 1 both samples of a butterfly lie in one word: one read, two
+butterflies, one write. From stage 2 on, words *m* and *m* + *h*/4 are read,
+four butterflies run, and both words are written back. Either way a stage
+makes 256 reads and 256 writes in 512 cycles, with one buffer access per
+cycle and one butterfly per cycle. A stage starts only when every word it reads
+has been written by the stage before, which costs at most 24 cycles of
+pipeline refill per stage. The transform then ends at most
+16 + 256 + 10 x (512 + 24) + 8 = 5,640 cycles after ``sym_start``, well within
+the 9,864-cycle period.
+
+Each lane counts the cycles from ``sym_start`` to the last write of stage 9
+and keeps the last count and the largest since it was cleared
+(``XFORM_LAST`` and ``XFORM_MAX``).
+
+Symbol buffers
+~~~~~~~~~~~~~~
+
+``u_buf0`` to ``u_buf2`` take three roles that rotate at every symbol start:
+*transform* (fed and transformed during this period), *next* (transformed in
+the period before) and *current* (transformed two periods before). At
+``sym_start`` the current buffer becomes the transform buffer, the transform
+buffer becomes next, and next becomes current. Each buffer keeps the parameter
+entry of its symbol, whether that entry is present, and whether the buffer
+holds a finished transform. A buffer that holds no finished transform reads as
+zero.
+
+Read window and stream positions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interpolator reads a window of 2,192 stream positions, *j* = 0 to 1,095 in
+the current buffer and 1,096 to 2,191 in the next (position *j* - 1,096). Stream
+position *j* of a symbol is its cyclic prefix for *j* below 72, so it is sample
+address *a* = *j* + 952 for *j* below 72 and *a* = *j* - 72 above.
+
+Pointer
+~~~~~~~
+
+Sample *i* (0 to 1,095) of period *p* is read at pointer P, a signed
+fixed-point position in the window with 28 fraction bits: an integer part I,
+then a 6-bit phase *phi* (the top fraction bits), then 22 further bits. The
+undelayed position of sample *i* is U = 1,088 + *i*, eight samples short of the
+window's end so that the last taps stay inside it. The pointer aims at
+U - *d*, where *d* is the delay.
+
+The lane keeps a rate register R (signed 32 bits, 2^-40 sample per sample) and
+a correction C (2^-28 sample per sample). After each sample:
+
+- P = P + 2^28 - (R >> 12) + C,
+- R = R + *rc*, with *rc* the current rate change,
+
+and at every symbol start P drops by 1,096 x 2^28, since the window moves by
+one symbol.
+
+At every symbol start, the parameter entry of the new next buffer (the symbol
+that is played in this period) takes effect if it is present:
+
+- The delay *d* is clamped to 1,080 samples (34,560 in its units); a clamp sets
+  the lane's delay flag. The target is T = 1,088 x 2^28 - *d* x 2^23.
+- If the pointer is not yet anchored, P = T, C = 0 and the pointer is anchored.
+  Otherwise C = (T - P) >> 11, so the pointer closes about half of the error
+  over the symbol, and never jumps.
+- R = *rate* x 2^12, and the rate change and Doppler offset are taken.
+
+If the entry is missing, C becomes 0 and R, the rate change and the Doppler
+offset keep their values. Reset clears P, R, C, the rate change, the Doppler
+offset, the phase accumulator and the anchor.
+
+The order at a symbol start is: P drops by 1,096 x 2^28, then the entry takes
+effect (the correction is computed from the dropped P), then sample 0 is made.
+After each sample, P is updated with the R that the sample used, and then R
+grows. The rotator's phase advances after every sample the lane makes, anchored
+or not. Samples made while the pointer is not anchored are zero.
+
+Interpolator
+~~~~~~~~~~~~
+
+Sample *i* is the sum over taps *t* = 0 to ``TAPS`` - 1 of
+h(*phi*, *t*) x(I - *o* + *t*), with *o* = floor(``TAPS`` / 2) - 1, where x(*j*)
+is the sample at window position *j*. Products and the sum are exact, and the
+result is Y = sat16((sum + 2^14) >> 15) per component.
+
+If a tap falls outside the window (I - *o* below 0, or
+I - *o* + ``TAPS`` - 1 above 2,191), the sample is zero and the lane's window
+flag is set.
+
+With ``TAPS`` up to 9 the lane has one multiply-accumulate unit and reads one
+buffer word per tap. With 10 to 12 it has two, which take the taps of an
+even-aligned pair of positions from one word. A sample then needs at most
+``TAPS`` reads, or 1 + ceil((``TAPS`` - 1) / 2) with two units, never more than 9.
+Every read of sample *i* of period *p* lies within period *p*.
+
+Rotator
+~~~~~~~
+
+A 20-bit phase accumulator θ starts at 0. Sample *i* is rotated by θ, and θ then
+grows by the Doppler offset (sign-extended, modulo 2^20). The rotation is a
+CORDIC of 16 micro-rotations, two per cycle:
+
+- by the top two bits of θ, (x, y) = (Y.I, Y.Q), (-Y.Q, Y.I), (-Y.I, -Y.Q) or
+  (Y.Q, -Y.I), extended to 19 bits, and z = θ mod 2^18 (a signed 20-bit value);
+- for *i* = 0 to 15: if z >= 0, x, y, z = x - (y >> *i*), y + (x >> *i*),
+  z - A(*i*), else x, y, z = x + (y >> *i*), y - (x >> *i*), z + A(*i*), with
+  A(*i*) = round(2^20 atan(2^-*i*) / (2 pi));
+- the output is sat16((x + 1) >> 1), sat16((y + 1) >> 1).
+
+The rotator's gain is therefore about 0.8234 (the CORDIC gain over two), which
+software can fold into the coefficients.
+
+Output timing
+~~~~~~~~~~~~~
+
+While playing, the lane raises ``out_valid`` for one cycle every 9 cycles,
+1,096 times in each period that a ``sym_start`` begins, at a fixed latency from
+``sym_start``. The first period after reset plays zeros, since no buffer holds
+a finished transform. A lane that sees no new ``sym_start`` by the end of its
+period stops.
+
+Resets
+------
+
+Each domain has its own asynchronous reset port, active low: ``core_rst_n``,
+``axi_rst_n`` and ``dac_rst_n0`` to ``dac_rst_n7``. Each is taken through a
+two-flop synchronizer of its own clock and then stretched, so the logic behind
+it sees a synchronous reset of at least 8 cycles of its clock. A reset port
+must stay low for at least 2 cycles of its clock, and each ``dac_clkN`` must
+run for at least 3 cycles while ``dac_rst_nN`` is low.
+
+No port accepts a transfer while the logic behind it is in reset. Every
+handshake output (``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid``) is low from the cycle
+its reset port falls until the stretched reset of its domain has ended.
+
+================  ============================================================
+Reset             Effect
+================  ============================================================
+``core_rst_n``    Clears the sequencer and run bit, the ingress, banks'
+                  pointers, flags, all lanes and the write sides of the output
+                  FIFOs. Each FIFO's read side sees it through the FIFO's
+                  reset handshake, outputs zero with ``dac_validN`` low, and
+                  starts again at its start level. An AXI4-Lite access to a
+                  core-domain resource that is under way, or that arrives while
+                  the core domain is in reset, ends with SLVERR and no effect.
+``axi_rst_n``     Clears the AXI4-Lite slave. A core access that is under way
+                  completes in the core domain and its response is discarded;
+                  no new core access starts until it has. Core-domain registers
+                  keep their values.
+``dac_rst_nN``    Clears FIFO N's read side and converter register N. The write
+                  side sees it through the reset handshake, drops its samples
+                  and flushes its pointer until both sides are out of reset.
+                  The other lanes are not affected.
+================  ============================================================
