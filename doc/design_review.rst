@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below comes with the case that fails,
+and the plan and this specification carry the fix. A second reading of the
+plan added findings S1 to S6. The last column names the test or run that
+covers each finding. Where that test is not yet in place, the row says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 30 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - major
+     - A transform fed in bin order leaves sample *n* at address bitrev10(*n*),
+       so the four samples of a word lie 256 apart and no two taps share a
+       word. At 12 taps, two multiply-accumulate units then ask the
+       single-port buffer for two words in one cycle, a sample takes 12
+       cycles and the FIFO empties.
+     - Decimation in time from bit-reversed input. The feed sends groups of
+       four bin words 256 bins apart and the lane's 4 x 4 register turns each
+       group into whole bit-reversed buffer words. The transform leaves four
+       consecutive samples per word (plan, Feed writer and Transform).
+     - Workload run at ``TAPS`` 8 and the separate ``TAPS`` 12 build, both
+       printing ``FIGURE sample_cycles 9``; the wrappers' one-request
+       assertion; the transform unit test against the model in time order.
+   * - R2
+     - major
+     - The FIFO starts reading at half of 8 words, but the read side sees the
+       write pointer two converter cycles late, so 1 to 3 words remain before
+       full. A converter 1 ppm slow overflows it within 24 ms and then drops
+       samples silently. A converter clock stopped for 1 us plays stale words
+       with valid high.
+     - Start at 2 words as seen by the read side (about 4 inside). Sticky
+       overflow and underflow flags, a flush of both pointers through the
+       reset handshake and a refill to the start level. Converter clocks are
+       frequency-locked to ``core_clk`` / 9 (integration notes).
+     - Bench run ``test=fifo_slip``.
+   * - R3
+     - minor
+     - With resets acting through synchronizers, the ready outputs stay high
+       for up to three cycles after a reset port falls, so a beat or a write
+       can be taken and lost.
+     - Every handshake output is gated by its raw reset port and the
+       stretched reset; the bridge drops a request that arrives in reset.
+     - Bench runs ``test=reset_core``, ``test=reset_axi`` and
+       ``test=reset_dac``.
+   * - R4
+     - major
+     - With 125 x 130 um lanes a 2:1 die leaves 17.5 um for a bank column, so
+       a 16.72 um grid bank has 0.78 um beside its pins and no tapped rows for
+       its registers.
+     - Bank columns of about 32 um with 14 um of tapped rows on the pin side,
+       and lanes about 33 um taller than wide (about 113 x 146 um).
+     - Floorplan check in CI on the placed lane and top.
+   * - R5
+     - major
+     - The corner-fed trunk to the east-most lane is about 660 um. With RVT
+       buffers, derate and the port's driving cell the insertion delay
+       reaches about 720 ps against 595 ps, and padding near branches at SS
+       leaves them 45 ps early at FF.
+     - SLVT clock buffers, trunk on M6 and M7 with a double-width rule, clock
+       wire RC by layer, 300 ps to the lane pin and 245 ps inside it, near
+       branches padded partly with wire, skew checked at FF too.
+     - Clock trial of the placed lane and trunk-only top tree; later the flat
+       insertion and skew script.
+   * - R6
+     - major
+     - At 52% a 125 x 130 um lane leaves 3,524 um2 for cells, and scan,
+       the clock tree and repair add 8 to 24%, so the routed lane reads 56 to
+       60%.
+     - The lane's outline is sized at RTL freeze from its projected routed
+       area over 0.52, and utilization is measured on the routed lane.
+     - The utilization script on the routed lane and ``utilisation_pct`` in
+       the lane's sign-off report.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 30 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - major
+     - One late symbol leaves its beam, and the beams behind it in the stream,
+       one symbol behind their parameters for good: the stored part of the
+       missed symbol completes at the next start and is sent with the next
+       symbol's parameters, and no flag is raised again.
+     - A missed symbol is dropped whole: its stored words at the symbol
+       start, and its remaining words up to ``s_axis_tlast``. A beam with no
+       word of it yet counts one symbol to discard (plan, Missed symbols).
+     - Bench run ``test=underrun``.
+   * - S2
+     - major
+     - The plan stepped the pointer by 1 + rate, which moves it against a
+       growing delay (0.61 sample off after one slot at +20 ppm), and did not
+       say how each symbol's delay is used.
+     - The read position is the undelayed position minus the delay, stepped
+       by 1 - rate. Each symbol's delay sets a target at its first sample, and
+       a per-symbol correction closes about half the error over the symbol
+       without a jump (plan, Pointer).
+     - The model's own check that the pointer's delay grows with a positive
+       rate, and the workload run.
+   * - S3
+     - major
+     - A core reset while a lane read is in flight leaves the AXI4-Lite side
+       waiting forever; an AXI reset while a twiddle read waits lets the old
+       response answer the next read.
+     - An access under way when the core reset arrives ends with SLVERR.
+       After an AXI reset the old core access drains and its response is
+       discarded before a new one starts (plan, Resets).
+     - Bench runs ``test=reset_core`` and ``test=reset_axi``.
+   * - S4
+     - major
+     - The slot banks swapped even when the new header was missing or half
+       written, so symbols were sent with the parameters of two slots
+       earlier, without a flag.
+     - Swap only to a loaded bank. Otherwise the slot is missed, flagged and
+       sent as zeros with parameters marked missing, and the late header is
+       discarded up to its ``s_axis_tlast`` (plan, Slot banks).
+     - Bench run ``test=header_late``.
+   * - S5
+     - major
+     - A one-cycle core reset releases ``s_axis_tready`` before the
+       synchronized reset clears the ingress, so an accepted word is lost. A
+       4-cycle core reset can be missed by the converter side, which then
+       plays old samples with valid high.
+     - Every synchronized reset is stretched to at least 8 cycles, ready
+       outputs stay low until it ends, a reset port must be low for 2 cycles
+       of its clock, and the FIFO's reset flag is held until the other side
+       acknowledges it (plan, Resets).
+     - Bench runs ``test=reset_core`` and ``test=fifo_slip``.
+   * - S6
+     - major
+     - The top's IR-drop run loads only the top's own SRAMs (22 mW) and not
+       the lanes (76 mW of SRAMs alone), so it can pass while the real drop
+       in the top's mesh is several times larger.
+     - The top's drop run loads each lane with the power of the lane's own
+       sign-off run (the default for a hardened block), and no lane load is
+       overridden.
+     - The top's ``ir`` check, and the script that adds the drops of both
+       levels.
