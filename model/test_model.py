@@ -1,0 +1,148 @@
+"""Self-checks of the reference model."""
+
+import math
+import os
+import random
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import umnak_model as model  # noqa: E402
+
+
+def nominal_twiddle():
+    table = []
+    for k in range(256):
+        cosine = int(math.floor(32767 * math.cos(2 * math.pi * k / 1024) + 0.5))
+        sine = int(math.floor(32767 * math.sin(2 * math.pi * k / 1024) + 0.5))
+        table.append(model.pack(cosine, sine))
+    return table
+
+
+def natural_samples(words):
+    real, imag = model.words_to_samples(words)
+    return np.array(real) + 1j * np.array(imag)
+
+
+def bins_to_buffer(bins):
+    words = []
+    for m in range(256):
+        lanes = []
+        for lane in range(4):
+            value = bins[model.bitrev(4 * m + lane, 10)]
+            lanes.append(model.pack(int(value.real), int(value.imag)))
+        words.append(model.samples_word(lanes))
+    return words
+
+
+def test_single_bin():
+    twiddle = nominal_twiddle()
+    for k, value in [(1, 30000 + 0j), (17, -12000 + 25000j), (500, 32767 - 32768j), (1023, -20000j)]:
+        bins = np.zeros(1024, dtype=complex)
+        bins[k] = value
+        result = natural_samples(model.transform(bins_to_buffer(bins), twiddle))
+        error = np.max(np.abs(result - np.fft.ifft(bins)))
+        assert error <= 3, "bin %d off by %.2f LSB" % (k, error)
+
+
+def test_constant():
+    twiddle = nominal_twiddle()
+    for value in [20000 + 0j, -7000 + 31000j]:
+        bins = np.full(1024, value)
+        result = natural_samples(model.transform(bins_to_buffer(bins), twiddle))
+        assert abs(result[0] - value) <= 2, result[0]
+        assert np.max(np.abs(result[1:])) <= 2
+
+
+def test_cordic():
+    generator = random.Random(7)
+    gain = 0.5
+    for i in range(16):
+        gain *= math.sqrt(1 + 2.0 ** (-2 * i))
+    assert abs(gain - 0.8234) < 1e-4
+    for _ in range(2000):
+        i = generator.randint(-32768, 32767)
+        q = generator.randint(-32768, 32767)
+        theta = generator.randrange(1 << 20)
+        expected = gain * complex(i, q) * np.exp(2j * math.pi * theta / (1 << 20))
+        got_i, got_q = model.cordic_rotate(i, q, theta)
+        want_i = min(32767, max(-32768, expected.real))
+        want_q = min(32767, max(-32768, expected.imag))
+        assert abs(got_i - want_i) <= 6 and abs(got_q - want_q) <= 6, (i, q, theta)
+
+
+def test_feed_order():
+    generator = random.Random(3)
+    words = [generator.getrandbits(128) for _ in range(model.GRID_WORDS)]
+
+    bins = [0] * 1024
+    for s in range(792):
+        sample = (words[s // 4] >> (32 * (s % 4))) & 0xFFFFFFFF
+        bins[628 + s if s < 396 else s - 396] = sample
+
+    buffer = model.buffer_after_feed(model.feed_words(words, True))
+    for a in range(1024):
+        assert model.word_samples(buffer[a // 4])[a % 4] == bins[model.bitrev(a, 10)], a
+
+    missing = model.buffer_after_feed(model.feed_words(words, False))
+    assert not any(missing)
+
+
+def test_unit_impulse_filter():
+    taps = 8
+    offset = taps // 2 - 1
+    coef = [0] * 128
+    for phase in range(64):
+        coef[2 * phase + offset // 4] = 32767 << (16 * (offset % 4))
+    twiddle = nominal_twiddle()
+    lane = model.Lane(taps, twiddle, coef)
+
+    generator = random.Random(5)
+    symbols = []
+    feeds = []
+    for _ in range(2):
+        words = []
+        for _ in range(model.GRID_WORDS):
+            lanes = [model.pack(generator.choice([-9000, 9000]), generator.choice([-9000, 9000]))
+                     for _ in range(4)]
+            words.append(model.samples_word(lanes))
+        feed = model.feed_words(words, True)
+        feeds.append(feed)
+        time = model.transform(model.buffer_after_feed(feed), twiddle)
+        symbols.append(model.words_to_samples(time))
+
+    delay = 100
+    entry = delay << 21
+    assert lane.play(feeds[0], True, entry) == [0] * model.SAMPLES
+    lane.play(feeds[1], True, entry)
+    period = lane.play(model.feed_words(None, False), False, 0)
+
+    for i, sample in enumerate(period):
+        position = model.ANCHOR_POSITION + i - delay
+        real, imag = symbols[position // model.SAMPLES]
+        j = position % model.SAMPLES
+        address = j + 952 if j < 72 else j - 72
+        x_i, x_q = real[address], imag[address]
+        assert max(abs(x_i), abs(x_q)) < 16384
+        assert sample == model.pack(*model.cordic_rotate(x_i, x_q, 0)), i
+    assert not lane.window_flag and not lane.delay_flag
+
+
+TESTS = [test_single_bin, test_constant, test_cordic, test_feed_order, test_unit_impulse_filter]
+
+
+if __name__ == "__main__":
+    failed = 0
+    for test in TESTS:
+        try:
+            test()
+            print("pass", test.__name__)
+        except Exception as error:  # noqa: BLE001
+            failed += 1
+            print("FAIL", test.__name__, repr(error))
+    if failed:
+        print("MODEL FAIL")
+        sys.exit(1)
+    print("MODEL PASS")
