@@ -1,0 +1,13 @@
+# Lane, scan shift mode
+
+# core_clk at the tester's rate
+set core_period 10000
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 300 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Shifting
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] umnak_lane.common.sdc]

@@ -1,0 +1,19 @@
+# Top level, scan shift mode
+
+# Every clock at the tester's rate
+set core_period 10000
+set axi_period 10000
+set dac_period 10000
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
+foreach n {0 1 2 3 4 5 6 7} {
+  create_clock -name dac_clk$n -period $dac_period [get_ports dac_clk$n]
+}
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Shifting
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] umnak_mod.common.sdc]
