@@ -140,7 +140,8 @@ is low, which stalls the whole stream.
 
 A symbol word that breaks the framing (``s_axis_tlast`` before the 198th word,
 or a 198th word without it) sets the beam's framing flag, and the words of that
-symbol are dropped up to and including its ``s_axis_tlast``.
+symbol, those already stored included, are dropped up to and including its
+``s_axis_tlast``.
 
 Missed symbols
 ~~~~~~~~~~~~~~
@@ -170,6 +171,11 @@ missing (its symbols are still taken from the banks), and the late header is
 discarded up to its ``s_axis_tlast``. A header whose words are partly written
 at that symbol start is discarded in the same way. Headers use the same
 saturating count of headers to discard as symbols do.
+
+A header word that breaks the framing (``s_axis_tlast`` before the 56th word,
+or a 56th word without it) sets the header framing flag, and the header, its
+written words included, is dropped up to and including its ``s_axis_tlast``, so
+the inactive bank stays unloaded.
 
 Feed engines
 ~~~~~~~~~~~~
@@ -323,7 +329,8 @@ The order at a symbol start is: P drops by 1,096 x 2^28, then the entry takes
 effect (the correction is computed from the dropped P), then sample 0 is made.
 After each sample, P is updated with the R that the sample used, and then R
 grows. The rotator's phase advances after every sample the lane makes, anchored
-or not. Samples made while the pointer is not anchored are zero.
+or not. Samples made while the pointer is not anchored are zero and set no
+flag.
 
 Interpolator
 ~~~~~~~~~~~~
