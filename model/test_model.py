@@ -130,7 +130,53 @@ def test_unit_impulse_filter():
     assert not lane.window_flag and not lane.delay_flag
 
 
-TESTS = [test_single_bin, test_constant, test_cordic, test_feed_order, test_unit_impulse_filter]
+def test_missed_symbols():
+    ingress = model.Ingress()
+    header = [1 << 64 | 2] * model.HEADER_WORDS
+
+    def send(beam, count, marker, tlast=True):
+        for index in range(count):
+            last = tlast and index == count - 1
+            assert ingress.offer(0, int(last), beam, marker)
+
+    for index, word in enumerate(header):
+        assert ingress.offer(1, int(index == model.HEADER_WORDS - 1), 0, word)
+    for beam in range(model.BEAMS):
+        send(beam, model.GRID_WORDS, 10 + beam)
+    feeds = ingress.symbol_start(0)
+    assert all(present for _, present, _ in feeds) and ingress.status() == 0
+    assert feeds[0][2] == 2 and feeds[1][2] == 1
+
+    # beam 0 has half of symbol 1 and beam 1 none of it
+    for beam in range(2, model.BEAMS):
+        send(beam, model.GRID_WORDS, 20 + beam)
+    send(0, 99, 20, tlast=False)
+    feeds = ingress.symbol_start(1)
+    assert [present for _, present, _ in feeds] == [False, False] + [True] * 6
+    assert not any(feeds[0][0]) and ingress.status() == 0x3
+
+    # the late words are dropped, and the next symbols are fed
+    send(0, 99, 20)
+    send(1, model.GRID_WORDS, 21)
+    send(0, model.GRID_WORDS, 30)
+    send(1, model.GRID_WORDS, 31)
+    feeds = ingress.symbol_start(2)
+    assert feeds[0][1] and feeds[1][1]
+    assert feeds[0][0][0] == 30 and feeds[1][0][0] == 31
+
+    # beams 2 to 7 missed symbol 2, so their next whole symbol is dropped
+    assert ingress.status() == 0xFF
+    send(2, model.GRID_WORDS, 22)
+    assert ingress.banks[2].stored() == 0
+
+    # a full bank holds the next word back
+    send(2, model.GRID_WORDS, 40)
+    send(2, 58, 50, tlast=False)
+    assert not ingress.offer(0, 0, 2, 50)
+
+
+TESTS = [test_single_bin, test_constant, test_cordic, test_feed_order, test_unit_impulse_filter,
+         test_missed_symbols]
 
 
 if __name__ == "__main__":
