@@ -1,0 +1,71 @@
+Integration notes
+=================
+
+Umnak-MOD is delivered as one hardened block, ``umnak_mod``, with its lane
+partition ``umnak_lane`` hardened inside it. Each payload SoC carries two
+instances, for sixteen beams. This page lists what the SoC must provide and
+what it can rely on. Ports and registers are in :doc:`interface`.
+
+Clocks
+------
+
+=================  ============  ==============================================
+Clock              Frequency     Requirement
+=================  ============  ==============================================
+``core_clk``       1105.92 MHz   From the payload synthesizer, entering at the
+                                 block's south-west corner.
+``axi_clk``        552.96 MHz    From the same synthesizer, edge-aligned with
+                                 ``core_clk``. Paths between the two are timed
+                                 as synchronous, so the two clocks must stay
+                                 within the block's 100 ps skew budget at its
+                                 pins.
+``dac_clk0`` .. 7  122.88 MHz    From converter N, entering on the east edge
+                                 beside its port. Each must be frequency-locked
+                                 to ``core_clk`` / 9 by the payload's
+                                 reference. The output FIFO absorbs phase
+                                 wander only. A converter clock that runs off
+                                 frequency overflows or underflows the FIFO,
+                                 which sets a flag and restarts the FIFO.
+=================  ============  ==============================================
+
+The core insertion delay inside the block is at most 595 ps from the
+``core_clk`` pin to every register and SRAM, so that the beam mapper and the
+converter interface can be balanced with it.
+
+Resets
+------
+
+Every reset port is asynchronous and active low, and may be asserted at any
+time. Each must stay low for at least 2 cycles of its own clock. Because the
+block resets synchronously behind a synchronizer, each ``dac_clkN`` must run
+for at least 3 cycles while ``dac_rst_nN`` is low, and ``core_clk`` and
+``axi_clk`` must run while their resets are low. The block keeps its handshake
+outputs low until its internal reset has ended, about 10 cycles of the
+domain's clock after the port rises.
+
+Stream source
+-------------
+
+The source must load the header of slot 0 and symbol 0 of every beam before
+setting ``CTRL.run``, send the header of slot *m* + 1 during slot *m*, and
+deliver each beam's symbol before its symbol start. A beam's grid bank holds
+one symbol and 58 words of the next, so a source that runs ahead is stalled
+with ``s_axis_tready``, and the stall holds every beam behind it in the
+stream. A symbol or header that misses its start is dropped whole and flagged
+in ``STATUS``.
+
+Converter ports
+---------------
+
+``dac_dataN`` and ``dac_validN`` leave a register clocked by ``dac_clkN`` and
+are timed against that clock at its pin, with an output delay of 3.66 ns. The
+converter should take one sample in every cycle with ``dac_validN`` high. After
+a reset or a FIFO restart, ``dac_validN`` stays low until the FIFO has refilled
+to its start level, and ``dac_dataN`` is zero while it is low.
+
+Scan
+----
+
+The block has 48 scan chains, listed in :doc:`interface`. Every chain is
+clocked by one clock. Shift runs at 100 MHz on every clock with ``scan_en``
+and ``scan_mode`` high. In functional mode both must be held low.
