@@ -175,8 +175,23 @@ def test_missed_symbols():
     assert not ingress.offer(0, 0, 2, 50)
 
 
+def test_delay_follows_rate():
+    # A rising delay must slow the pointer: +20 ppm over one slot adds 0.307 sample
+    lane = model.Lane(8, nominal_twiddle(), [0] * 128)
+    rate = round(20e-6 * (1 << 28))
+    feed = [0] * 256
+    for symbol in range(15):
+        delay = 100 + rate * model.SAMPLES * symbol / (1 << 28)
+        entry = (rate << 32) | (round(delay * 32) << 16)
+        lane.play(feed, True, entry)
+    position = lane.pointer - (model.SAMPLES << model.FRACTION_BITS)
+    measured = model.ANCHOR_POSITION - position / (1 << model.FRACTION_BITS)
+    expected = 100 + rate * model.SAMPLES * 14 / (1 << 28)
+    assert abs(measured - expected) < 0.03, (measured, expected)
+
+
 TESTS = [test_single_bin, test_constant, test_cordic, test_feed_order, test_unit_impulse_filter,
-         test_missed_symbols]
+         test_missed_symbols, test_delay_follows_rate]
 
 
 if __name__ == "__main__":
