@@ -7,12 +7,8 @@ root="$(cd "$here/../../.." && pwd)"
 out="$root/build/unit_transform"
 mkdir -p "$out"
 
-# Compare the golden with the reference model where the checkout has one
-model_args=()
-if [[ -f "$root/model/umnak_model.py" ]]; then
-  model_args=(--model "$root/model/umnak_model.py")
-fi
-python3 "$here/make_case.py" "$out/case" "${model_args[@]}"
+# The golden is compared with the reference model on every symbol
+python3 "$here/make_case.py" "$out/case" --model "$root/model/umnak_model.py"
 
 verilator --binary --timing --assert -Wno-fatal -j 2 \
   --top-module tb_lane_transform --Mdir "$out/obj_dir" -o tb_lane_transform \

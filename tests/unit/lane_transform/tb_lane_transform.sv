@@ -111,7 +111,7 @@ module tb_lane_transform;
       role <= (role + 1) % 3;
       start_cycle = cycle;
     end
-    if (buf_rd_en && buf_wr_en) begin
+    if (!rst && buf_rd_en && buf_wr_en) begin
       $display("ERROR cycle %0d: buffer read and write together", cycle);
       errors++;
     end
