@@ -188,7 +188,8 @@ COEF access and interpolator read     The interpolator goes first; the access
                                       word. Which sample that is, is free.
 TWIDDLE access and the transform      The transform goes first; the access
                                       waits until the transform ends, at most
-                                      about 5,700 cycles.
+                                      about 5,700 cycles. During the feed the
+                                      access is served at once.
 Write and read offered together on    The write is taken first.
 AXI4-Lite
 AXI4-Lite access to a core resource   SLVERR, no effect, read data zero.

@@ -270,7 +270,14 @@ the 9,864-cycle period.
 
 Each lane counts the cycles from ``sym_start`` to the last write of stage 9
 and keeps the last count and the largest since it was cleared
-(``XFORM_LAST`` and ``XFORM_MAX``).
+(``XFORM_LAST`` and ``XFORM_MAX``). The count is the difference of the two
+cycle numbers, as the lane's units see them, so a write in the cycle after
+``sym_start`` would count 1.
+
+The twiddle table is read only while the stages run. A table access that
+arrives then waits until the cycle of the last write of stage 9, and one that
+arrives during the feed is served at once, so a table write made during the
+feed already counts for the symbol being fed.
 
 Symbol buffers
 ~~~~~~~~~~~~~~
