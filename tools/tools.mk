@@ -1,0 +1,55 @@
+# Commands of the team's tools. The Makefile and flow/flow.mk reach them only
+# through these names.
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+SYNTH_THREADS := 4
+EQUIV_THREADS := 4
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
+
+# Synthesis of one level: $(call synthesize,TOP,OUT_DIR,SDC,SOURCES)
+synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1
+
+# Reference for an equivalence check, with the SRAMs as boxes:
+# $(call reference,TOP,OUT_FILE,SOURCES,REMOVED_PORTS)
+reference = $(SYNTH) ref --top $(1) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+	$(foreach port,$(4),--remove-port $(port)) --findings $(2).found --threads $(EQUIV_THREADS) \
+	-o $(2) $(3) > $(2).log 2>&1
+
+# Equivalence of FOLDER/in/net.v with FOLDER/in/ref.v, guided by the stages of
+# synthesis in FOLDER/in/stages. The checker refuses paths through a link and
+# inputs in its own folder, so FOLDER must be a real path.
+# $(call check_equivalence,FOLDER,TOP,CLOCKS,HELD_INPUTS,LIBERTY_FILES)
+check_equivalence = printf '%s\n' \
+	"input_paths:" \
+	"  - ['in/ref.v', 'in/ref.v.boxes']" \
+	"  - ['in/net.v', 'in/ref.v.boxes']" \
+	"verilog_design1_top: '$(2)'" \
+	"verilog_design2_top: '$(2)'" \
+	"liberty_files: $(call yaml_list,$(5))" \
+	"mode: replace" \
+	"golden_x: free" \
+	"coarse_cells: true" \
+	"clock: $(call yaml_list,$(3))" \
+	"constants: {$(subst :,: ,$(subst $(space),$(comma)$(space),$(strip $(4))))}" \
+	"hints: ['in/stages']" \
+	"threads: $(EQUIV_THREADS)" \
+	"budget_wall_s: 1800" > $(1)/job.yaml && \
+	cd $(1) && { $(EQUIV) --config job.yaml > equiv.log 2>&1 && status=0 || status=$$?; \
+	tail -3 equiv.log; exit $$status; }
+
+# Place and route script with the flow's environment: $(call place_and_route,SCRIPT)
+place_and_route = $(PNR) -exit $(1)
+
+# Simulation: $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS)
+simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
+
+# Versions for the run records
+tool_versions = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version
