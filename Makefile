@@ -1,0 +1,113 @@
+# Umnak-MOD build: synthesis, layout, equivalence and sign-off of both levels
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+export PLATFORM_DIR
+
+BUILD := build
+SIGNOFF_CORES := 4
+MACROS := fakeram_256x128 fakeram7_256x32 fakeram7_128x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+include tools/tools.mk
+
+.PHONY: all synth synth-lane synth-top test check-designs design-lane design-top \
+	mutants-lane mutants-top eqcheck-lane early early-lane early-top signoff FORCE
+all: synth
+
+# Sources, as the design descriptions list them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LANE_RTL := $(call design_files,designs/umnak_lane.json)
+TOP_RTL := $(call design_files,designs/umnak_mod.json)
+
+# Content stamps
+# A stamp holds the sha256 of a stage's inputs and is rewritten only when that
+# changes, so a stage reruns on new content and never on a newer date alone.
+define stamp
+$(BUILD)/stamps/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Synthesis
+SYNTH_LANE := $(BUILD)/synth/lane
+SYNTH_TOP := $(BUILD)/synth/top
+SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk
+
+$(eval $(call stamp,synth-lane,$(SYNTH_SCRIPTS) constraints/umnak_lane.func.sdc \
+	constraints/umnak_lane.common.sdc $(LANE_RTL)))
+$(eval $(call stamp,synth-top,$(SYNTH_SCRIPTS) constraints/umnak_mod.func.sdc \
+	constraints/umnak_mod.common.sdc $(TOP_RTL)))
+
+$(SYNTH_LANE)/synth.v: $(BUILD)/stamps/synth-lane.sha
+	@mkdir -p $(@D)
+	$(call synthesize,umnak_lane,$(@D),constraints/umnak_lane.func.sdc,$(LANE_RTL))
+	python3 scripts/cell_counts.py $@ $(PLATFORM_DIR)/lib/NLDM > $(@D)/counts.txt
+	cat $(@D)/counts.txt
+
+$(SYNTH_TOP)/synth.v: $(BUILD)/stamps/synth-top.sha
+	@mkdir -p $(@D)
+	$(call synthesize,umnak_mod,$(@D),constraints/umnak_mod.func.sdc,$(TOP_RTL))
+	python3 scripts/cell_counts.py $@ $(PLATFORM_DIR)/lib/NLDM > $(@D)/counts.txt
+	cat $(@D)/counts.txt
+
+synth-lane: $(SYNTH_LANE)/synth.v
+synth-top: $(SYNTH_TOP)/synth.v
+synth: synth-lane synth-top
+
+# Layout: place-lane, place-top and the final layouts come from here
+-include flow/flow.mk
+
+# Equivalence of the placed lane with its RTL
+# The scan outputs are taken off both sides, and scan_en and scan_mode are held
+# at 0, so the check covers the functional mode.
+LANE_PLACED_NETLIST ?= $(BUILD)/lane/3_place.v
+EQUIV_LANE := $(BUILD)/equiv/lane
+LANE_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*)
+
+eqcheck-lane: $(LANE_PLACED_NETLIST) $(SYNTH_LANE)/synth.v
+	rm -rf $(EQUIV_LANE)
+	mkdir -p $(EQUIV_LANE)/in
+	$(call reference,umnak_lane,$(EQUIV_LANE)/in/ref.v,$(LANE_RTL),scan_out)
+	python3 scripts/remove_ports.py --top umnak_lane scan_out < $(LANE_PLACED_NETLIST) > $(EQUIV_LANE)/in/net.v
+	cp -r $(SYNTH_LANE)/stages $(EQUIV_LANE)/in/stages
+	$(call check_equivalence,$$(realpath $(EQUIV_LANE)),umnak_lane,core_clk,scan_en:0 scan_mode:0,$(LANE_LIBS) $(MACRO_LIBS))
+
+# Sign-off
+signoff_run = signoff run -j $(SIGNOFF_CORES) signoff/$(1).toml
+
+check-designs:
+	python3 scripts/check_design_files.py designs/umnak_lane.json designs/umnak_mod.json
+
+design-lane:
+	$(call signoff_run,umnak_lane) --only lock,design,bench
+
+design-top:
+	$(call signoff_run,umnak_mod) --only lock,design,bench
+
+mutants-lane:
+	$(call signoff_run,umnak_lane) --only mutants
+
+mutants-top:
+	$(call signoff_run,umnak_mod) --only mutants
+
+early-lane: place-lane
+	$(call signoff_run,umnak_lane) --early $(BUILD)/lane/3_place.def
+
+early-top: $(SYNTH_TOP)/synth.v
+	$(call signoff_run,umnak_mod) --early $(SYNTH_TOP)/synth.v
+
+early: early-lane early-top
+
+# CI
+test: check-designs design-lane design-top mutants-lane mutants-top place-lane eqcheck-lane early
+
+# The whole sign-off, outside CI: the lane first, since the top reads its views.
+signoff: final-lane final-top
+	$(call signoff_run,umnak_lane)
+	$(call signoff_run,umnak_mod)

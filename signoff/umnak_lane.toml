@@ -1,0 +1,34 @@
+include = "signoff/umnak_lane.limits.toml"
+design = "designs/umnak_lane.json"
+
+[files]
+synth = "build/synth/lane/synth.v"
+def = "build/lane/final.def"
+gds = "build/lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/umnak_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/umnak_lane.shift.sdc"]
+
+# The kit's 128x64 model is an empty stub, so every SRAM takes the project's.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement"
