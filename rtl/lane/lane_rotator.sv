@@ -1,0 +1,100 @@
+// Doppler rotator: quadrant pre-rotation, a 16-step CORDIC at two steps per stage, rounding
+module lane_rotator (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        in_valid,
+  input  logic [31:0] in_data,
+  input  logic [19:0] in_theta,
+  output logic        out_valid,
+  output logic [31:0] out_data
+);
+
+  localparam logic [19:0] ANGLE [16] = '{
+    20'd131072, 20'd77376, 20'd40884, 20'd20753, 20'd10417, 20'd5213, 20'd2607, 20'd1304,
+    20'd652,    20'd326,   20'd163,   20'd81,    20'd41,    20'd20,   20'd10,   20'd5
+  };
+
+  typedef struct packed {
+    logic signed [18:0] x;
+    logic signed [18:0] y;
+    logic signed [19:0] z;
+  } vector_t;
+
+  function automatic vector_t micro_rotate(input vector_t v, input int i);
+    vector_t r;
+    if (!v.z[19]) begin
+      r.x = v.x - (v.y >>> i);
+      r.y = v.y + (v.x >>> i);
+      r.z = v.z - ANGLE[i];
+    end else begin
+      r.x = v.x + (v.y >>> i);
+      r.y = v.y - (v.x >>> i);
+      r.z = v.z + ANGLE[i];
+    end
+    return r;
+  endfunction
+
+  function automatic logic [15:0] round_sat(input logic signed [18:0] value);
+    logic signed [18:0] rounded;
+    rounded = (value + 19'sd1) >>> 1;
+    if (rounded > 19'sd32767) begin
+      return 16'h7fff;
+    end
+    if (rounded < -19'sd32768) begin
+      return 16'h8000;
+    end
+    return rounded[15:0];
+  endfunction
+
+  // quadrant
+  logic signed [18:0] in_i;
+  logic signed [18:0] in_q;
+  vector_t            stage [9];
+  logic [8:0]         valid_pipe;
+
+  assign in_i = 19'($signed(in_data[15:0]));
+  assign in_q = 19'($signed(in_data[31:16]));
+
+  always_ff @(posedge clk) begin
+    case (in_theta[19:18])
+      2'd0: begin
+        stage[0].x <= in_i;
+        stage[0].y <= in_q;
+      end
+      2'd1: begin
+        stage[0].x <= -in_q;
+        stage[0].y <= in_i;
+      end
+      2'd2: begin
+        stage[0].x <= -in_i;
+        stage[0].y <= -in_q;
+      end
+      default: begin
+        stage[0].x <= in_q;
+        stage[0].y <= -in_i;
+      end
+    endcase
+    stage[0].z <= {2'b00, in_theta[17:0]};
+  end
+
+  // micro-rotations
+  for (genvar s = 0; s < 8; s++) begin : g_stage
+    always_ff @(posedge clk) begin
+      stage[s + 1] <= micro_rotate(micro_rotate(stage[s], 2 * s), 2 * s + 1);
+    end
+  end
+
+  // output
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_pipe <= '0;
+      out_valid  <= 1'b0;
+      out_data   <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[7:0], in_valid};
+      out_valid  <= valid_pipe[8];
+      out_data   <= valid_pipe[8] ? {round_sat(stage[8].y), round_sat(stage[8].x)} : 32'd0;
+    end
+  end
+
+endmodule
