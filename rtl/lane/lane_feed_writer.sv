@@ -1,9 +1,8 @@
-// Feed writer: turns each group of four feed words into four buffer words.
-// Lane j of the four words of group g makes buffer word bitrev8(4g + j), so a
-// whole group is held in a 4 x 4 sample register and written out while the
-// next group arrives. The register alternates between holding words in rows
-// and in columns, which lets an incoming word take the place of the line
-// being written in the same cycle.
+// Feed writer of the transform buffer. Lane j of the four words of group g
+// makes buffer word bitrev8(4g + j), so a whole group is held in a 4 x 4
+// sample register and written out while the next group arrives. The register
+// alternates between holding words in rows and in columns, which lets an
+// incoming word take the place of the line being written in the same cycle.
 module lane_feed_writer (
   input  logic         clk,
   input  logic         rst,

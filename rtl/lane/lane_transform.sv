@@ -1,10 +1,9 @@
 // Inverse transform of one lane. The feed writer fills the transform buffer in
 // bit-reversed order, and then ten in-place radix-2 stages run on one
-// butterfly. Each stage works in frames of four cycles: two words are read,
-// their four butterflies pass the butterfly one per cycle, and both words are
-// written back in the write slots of a later frame, so the buffer sees
-// R R W W and never a read and a write together. A stage starts once the
-// previous one has drained, 12 cycles after its last read.
+// butterfly. In every frame of four cycles two words are read and two words of
+// an earlier frame are written back, so the buffer sees R R W W and never a
+// read and a write together. A stage starts once the one before has drained,
+// which adds 12 cycles to its 512.
 module lane_transform (
   input  logic         clk,
   input  logic         rst,

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit test of lane_transform: golden cases, then the testbench in the simulator
+# Unit test of lane_transform against the Python golden and the reference model
 set -euo pipefail
 
 here="$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)"
