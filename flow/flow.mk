@@ -1,0 +1,116 @@
+# Layout of both levels: floorplan, scan, placement and the clock trials
+
+PNR_THREADS ?= 4
+LANE_DIR := $(BUILD)/lane
+TOP_DIR := $(BUILD)/top
+LANE_LEF := $(LANE_DIR)/umnak_lane.lef
+LANE_VIEW := $(LANE_DIR)/umnak_lane_%CORNER%.lib
+
+.PHONY: place-lane place-top clock-lane clock-top abstract-lane check-floorplan-lane \
+	check-floorplan-top test-check-floorplan picture-lane picture-top
+
+lane_env = LEVEL=lane BUILD_DIR=$(LANE_DIR) DESIGN=umnak_lane NETLIST=$(SYNTH_LANE)/synth.v
+top_env = LEVEL=top BUILD_DIR=$(TOP_DIR) DESIGN=umnak_mod NETLIST=$(SYNTH_TOP)/synth.v \
+	LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_VIEW)
+
+# One stage: $(call stage,ENVIRONMENT,SCRIPT,LOG)
+stage = $(1) $(call place_and_route,-threads $(PNR_THREADS) $(2)) > $(3) 2>&1 \
+	|| { tail -20 $(3); exit 1; }
+
+LANE_SCRIPTS := flow/load.tcl flow/lane_settings.tcl
+TOP_SCRIPTS := flow/load.tcl flow/top_settings.tcl
+LANE_FUNC_SDC := constraints/umnak_lane.func.sdc constraints/umnak_lane.common.sdc
+TOP_FUNC_SDC := constraints/umnak_mod.func.sdc constraints/umnak_mod.common.sdc
+
+# Lane
+$(LANE_DIR)/1_floorplan.odb: $(SYNTH_LANE)/synth.v flow/lane_floorplan.tcl flow/lane_grid.tcl flow/query.tcl \
+		$(LANE_SCRIPTS) $(LANE_FUNC_SDC)
+	@mkdir -p $(@D)
+	$(call stage,$(lane_env) SDC=constraints/umnak_lane.func.sdc,flow/lane_floorplan.tcl,$(LANE_DIR)/1_floorplan.log)
+
+$(LANE_DIR)/2_scan.odb: $(LANE_DIR)/1_floorplan.odb flow/scan_swap.tcl
+	$(call stage,$(lane_env) SDC=constraints/umnak_lane.func.sdc,flow/scan_swap.tcl,$(LANE_DIR)/2_scan.log)
+
+$(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_scan.odb flow/place.tcl flow/scan_stitch.tcl
+	$(call stage,$(lane_env) SDC=constraints/umnak_lane.func.sdc,flow/place.tcl,$(LANE_DIR)/3_place.log)
+
+$(LANE_DIR)/reports/3_place_%.setup.rpt: $(LANE_DIR)/3_place.odb flow/timing_report.tcl
+	$(call stage,$(lane_env) STAGE=3_place MODE=$* SDC=constraints/umnak_lane.$*.sdc,flow/timing_report.tcl,$(LANE_DIR)/3_place_$*.log)
+	grep -A4 '^== ' $(LANE_DIR)/3_place_$*.log
+
+$(LANE_DIR)/4_clock.odb: $(LANE_DIR)/3_place.odb flow/lane_clock.tcl
+	$(call stage,$(lane_env) SDC=constraints/umnak_lane.func.sdc,flow/lane_clock.tcl,$(LANE_DIR)/4_clock.log)
+
+$(LANE_DIR)/reports/4_clock_%.rpt: $(LANE_DIR)/4_clock.odb flow/clock_report.tcl
+	$(call stage,$(lane_env) CORNER=$* SDC=constraints/umnak_lane.func.sdc,flow/clock_report.tcl,$(LANE_DIR)/4_clock_$*.log)
+
+# Views for the top come from the clock trial, one corner a session, from the
+# constraints without the board's driving cell.
+$(LANE_DIR)/umnak_lane_%.lib: $(LANE_DIR)/4_clock.odb flow/lane_abstract.tcl
+	$(call stage,$(lane_env) CORNER=$* TIMING_VIEWS=1 SDC=constraints/umnak_lane.func.sdc,flow/lane_abstract.tcl,$(LANE_DIR)/abstract_$*.log)
+
+$(LANE_LEF): $(LANE_DIR)/umnak_lane_ss.lib
+
+check-floorplan-lane: $(LANE_DIR)/3_place.odb test-check-floorplan
+	python3 scripts/check_floorplan.py --level lane --def $(LANE_DIR)/3_place.def \
+		--settings flow/lane_settings.tcl $(LANE_LEFS)
+
+place-lane: $(LANE_DIR)/3_place.odb $(LANE_DIR)/reports/3_place_func.setup.rpt \
+	$(LANE_DIR)/reports/3_place_shift.setup.rpt check-floorplan-lane
+
+clock-lane: $(LANE_DIR)/reports/4_clock_ss.rpt $(LANE_DIR)/reports/4_clock_ff.rpt
+
+abstract-lane: $(LANE_LEF) $(LANE_DIR)/umnak_lane_ss.lib $(LANE_DIR)/umnak_lane_ff.lib
+
+# Top
+$(TOP_DIR)/1_floorplan.odb: $(SYNTH_TOP)/synth.v $(LANE_LEF) $(LANE_DIR)/umnak_lane_ff.lib \
+		flow/top_floorplan.tcl flow/top_grid.tcl flow/query.tcl $(TOP_SCRIPTS) $(TOP_FUNC_SDC)
+	@mkdir -p $(@D)
+	$(call stage,$(top_env) SDC=constraints/umnak_mod.func.sdc,flow/top_floorplan.tcl,$(TOP_DIR)/1_floorplan.log)
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/1_floorplan.odb flow/place.tcl
+	$(call stage,$(top_env) SDC=constraints/umnak_mod.func.sdc,flow/place.tcl,$(TOP_DIR)/3_place.log)
+
+$(TOP_DIR)/reports/3_place_%.setup.rpt: $(TOP_DIR)/3_place.odb flow/timing_report.tcl
+	$(call stage,$(top_env) STAGE=3_place MODE=$* SDC=constraints/umnak_mod.$*.sdc,flow/timing_report.tcl,$(TOP_DIR)/3_place_$*.log)
+	grep -A4 '^== ' $(TOP_DIR)/3_place_$*.log
+
+$(TOP_DIR)/4_clock.odb: $(TOP_DIR)/3_place.odb flow/top_clock.tcl
+	$(call stage,$(top_env) SDC=constraints/umnak_mod.func.sdc,flow/top_clock.tcl,$(TOP_DIR)/4_clock.log)
+
+$(TOP_DIR)/reports/4_clock_%.rpt: $(TOP_DIR)/4_clock.odb flow/clock_report.tcl
+	$(call stage,$(top_env) CORNER=$* SDC=constraints/umnak_mod.func.sdc,flow/clock_report.tcl,$(TOP_DIR)/4_clock_$*.log)
+	grep '^lane clock pins' $(TOP_DIR)/4_clock_$*.log
+
+check-floorplan-top: $(TOP_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/3_place.def \
+		--settings flow/top_settings.tcl $(LANE_LEFS) --lef $(LANE_LEF)
+
+place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/3_place_func.setup.rpt \
+	$(TOP_DIR)/reports/3_place_shift.setup.rpt check-floorplan-top
+
+clock-top: $(TOP_DIR)/reports/4_clock_ss.rpt $(TOP_DIR)/reports/4_clock_ff.rpt
+
+# Floorplan check
+# The check must fail on each bad case in tests/cases/check_floorplan with the
+# item that the case names in its first line.
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LANE_LEFS := $(foreach lef,$(CELL_LEFS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef),--lef $(lef))
+FLOORPLAN_CASES := $(wildcard tests/cases/check_floorplan/*.def)
+
+test-check-floorplan:
+	@for case in $(FLOORPLAN_CASES); do \
+		item=$$(head -1 $$case | sed -n 's/^# expect: //p'); \
+		settings=$${case%.def}.tcl; [ -f $$settings ] || settings=flow/lane_settings.tcl; \
+		out=$(BUILD)/check_floorplan/$$(basename $$case .def).out; mkdir -p $$(dirname $$out); \
+		status=0; python3 scripts/check_floorplan.py --level lane --def $$case \
+			--settings $$settings $(LANE_LEFS) > $$out 2>&1 || status=$$?; \
+		if [ $$status -ne 1 ] || ! grep -q "^FAIL $$item:" $$out; then \
+			cat $$out; echo "check_floorplan passed $$case, which is bad in $$item"; exit 1; fi; \
+		echo "check_floorplan fails $$case on $$item, as it should"; \
+	done
+
+# Pictures, drawn by OpenROAD from the DEF
+picture-%:
+	env QT_QPA_PLATFORM=offscreen LEVEL=$* LANE_LEF=$(LANE_LEF) PICTURE_DEF=$(BUILD)/$*/3_place.def \
+		PICTURE=$(BUILD)/$*/3_place.png PICTURE_RESOLUTION=0.1 openroad -exit -no_init flow/picture.tcl

@@ -1,0 +1,72 @@
+# Clock-tree trial of the placed lane
+set stage_input 3_place
+source [file dirname [info script]]/load.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+
+# Memory clock pins
+# The tree builder would put the memories on a separate macro tree, so their
+# clock pins come off the net now and join the register tree afterwards.
+set clock_net [[$block findBTerm $scan_clock] getNet]
+set memory_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[$iterm getInst] isBlock]} {
+    lappend memory_pins $iterm
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew
+
+# Each memory clock pin goes on the leaf net whose driver is nearest.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend leaves [list $net {*}[$inst getLocation]]
+      break
+    }
+  }
+}
+foreach pin $memory_pins {
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts [format "memory clock %s on %s, %.1f um from its driver" \
+    [[$pin getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+detailed_placement
+check_placement -verbose
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latency and skew at both corners
+set reports $build/reports
+file mkdir $reports
+foreach corner {ss ff} {
+  puts "== clock $corner"
+  report_clock_latency -corner $corner -digits 1
+  report_clock_skew -corner $corner -digits 1
+  report_clock_skew -hold -corner $corner -digits 1
+}
+report_checks -path_delay max -corner ss -group_path_count 20 -digits 1 > $reports/4_clock_setup.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_db $build/4_clock.odb
+write_def $build/4_clock.def

@@ -1,0 +1,55 @@
+# Lane partition settings
+
+# Floorplan
+set die_width 113.0
+set die_height 146.0
+set core_margin 0.54
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set macro_grid 0.048
+set buffer_master fakeram_256x128
+set twiddle_master fakeram7_256x32
+set coef_master fakeram7_128x64
+set macro_masters [list $buffer_master $twiddle_master $coef_master]
+
+# Cell rows on the west side of the back-to-back buffer pair, which face the
+# feed writer. Taps need at least 14 um of row beside a macro.
+set west_strip 24.0
+set macro_halo 2.0
+set min_tapped_row 14.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Routing layers
+set min_layer M2
+set max_layer M6
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set grid_pin_layer M6
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+
+# Placement
+set place_input 2_scan
+set place_density 0.62
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
+
+# Scan
+set scan_chains 4
+set scan_clock core_clk
+set synchronizer_first_stages {}
+set scan_en_fanout 16
+
+# Clock trial
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_latency_budget 245
+set clock_max_skew 30

@@ -1,0 +1,25 @@
+# Picture of a saved stage, drawn from its DEF
+set platform $::env(PLATFORM_DIR)
+set level $::env(LEVEL)
+source [file dirname [info script]]/${level}_settings.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro [lsort -unique $macro_masters] {
+  read_lef $platform/lef/$macro.lef
+}
+if {$level eq "top"} {
+  read_lef $::env(LANE_LEF)
+}
+read_def $::env(PICTURE_DEF)
+
+gui::set_display_controls "Layers/*" visible false
+foreach layer {M1 M5 M6 M7 M8 M9} {
+  gui::set_display_controls "Layers/$layer" visible true
+}
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)

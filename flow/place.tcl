@@ -1,0 +1,31 @@
+# Placement: global placement, scan chains, repair and legalization
+source [file dirname [info script]]/$::env(LEVEL)_settings.tcl
+set stage_input $place_input
+source [file dirname [info script]]/load.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Global placement
+global_placement -timing_driven -density $place_density
+
+# Scan chains
+if {$scan_chains > 0} {
+  source [file dirname [info script]]/scan_stitch.tcl
+  global_placement -incremental -timing_driven -density $place_density
+}
+
+# Repair
+# scan_en reaches every flop, so it is given a fanout limit of its own and
+# repair_design builds its buffer tree.
+estimate_parasitics -placement
+if {$scan_chains > 0} {
+  set_max_fanout $scan_en_fanout [get_ports scan_en]
+}
+repair_design -case_ports
+
+# Legalization
+detailed_placement
+improve_placement
+check_placement -verbose
+
+write_db $build/3_place.odb
+write_def $build/3_place.def

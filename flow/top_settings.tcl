@@ -1,0 +1,69 @@
+# Top level settings
+
+# Floorplan
+# The die is a 2:1 rectangle, two lane heights and three channels tall. The
+# bank columns take what is left of its width after the lanes, the west
+# region and the east strip.
+set aspect_ratio 2.0
+set channel 12.0
+set west_region 50.0
+set east_strip 20.0
+set core_margin 0.54
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set macro_grid 0.048
+set lane_master umnak_lane
+set grid_master fakeram_256x128
+set slot_master fakeram7_128x64
+set macro_masters [list $grid_master $slot_master]
+set lane_pattern {^u_lane([0-7])$}
+set grid_pattern {u_grid([0-7])}
+
+# A bank column keeps 14 um of tapped rows between the bank's pins and the lane
+# beside it, so the halos here are kept to 1 um.
+set macro_halo 1.0
+set min_tapped_row 14.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Routing layers
+set min_layer M2
+set max_layer M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set grid_pin_layer M9
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 20.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# Placement
+set place_input 1_floorplan
+set place_density 0.55
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
+set scan_chains 0
+
+# Clock trunk trial
+set scan_clock core_clk
+set clock_wire_layer M6
+set trunk_x 40.0
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_spacing 150.0
+set clock_latency_budget 300
+set tap_buffer BUFx12f_ASAP7_75t_SL
+set pad_buffer BUFx4f_ASAP7_75t_SL
+set tap_tolerance 8.0
+set max_pads 40
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_skew 30
