@@ -1,0 +1,383 @@
+// Directed test of the top: registers, ingress, feed and output FIFOs over a stand-in lane
+`timescale 1ps/1ps
+module tb_top;
+
+  localparam int CORE_HALF = 452;
+  localparam int DAC_HALF  = 4068;
+
+  logic         core_clk = 1'b0;
+  logic         axi_clk = 1'b0;
+  logic [7:0]   dac_clk = '0;
+  logic         core_rst_n = 1'b0;
+  logic         axi_rst_n = 1'b0;
+  logic [7:0]   dac_rst_n = '0;
+
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic [127:0] s_axis_tdata = '0;
+  logic [2:0]   s_axis_tdest = '0;
+  logic         s_axis_tuser = 1'b0;
+  logic         s_axis_tlast = 1'b0;
+
+  logic         awvalid = 1'b0;
+  logic         awready;
+  logic [15:0]  awaddr = '0;
+  logic         wvalid = 1'b0;
+  logic         wready;
+  logic [31:0]  wdata = '0;
+  logic [3:0]   wstrb = '0;
+  logic         bvalid;
+  logic         bready = 1'b0;
+  logic [1:0]   bresp;
+  logic         arvalid = 1'b0;
+  logic         arready;
+  logic [15:0]  araddr = '0;
+  logic         rvalid;
+  logic         rready = 1'b0;
+  logic [31:0]  rdata;
+  logic [1:0]   rresp;
+
+  logic [31:0]  dac_data [8];
+  logic [7:0]   dac_valid;
+  logic [47:0]  scan_out;
+
+  int           errors = 0;
+
+  always #(CORE_HALF) core_clk = !core_clk;
+  always #(2 * CORE_HALF) axi_clk = !axi_clk;
+  int dac_half [8] = '{default: DAC_HALF};
+  logic [7:0] dac_run = '1;
+
+  for (genvar n = 0; n < 8; n++) begin : g_dac_clk
+    always begin
+      #(dac_half[n]);
+      if (dac_run[n]) dac_clk[n] = !dac_clk[n];
+    end
+  end
+
+  umnak_mod dut (
+    .core_clk (core_clk), .axi_clk (axi_clk),
+    .dac_clk0 (dac_clk[0]), .dac_clk1 (dac_clk[1]), .dac_clk2 (dac_clk[2]), .dac_clk3 (dac_clk[3]),
+    .dac_clk4 (dac_clk[4]), .dac_clk5 (dac_clk[5]), .dac_clk6 (dac_clk[6]), .dac_clk7 (dac_clk[7]),
+    .core_rst_n (core_rst_n), .axi_rst_n (axi_rst_n),
+    .dac_rst_n0 (dac_rst_n[0]), .dac_rst_n1 (dac_rst_n[1]), .dac_rst_n2 (dac_rst_n[2]), .dac_rst_n3 (dac_rst_n[3]),
+    .dac_rst_n4 (dac_rst_n[4]), .dac_rst_n5 (dac_rst_n[5]), .dac_rst_n6 (dac_rst_n[6]), .dac_rst_n7 (dac_rst_n[7]),
+    .s_axis_tvalid (s_axis_tvalid), .s_axis_tready (s_axis_tready), .s_axis_tdata (s_axis_tdata),
+    .s_axis_tdest (s_axis_tdest), .s_axis_tuser (s_axis_tuser), .s_axis_tlast (s_axis_tlast),
+    .s_axil_awvalid (awvalid), .s_axil_awready (awready), .s_axil_awaddr (awaddr),
+    .s_axil_wvalid (wvalid), .s_axil_wready (wready), .s_axil_wdata (wdata), .s_axil_wstrb (wstrb),
+    .s_axil_bvalid (bvalid), .s_axil_bready (bready), .s_axil_bresp (bresp),
+    .s_axil_arvalid (arvalid), .s_axil_arready (arready), .s_axil_araddr (araddr),
+    .s_axil_rvalid (rvalid), .s_axil_rready (rready), .s_axil_rdata (rdata), .s_axil_rresp (rresp),
+    .dac_data0 (dac_data[0]), .dac_data1 (dac_data[1]), .dac_data2 (dac_data[2]), .dac_data3 (dac_data[3]),
+    .dac_data4 (dac_data[4]), .dac_data5 (dac_data[5]), .dac_data6 (dac_data[6]), .dac_data7 (dac_data[7]),
+    .dac_valid0 (dac_valid[0]), .dac_valid1 (dac_valid[1]), .dac_valid2 (dac_valid[2]), .dac_valid3 (dac_valid[3]),
+    .dac_valid4 (dac_valid[4]), .dac_valid5 (dac_valid[5]), .dac_valid6 (dac_valid[6]), .dac_valid7 (dac_valid[7]),
+    .scan_en (1'b0), .scan_mode (1'b0), .scan_in ('0), .scan_out (scan_out)
+  );
+
+  task automatic fail(input string text);
+    errors++;
+    $display("FAIL %0t: %s", $time, text);
+  endtask
+
+  // AXI4-Lite accesses. Inputs change 1 ps after an edge, and a handshake is
+  // counted at the edge that ends a cycle with valid and ready both high.
+  task automatic axi_edge();
+    @(posedge axi_clk);
+    #1;
+  endtask
+
+  task automatic axil_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                            output logic [1:0] resp);
+    logic aw_done;
+    logic w_done;
+    logic b_seen;
+    axi_edge();
+    awvalid = 1'b1;
+    awaddr  = addr;
+    wvalid  = 1'b1;
+    wdata   = data;
+    wstrb   = strb;
+    bready  = 1'b1;
+    aw_done = 1'b0;
+    w_done  = 1'b0;
+    b_seen  = 1'b0;
+    while (!b_seen) begin
+      logic aw_fire;
+      logic w_fire;
+      aw_fire = awvalid && awready;
+      w_fire  = wvalid && wready;
+      b_seen  = bvalid;
+      resp    = bresp;
+      axi_edge();
+      if (aw_fire) awvalid = 1'b0;
+      if (w_fire) wvalid = 1'b0;
+    end
+    bready = 1'b0;
+  endtask
+
+  task automatic axil_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    logic r_seen;
+    axi_edge();
+    arvalid = 1'b1;
+    araddr  = addr;
+    rready  = 1'b1;
+    r_seen  = 1'b0;
+    while (!r_seen) begin
+      logic ar_fire;
+      ar_fire = arvalid && arready;
+      r_seen  = rvalid;
+      data    = rdata;
+      resp    = rresp;
+      axi_edge();
+      if (ar_fire) arvalid = 1'b0;
+    end
+    rready = 1'b0;
+  endtask
+
+  task automatic expect_read(input logic [15:0] addr, input logic [31:0] value, input logic [1:0] resp_expected);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    axil_read(addr, data, resp);
+    if (data !== value || resp !== resp_expected) begin
+      fail($sformatf("read %h gave %h/%0d, expected %h/%0d", addr, data, resp, value, resp_expected));
+    end
+  endtask
+
+  task automatic expect_write(input logic [15:0] addr, input logic [31:0] value, input logic [3:0] strb,
+                              input logic [1:0] resp_expected);
+    logic [1:0] resp;
+    axil_write(addr, value, strb, resp);
+    if (resp !== resp_expected) begin
+      fail($sformatf("write %h gave resp %0d, expected %0d", addr, resp, resp_expected));
+    end
+  endtask
+
+  // Stream words
+  function automatic logic [127:0] symbol_word(int beam, int symbol, int word);
+    return {4{8'(beam), 8'(symbol), 16'(word)}};
+  endfunction
+
+  function automatic logic [63:0] entry(int slot, int index);
+    return {16'(slot), 16'(index), 32'hC0DE_0000 + 32'(index)};
+  endfunction
+
+  task automatic send_word(input logic header, input int beam, input logic last, input logic [127:0] data);
+    logic taken;
+    s_axis_tvalid = 1'b1;
+    s_axis_tuser  = header;
+    s_axis_tdest  = 3'(beam);
+    s_axis_tlast  = last;
+    s_axis_tdata  = data;
+    taken = 1'b0;
+    while (!taken) begin
+      taken = s_axis_tready;
+      @(posedge core_clk);
+      #1;
+    end
+    s_axis_tvalid = 1'b0;
+  endtask
+
+  task automatic send_header(input int slot, input int words);
+    for (int h = 0; h < words; h++) begin
+      send_word(1'b1, 0, h == words - 1, {entry(slot, 2 * h + 1), entry(slot, 2 * h)});
+    end
+  endtask
+
+  task automatic send_symbol(input int beam, input int symbol, input int words);
+    for (int w = 0; w < words; w++) begin
+      send_word(1'b0, beam, w == words - 1, symbol_word(beam, symbol, w));
+    end
+  endtask
+
+  // Feed check of every lane at each symbol start. expect_symbol[n] is the
+  // symbol number whose words lane n must get, or -1 for zeros.
+  int expect_symbol [8];
+  int expect_entry [8];
+  int feeds_seen = 0;
+
+  for (genvar n = 0; n < 8; n++) begin : g_feed_check
+    int since_start = -1;
+    int word = 0;
+
+    always @(posedge core_clk) begin
+      logic [127:0] feed;
+      logic         valid;
+      logic         start;
+      logic         pvalid;
+      logic [63:0]  pdata;
+      case (n)
+        0: begin valid = dut.u_lane0.feed_valid; feed = dut.u_lane0.feed_data; start = dut.u_lane0.sym_start; pvalid = dut.u_lane0.prm_valid; pdata = dut.u_lane0.prm_data; end
+        1: begin valid = dut.u_lane1.feed_valid; feed = dut.u_lane1.feed_data; start = dut.u_lane1.sym_start; pvalid = dut.u_lane1.prm_valid; pdata = dut.u_lane1.prm_data; end
+        2: begin valid = dut.u_lane2.feed_valid; feed = dut.u_lane2.feed_data; start = dut.u_lane2.sym_start; pvalid = dut.u_lane2.prm_valid; pdata = dut.u_lane2.prm_data; end
+        3: begin valid = dut.u_lane3.feed_valid; feed = dut.u_lane3.feed_data; start = dut.u_lane3.sym_start; pvalid = dut.u_lane3.prm_valid; pdata = dut.u_lane3.prm_data; end
+        4: begin valid = dut.u_lane4.feed_valid; feed = dut.u_lane4.feed_data; start = dut.u_lane4.sym_start; pvalid = dut.u_lane4.prm_valid; pdata = dut.u_lane4.prm_data; end
+        5: begin valid = dut.u_lane5.feed_valid; feed = dut.u_lane5.feed_data; start = dut.u_lane5.sym_start; pvalid = dut.u_lane5.prm_valid; pdata = dut.u_lane5.prm_data; end
+        6: begin valid = dut.u_lane6.feed_valid; feed = dut.u_lane6.feed_data; start = dut.u_lane6.sym_start; pvalid = dut.u_lane6.prm_valid; pdata = dut.u_lane6.prm_data; end
+        default: begin valid = dut.u_lane7.feed_valid; feed = dut.u_lane7.feed_data; start = dut.u_lane7.sym_start; pvalid = dut.u_lane7.prm_valid; pdata = dut.u_lane7.prm_data; end
+      endcase
+
+      if (start) begin
+        since_start = 0;
+        word = 0;
+      end else if (since_start >= 0) begin
+        since_start++;
+      end
+
+      if (valid) begin
+        int q;
+        logic [127:0] want;
+        if (word == 0 && since_start != 15) begin
+          fail($sformatf("lane %0d feed starts %0d cycles after sym_start", n, since_start));
+        end
+        q = (word % 4) * 64 + word / 4;
+        if (expect_symbol[n] < 0 || (q >= 99 && q <= 156)) begin
+          want = '0;
+        end else begin
+          want = symbol_word(n, expect_symbol[n], (q + 99) % 256);
+        end
+        if (feed !== want) begin
+          fail($sformatf("lane %0d feed word %0d is %h, expected %h", n, word, feed, want));
+        end
+        if (pvalid !== (expect_entry[n] >= 0) || (pvalid && pdata !== entry(0, expect_entry[n]))) begin
+          fail($sformatf("lane %0d parameters %0d/%h, expected entry %0d", n, pvalid, pdata, expect_entry[n]));
+        end
+        word++;
+        if (word == 256) begin
+          feeds_seen++;
+        end
+      end
+    end
+  end
+
+  // Converter outputs: consecutive counter values within a run of valid
+  // samples, and zero without valid
+  int dac_samples [8];
+  for (genvar n = 0; n < 8; n++) begin : g_dac_check
+    logic [31:0] previous = '0;
+    logic        was_valid = 1'b0;
+    always @(posedge dac_clk[n]) begin
+      was_valid <= dac_valid[n];
+      if (dac_valid[n]) begin
+        if (was_valid && dac_data[n] != previous + 32'd1) begin
+          fail($sformatf("converter %0d gave %0d after %0d", n, dac_data[n], previous));
+        end
+        previous <= dac_data[n];
+        dac_samples[n]++;
+      end else if (dac_data[n] !== 32'd0) begin
+        fail($sformatf("converter %0d data %h without valid", n, dac_data[n]));
+      end
+    end
+  end
+
+  initial begin
+    logic [1:0]  resp;
+    logic [31:0] data;
+
+    for (int n = 0; n < 8; n++) begin
+      expect_symbol[n] = -1;
+      expect_entry[n]  = -1;
+      dac_samples[n]   = 0;
+    end
+
+    // Reset
+    repeat (20) @(posedge core_clk);
+    if (s_axis_tready !== 1'b0) fail("tready high in reset");
+    #1;
+    core_rst_n = 1'b1;
+    axi_rst_n  = 1'b1;
+    dac_rst_n  = '1;
+    repeat (20) @(posedge core_clk);
+    if (s_axis_tready !== 1'b1) fail("tready low after reset");
+
+    $display("%0t: Registers", $time);
+    // Registers
+    expect_read(16'h0000, 32'h554D_0001, 2'b00);
+    expect_write(16'h0004, 32'h1234_5678, 4'hF, 2'b00);
+    expect_read(16'h0004, 32'h1234_5678, 2'b00);
+    expect_write(16'h0004, 32'h0, 4'h3, 2'b10);
+    expect_read(16'h0004, 32'h1234_5678, 2'b00);
+    expect_read(16'h9000, 32'h0, 2'b10);
+    expect_read(16'h0200, 32'h0, 2'b00);
+    expect_write(16'h9008, 32'h0000_0400, 4'hF, 2'b00);
+    expect_read(16'h3010, 32'h0000_0404, 2'b00);
+    expect_read(16'h0020, 32'h0000_00FF, 2'b00);
+    expect_read(16'h0014, 32'h0, 2'b00);
+
+    $display("%0t: Header of slot 0", $time);
+    // Header of slot 0 and one symbol per beam, then run
+    send_header(0, 56);
+    for (int b = 0; b < 8; b++) begin
+      send_symbol(b, 0, 198);
+    end
+    for (int n = 0; n < 8; n++) begin
+      expect_symbol[n] = 0;
+      expect_entry[n]  = n;
+    end
+    expect_write(16'h0010, 32'h1, 4'hF, 2'b00);
+
+    $display("%0t: Symbol 1 for beams", $time);
+    // Symbol 1 for beams 0 to 3 only, one with a framing error on beam 4
+    send_symbol(4, 1, 100);
+    for (int b = 0; b < 4; b++) begin
+      send_symbol(b, 1, 198);
+    end
+    wait (feeds_seen == 8);
+    for (int n = 0; n < 8; n++) begin
+      expect_symbol[n] = (n < 4) ? 1 : -1;
+      expect_entry[n]  = (n < 4) ? 8 + n : -1;
+    end
+    wait (feeds_seen == 16);
+    expect_read(16'h0014, 32'h0000_10F0, 2'b00);
+    expect_read(16'h0018, 32'h0000_0001, 2'b00);
+    expect_write(16'h0014, 32'h0000_00F0, 4'hF, 2'b00);
+
+    $display("%0t: Samples reach", $time);
+    // Samples reach the converters; then stop converter 2 to overflow it
+    repeat (3000) @(posedge core_clk);
+    for (int n = 0; n < 8; n++) begin
+      if (dac_samples[n] < 200) fail($sformatf("converter %0d gave %0d samples", n, dac_samples[n]));
+    end
+    expect_read(16'h001C, 32'h0, 2'b00);
+
+    // Converter 2 stops for 20 cycles and overflows, converter 3 runs fast
+    // and underflows; both refill and play again
+    dac_run[2] = 1'b0;
+    dac_half[3] = 3600;
+    repeat (20 * 9) @(posedge core_clk);
+    dac_run[2] = 1'b1;
+    dac_half[3] = DAC_HALF;
+    dac_samples[2] = 0;
+    dac_samples[3] = 0;
+    repeat (40 * 9) @(posedge core_clk);
+    expect_read(16'h001C, 32'h0000_0804, 2'b00);
+    if (dac_samples[2] < 20 || dac_samples[3] < 20) fail("converters 2 and 3 did not recover");
+    expect_write(16'h001C, 32'h0000_0804, 4'hF, 2'b00);
+    expect_read(16'h001C, 32'h0, 2'b00);
+
+    $display("%0t: A core reset mid-run", $time);
+    // A core reset mid-run: SLVERR for a core access, then everything restarts
+    core_rst_n <= 1'b0;
+    expect_read(16'h0010, 32'h0, 2'b10);
+    expect_read(16'h0004, 32'h1234_5678, 2'b00);
+    core_rst_n <= 1'b1;
+    repeat (20) @(posedge core_clk);
+    expect_read(16'h0010, 32'h0, 2'b00);
+
+    if (errors == 0) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("UNIT FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+
+  initial begin
+    #(2000 * 1000 * 1000);
+    $display("UNIT FAIL (time-out)");
+    $finish;
+  end
+
+endmodule
