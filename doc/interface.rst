@@ -148,6 +148,10 @@ Address       Name      Dom.  Fields
                               (sticky in the lane, cleared there)
 ============  ========  ====  =================================================
 
+POSITION holds the symbol index and slot number of the latest symbol start.
+It reads zero before the first one and while the run bit is clear. A STATUS
+or FIFO flag that is set in the same cycle as a write clears it stays set.
+
 The ``core`` registers are reached through the bridge. Such an access while
 the core domain is in reset, or one under way when the core reset arrives,
 ends with SLVERR and no effect; a read then returns zero.

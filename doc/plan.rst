@@ -167,7 +167,8 @@ waits.
 At the first symbol start of a slot (symbol index 0) the banks swap if the
 inactive bank is loaded. If it is not, the slot is missed: the header-late
 flag is set, every beam of the slot is fed zeros with its parameters marked
-missing (its symbols are still taken from the banks), and the late header is
+missing (its complete symbols are still taken from the grid banks and
+thrown away, so that the beams stay in step), and the late header is
 discarded up to its ``s_axis_tlast``. A header whose words are partly written
 at that symbol start is discarded in the same way. Headers use the same
 saturating count of headers to discard as symbols do.
