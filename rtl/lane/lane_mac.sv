@@ -10,10 +10,8 @@ module lane_mac (
 
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
-  logic signed [24:0] low_i;
-  logic signed [24:0] low_q;
-  logic signed [23:0] high_i;
-  logic signed [23:0] high_q;
+  logic signed [20:0] part_i [4];
+  logic signed [20:0] part_q [4];
   logic signed [31:0] product_i;
   logic signed [31:0] product_q;
   logic               first_m1;
@@ -22,18 +20,21 @@ module lane_mac (
   assign sample_i = sample[15:0];
   assign sample_q = sample[31:16];
 
-  // The multiply is split by coefficient byte so each stage stays within one cycle.
+  // The multiply is split by coefficient nibble, and the top nibble carries the sign, so
+  // each stage stays well inside one cycle.
   always_ff @(posedge clk) begin
-    low_i    <= sample_i * $signed({1'b0, coef[7:0]});
-    low_q    <= sample_q * $signed({1'b0, coef[7:0]});
-    high_i   <= sample_i * $signed(coef[15:8]);
-    high_q   <= sample_q * $signed(coef[15:8]);
-    first_m1 <= first;
+    for (int n = 0; n < 3; n++) begin
+      part_i[n] <= sample_i * $signed({1'b0, coef[4 * n +: 4]});
+      part_q[n] <= sample_q * $signed({1'b0, coef[4 * n +: 4]});
+    end
+    part_i[3] <= sample_i * $signed(coef[15:12]);
+    part_q[3] <= sample_q * $signed(coef[15:12]);
+    first_m1  <= first;
   end
 
   always_ff @(posedge clk) begin
-    product_i <= {high_i, 8'd0} + 32'(low_i);
-    product_q <= {high_q, 8'd0} + 32'(low_q);
+    product_i <= (32'(part_i[3]) <<< 12) + (32'(part_i[2]) <<< 8) + (32'(part_i[1]) <<< 4) + 32'(part_i[0]);
+    product_q <= (32'(part_q[3]) <<< 12) + (32'(part_q[2]) <<< 8) + (32'(part_q[1]) <<< 4) + 32'(part_q[0]);
     first_m2  <= first_m1;
   end
 

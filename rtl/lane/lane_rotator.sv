@@ -17,21 +17,23 @@ module lane_rotator (
   typedef struct packed {
     logic signed [18:0] x;
     logic signed [18:0] y;
-    logic signed [19:0] z;
   } vector_t;
 
-  function automatic vector_t micro_rotate(input vector_t v, input int i);
+  // A set direction bit means z was non-negative, so the step turns counterclockwise.
+  function automatic vector_t micro_rotate(input vector_t v, input logic direction, input int i);
     vector_t r;
-    if (!v.z[19]) begin
+    if (direction) begin
       r.x = v.x - (v.y >>> i);
       r.y = v.y + (v.x >>> i);
-      r.z = v.z - ANGLE[i];
     end else begin
       r.x = v.x + (v.y >>> i);
       r.y = v.y - (v.x >>> i);
-      r.z = v.z + ANGLE[i];
     end
     return r;
+  endfunction
+
+  function automatic logic signed [19:0] angle_step(input logic signed [19:0] z, input logic [3:0] i);
+    return z[19] ? z + ANGLE[i] : z - ANGLE[i];
   endfunction
 
   function automatic logic [15:0] round_sat(input logic signed [18:0] value);
@@ -47,13 +49,21 @@ module lane_rotator (
   endfunction
 
   // quadrant
+  // The angle runs one stage ahead of x and y, so every stage finds its two direction bits
+  // in registers instead of behind the sign of an adder.
   logic signed [18:0] in_i;
   logic signed [18:0] in_q;
+  logic signed [19:0] in_z;
+  logic signed [19:0] in_z1;
   vector_t            stage [9];
+  logic [1:0]         direction [8];
+  logic signed [19:0] angle [7];
   logic [8:0]         valid_pipe;
 
-  assign in_i = 19'($signed(in_data[15:0]));
-  assign in_q = 19'($signed(in_data[31:16]));
+  assign in_i  = 19'($signed(in_data[15:0]));
+  assign in_q  = 19'($signed(in_data[31:16]));
+  assign in_z  = {2'b00, in_theta[17:0]};
+  assign in_z1 = angle_step(in_z, 4'd0);
 
   always_ff @(posedge clk) begin
     case (in_theta[19:18])
@@ -74,13 +84,34 @@ module lane_rotator (
         stage[0].y <= -in_i;
       end
     endcase
-    stage[0].z <= {2'b00, in_theta[17:0]};
+    direction[0] <= {!in_z1[19], !in_z[19]};
+    angle[0]     <= angle_step(in_z1, 4'd1);
   end
 
   // micro-rotations
   for (genvar s = 0; s < 8; s++) begin : g_stage
     always_ff @(posedge clk) begin
-      stage[s + 1] <= micro_rotate(micro_rotate(stage[s], 2 * s), 2 * s + 1);
+      stage[s + 1] <= micro_rotate(micro_rotate(stage[s], direction[s][0], 2 * s), direction[s][1], 2 * s + 1);
+    end
+
+    if (s < 7) begin : g_angle
+      logic signed [19:0] angle_mid;
+
+      assign angle_mid = angle_step(angle[s], 4'(2 * s + 2));
+
+      always_ff @(posedge clk) begin
+        direction[s + 1] <= {!angle_mid[19], !angle[s][19]};
+      end
+
+      if (s < 6) begin : g_next
+        always_ff @(posedge clk) begin
+          angle[s + 1] <= angle_step(angle_mid, 4'(2 * s + 3));
+        end
+      end else begin : g_last
+        logic unused_angle;
+
+        assign unused_angle = ^angle_mid[18:0];
+      end
     end
   end
 
