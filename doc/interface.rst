@@ -174,6 +174,9 @@ Offset          Name          Fields
 
 A write of COEF bits 31:0 is held in the lane and written to the table with
 the next write of bits 63:32 of any word; a read returns the table's bits.
+A LSTATUS flag that is set in the same cycle as a write clears it stays set,
+and a transform count that arrives with a write to XFORM_MAX becomes its new
+value.
 
 Where requests meet
 -------------------

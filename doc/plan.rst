@@ -319,6 +319,10 @@ a correction C (2^-28 sample per sample). After each sample:
 and at every symbol start P drops by 1,096 x 2^28, since the window moves by
 one symbol.
 
+P is held in 42 bits, 14 of them integer bits, and wraps around modulo 2^42,
+as R does modulo 2^32. C is a signed 32-bit number, which holds
+(T - P) >> 11 exactly for every P of that range.
+
 At every symbol start, the parameter entry of the new next buffer (the symbol
 that is played in this period) takes effect if it is present:
 
@@ -380,9 +384,16 @@ Output timing
 
 While playing, the lane raises ``out_valid`` for one cycle every 9 cycles,
 1,096 times in each period that a ``sym_start`` begins, at a fixed latency from
-``sym_start``. The first period after reset plays zeros, since no buffer holds
-a finished transform. A lane that sees no new ``sym_start`` by the end of its
-period stops.
+``sym_start``. The latency is 29 cycles from ``sym_start`` at the lane's pin to
+the first ``out_valid`` at its pin, for every ``TAPS``. The first period after
+reset plays zeros, since no buffer holds a finished transform. A lane that sees
+no new ``sym_start`` by the end of its period stops.
+
+A ``sym_start`` that comes before the 1,096 samples of a period are made begins
+the next period at once. The sample whose reads are under way is dropped and
+counts as not made, so neither P nor the rotator's phase advances for it.
+Samples whose reads had ended are still output, so the gap before the first
+sample of the new period can be shorter than 9 cycles.
 
 Resets
 ------
