@@ -365,6 +365,49 @@ module tb_top;
     repeat (20) @(posedge core_clk);
     expect_read(16'h0010, 32'h0, 2'b00);
 
+    // Slot 0 without its header: every beam is fed zeros with its parameters
+    // missing, and its complete symbol still leaves the bank
+    $display("%0t: Missed slot", $time);
+    for (int b = 0; b < 8; b++) begin
+      send_symbol(b, 2, 198);
+    end
+    for (int n = 0; n < 8; n++) begin
+      expect_symbol[n] = -1;
+      expect_entry[n]  = -1;
+    end
+    feeds_seen = 0;
+    expect_write(16'h0010, 32'h1, 4'hF, 2'b00);
+    for (int b = 0; b < 8; b++) begin
+      send_symbol(b, 3, 198);
+    end
+    wait (feeds_seen == 16);
+    expect_read(16'h0014, 32'h0001_0000, 2'b00);
+
+    // An axi reset during a lane read: the next access waits for it and
+    // completes normally
+    $display("%0t: Axi reset during a core access", $time);
+    fork
+      begin
+        logic [31:0] dropped_data;
+        logic [1:0]  dropped_resp;
+        axil_read(16'h5008, dropped_data, dropped_resp);
+      end
+      begin
+        repeat (3) axi_edge();
+        axi_rst_n = 1'b0;
+        #1;
+        if (arready || awready || wready || rvalid || bvalid) fail("AXI4-Lite handshake output high in reset");
+      end
+    join_any
+    disable fork;
+    arvalid = 1'b0;
+    rready  = 1'b0;
+    repeat (4) axi_edge();
+    axi_rst_n = 1'b1;
+    repeat (12) axi_edge();
+    expect_read(16'h0004, 32'h0, 2'b00);
+    expect_read(16'h4008, 32'h0000_0002, 2'b00);
+
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
