@@ -7,10 +7,8 @@ import math
 import os
 import random
 
-PERIODS = 9
-
 # (present, delay in 2^-5 sample, rate, rate change, Doppler offset) of the symbol fed at S(p)
-ENTRIES = [
+STEADY = [
     (True, 100 * 32, 0, 0, 1000),
     (True, 112, 5000, 300, -2000),
     (False, 0, 0, 0, 0),
@@ -21,6 +19,12 @@ ENTRIES = [
     (True, 2047, 0, 0, 0),
     (True, 33000, 0, 0, -5),
 ]
+
+# The longest delay with the largest rate and rate change, then missing entries, so that R keeps
+# growing and the taps of sample 0 slide off the start of the window after about 12 symbols.
+DRIFT = [(True, 34560, 32767, 32767, 100)] + [(False, 0, 0, 0, 0)] * 17
+
+CASES = {"steady": STEADY, "drift": DRIFT}
 
 # COEF word read back at the end of the run
 READ_BACK_WORD = 77
@@ -65,6 +69,7 @@ def main():
     parser.add_argument("--taps", type=int, required=True)
     parser.add_argument("--model", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--case", choices=sorted(CASES), default="steady")
     args = parser.parse_args()
 
     model = load_model(args.model)
@@ -86,7 +91,8 @@ def main():
     feed_lines = []
     entry_lines = []
     expect_lines = []
-    for period in range(PERIODS):
+    entries = CASES[args.case]
+    for period in range(len(entries)):
         # a loud symbol and a quiet one alternate, so both saturation and small values show up
         scale = 32767 if period % 2 else 4000
         symbol = []
@@ -97,7 +103,7 @@ def main():
                 q = rng.randint(-scale, scale)
                 word |= model.pack(i, q) << (32 * lane_index)
             symbol.append(word)
-        present, delay, rate, change, doppler = ENTRIES[period]
+        present, delay, rate, change, doppler = entries[period]
         feed = model.feed_words(symbol, True)
         valid, data = entry_word(present, delay, rate, change, doppler)
         samples = lane.play(feed, valid, data)
@@ -112,7 +118,7 @@ def main():
     with open(os.path.join(args.out, "expect_end.txt"), "w") as handle:
         handle.write("flags %d\n" % lane.flags())
         handle.write("coef %016x\n" % coef[READ_BACK_WORD])
-        handle.write("periods %d\n" % PERIODS)
+        handle.write("periods %d\n" % len(entries))
 
 
 if __name__ == "__main__":

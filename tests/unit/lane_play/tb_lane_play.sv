@@ -4,7 +4,7 @@ module tb_lane_play;
   parameter int TAPS = 8;
 
   localparam int PERIOD      = 9864;
-  localparam int MAX_PERIODS = 16;
+  localparam int MAX_PERIODS = 32;
   localparam int FEED_DELAY  = 10;
   localparam int WRITES      = 512;
   localparam int READ_WORD   = 77;
