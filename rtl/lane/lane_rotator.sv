@@ -48,7 +48,7 @@ module lane_rotator (
     return rounded[15:0];
   endfunction
 
-  // quadrant
+  // quadrant and first directions
   // The angle runs one stage ahead of x and y, so every stage finds its two direction bits
   // in registers instead of behind the sign of an adder.
   logic signed [18:0] in_i;
