@@ -251,10 +251,11 @@ module top_axil (
     end
   end
 
-  // Core request. The toggle survives an axi reset, so a core access that is
-  // under way still completes and no new one starts before it has. It is
-  // cleared only while the core domain is held in reset as well.
-  assign launch = (state == ISSUE) && !refused && core_access && !core_down && !pending;
+  // Core request. Nothing is launched while the axi reset port is low. The
+  // toggle survives an axi reset, so a core access that is under way still
+  // completes and no new one starts before it has. It is cleared only while
+  // the core domain is held in reset as well.
+  assign launch = (state == ISSUE) && !refused && core_access && !core_down && !pending && rst_n_raw;
 
   always_ff @(posedge clk) begin
     if (rst) begin
