@@ -393,7 +393,7 @@ module tb_top;
         axil_read(16'h5008, dropped_data, dropped_resp);
       end
       begin
-        repeat (3) axi_edge();
+        do axi_edge(); while (dut.u_axil.state != dut.u_axil.WAIT_CORE);
         axi_rst_n = 1'b0;
         #1;
         if (arready || awready || wready || rvalid || bvalid) fail("AXI4-Lite handshake output high in reset");
