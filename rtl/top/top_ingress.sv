@@ -96,7 +96,9 @@ module top_ingress #(
     end
   end
 
-  // Feed window: beams being fed take no words until their reads are over
+  // Feed window. A beam being fed takes no words until its feed engine's
+  // last bank read, 270 cycles after the symbol start pulse, has passed the
+  // two-cycle write path. FEED_WINDOW must grow if the feed starts later.
   always_ff @(posedge clk) begin
     if (rst) begin
       window <= '0;
