@@ -1,4 +1,4 @@
-// Directed test of the top: registers, ingress, feed and output FIFOs over a stand-in lane
+// Directed test of the top over a stand-in lane
 `timescale 1ps/1ps
 module tb_top;
 
