@@ -1,0 +1,966 @@
+`timescale 1ns/1fs
+
+// Self-checking testbench of umnak_mod
+module umnak_tb;
+
+  localparam int PERIOD_CYCLES = 9864;
+  localparam int PERIOD_SAMPLES = 1096;
+  localparam int TRANSFORM_LIMIT = 5640;
+  localparam int START_DELAY = 16;
+  localparam int STREAM_DEPTH = 131072;
+  localparam int LANE_DEPTH = 65536;
+
+  // The bench counts symbol starts from the response to the CTRL.run write
+  // and treats each as seen this many cycles after its nominal cycle, which
+  // covers the bridge latency of that write.
+  localparam int START_MARGIN = 32;
+
+  // Output monitor tolerances, in samples, against an undisturbed lane
+  localparam int LAG_LIMIT = 12;
+  localparam int SETTLED_LAG = 3;
+
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] SCRATCH = 16'h0004;
+  localparam logic [15:0] CTRL = 16'h0010;
+  localparam logic [15:0] STATUS = 16'h0014;
+  localparam logic [15:0] POSITION = 16'h0018;
+  localparam logic [15:0] FIFO = 16'h001C;
+  localparam logic [15:0] LANES = 16'h0020;
+  localparam logic [15:0] BROADCAST = 16'h9000;
+  localparam logic [15:0] LSTATUS = 16'h000;
+  localparam logic [15:0] XFORM_LAST = 16'h004;
+  localparam logic [15:0] XFORM_MAX = 16'h008;
+  localparam logic [15:0] TWIDDLE = 16'h400;
+  localparam logic [15:0] COEF = 16'h800;
+
+  localparam logic [31:0] ID_VALUE = 32'h554D_0001;
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  localparam int STRICT = 0;
+  localparam int LOOSE = 1;
+
+  // Clocks and resets
+  logic core_clk;
+  logic axi_clk;
+  logic dac_clk [8];
+  logic core_rst_n;
+  logic axi_rst_n;
+  logic dac_rst_n [8];
+  bit   dac_reset_request [8];
+
+  real     period_ns;
+  longint  core_half_fs;
+  real     core_half_ns;
+  real     core_period_ns;
+  real     dac_half_ns [8];
+  real     dac_phase_ns [8];
+  bit      dac_stop [8];
+  bit      clocks_on;
+
+  // Stream
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [127:0] s_axis_tdata;
+  logic [2:0]   s_axis_tdest;
+  logic         s_axis_tuser;
+  logic         s_axis_tlast;
+
+  // Register port
+  logic        s_axil_awvalid;
+  logic        s_axil_awready;
+  logic [15:0] s_axil_awaddr;
+  logic        s_axil_wvalid;
+  logic        s_axil_wready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_arvalid;
+  logic        s_axil_arready;
+  logic [15:0] s_axil_araddr;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+
+  // Converter ports
+  logic [31:0] dac_data [8];
+  logic        dac_valid [8];
+
+  logic [47:0] scan_out;
+
+  // Run state
+  string  test;
+  string  case_name;
+  string  case_dir;
+  int     errors;
+  bit     finished;
+  bit     watchdog_on;
+  real    watchdog_ns;
+  logic [31:0] params [8];
+  int     periods;
+  logic [31:0] twiddle [256];
+  logic [63:0] coef [8][128];
+
+  int     core_cycle;
+  int     run_cycle;
+  bit     run_on;
+  int     starts;
+
+  // Output monitors, one per lane
+  logic [31:0] expected [8][LANE_DEPTH];
+  int     sample_count [8];
+  int     sample_index [8];
+  int     delivered [8];
+  int     monitor_mode [8];
+  int     reference_lane [8];
+  int     tail_budget [8];
+  bit     accepting [8];
+  bit     settled [8];
+  bit     monitor_armed [8];
+  int     reset_edges [8];
+  int     mismatches [8];
+  int     window_count [8];
+  bit     window_on;
+
+  umnak_mod dut (
+    .core_clk       (core_clk),
+    .axi_clk        (axi_clk),
+    .dac_clk0       (dac_clk[0]),
+    .dac_clk1       (dac_clk[1]),
+    .dac_clk2       (dac_clk[2]),
+    .dac_clk3       (dac_clk[3]),
+    .dac_clk4       (dac_clk[4]),
+    .dac_clk5       (dac_clk[5]),
+    .dac_clk6       (dac_clk[6]),
+    .dac_clk7       (dac_clk[7]),
+    .core_rst_n     (core_rst_n),
+    .axi_rst_n      (axi_rst_n),
+    .dac_rst_n0     (dac_rst_n[0]),
+    .dac_rst_n1     (dac_rst_n[1]),
+    .dac_rst_n2     (dac_rst_n[2]),
+    .dac_rst_n3     (dac_rst_n[3]),
+    .dac_rst_n4     (dac_rst_n[4]),
+    .dac_rst_n5     (dac_rst_n[5]),
+    .dac_rst_n6     (dac_rst_n[6]),
+    .dac_rst_n7     (dac_rst_n[7]),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tdest   (s_axis_tdest),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .dac_data0      (dac_data[0]),
+    .dac_data1      (dac_data[1]),
+    .dac_data2      (dac_data[2]),
+    .dac_data3      (dac_data[3]),
+    .dac_data4      (dac_data[4]),
+    .dac_data5      (dac_data[5]),
+    .dac_data6      (dac_data[6]),
+    .dac_data7      (dac_data[7]),
+    .dac_valid0     (dac_valid[0]),
+    .dac_valid1     (dac_valid[1]),
+    .dac_valid2     (dac_valid[2]),
+    .dac_valid3     (dac_valid[3]),
+    .dac_valid4     (dac_valid[4]),
+    .dac_valid5     (dac_valid[5]),
+    .dac_valid6     (dac_valid[6]),
+    .dac_valid7     (dac_valid[7]),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (48'd0),
+    .scan_out       (scan_out)
+  );
+
+  axis_source #(.DEPTH(STREAM_DEPTH)) u_source (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .starts (starts),
+    .tvalid (s_axis_tvalid),
+    .tready (s_axis_tready),
+    .tdata  (s_axis_tdata),
+    .tdest  (s_axis_tdest),
+    .tuser  (s_axis_tuser),
+    .tlast  (s_axis_tlast)
+  );
+
+  axil_master u_axil (
+    .clk     (axi_clk),
+    .rst_n   (axi_rst_n),
+    .awvalid (s_axil_awvalid),
+    .awready (s_axil_awready),
+    .awaddr  (s_axil_awaddr),
+    .wvalid  (s_axil_wvalid),
+    .wready  (s_axil_wready),
+    .wdata   (s_axil_wdata),
+    .wstrb   (s_axil_wstrb),
+    .bvalid  (s_axil_bvalid),
+    .bready  (s_axil_bready),
+    .bresp   (s_axil_bresp),
+    .arvalid (s_axil_arvalid),
+    .arready (s_axil_arready),
+    .araddr  (s_axil_araddr),
+    .rvalid  (s_axil_rvalid),
+    .rready  (s_axil_rready),
+    .rdata   (s_axil_rdata),
+    .rresp   (s_axil_rresp)
+  );
+
+  // Core and AXI clocks from one process, so their rising edges coincide
+  initial begin : core_and_axi_clock
+    longint step;
+
+    core_clk = 0;
+    axi_clk = 0;
+    step = 0;
+    wait (clocks_on);
+    forever begin
+      #(core_half_ns);
+      step++;
+      core_clk = step[0];
+      axi_clk = step[1] ^ step[0];
+    end
+  end
+
+  // Converter clocks. A stopped clock finishes its high phase and stays low.
+  for (genvar n = 0; n < 8; n++) begin : converter_clock
+    initial begin
+      dac_clk[n] = 0;
+      wait (clocks_on);
+      #(dac_phase_ns[n]);
+      forever begin
+        if (dac_stop[n] && !dac_clk[n])
+          wait (!dac_stop[n]);
+        #(dac_half_ns[n]);
+        dac_clk[n] = ~dac_clk[n];
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    core_cycle++;
+    if (run_on && core_cycle == start_cycle(starts) + START_MARGIN)
+      starts++;
+  end
+
+  // Converter resets change on their own falling edge
+  for (genvar n = 0; n < 8; n++) begin : converter_reset
+    always @(negedge dac_clk[n])
+      dac_rst_n[n] = !dac_reset_request[n];
+  end
+
+  // Converter port checks
+  for (genvar n = 0; n < 8; n++) begin : converter_monitor
+    always @(negedge dac_clk[n])
+      check_sample(n, dac_valid[n], dac_data[n]);
+  end
+
+  // Messages
+
+  task automatic fail(input string text);
+    errors++;
+    if (!finished && errors <= 60)
+      $display("ERROR %0.1f ns: %s", $realtime, text);
+  endtask
+
+  function automatic int start_cycle(input int k);
+    return run_cycle + START_DELAY + k * PERIOD_CYCLES;
+  endfunction
+
+  function automatic logic [15:0] lane_base(input int n);
+    return 16'h1000 * 16'(n + 1);
+  endfunction
+
+  task automatic wait_cycle(input int cycle);
+    while (core_cycle < cycle)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // Monitor step
+
+  task automatic check_sample(input int n, input logic valid, input logic [31:0] data);
+    int reference;
+    int low;
+    int high;
+    int found;
+
+    if (!monitor_armed[n])
+      return;
+
+    // A converter reset acts through its synchronizer and stretcher, so the
+    // port is judged from the fifth falling edge after it is asserted.
+    if (!dac_rst_n[n]) begin
+      reset_edges[n]++;
+      if (reset_edges[n] < 5)
+        return;
+    end else begin
+      reset_edges[n] = 0;
+    end
+
+    if (window_on && valid)
+      window_count[n]++;
+
+    if (!valid) begin
+      if (data !== 32'd0)
+        fail($sformatf("lane %0d: dac_data 0x%08h with dac_valid low", n, data));
+      return;
+    end
+
+    delivered[n]++;
+    if (!dac_rst_n[n]) begin
+      fail($sformatf("lane %0d: dac_valid high while dac_rst_n%0d is low", n, n));
+      return;
+    end
+
+    if (!accepting[n]) begin
+      if (tail_budget[n] == 0) begin
+        fail($sformatf("lane %0d: sample 0x%08h while no run is playing", n, data));
+        return;
+      end
+      tail_budget[n]--;
+    end
+
+    if (monitor_mode[n] == STRICT || !accepting[n]) begin
+      if (sample_index[n] >= sample_count[n]) begin
+        fail($sformatf("lane %0d: extra sample 0x%08h after all %0d expected", n, data, sample_count[n]));
+        return;
+      end
+      if (data !== expected[n][sample_index[n]]) begin
+        mismatches[n]++;
+        if (mismatches[n] <= 5)
+          fail($sformatf("lane %0d: sample %0d is 0x%08h, expected 0x%08h",
+                         n, sample_index[n], data, expected[n][sample_index[n]]));
+        else
+          errors++;
+      end
+      sample_index[n]++;
+      return;
+    end
+
+    // Loose mode: samples may be lost, never repeated, and each must come
+    // near the place an undisturbed lane has reached.
+    reference = sample_index[reference_lane[n]];
+    low = reference - LAG_LIMIT;
+    if (low < sample_index[n])
+      low = sample_index[n];
+    high = reference + LAG_LIMIT;
+    if (high > sample_count[n] - 1)
+      high = sample_count[n] - 1;
+    found = -1;
+    for (int k = low; k <= high; k++)
+      if (expected[n][k] === data) begin
+        found = k;
+        break;
+      end
+    if (found < 0) begin
+      mismatches[n]++;
+      if (mismatches[n] <= 5)
+        fail($sformatf("lane %0d: sample 0x%08h is none of samples %0d to %0d (lane %0d is at %0d)",
+                       n, data, low, high, reference_lane[n], reference));
+      else
+        errors++;
+      return;
+    end
+    if (settled[n] && (found - reference > SETTLED_LAG || reference - found > SETTLED_LAG))
+      fail($sformatf("lane %0d: sample %0d comes while lane %0d gives %0d, fill not back at its start level",
+                     n, found, reference_lane[n], reference));
+    sample_index[n] = found + 1;
+  endtask
+
+  task automatic monitors_restart();
+    for (int n = 0; n < 8; n++) begin
+      sample_index[n] = 0;
+      tail_budget[n] = 0;
+      accepting[n] = 1;
+    end
+  endtask
+
+  // Case files
+
+  task automatic open_check(input string path, output bit ok);
+    int fd;
+
+    fd = $fopen(path, "r");
+    ok = (fd != 0);
+    if (ok)
+      $fclose(fd);
+    else
+      fail($sformatf("cannot open %s", path));
+  endtask
+
+  // Line counts are checked through a top bit that $readmemh clears on
+  // every line it fills.
+  logic [32:0] file_words [LANE_DEPTH + 1];
+  logic [64:0] file_long_words [129];
+
+  task automatic load_words32(input string path, input int lines, output bit ok);
+    open_check(path, ok);
+    if (!ok)
+      return;
+    for (int i = 0; i <= lines; i++)
+      file_words[i] = {1'b1, 32'd0};
+    $readmemh(path, file_words);
+    for (int i = 0; i < lines; i++)
+      if (file_words[i][32]) begin
+        fail($sformatf("%s has %0d lines, expected %0d", path, i, lines));
+        ok = 0;
+        return;
+      end
+    if (!file_words[lines][32]) begin
+      fail($sformatf("%s has more than %0d lines", path, lines));
+      ok = 0;
+    end
+  endtask
+
+  task automatic load_words64(input string path, input int lines, output bit ok);
+    open_check(path, ok);
+    if (!ok)
+      return;
+    for (int i = 0; i <= lines; i++)
+      file_long_words[i] = {1'b1, 64'd0};
+    $readmemh(path, file_long_words);
+    for (int i = 0; i < lines; i++)
+      if (file_long_words[i][64]) begin
+        fail($sformatf("%s has %0d lines, expected %0d", path, i, lines));
+        ok = 0;
+        return;
+      end
+    if (!file_long_words[lines][64]) begin
+      fail($sformatf("%s has more than %0d lines", path, lines));
+      ok = 0;
+    end
+  endtask
+
+  task automatic load_case(output bit ok);
+    case_dir = {"tests/cases/", case_name};
+    load_words32({case_dir, "/params.hex"}, 8, ok);
+    if (!ok)
+      return;
+    foreach (params[i])
+      params[i] = file_words[i][31:0];
+    periods = int'(params[0]);
+    if (periods < 1 || periods * PERIOD_SAMPLES >= LANE_DEPTH) begin
+      fail($sformatf("%s: %0d periods is out of range", case_dir, periods));
+      ok = 0;
+      return;
+    end
+
+    u_source.load({case_dir, "/stream.hex"}, int'(params[1]));
+    if (u_source.count != int'(params[1])) begin
+      ok = 0;
+      return;
+    end
+
+    load_words32({case_dir, "/twiddle.hex"}, 256, ok);
+    if (!ok)
+      return;
+    foreach (twiddle[i])
+      twiddle[i] = file_words[i][31:0];
+
+    for (int n = 0; n < 8; n++) begin
+      load_words64($sformatf("%s/coef%0d.hex", case_dir, n), 128, ok);
+      if (!ok)
+        return;
+      for (int w = 0; w < 128; w++)
+        coef[n][w] = file_long_words[w][63:0];
+
+      load_words32($sformatf("%s/lane%0d.hex", case_dir, n), periods * PERIOD_SAMPLES, ok);
+      if (!ok)
+        return;
+      for (int i = 0; i < periods * PERIOD_SAMPLES; i++)
+        expected[n][i] = file_words[i][31:0];
+      sample_count[n] = periods * PERIOD_SAMPLES;
+    end
+
+    $display("case %s: %0d periods, %0d beats, %0d before run, TAPS %0d",
+             case_name, periods, params[1], params[2], params[6]);
+  endtask
+
+  // Resets
+
+  task automatic power_on();
+    core_rst_n = 0;
+    axi_rst_n = 0;
+    foreach (dac_rst_n[n]) begin
+      dac_rst_n[n] = 0;
+      dac_reset_request[n] = 1;
+    end
+    clocks_on = 1;
+
+    // Six converter periods low, so every domain sees its reset act
+    wait_cycles(6 * 9);
+    fork
+      begin
+        @(negedge core_clk);
+        core_rst_n = 1;
+      end
+      begin
+        @(negedge axi_clk);
+        #(core_half_ns);
+        axi_rst_n = 1;
+      end
+    join_none
+    foreach (dac_reset_request[n])
+      dac_reset_request[n] = 0;
+    wait_cycles(20);
+    foreach (monitor_armed[n])
+      monitor_armed[n] = 1;
+
+    // Wait out the stretched resets before the first access
+    wait_cycles(64);
+  endtask
+
+  // Tables
+
+  task automatic load_tables();
+    for (int k = 0; k < 256; k++)
+      u_axil.write(BROADCAST + TWIDDLE + 16'(4 * k), twiddle[k]);
+    for (int n = 0; n < 8; n++)
+      for (int w = 0; w < 128; w++) begin
+        u_axil.write(lane_base(n) + COEF + 16'(8 * w), coef[n][w][31:0]);
+        u_axil.write(lane_base(n) + COEF + 16'(8 * w + 4), coef[n][w][63:32]);
+      end
+  endtask
+
+  // Run control
+
+  task automatic start_run();
+    int deadline;
+
+    monitors_restart();
+    u_source.restart();
+    deadline = core_cycle + 200000;
+    while (u_source.accepted < int'(params[2]) && core_cycle < deadline)
+      @(negedge core_clk);
+    if (u_source.accepted < int'(params[2]))
+      fail($sformatf("only %0d of %0d beats taken before the run", u_source.accepted, params[2]));
+    u_axil.write(CTRL, 32'd1);
+    @(negedge core_clk);
+    starts = 0;
+    run_cycle = core_cycle;
+    run_on = 1;
+  endtask
+
+  task automatic stop_run();
+    wait_cycle(start_cycle(periods - 1) + 100);
+    u_axil.write(CTRL, 32'd0);
+    run_on = 0;
+    if (core_cycle > start_cycle(periods) - 200)
+      fail("CTRL.run was cleared too late to end the run on time");
+    u_axil.check(POSITION, 32'd0, 32'hFFFF_FFFF, "POSITION after the run");
+  endtask
+
+  // Let the last period play out and check that nothing follows it
+  task automatic drain();
+    int deadline;
+    bit done;
+
+    deadline = start_cycle(periods) + 2 * PERIOD_CYCLES;
+    done = 0;
+    while (!done && core_cycle < deadline) begin
+      wait_cycles(100);
+      done = 1;
+      foreach (sample_index[n])
+        if (sample_index[n] < sample_count[n])
+          done = 0;
+    end
+    wait_cycles(100 * 9);
+    foreach (sample_index[n])
+      if (sample_index[n] != sample_count[n])
+        fail($sformatf("lane %0d: %0d of %0d samples came out", n, sample_index[n], sample_count[n]));
+    foreach (accepting[n])
+      accepting[n] = 0;
+  endtask
+
+  // POSITION in the middle of every period
+  task automatic watch_position();
+    logic [31:0] value;
+    logic [31:0] expect_value;
+
+    for (int k = 0; k < periods; k++) begin
+      wait_cycle(start_cycle(k) + 3000);
+      if (!run_on)
+        return;
+      expect_value = (32'(k / 14) << 16) | 32'(k % 14);
+      u_axil.read(POSITION, value);
+      if (core_cycle < start_cycle(k + 1) - 64 && (value & 32'hFFFF_000F) !== expect_value)
+        fail($sformatf("POSITION in period %0d reads 0x%08h, expected 0x%08h", k, value, expect_value));
+    end
+  endtask
+
+  // Registers at the end of a run
+
+  task automatic check_flags(input logic [31:0] fifo_mask = 32'hFFFF_FFFF);
+    logic [31:0] lanes;
+
+    // Every FIFO runs empty once its lane stops after the last period, so its
+    // underflow flag is set at the end of every run.
+    u_axil.check(STATUS, params[3], 32'hFFFF_FFFF, "STATUS");
+    u_axil.check(LANES, params[4], 32'hFFFF_FFFF, "LANES");
+    u_axil.check(FIFO, params[5] | 32'h0000_FF00, fifo_mask, "FIFO");
+
+    lanes = params[4];
+    for (int n = 0; n < 8; n++)
+      u_axil.check(lane_base(n) + LSTATUS, {30'd0, lanes[8 + n], lanes[n]}, 32'h3,
+                   $sformatf("lane %0d LSTATUS", n));
+  endtask
+
+  task automatic check_transform(output int largest);
+    logic [31:0] last;
+    logic [31:0] most;
+
+    largest = 0;
+    for (int n = 0; n < 8; n++) begin
+      u_axil.read(lane_base(n) + XFORM_MAX, most);
+      u_axil.read(lane_base(n) + XFORM_LAST, last);
+      if (most == 0 || most > TRANSFORM_LIMIT)
+        fail($sformatf("lane %0d: XFORM_MAX is %0d, expected 1 to %0d", n, most, TRANSFORM_LIMIT));
+      if (last == 0 || last > most)
+        fail($sformatf("lane %0d: XFORM_LAST is %0d with XFORM_MAX %0d", n, last, most));
+      if (int'(most) > largest)
+        largest = int'(most);
+    end
+    $display("largest XFORM_MAX %0d cycles", largest);
+  endtask
+
+  task automatic clear_flags();
+    u_axil.write(STATUS, 32'hFFFF_FFFF);
+    u_axil.write(FIFO, 32'hFFFF_FFFF);
+    for (int n = 0; n < 8; n++) begin
+      u_axil.write(lane_base(n) + LSTATUS, 32'h3);
+      u_axil.write(lane_base(n) + XFORM_MAX, 32'd0);
+    end
+    u_axil.check(STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS after clearing");
+    u_axil.check(FIFO, 32'd0, 32'hFFFF_FFFF, "FIFO after clearing");
+    u_axil.check(LANES, 32'd0, 32'hFFFF_FFFF, "LANES after clearing");
+    for (int n = 0; n < 8; n++)
+      u_axil.check(lane_base(n) + XFORM_MAX, 32'd0, 32'hFFFF_FFFF, $sformatf("lane %0d XFORM_MAX after clearing", n));
+  endtask
+
+  // Plain run of a case
+  task automatic play_case(input logic [31:0] fifo_mask = 32'hFFFF_FFFF);
+    int largest;
+
+    load_tables();
+    start_run();
+    fork
+      watch_position();
+    join_none
+    stop_run();
+    drain();
+    check_flags(fifo_mask);
+    check_transform(largest);
+    clear_flags();
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    int largest;
+    int window_start;
+    int window_periods;
+    real cycles;
+    real most;
+
+    load_tables();
+    start_run();
+    fork
+      watch_position();
+    join_none
+
+    // Whole periods from symbol start 1 to the last one
+    window_periods = periods - 2;
+    window_start = start_cycle(1) + 500;
+    wait_cycle(window_start);
+    window_on = 1;
+    wait_cycle(window_start + window_periods * PERIOD_CYCLES);
+    window_on = 0;
+
+    stop_run();
+    drain();
+    check_flags();
+    check_transform(largest);
+    clear_flags();
+
+    most = 0.0;
+    for (int n = 0; n < 8; n++) begin
+      cycles = (window_count[n] == 0) ? 1.0e9 : real'(window_periods * PERIOD_CYCLES) / real'(window_count[n]);
+      $display("lane %0d: %0d samples in %0d cycles", n, window_count[n], window_periods * PERIOD_CYCLES);
+      if (cycles > most)
+        most = cycles;
+    end
+    if (most != 9.0)
+      fail($sformatf("a lane gives a sample every %0g core cycles, expected 9", most));
+    $display("FIGURE sample_cycles %0g", most);
+    $display("FIGURE transform_cycles %0d", largest);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    logic [63:0] word_a;
+    logic [63:0] word_b;
+    logic [15:0] unmapped [12];
+    int largest;
+
+    unmapped = '{16'h0008, 16'h000C, 16'h0024, 16'h00FC, 16'h0100, 16'h0FFC,
+                 16'h100C, 16'h13FC, 16'h1C00, 16'h8FFC, 16'hA000, 16'hFFFC};
+
+    // Identity and scratch
+    u_axil.check(ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    u_axil.check(SCRATCH, 32'd0, 32'hFFFF_FFFF, "SCRATCH after reset");
+    for (int i = 0; i < 32; i++) begin
+      u_axil.write(SCRATCH, 32'h1 << i);
+      u_axil.check(SCRATCH, 32'h1 << i, 32'hFFFF_FFFF, "SCRATCH");
+    end
+    u_axil.write(SCRATCH, 32'hA5A5_5A5A);
+    u_axil.check(SCRATCH, 32'hA5A5_5A5A, 32'hFFFF_FFFF, "SCRATCH");
+    u_axil.write(SCRATCH, 32'h5A5A_A5A5);
+    u_axil.check(SCRATCH, 32'h5A5A_A5A5, 32'hFFFF_FFFF, "SCRATCH");
+    u_axil.write(ID, 32'h0);
+    u_axil.check(ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+
+    // Partial strobes end with SLVERR and change nothing
+    u_axil.write(SCRATCH, 32'h1234_5678);
+    for (int strobe = 0; strobe < 15; strobe++)
+      u_axil.write(SCRATCH, 32'hFFFF_FFFF, 4'(strobe), SLVERR);
+    u_axil.check(SCRATCH, 32'h1234_5678, 32'hFFFF_FFFF, "SCRATCH after partial writes");
+    u_axil.write(CTRL, 32'h1, 4'h1, SLVERR);
+    u_axil.write(CTRL, 32'h1, 4'hE, SLVERR);
+    u_axil.check(CTRL, 32'd0, 32'h1, "CTRL after partial writes");
+    u_axil.write(lane_base(4) + TWIDDLE + 16'h20, 32'h1111_2222);
+    u_axil.write(lane_base(4) + TWIDDLE + 16'h20, 32'h3333_4444, 4'h7, SLVERR);
+    u_axil.check(lane_base(4) + TWIDDLE + 16'h20, 32'h1111_2222, 32'hFFFF_FFFF, "TWIDDLE after a partial write");
+
+    // Unmapped addresses read zero and ignore writes
+    foreach (unmapped[i]) begin
+      u_axil.write(unmapped[i], 32'hDEAD_BEEF);
+      u_axil.check(unmapped[i], 32'd0, 32'hFFFF_FFFF, "unmapped address");
+    end
+    u_axil.check(SCRATCH, 32'h1234_5678, 32'hFFFF_FFFF, "SCRATCH after unmapped writes");
+    u_axil.check(ID, ID_VALUE, 32'hFFFF_FFFF, "ID after unmapped writes");
+
+    // The broadcast window takes no reads
+    u_axil.read(BROADCAST, value, SLVERR);
+    u_axil.read(BROADCAST + TWIDDLE + 16'h10, value, SLVERR);
+    u_axil.read(BROADCAST + COEF + 16'h8, value, SLVERR);
+    u_axil.read(16'h9FFC, value, SLVERR);
+
+    // Write and read offered in the same cycle: the write goes first
+    u_axil.write_and_read(SCRATCH, 32'hCAFE_F00D, SCRATCH, read_data, write_resp, read_resp);
+    if (write_resp !== OKAY || read_resp !== OKAY || read_data !== 32'hCAFE_F00D)
+      fail($sformatf("write and read together: responses %0d and %0d, read 0x%08h, expected 0x%08h",
+                     write_resp, read_resp, read_data, 32'hCAFE_F00D));
+    u_axil.write_and_read(lane_base(2) + TWIDDLE + 16'h44, 32'h0BAD_CAFE, lane_base(2) + TWIDDLE + 16'h44,
+                          read_data, write_resp, read_resp);
+    if (write_resp !== OKAY || read_resp !== OKAY || read_data !== 32'h0BAD_CAFE)
+      fail($sformatf("lane write and read together: responses %0d and %0d, read 0x%08h, expected 0x%08h",
+                     write_resp, read_resp, read_data, 32'h0BAD_CAFE));
+
+    // Twiddles per lane and through the broadcast window
+    for (int n = 0; n < 8; n++)
+      u_axil.write(lane_base(n) + TWIDDLE + 16'(4 * (7 * n + 3)), 32'h0101_0101 * 32'(n + 1) ^ 32'h8000_0000);
+    for (int n = 0; n < 8; n++)
+      u_axil.check(lane_base(n) + TWIDDLE + 16'(4 * (7 * n + 3)), 32'h0101_0101 * 32'(n + 1) ^ 32'h8000_0000,
+                   32'hFFFF_FFFF, $sformatf("lane %0d TWIDDLE", n));
+    u_axil.write(BROADCAST + TWIDDLE + 16'h3FC, 32'h7654_3210);
+    for (int n = 0; n < 8; n++)
+      u_axil.check(lane_base(n) + TWIDDLE + 16'h3FC, 32'h7654_3210, 32'hFFFF_FFFF,
+                   $sformatf("lane %0d TWIDDLE after a broadcast", n));
+
+    // A low COEF half waits in the lane for the next high half, of any word
+    word_a = 64'h0123_4567_89AB_CDEF;
+    word_b = 64'hFEDC_BA98_7654_3210;
+    u_axil.write(lane_base(3) + COEF + 16'(8 * 10), word_a[31:0]);
+    u_axil.write(lane_base(3) + COEF + 16'(8 * 10 + 4), word_a[63:32]);
+    u_axil.write(lane_base(3) + COEF + 16'(8 * 20), word_b[31:0]);
+    u_axil.write(lane_base(3) + COEF + 16'(8 * 20 + 4), word_b[63:32]);
+    u_axil.write(lane_base(3) + COEF + 16'(8 * 10), 32'h5555_AAAA);
+    u_axil.check(lane_base(3) + COEF + 16'(8 * 10), word_a[31:0], 32'hFFFF_FFFF, "COEF low half while held");
+    u_axil.write(lane_base(3) + COEF + 16'(8 * 20 + 4), 32'h3C3C_C3C3);
+    u_axil.check(lane_base(3) + COEF + 16'(8 * 10), word_a[31:0], 32'hFFFF_FFFF, "COEF word 10 low half");
+    u_axil.check(lane_base(3) + COEF + 16'(8 * 10 + 4), word_a[63:32], 32'hFFFF_FFFF, "COEF word 10 high half");
+    u_axil.check(lane_base(3) + COEF + 16'(8 * 20), 32'h5555_AAAA, 32'hFFFF_FFFF, "COEF word 20 low half");
+    u_axil.check(lane_base(3) + COEF + 16'(8 * 20 + 4), 32'h3C3C_C3C3, 32'hFFFF_FFFF, "COEF word 20 high half");
+
+    // A run with no stream: every beam underruns, slot 0 has no header, and
+    // every lane plays zeros
+    periods = 2;
+    for (int n = 0; n < 8; n++) begin
+      for (int i = 0; i < periods * PERIOD_SAMPLES; i++)
+        expected[n][i] = 32'd0;
+      sample_count[n] = periods * PERIOD_SAMPLES;
+    end
+    u_axil.check(POSITION, 32'd0, 32'hFFFF_FFFF, "POSITION before the run");
+    u_axil.write(CTRL, 32'd1);
+    @(negedge core_clk);
+    starts = 0;
+    run_cycle = core_cycle;
+    run_on = 1;
+    monitors_restart();
+    u_axil.check(CTRL, 32'd1, 32'h1, "CTRL");
+    wait_cycle(start_cycle(0) + 3000);
+    u_axil.check(POSITION, 32'd0, 32'hFFFF_000F, "POSITION in period 0");
+    wait_cycle(start_cycle(1) + 3000);
+    u_axil.check(POSITION, 32'd1, 32'hFFFF_000F, "POSITION in period 1");
+    u_axil.check(STATUS, 32'h0001_00FF, 32'hFFFF_FFFF, "STATUS while running");
+    u_axil.write(CTRL, 32'd0);
+    run_on = 0;
+    u_axil.check(CTRL, 32'd0, 32'h1, "CTRL");
+    u_axil.check(POSITION, 32'd0, 32'hFFFF_FFFF, "POSITION after the run");
+    drain();
+
+    u_axil.check(FIFO, 32'h0000_FF00, 32'hFFFF_FFFF, "FIFO at the end");
+    u_axil.check(LANES, 32'd0, 32'hFFFF_FFFF, "LANES with no anchored pointer");
+    check_transform(largest);
+
+    // Write one to clear
+    u_axil.write(STATUS, 32'h0000_0001);
+    u_axil.check(STATUS, 32'h0001_00FE, 32'hFFFF_FFFF, "STATUS after clearing bit 0");
+    u_axil.write(STATUS, 32'h0001_0000);
+    u_axil.check(STATUS, 32'h0000_00FE, 32'hFFFF_FFFF, "STATUS after clearing bit 16");
+    u_axil.write(STATUS, 32'h0000_0000);
+    u_axil.write(STATUS, 32'h0002_FF00);
+    u_axil.check(STATUS, 32'h0000_00FE, 32'hFFFF_FFFF, "STATUS after clearing bits not set");
+    u_axil.write(STATUS, 32'h0000_0080);
+    u_axil.check(STATUS, 32'h0000_007E, 32'hFFFF_FFFF, "STATUS after clearing bit 7");
+    u_axil.write(FIFO, 32'h0000_0100);
+    u_axil.check(FIFO, 32'h0000_FE00, 32'hFFFF_FFFF, "FIFO after clearing bit 8");
+    u_axil.write(FIFO, 32'h0000_00FF);
+    u_axil.check(FIFO, 32'h0000_FE00, 32'hFFFF_FFFF, "FIFO after clearing bits not set");
+    u_axil.write(lane_base(6) + XFORM_MAX, 32'hFFFF_FFFF);
+    u_axil.check(lane_base(6) + XFORM_MAX, 32'd0, 32'hFFFF_FFFF, "lane 6 XFORM_MAX after a write");
+    u_axil.read(lane_base(5) + XFORM_MAX, value);
+    if (value == 0)
+      fail("lane 5 XFORM_MAX cleared by a write to lane 6");
+    u_axil.write(STATUS, 32'hFFFF_FFFF);
+    u_axil.write(FIFO, 32'hFFFF_FFFF);
+    u_axil.check(STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS after clearing");
+    u_axil.check(FIFO, 32'd0, 32'hFFFF_FFFF, "FIFO after clearing");
+    u_axil.check(SCRATCH, 32'hCAFE_F00D, 32'hFFFF_FFFF, "SCRATCH at the end");
+  endtask
+
+  // Setup
+
+  initial begin : main
+    bit ok;
+
+    errors = 0;
+    finished = 0;
+    watchdog_on = 0;
+    core_cycle = 0;
+    run_cycle = 0;
+    run_on = 0;
+    starts = 0;
+    window_on = 0;
+    clocks_on = 0;
+    core_rst_n = 0;
+    axi_rst_n = 0;
+    foreach (dac_rst_n[n]) begin
+      dac_rst_n[n] = 0;
+      dac_stop[n] = 0;
+      sample_count[n] = 0;
+      sample_index[n] = 0;
+      delivered[n] = 0;
+      monitor_mode[n] = STRICT;
+      reference_lane[n] = (n + 1) % 8;
+      tail_budget[n] = 0;
+      accepting[n] = 0;
+      settled[n] = 0;
+      monitor_armed[n] = 0;
+      reset_edges[n] = 0;
+      mismatches[n] = 0;
+      window_count[n] = 0;
+    end
+
+    period_ns = 0.9042;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    case (test)
+      "workload", "underrun", "header_late", "delay_clamp", "framing":
+        case_name = test;
+      default:
+        case_name = "short";
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+
+    // Every clock is a whole number of femtoseconds, so they stay locked
+    core_half_fs = longint'($floor(period_ns * 5.0e5 + 0.5));
+    core_half_ns = real'(core_half_fs) / 1.0e6;
+    core_period_ns = 2.0 * core_half_ns;
+    for (int n = 0; n < 8; n++) begin
+      dac_half_ns[n] = real'(9 * core_half_fs) / 1.0e6;
+      dac_phase_ns[n] = real'(64'(2 * n) * core_half_fs + 64'(n + 1) * core_half_fs / 11) / 1.0e6;
+    end
+    u_axil.drive_delay_ns = core_half_ns;
+    u_axil.sample_delay_ns = core_half_ns / 2.0;
+    u_source.sample_delay_ns = core_half_ns / 2.0;
+    $display("test %s, core_clk period %0d fs", test, 2 * core_half_fs);
+
+    ok = 1;
+    if (test != "registers")
+      load_case(ok);
+
+    watchdog_ns = core_period_ns * real'((periods + 30) * PERIOD_CYCLES);
+    watchdog_on = 1;
+    if (ok) begin
+      power_on();
+      case (test)
+        "workload": test_workload();
+        "underrun", "header_late", "delay_clamp", "framing": play_case();
+        "registers": test_registers();
+        default: fail($sformatf("unknown test %s", test));
+      endcase
+    end
+    finish_run();
+  end
+
+  initial begin : watchdog
+    wait (watchdog_on);
+    #(watchdog_ns);
+    fail("watchdog: the run did not finish in time");
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    errors += u_axil.errors + u_source.errors;
+    finished = 1;
+    u_axil.quiet = 1;
+    u_source.quiet = 1;
+    $display("%0d errors, %0d register accesses, %0d beats taken", errors, u_axil.accesses, u_source.accepted);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+endmodule
