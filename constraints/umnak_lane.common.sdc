@@ -23,7 +23,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # period inside the lane, so the outside keeps 70%.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
-set port_delay [expr {0.7 * $core_period}]
+set port_delay [expr {ceil(0.7 * $core_period)}]
 set lane_inputs [all_inputs -no_clocks]
 set lane_outputs [all_outputs]
 set_input_delay {*}$core_outside -max $port_delay $lane_inputs

@@ -7,7 +7,7 @@ set_clock_uncertainty -setup 27.2 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Scan off
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
+# Scan is off in functional mode, with its enable and test mode held low.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 source [file join [file dirname [info script]] umnak_lane.common.sdc]

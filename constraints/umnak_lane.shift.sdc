@@ -6,8 +6,8 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 300 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Shifting
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports scan_mode]
+# Scan shifting
+# Shift mode holds the scan enable and test mode high.
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
 source [file join [file dirname [info script]] umnak_lane.common.sdc]

@@ -38,12 +38,18 @@ set_output_delay {*}$axi_outside -max 994 $control_outputs
 set_output_delay {*}$axi_outside -min 0 $control_outputs
 
 # Converter ports
-# The converter's clock is not balanced with ours, so these count from
-# dac_clkN at its pin and take no reference register.
+# In functional mode the converter's clock is not balanced with ours, so these
+# count from dac_clkN at its pin and take no reference register. In shift mode
+# the tester drives every clock and they count from the registers.
 foreach n {0 1 2 3 4 5 6 7} {
+  if {$converter_from_pin} {
+    set converter_outside [list -clock dac_clk$n]
+  } else {
+    set converter_outside [at_mean_arrival dac_clk$n]
+  }
   set converter_outputs [get_ports "dac_data$n* dac_valid$n"]
-  set_output_delay -clock dac_clk$n -max 3660 $converter_outputs
-  set_output_delay -clock dac_clk$n -min 0 $converter_outputs
+  set_output_delay {*}$converter_outside -max 3660 $converter_outputs
+  set_output_delay {*}$converter_outside -min 0 $converter_outputs
 }
 
 # Scan ports
@@ -67,11 +73,12 @@ set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[39]}]
 
 set dac_scan_delay [expr {0.2 * $dac_period}]
 foreach n {0 1 2 3 4 5 6 7} {
+  set dac_outside [at_mean_arrival dac_clk$n]
   set chain [expr {40 + $n}]
-  set_input_delay -clock dac_clk$n -max $dac_scan_delay [get_ports "scan_in\[$chain\]"]
-  set_input_delay -clock dac_clk$n -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay -clock dac_clk$n -max $dac_scan_delay [get_ports "scan_out\[$chain\]"]
-  set_output_delay -clock dac_clk$n -min 0 [get_ports "scan_out\[$chain\]"]
+  set_input_delay {*}$dac_outside -max $dac_scan_delay [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$dac_outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$dac_outside -max $dac_scan_delay [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$dac_outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # scan_en and scan_mode are held by case analysis in both modes.

@@ -19,7 +19,10 @@ set_clock_uncertainty -setup 244.2 [get_clocks dac_clk*]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan off
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
+# Scan is off in functional mode, with its enable and test mode held low.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Converter ports from the clock pin
+set converter_from_pin 1
 
 source [file join [file dirname [info script]] umnak_mod.common.sdc]

@@ -12,8 +12,11 @@ foreach n {0 1 2 3 4 5 6 7} {
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Shifting
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports scan_mode]
+# Scan shifting
+# Shift mode holds the scan enable and test mode high.
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+# Converter ports from the registers
+set converter_from_pin 0
 
 source [file join [file dirname [info script]] umnak_mod.common.sdc]

@@ -5,10 +5,12 @@
     "rtl/common/sram_256x32.sv",
     "rtl/common/sram_128x64.sv",
     "rtl/lane/lane_butterfly.sv",
+    "rtl/lane/lane_config.sv",
     "rtl/lane/lane_feed_writer.sv",
     "rtl/lane/lane_interpolator.sv",
     "rtl/lane/lane_mac.sv",
     "rtl/lane/lane_pointer.sv",
+    "rtl/lane/lane_rotator.sv",
     "rtl/lane/lane_symbol_buffers.sv",
     "rtl/lane/lane_transform.sv",
     "rtl/lane/umnak_lane.sv"
@@ -38,8 +40,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/umnak_lane.func.sdc",
-      "constraints/umnak_lane.shift.sdc"
+      "constraints/umnak_lane.func.sdc"
     ]
   },
   "goal": {

@@ -7,18 +7,22 @@
     "rtl/common/sram_256x32.sv",
     "rtl/common/sram_128x64.sv",
     "rtl/lane/lane_butterfly.sv",
+    "rtl/lane/lane_config.sv",
     "rtl/lane/lane_feed_writer.sv",
     "rtl/lane/lane_interpolator.sv",
     "rtl/lane/lane_mac.sv",
     "rtl/lane/lane_pointer.sv",
+    "rtl/lane/lane_rotator.sv",
     "rtl/lane/lane_symbol_buffers.sv",
     "rtl/lane/lane_transform.sv",
     "rtl/lane/umnak_lane.sv",
+    "rtl/top/top_axil.sv",
     "rtl/top/top_beam_track.sv",
     "rtl/top/top_feed.sv",
     "rtl/top/top_ingress.sv",
     "rtl/top/top_out_fifo.sv",
     "rtl/top/top_pipe.sv",
+    "rtl/top/top_regs.sv",
     "rtl/top/top_sequencer.sv",
     "rtl/top/top_skid.sv",
     "rtl/top/top_slot_ctrl.sv",
@@ -142,8 +146,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/umnak_mod.func.sdc",
-      "constraints/umnak_mod.shift.sdc"
+      "constraints/umnak_mod.func.sdc"
     ]
   },
   "goal": {

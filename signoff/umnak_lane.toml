@@ -32,3 +32,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# Lane ports
+# Every port is registered next to its pin and takes at most 30% of the period
+# inside the lane, which leaves 70% to the top.
+[[timing.port]]
+name = "*"
+input_pct = [0, 70]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

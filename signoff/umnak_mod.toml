@@ -1,6 +1,10 @@
 include = "signoff/umnak_mod.limits.toml"
 design = "designs/umnak_mod.json"
 
+# Where the lane's layout leaves its views
+[vars]
+lane_views = "build/lane"
+
 [files]
 synth = "build/synth/top/synth.v"
 def = "build/top/final.def"
@@ -13,6 +17,31 @@ sdc = ["constraints/umnak_mod.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/umnak_mod.shift.sdc"]
+
+# Scan ports leave a fifth of their chain's clock period outside.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+# In shift mode the functional ports keep their functional budgets, and the
+# converter ports count from the registers like the others.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.407]
+output_ns = [0.0, 0.407]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.994]
+output_ns = [0.0, 0.994]
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+output_ns = [0.0, 3.66]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -28,9 +57,9 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "umnak_lane"
-lef = "build/lane/umnak_lane.lef"
-gds = "build/lane/final.gds"
-lib = { slow = "build/lane/umnak_lane_ss.lib", typical = "build/lane/umnak_lane_tt.lib", fast = "build/lane/umnak_lane_ff.lib" }
+lef = "$lane_views/umnak_lane.lef"
+gds = "$lane_views/final.gds"
+lib = { slow = "$lane_views/umnak_lane_ss.lib", typical = "$lane_views/umnak_lane_tt.lib", fast = "$lane_views/umnak_lane_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
