@@ -62,6 +62,9 @@ set_keep_registers
 set_design_rules -same_polarity
 if {$top eq "umnak_lane"} {
   set_reset_inputs rst_n
+} else {
+  set_reset_inputs {core_rst_n axi_rst_n dac_rst_n0 dac_rst_n1 dac_rst_n2 dac_rst_n3
+                    dac_rst_n4 dac_rst_n5 dac_rst_n6 dac_rst_n7}
 }
 
 # Design
@@ -72,6 +75,10 @@ if {$top eq "umnak_mod"} {
 }
 read_rtl -top $top {*}$boxes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
+
+# Port budgets count from the registers' mean clock arrival, as sign-off times
+# them, so the clock tree's depth must not be charged to the port paths.
+set_clock_latency 0 [all_clocks]
 
 synthesize -stages $out/stages
 
