@@ -3,11 +3,8 @@ set corners [list $::env(CORNER)]
 set stage_input 4_clock
 source [file dirname [info script]]/load.tcl
 if {$level eq "lane"} {
-  set_wire_rc -clock -layer $clock_wire_layer
-} else {
-  set_wire_rc -clock -layers {M6 M7}
-}
-set_propagated_clock [all_clocks]
+  } else {
+  }
 estimate_parasitics -placement
 
 set reports $build/reports

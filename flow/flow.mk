@@ -110,7 +110,13 @@ test-check-floorplan:
 		echo "check_floorplan fails $$case on $$item, as it should"; \
 	done
 
-# Pictures, drawn by OpenROAD from the DEF
-picture-%:
-	env QT_QPA_PLATFORM=offscreen LEVEL=$* LANE_LEF=$(LANE_LEF) PICTURE_DEF=$(BUILD)/$*/3_place.def \
-		PICTURE=$(BUILD)/$*/3_place.png PICTURE_RESOLUTION=0.1 openroad -exit -no_init flow/picture.tcl
+# Pictures, drawn by OpenROAD from the DEF: $(call picture,LEVEL,MICRONS_PER_PIXEL)
+picture = env QT_QPA_PLATFORM=offscreen LEVEL=$(1) LANE_LEF=$(LANE_LEF) PICTURE_DEF=$(BUILD)/$(1)/3_place.def \
+	PICTURE=$(BUILD)/$(1)/3_place.png PICTURE_RESOLUTION=$(2) openroad -exit -no_init flow/picture.tcl \
+	> $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+
+picture-lane: $(LANE_DIR)/3_place.odb
+	$(call picture,lane,0.1)
+
+picture-top: $(TOP_DIR)/3_place.odb
+	$(call picture,top,0.5)

@@ -6,8 +6,6 @@
 set corners [list $::env(CORNER)]
 set stage_input 4_clock
 source [file dirname [info script]]/load.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 write_timing_model -corner $::env(CORNER) $build/umnak_lane_$::env(CORNER).lib

@@ -1,7 +1,6 @@
 # Clock-tree trial of the placed lane
 set stage_input 3_place
 source [file dirname [info script]]/load.tcl
-set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
 # Memory clock pins
@@ -19,7 +18,11 @@ foreach iterm [$clock_net getITerms] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew
 
-# Each memory clock pin goes on the leaf net whose driver is nearest.
+# Each memory clock pin gets a buffer of its own, fed from the tree
+# $memory_clock_levels levels above the nearest leaf buffer, so that the
+# memories come a little early, inside their 60 ps offset class. A memory
+# clock pin loads about ten flops' worth, which hung straight on a tree net
+# made every register below it late.
 set leaves {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} {
@@ -28,7 +31,16 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm Y] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend leaves [list $net {*}[$inst getLocation]]
+      set feed [[$inst findITerm A] getNet]
+      for {set level 1} {$level < $memory_clock_levels} {incr level} {
+        foreach driver [$feed getITerms] {
+          if {[$driver isOutputSignal]} {
+            set feed [[[$driver getInst] findITerm A] getNet]
+            break
+          }
+        }
+      }
+      lappend leaves [list $feed {*}[$inst getLocation]]
       break
     }
   }
@@ -46,13 +58,20 @@ foreach pin $memory_pins {
     }
   }
   $pin connect $best
-  puts [format "memory clock %s on %s, %.1f um from its driver" \
-    [[$pin getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set memory [[$pin getInst] getName]
+  insert_buffer -buffer_cell $memory_clock_buffer -load_pins [list $memory/[[$pin getMTerm] getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name memory_clock -net_name memory_clock
+  puts [format "memory clock %s below %s, %.1f um from its leaf buffer" \
+    $memory [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
 detailed_placement
 check_placement -verbose
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # Latency and skew at both corners

@@ -50,6 +50,8 @@ set scan_en_fanout 16
 # Clock trial
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
-set clock_wire_layer M5
+set memory_clock_buffer BUFx6f_ASAP7_75t_SL
+set memory_clock_levels 2
+set clock_wire_rc {-layer M5}
 set clock_latency_budget 245
 set clock_max_skew 30

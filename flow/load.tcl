@@ -52,4 +52,14 @@ if {[info exists stage_input]} {
 
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+set_wire_rc -clock {*}$clock_wire_rc
 set_dont_use $dont_use
+
+# Behind a clock tree the port budgets count from the mean clock arrival, so
+# the constraints are read again once the tree is timed.
+if {[info exists stage_input] && [string match *clock $stage_input]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+}

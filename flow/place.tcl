@@ -2,7 +2,6 @@
 source [file dirname [info script]]/$::env(LEVEL)_settings.tcl
 set stage_input $place_input
 source [file dirname [info script]]/load.tcl
-set_wire_rc -clock -layer $clock_wire_layer
 
 # Global placement
 global_placement -timing_driven -density $place_density
@@ -22,10 +21,16 @@ if {$scan_chains > 0} {
 }
 repair_design -case_ports
 
+# Slew repair leaves long nets on chains of small buffers, so setup is
+# repaired once here, ahead of the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+
 # Legalization
 detailed_placement
 improve_placement
 check_placement -verbose
 
 write_db $build/3_place.odb
+write_verilog $build/3_place.v
 write_def $build/3_place.def

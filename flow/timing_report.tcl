@@ -1,10 +1,6 @@
 # Timing of a saved stage in one mode, slow corner for setup and fast for hold
 set stage_input $::env(STAGE)
 source [file dirname [info script]]/load.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-if {[string match *clock* $stage_input]} {
-  set_propagated_clock [all_clocks]
-}
 estimate_parasitics -placement
 
 set mode $::env(MODE)

@@ -3,7 +3,6 @@
 set corners {ss}
 set stage_input 3_place
 source [file dirname [info script]]/load.tcl
-set_wire_rc -clock -layers {M6 M7}
 set block [ord::get_db_block]
 
 proc add_buffer {name master x y input} {
@@ -91,14 +90,6 @@ foreach column $columns {
   set stop_net($column) $net
 }
 
-# The trunk is routed at double width and spacing.
-create_ndr -name clock_trunk -width [list M6:M7 *2] -spacing [list M6:M7 *2]
-foreach net [$block getNets] {
-  if {[string match trunk_* [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-}
-
 # Taps
 foreach column $columns {
   set tap_net($column) [add_buffer tap$column $tap_buffer [expr {$tap_x($column) + 2}] $center_y $stop_net($column)]
@@ -147,10 +138,11 @@ foreach column $columns {
   while {[lane_arrival [lindex $lanes($column) 0]] < $target - $tap_tolerance && $pads < $max_pads} {
     incr pads
     insert_buffer -buffer_cell $pad_buffer -load_pins [list tap$column/A] \
+      -location [list [expr {$tap_x($column) + 2}] $center_y] \
       -buffer_name pad${column}_$pads -net_name pad${column}_$pads
     estimate_parasitics -placement
   }
-  puts "tap $column: $pads pad buffers"
+  puts [format "tap %s: %d pad buffers, lane clock pin at %.1f ps against %.1f ps" $column $pads [lane_arrival [lindex $lanes($column) 0]] $target]
 }
 global_connect
 detailed_placement

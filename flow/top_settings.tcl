@@ -55,7 +55,7 @@ set scan_chains 0
 
 # Clock trunk trial
 set scan_clock core_clk
-set clock_wire_layer M6
+set clock_wire_rc {-layers {M6 M7}}
 set trunk_x 40.0
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_spacing 150.0

@@ -467,6 +467,19 @@ def check_top(design, masters, settings, core, boxes, failures):
             failures.check(previous is None or middle < previous, "pins",
                            "converter ports of lane %d are not south of lane %d's" % (number, number - 1))
             previous = middle
+    for name, pin in design["pins"].items():
+        match = re.fullmatch(r"scan_(in|out)\[(\d+)\]", name)
+        if not match or pin["x"] is None:
+            continue
+        chain = int(match.group(2))
+        if chain < 32:
+            expected = "N" if chain // 4 < 4 else "S"
+        elif chain >= 40:
+            expected = "E"
+        else:
+            expected = "W"
+        found = edge_of(pin, die)
+        failures.check(found == expected, "pins", "%s is on the %s edge, the plan says %s" % (name, found, expected))
     west = float(settings["west_region"])
     for clock in ("core_clk", "axi_clk"):
         pin = design["pins"].get(clock)
