@@ -7,7 +7,7 @@ LANE_LEF := $(LANE_DIR)/umnak_lane.lef
 LANE_VIEW := $(LANE_DIR)/umnak_lane_%CORNER%.lib
 
 .PHONY: place-lane place-top clock-lane clock-top abstract-lane check-floorplan-lane \
-	check-floorplan-top test-check-floorplan picture-lane picture-top
+	check-floorplan-top test-check-floorplan picture-lane picture-top doc-pictures
 
 lane_env = LEVEL=lane BUILD_DIR=$(LANE_DIR) DESIGN=umnak_lane NETLIST=$(SYNTH_LANE)/synth.v
 top_env = LEVEL=top BUILD_DIR=$(TOP_DIR) DESIGN=umnak_mod NETLIST=$(SYNTH_TOP)/synth.v \
@@ -110,13 +110,19 @@ test-check-floorplan:
 		echo "check_floorplan fails $$case on $$item, as it should"; \
 	done
 
-# Pictures, drawn by OpenROAD from the DEF: $(call picture,LEVEL,MICRONS_PER_PIXEL)
+# Pictures, drawn by OpenROAD from the placed DEF:
+# $(call picture,LEVEL,MICRONS_PER_PIXEL,FILE)
 picture = env QT_QPA_PLATFORM=offscreen LEVEL=$(1) LANE_LEF=$(LANE_LEF) PICTURE_DEF=$(BUILD)/$(1)/3_place.def \
-	PICTURE=$(BUILD)/$(1)/3_place.png PICTURE_RESOLUTION=$(2) openroad -exit -no_init flow/picture.tcl \
+	PICTURE=$(3) PICTURE_RESOLUTION=$(2) openroad -exit -no_init flow/picture.tcl \
 	> $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
 
 picture-lane: $(LANE_DIR)/3_place.odb
-	$(call picture,lane,0.1)
+	$(call picture,lane,0.1,$(LANE_DIR)/3_place.png)
 
 picture-top: $(TOP_DIR)/3_place.odb
-	$(call picture,top,0.5)
+	$(call picture,top,0.5,$(TOP_DIR)/3_place.png)
+
+# The small pictures in doc/physical.rst
+doc-pictures: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
+	$(call picture,lane,0.3,doc/lane_placed.png)
+	$(call picture,top,1.0,doc/top_placed.png)

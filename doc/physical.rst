@@ -1,0 +1,231 @@
+Physical design
+===============
+
+Umnak-MOD is laid out in two levels. The lane, ``umnak_lane``, is hardened
+once and placed eight times in the top, ``umnak_mod``, as a block with its own
+LEF and timing views. The lane routes on M1 to M6 and brings its supplies up as
+M6 pins. The top routes signals on M1 to M7 and keeps M8 and M9 for its power
+mesh. ASAP7's M7 is vertical, so the top can cross a lane only from north to
+south, and every east-west signal of the top runs in a channel.
+
+The flow lives in ``flow/``, one script per stage, each saving a database and
+a DEF under ``build/lane/`` or ``build/top/``. ``make place-lane`` and
+``make place-top`` run floorplan, scan and placement and the floorplan check,
+and ``make clock-lane`` and ``make clock-top`` run the clock trials. The
+pictures on this page are drawn from the placed DEF by ``make doc-pictures``.
+The tools that run each step are listed in ``tools/README.rst``.
+
+Lane floorplan
+--------------
+
+.. image:: lane_placed.png
+   :width: 45%
+
+The lane holds three symbol buffers (``fakeram_256x128``, 16.72 x 84 um), the
+twiddle table (``fakeram7_256x32``, 8.36 x 42 um) and the coefficient table
+(``fakeram7_128x64``, 16.72 x 21.6 um). All their pins are on one edge, on M4.
+
+The buffers stand in the north band, flush with the lane's outer edge. Two of
+them face a central logic column from either side, and that column holds the
+read select and the MAC. The third cannot also face the column, so it stands
+back to back with the west one, its pins facing a 24 um strip on the lane's
+west edge where the feed writer sits beside the feed pins. Its read data
+reaches the column over the neighbouring buffer on M5 and M6. The twiddle table
+stands against the west edge of the south band with its pins toward the
+butterfly, and the coefficient table under the east buffer with its pins
+toward the MAC.
+
+Rows beside a macro are either absent or at least 14 um long, because
+``tapcell`` puts no tap in a shorter piece and cells there would be untapped.
+The column is 37.7 um wide and the west strip 24 um, which leave 33.7 and
+22 um of rows inside the 2 um halos. The macros on the lane's east and west
+edges stand flush with the core.
+
+=========================  ======================  ==========  ===========
+Instance                   Macro                   Orient      Pins face
+=========================  ======================  ==========  ===========
+``u_buffers.u_buf0``       fakeram_256x128         R0          west strip
+``u_buffers.u_buf1``       fakeram_256x128         MY          column
+``u_buffers.u_buf2``       fakeram_256x128         R0          column
+``u_transform.u_twiddle``  fakeram7_256x32         MY          butterfly
+``u_interpolator.u_coef``  fakeram7_128x64         R0          MAC
+=========================  ======================  ==========  ===========
+
+The outline is a first cut of 112.968 x 145.800 um. The lane is 33 um taller
+than wide so that the top comes out at 2:1 (see below). Its area is sized at
+RTL freeze from the projected routed area over the 52% target, and the first
+netlist gives the projection:
+
+==========================================  ============
+Item                                        Area (um2)
+==========================================  ============
+Memories                                    4,926
+Cells after scan and placement repair       3,770
+Taps and end caps                           102
+Clock tree and repair to routing (+15%)     566
+Projected routed area                       9,364
+Core at 52%                                 18,008
+==========================================  ============
+
+The first-cut core is 16,192 um2, so the placed lane already stands at 54.3%
+and would route at about 58%. A lane of about 118.6 x 151.6 um meets 52% and
+keeps the 33 um difference, and the top then grows to about 678 x 339 um. The
+cell growth from the scan netlist to routing is taken as 15%, within the 8 to
+24% seen on ASAP7 blocks, and the routed lane will tell.
+
+Top floorplan
+-------------
+
+.. image:: top_placed.png
+   :width: 90%
+
+The lanes stand in two rows of four, lanes 0 to 3 in the north row and 4 to 7
+in the south row, west to east. The south lanes are mirrored (MX), so that
+every lane's inner edge faces the 12 um center channel and its outer edge a
+12 um channel along the die's north or south edge. The height is therefore
+two lane heights and three channels, and the width twice that:
+
+- height = 3 x 12 + 2 x 145.8 = 327.6 um (327.576 um on the placement grid),
+- width = 2 x 327.576 = 655.152 um.
+
+The width holds a 50 um west region, a 20 um east strip and four columns of a
+bank column and a lane. Each bank column therefore takes
+(655.152 - 70) / 4 - 112.968 = 33.32 um. It holds the two grid banks of its
+lanes, ``u_gridN`` for the north lane and ``u_gridN+4`` for the south one, each
+against the lane to its west (or the west region) with its pins facing east.
+That leaves 33.32 - 16.72 - 2 x 1 = 14.6 um of tapped rows between a bank's
+pins and its lane's feed pins, which is why the top's halos are 1 um. The north
+banks are turned R180 and the south banks MY, so their clock and address pins
+come toward the center channel.
+
+The west region holds the ingress, the AXI4-Lite slave, the register file, the
+sequencer, the clock and reset entry and the slot banks ``u_slot0`` and
+``u_slot1``, which stand against the west edge on either side of the center
+channel. The east strip holds the eight output FIFOs and converter registers.
+
+Pin plan
+--------
+
+=============================  ====================================================
+Lane pins                      Edge
+=============================  ====================================================
+``feed_*``, ``prm_*``          West, along the buffers' band, on M4
+``out_*``, ``stat_*``          North (outer), over the logic column, on M5
+``cfg_*``, ``sym_start``,      South (inner), middle 60% of the edge, on M5
+``rst_n``, ``scan_*``
+``core_clk``                   South, at the middle of the edge, on M5
+``VDD``, ``VSS``               M6 straps across the whole lane
+=============================  ====================================================
+
+=============================  ====================================================
+Top ports                      Edge
+=============================  ====================================================
+``core_clk``, ``axi_clk``      South, 20 and 30 um from the south-west corner
+``core_rst_n``, ``axi_rst_n``  South, within 45 um of the south-west corner
+``s_axis_*``                   West, north of the slot banks
+``s_axil_*``                   West, south of the slot banks
+``dac_*N``, ``scan_*[40+N]``   East, in the eighth of the edge for lane N, from
+                               lane 0 at the north end, ``dac_clkN`` in its middle
+``scan_*[4N..4N+3]``           North edge over lane N (N < 4), south edge under
+                               lane N (N >= 4)
+Other ``scan_*``               West, within 55 um of the south-west corner
+``VDD``, ``VSS``               M9 mesh
+=============================  ====================================================
+
+Power grid
+----------
+
+The lane has M1 and M2 rails along the rows, M5 straps (0.12 um every 5.4 um)
+and M6 straps (0.288 um every 5.4 um). The M5 straps run on over the memories
+and take their M4 supply pins, and the M6 straps are the lane's supply pins.
+
+The top has the same rails and M5 and M6 straps where it has cells of its own,
+M7 straps (0.544 um every 10.8 um) over the whole die, and an M8 and M9 mesh
+(1.6 um every 20 um). The M7 straps cross the lanes' M6 pins and take them with
+vias. The default via arrays between M6 and M7 and between M8 and M9 break the
+cut spacing, so those connections use cut pitches of 0.078 and 0.114 um. The
+memories of the top take the M5 straps on their M4 pins as in the lane. IR
+drop is not yet analysed.
+
+Clocking
+--------
+
+``core_clk`` enters at the south-west corner. A trunk of BUFx12f SLVT buffers
+runs north through the west region to the center channel and east along it,
+with a stop at each lane column. At each stop a tap drives both lanes' clock
+pins and the column's grid banks, and a logic tap feeds a tree for the
+column's other registers. Taps are delay-matched to the east-most one by
+padding at their inputs. Clock buffers at both levels are SLVT (BUFx12f, BUFx8,
+BUFx6f and BUFx4f in the tree builder's list), while the flops stay LVT.
+Clock wires are priced on M5 in the lane and on M6 and M7 at the top.
+
+The budgets are 300 ps from the ``core_clk`` port to a lane's clock pin and
+245 ps inside the lane, against 595 ps of insertion delay at SS with the 5%
+derate and the port's driving cell, and 100 ps of skew over all sinks at SS and
+FF. The memories hang on the register tree in one offset class, up to 60 ps
+early. In the lane each memory clock pin has a buffer of its own fed from two
+levels above the nearest leaf buffer.
+
+=====================================  =========  ==========  ==========
+Clock trial                            Budget     SS          FF
+=====================================  =========  ==========  ==========
+Lane, largest latency                  245 ps     180.1 ps    119.7 ps
+Lane, setup skew between registers     100 ps     68.4 ps     55.2 ps
+Lane, earliest memory clock pin                   118.6 ps    70.6 ps
+Top, latency to a lane clock pin       300 ps     400.6 ps    303.8 ps
+Top, spread over the lane clock pins   100 ps     8.0 ps      35.7 ps
+Both levels, insertion delay           595 ps     581 ps      424 ps
+=====================================  =========  ==========  ==========
+
+The trunk is about 700 um of wire and costs about 0.42 ps per um at this
+pricing, so the top's share is over its budget while the lane's is well under
+it. The sum stays within 595 ps. The double-width rule on the trunk, which the
+estimates do not yet see, is the first remedy to try once it is routed. The
+spread at FF comes from the pad buffers, which scale less than wire between
+the corners, so near taps should be padded partly with wire.
+
+Scan
+----
+
+After the floorplan every flop is swapped for its scan twin: DFFHQNx1, x2 and
+x3 become SDFHx1, x2 and x3 of the same Vt. SDFH has only QN, like the flop it
+replaces, so each chain inverts at every flop. Synthesis avoids DFFHQx4, which
+has no twin. Every scan enable is tied to ``scan_en``.
+
+After the first global placement the lane's flops are stitched into four
+chains by location. The lane is cut into four vertical stripes with equal flop
+counts, and each chain runs up the west half of its stripe and down the east
+half, so that it starts and ends near the inner edge where the scan pins are.
+A chain never ends on a synchronizer's first stage or on a flop that drives a
+port. Every chain is clocked by ``core_clk`` alone. ``scan_en`` gets a buffer
+tree from ``repair_design`` under a fanout limit of 16. Placement then runs
+again incrementally. The top's own chains are not stitched yet.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads the placed DEF, the LEF files and the
+level's settings and fails on any departure from this chapter: outline ratio,
+channel widths, bank gaps, halos, rows beside macros, macro orientation and
+pin sides, routing layers, and for the lane the chain count and the one clock
+per chain. It runs in ``make place-lane`` and ``make place-top``, and first on
+the bad cases in ``tests/cases/check_floorplan``, each of which must fail on the
+item it names.
+
+Main figures
+------------
+
+=====================================  ======================  =================
+Figure                                 Value                   Run
+=====================================  ======================  =================
+Lane outline                           112.968 x 145.800 um    first cut
+Lane utilization, placed               54.3%                   runs/lane_place_1
+Lane setup WNS at SS, func / shift     +19.4 / +2,523 ps       runs/lane_place_1
+Lane cells and taps, placed            25,917                  runs/lane_place_1
+Top outline                            655.152 x 327.576 um    runs/top_place_1
+Bank column, rows beside a bank        33.32 um, 14.6 um       runs/top_place_1
+Top setup WNS at SS, func / shift      +76.3 / +110.8 ps       runs/top_place_1
+Lane clock latency at SS               180.1 ps                runs/lane_clock_1
+Lane clock pin latency at SS           400.6 ps                runs/top_clock_1
+Place-lane run time on 4 threads       32 s                    runs/lane_place_1
+=====================================  ======================  =================
