@@ -28,7 +28,49 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "umnak_tb",
+    "files": [
+      "rtl/common/sync_2ff.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/common/sram_256x128.sv",
+      "rtl/common/sram_256x32.sv",
+      "rtl/common/sram_128x64.sv",
+      "rtl/top/top_axil.sv",
+      "rtl/top/top_beam_track.sv",
+      "rtl/top/top_feed.sv",
+      "rtl/top/top_ingress.sv",
+      "rtl/top/top_out_fifo.sv",
+      "rtl/top/top_pipe.sv",
+      "rtl/top/top_regs.sv",
+      "rtl/top/top_sequencer.sv",
+      "rtl/top/top_skid.sv",
+      "rtl/top/top_slot_ctrl.sv",
+      "rtl/top/umnak_mod.sv",
+      "tb/axis_source.sv",
+      "tb/axil_master.sv",
+      "tb/umnak_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=underrun",
+      "+test=header_late",
+      "+test=delay_clamp",
+      "+test=framing",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_dac",
+      "+test=fifo_slip",
+      "+test=loads"
+    ],
+    "instance": "dut.u_lane0"
+  },
   "spec": "doc/plan.rst",
   "model": "model/umnak_model.py",
   "macros": [

@@ -133,7 +133,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "umnak_tb",
+    "files": [
+      "tb/axis_source.sv",
+      "tb/axil_master.sv",
+      "tb/umnak_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=underrun",
+      "+test=header_late",
+      "+test=delay_clamp",
+      "+test=framing",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_dac",
+      "+test=fifo_slip",
+      "+test=loads"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/umnak_model.py",
   "macros": [
