@@ -34,6 +34,8 @@ $(LANE_DIR)/2_scan.odb: $(LANE_DIR)/1_floorplan.odb flow/scan_swap.tcl
 $(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_scan.odb flow/place.tcl flow/scan_stitch.tcl
 	$(call stage,$(lane_env) SDC=constraints/umnak_lane.func.sdc,flow/place.tcl,$(LANE_DIR)/3_place.log)
 
+$(LANE_DIR)/3_place.v $(LANE_DIR)/3_place.def: $(LANE_DIR)/3_place.odb
+
 $(LANE_DIR)/reports/3_place_%.setup.rpt: $(LANE_DIR)/3_place.odb flow/timing_report.tcl
 	$(call stage,$(lane_env) STAGE=3_place MODE=$* SDC=constraints/umnak_lane.$*.sdc,flow/timing_report.tcl,$(LANE_DIR)/3_place_$*.log)
 	grep -A4 '^== ' $(LANE_DIR)/3_place_$*.log

@@ -15,11 +15,4 @@ if {$level eq "top"} {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M5 M6 M7 M8 M9} {
-  gui::set_display_controls "Layers/$layer" visible true
-}
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)
