@@ -13,6 +13,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
+yaml_map = {$(subst :,: ,$(subst $(space),$(comma)$(space),$(strip $(1))))}
 
 # Synthesis of one level: $(call synthesize,TOP,OUT_DIR,SDC,SOURCES)
 synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1
@@ -26,19 +27,22 @@ reference = $(SYNTH) ref --top $(1) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
 # Equivalence of FOLDER/in/net.v with FOLDER/in/ref.v, guided by the stages of
 # synthesis in FOLDER/in/stages. The checker refuses paths through a link and
 # inputs in its own folder, so FOLDER must be a real path.
-# $(call check_equivalence,FOLDER,TOP,CLOCKS,HELD_INPUTS,LIBERTY_FILES)
+# Inputs are given as NAME:VALUE words, the reset as one of them.
+# $(call check_equivalence,FOLDER,TOP,CLOCKS,HELD_INPUTS,RESET,LIBERTY_FILES)
 check_equivalence = printf '%s\n' \
 	"input_paths:" \
 	"  - ['in/ref.v', 'in/ref.v.boxes']" \
 	"  - ['in/net.v', 'in/ref.v.boxes']" \
 	"verilog_design1_top: '$(2)'" \
 	"verilog_design2_top: '$(2)'" \
-	"liberty_files: $(call yaml_list,$(5))" \
+	"liberty_files: $(call yaml_list,$(6))" \
 	"mode: replace" \
 	"golden_x: free" \
 	"coarse_cells: true" \
 	"clock: $(call yaml_list,$(3))" \
-	"constants: {$(subst :,: ,$(subst $(space),$(comma)$(space),$(strip $(4))))}" \
+	"constants: $(call yaml_map,$(4))" \
+	"reset: $(call yaml_map,$(5))" \
+	"reset_cycles: 8" \
 	"hints: ['in/stages']" \
 	"threads: $(EQUIV_THREADS)" \
 	"budget_wall_s: 1800" > $(1)/job.yaml && \
@@ -53,3 +57,10 @@ simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
 
 # Versions for the run records
 tool_versions = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version
+
+# Every tool above must be installed.
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
