@@ -73,3 +73,19 @@ scheme = "reset"
 from = ["core_rst_n", "axi_rst_n", "dac_rst_n*"]
 modes = ["func"]
 reason = "asynchronous reset ports, each taken through the two-flop synchronizer of its own domain"
+
+# Output FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_out*.u_fifo.write_gray", "g_out*.u_fifo.write_flush", "g_out*.u_fifo.write_ack"]
+reason = "Gray write pointer and the write side's flush handshake, each into a two-flop synchronizer of the converter clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_out*.u_fifo.read_gray", "g_out*.u_fifo.read_flush", "g_out*.u_fifo.read_ack", "g_out*.u_fifo.read_under"]
+reason = "Gray read pointer, the read side's flush handshake and its underflow flag, each into a two-flop synchronizer of core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_out*.u_fifo.memory"]
+reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
