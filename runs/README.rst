@@ -1,5 +1,24 @@
+Runs
+====
+
+Synthesis runs
+--------------
+
+Cells are counted from the netlist. Slack is the synthesis estimate at the
+slow corner (SS) with the clock ideal at the ports. Cell area leaves out the
+SRAMs, and the top's figures leave out its eight lanes.
+
+================  =====  =======  ======  ======  =========
+Run               Level  Cells    Flops   WNS     Cell area
+================  =====  =======  ======  ======  =========
+`synth_first`_    lane   22,790   4,967   +11     3,335.5
+`synth_first`_    top    21,758   7,726   +7      3,534.4
+================  =====  =======  ======  ======  =========
+
+.. _synth_first: synth_first.rst
+
 Layout runs
-===========
+-----------
 
 Each placement or clock run that decided something has a row here and a page
 of its own with the failing paths, the cause and the fix. Slack is in ps, setup
