@@ -360,12 +360,10 @@ module umnak_tb;
       return;
     end
 
-    // Loose mode: samples may be lost, never repeated, and each must come
-    // near the place an undisturbed lane has reached.
+    // Loose mode: samples may be lost but come in order and never twice. A
+    // lane cannot run further ahead of an undisturbed one than its FIFO holds.
     reference = sample_index[reference_lane[n]];
-    low = reference - LAG_LIMIT;
-    if (low < sample_index[n])
-      low = sample_index[n];
+    low = sample_index[n];
     high = reference + LAG_LIMIT;
     if (high > sample_count[n] - 1)
       high = sample_count[n] - 1;
@@ -377,11 +375,17 @@ module umnak_tb;
       end
     if (found < 0) begin
       mismatches[n]++;
-      if (mismatches[n] <= 5)
-        fail($sformatf("lane %0d: sample 0x%08h is none of samples %0d to %0d (lane %0d is at %0d)",
-                       n, data, low, high, reference_lane[n], reference));
-      else
+      if (mismatches[n] <= 5) begin
+        for (int k = 0; k < sample_count[n]; k++)
+          if (expected[n][k] === data) begin
+            found = k;
+            break;
+          end
+        fail($sformatf("lane %0d: sample 0x%08h is none of samples %0d to %0d (lane %0d is at %0d); first found at %0d",
+                       n, data, low, high, reference_lane[n], reference, found));
+      end else begin
         errors++;
+      end
       return;
     end
     if (settled[n] && (found - reference > SETTLED_LAG || reference - found > SETTLED_LAG))
@@ -547,11 +551,12 @@ module umnak_tb;
 
   // Run control
 
-  task automatic start_run();
+  task automatic start_run(input bit restart_source = 1);
     int deadline;
 
     monitors_restart();
-    u_source.restart();
+    if (restart_source)
+      u_source.restart();
     deadline = core_cycle + 200000;
     while (u_source.accepted < int'(params[2]) && core_cycle < deadline)
       @(negedge core_clk);
@@ -865,6 +870,375 @@ module umnak_tb;
     u_axil.check(SCRATCH, 32'hCAFE_F00D, 32'hFFFF_FFFF, "SCRATCH at the end");
   endtask
 
+  // Resets in mid-traffic
+
+  // Asserts core_rst_n in a cycle in which a beat is offered
+  task automatic core_reset_with_offer();
+    int deadline;
+
+    deadline = core_cycle + 20000;
+    forever begin
+      @(negedge core_clk);
+      #(core_half_ns / 4.0);
+      if (s_axis_tvalid || core_cycle > deadline)
+        break;
+    end
+    if (!s_axis_tvalid)
+      fail("no beat offered to meet the core reset");
+    core_rst_n = 0;
+    run_on = 0;
+    foreach (accepting[n]) begin
+      accepting[n] = 0;
+      tail_budget[n] = 8;
+    end
+    @(negedge core_clk);
+    u_source.stop();
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] value;
+    logic [31:0] lane_data;
+    logic [1:0]  lane_resp;
+    bit          lane_aborted;
+    bit          lane_done;
+    int          deadline;
+
+    load_tables();
+    start_run();
+    fork
+      watch_position();
+    join_none
+
+    // A twiddle read waits for the transform, so it is under way when the reset comes
+    wait_cycle(start_cycle(1) + 1000);
+    lane_done = 0;
+    fork
+      begin
+        u_axil.lock();
+        u_axil.read_raw(lane_base(2) + TWIDDLE + 16'h10, lane_data, lane_resp, lane_aborted);
+        u_axil.unlock();
+        lane_done = 1;
+      end
+    join_none
+    wait_cycle(start_cycle(1) + 1400);
+    if (lane_done)
+      fail("a TWIDDLE read was served in the middle of the transform");
+    core_reset_with_offer();
+
+    deadline = core_cycle + 200;
+    while (!lane_done && core_cycle < deadline)
+      @(negedge core_clk);
+    if (!lane_done)
+      fail("the TWIDDLE read under way did not end during the core reset");
+    else if (lane_aborted || lane_resp !== SLVERR || lane_data !== 32'd0)
+      fail($sformatf("TWIDDLE read cut by the core reset: response %0d, data 0x%08h, expected SLVERR and zero",
+                     lane_resp, lane_data));
+
+    // Core resources refuse accesses during the reset, the AXI side still works
+    u_axil.read(CTRL, value, SLVERR);
+    if (value !== 32'd0)
+      fail($sformatf("CTRL read during the core reset returned 0x%08h", value));
+    u_axil.write(CTRL, 32'd1, 4'hF, SLVERR);
+    u_axil.read(lane_base(0) + XFORM_MAX, value, SLVERR);
+    u_axil.write(BROADCAST + TWIDDLE, twiddle[0], 4'hF, SLVERR);
+    u_axil.write(SCRATCH, 32'h0C0F_FEE0);
+    u_axil.check(SCRATCH, 32'h0C0F_FEE0, 32'hFFFF_FFFF, "SCRATCH during the core reset");
+    u_axil.check(ID, ID_VALUE, 32'hFFFF_FFFF, "ID during the core reset");
+
+    // Release with the first beat offered in the same cycle
+    @(negedge core_clk);
+    core_rst_n = 1;
+    u_source.restart();
+    deadline = core_cycle + 200;
+    while (u_source.accepted == 0 && core_cycle < deadline)
+      @(negedge core_clk);
+    if (u_source.accepted == 0)
+      fail("the beat offered after the core reset was not taken");
+    wait_cycles(64);
+
+    u_axil.check(CTRL, 32'd0, 32'h1, "CTRL after the core reset");
+    u_axil.check(STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS after the core reset");
+    u_axil.check(FIFO, 32'd0, 32'hFFFF_FFFF, "FIFO after the core reset");
+    u_axil.check(LANES, 32'd0, 32'hFFFF_FFFF, "LANES after the core reset");
+    u_axil.check(POSITION, 32'd0, 32'hFFFF_FFFF, "POSITION after the core reset");
+
+    // Whole case again from the start
+    load_tables();
+    start_run(0);
+    fork
+      watch_position();
+    join_none
+    stop_run();
+    drain();
+    check_flags();
+    check_transform(value);
+    clear_flags();
+  endtask
+
+  // Asserts axi_rst_n in a cycle in which the master offers an access,
+  // holds it for four cycles and releases it as the next access is offered
+  task automatic axi_reset_with_offer();
+    int deadline;
+
+    deadline = core_cycle + 20000;
+    forever begin
+      u_axil.to_drive_point();
+      #(core_half_ns / 4.0);
+      if (s_axil_awvalid || s_axil_arvalid || u_axil.read_open || u_axil.write_open || core_cycle > deadline)
+        break;
+    end
+    if (!(s_axil_awvalid || s_axil_arvalid || u_axil.read_open || u_axil.write_open))
+      fail("no access under way to meet the AXI reset");
+    axi_rst_n = 0;
+  endtask
+
+  task automatic axi_release();
+    u_axil.to_drive_point();
+    axi_rst_n = 1;
+  endtask
+
+  task automatic test_reset_axi();
+    logic [31:0] value;
+    logic [31:0] lane_data;
+    logic [1:0]  resp;
+    bit          aborted;
+    bit          done;
+    int          deadline;
+
+    load_tables();
+    start_run();
+
+    // A write that would stop the run is refused by the reset
+    wait_cycle(start_cycle(0) + 3000);
+    u_axil.write(SCRATCH, 32'h600D_F00D);
+    done = 0;
+    fork
+      begin
+        u_axil.lock();
+        u_axil.write_raw(CTRL, 32'd0, 4'hF, resp, aborted);
+        u_axil.unlock();
+        done = 1;
+      end
+    join_none
+    axi_reset_with_offer();
+    while (!done)
+      @(negedge core_clk);
+    if (!aborted)
+      fail("a write offered as axi_rst_n fell was answered");
+    repeat (4) u_axil.to_drive_point();
+    done = 0;
+    fork
+      begin
+        u_axil.read(SCRATCH, value);
+        done = 1;
+      end
+    join_none
+    axi_release();
+    deadline = core_cycle + 2000;
+    while (!done && core_cycle < deadline)
+      @(negedge core_clk);
+    if (!done)
+      fail("the read offered after the AXI reset did not complete");
+    else if (value !== 32'd0)
+      fail($sformatf("SCRATCH reads 0x%08h after the AXI reset, expected zero", value));
+    u_axil.check(CTRL, 32'd1, 32'h1, "CTRL after the AXI reset");
+    u_axil.check(POSITION, 32'd0, 32'hFFFF_000F, "POSITION after the AXI reset");
+
+    // A core access under way finishes in the core domain and its answer is
+    // dropped, so the next one waits for it and gets its own data
+    wait_cycle(start_cycle(1) + 1000);
+    done = 0;
+    fork
+      begin
+        u_axil.lock();
+        u_axil.read_raw(lane_base(6) + TWIDDLE + 16'h200, lane_data, resp, aborted);
+        u_axil.unlock();
+        done = 1;
+      end
+    join_none
+    wait_cycle(start_cycle(1) + 1400);
+    axi_reset_with_offer();
+    while (!done)
+      @(negedge core_clk);
+    if (!aborted)
+      fail("a read under way as axi_rst_n fell was answered");
+    repeat (4) u_axil.to_drive_point();
+    done = 0;
+    fork
+      begin
+        u_axil.read(POSITION, value);
+        done = 1;
+      end
+    join_none
+    axi_release();
+    deadline = core_cycle + 8000;
+    while (!done && core_cycle < deadline)
+      @(negedge core_clk);
+    if (!done)
+      fail("the POSITION read after the AXI reset did not complete");
+    else if ((value & 32'hFFFF_000F) !== 32'd1)
+      fail($sformatf("POSITION after the AXI reset reads 0x%08h, expected 0x00000001", value));
+    u_axil.write(SCRATCH, 32'h0BAD_F00D);
+    u_axil.check(SCRATCH, 32'h0BAD_F00D, 32'hFFFF_FFFF, "SCRATCH after the second AXI reset");
+    u_axil.check(lane_base(6) + TWIDDLE + 16'h200, twiddle[128], 32'hFFFF_FFFF, "TWIDDLE after the AXI reset");
+
+    stop_run();
+    drain();
+    check_flags();
+    check_transform(value);
+    clear_flags();
+  endtask
+
+  task automatic test_reset_dac();
+    int value;
+    int lane;
+
+    lane = 5;
+    load_tables();
+    start_run();
+    fork
+      watch_position();
+    join_none
+
+    wait_cycle(start_cycle(1) + 2000);
+    monitor_mode[lane] = LOOSE;
+    dac_reset_request[lane] = 1;
+    wait_cycles(6 * 9);
+    dac_reset_request[lane] = 0;
+    wait_cycles(3000);
+    settled[lane] = 1;
+
+    stop_run();
+    drain();
+    check_flags();
+    check_transform(value);
+    clear_flags();
+  endtask
+
+  // Converter clock drift, stop and reset on one lane
+  task automatic test_fifo_slip();
+    logic [31:0] value;
+    longint nominal_fs;
+    int lane;
+    int result;
+
+    lane = 2;
+    nominal_fs = 9 * core_half_fs;
+    load_tables();
+    start_run();
+    fork
+      watch_position();
+    join_none
+
+    wait_cycle(start_cycle(2) + 100);
+    monitor_mode[lane] = LOOSE;
+    dac_half_ns[lane] = real'(longint'($floor(real'(nominal_fs) / 1.002 + 0.5))) / 1.0e6;
+    #(20000.0);
+    dac_half_ns[lane] = real'(longint'($floor(real'(nominal_fs) / 0.998 + 0.5))) / 1.0e6;
+    u_axil.read(FIFO, value);
+    $display("FIFO after 20 us at +2000 ppm: 0x%08h", value);
+    if (value !== (32'h100 << lane))
+      fail($sformatf("FIFO reads 0x%08h after the fast converter clock, expected 0x%08h", value, 32'h100 << lane));
+    u_axil.write(FIFO, value);
+    #(20000.0);
+    dac_half_ns[lane] = real'(nominal_fs) / 1.0e6;
+    u_axil.read(FIFO, value);
+    $display("FIFO after 20 us at -2000 ppm: 0x%08h", value);
+    if ((value & ~(32'h101 << lane)) !== 32'd0)
+      fail($sformatf("FIFO reads 0x%08h after the slow converter clock, expected lane %0d flags only", value, lane));
+    u_axil.write(FIFO, value);
+    #(3000.0);
+
+    // Stopped for 1 us, the FIFO overflows
+    dac_stop[lane] = 1;
+    #(1000.0);
+    dac_stop[lane] = 0;
+    #(3000.0);
+    u_axil.read(FIFO, value);
+    $display("FIFO after a 1 us stop: 0x%08h", value);
+    if ((value & ~(32'h101 << lane)) !== 32'd0 || value[lane] !== 1'b1)
+      fail($sformatf("FIFO reads 0x%08h after the stop, expected the overflow flag of lane %0d", value, lane));
+    u_axil.write(FIFO, value);
+
+    // Reset pulsed during a stop; the clock runs again while it is still low
+    dac_stop[lane] = 1;
+    $display("%0.1f ns: dac_clk%0d stopped", $realtime, lane);
+    #(500.0);
+    dac_reset_request[lane] = 1;
+    dac_rst_n[lane] = 0;
+    $display("%0.1f ns: dac_rst_n%0d asserted", $realtime, lane);
+    #(500.0);
+    dac_stop[lane] = 0;
+    $display("%0.1f ns: dac_clk%0d restarted", $realtime, lane);
+    repeat (6) @(negedge dac_clk[lane]);
+    dac_reset_request[lane] = 0;
+    @(negedge dac_clk[lane]);
+    $display("%0.1f ns: dac_rst_n%0d released", $realtime, lane);
+    #(5000.0);
+    settled[lane] = 1;
+
+    stop_run();
+    drain();
+    check_flags(~(32'h101 << lane));
+    check_transform(result);
+    clear_flags();
+  endtask
+
+  // Table writes while running, then a read-back
+  task automatic rewrite_tables();
+    wait_cycle(start_cycle(0) + 200);
+    for (int k = 0; k < 256; k++)
+      u_axil.write(BROADCAST + TWIDDLE + 16'(4 * k), twiddle[k]);
+    for (int n = 0; n < 8; n++)
+      for (int w = n % 4; w < 128; w += 4) begin
+        u_axil.write(lane_base(n) + COEF + 16'(8 * w), coef[n][w][31:0]);
+        u_axil.write(lane_base(n) + COEF + 16'(8 * w + 4), coef[n][w][63:32]);
+      end
+    $display("tables rewritten by cycle %0d of the run, %0d periods in", core_cycle - run_cycle,
+             (core_cycle - run_cycle) / PERIOD_CYCLES);
+  endtask
+
+  task automatic read_back_tables();
+    int stride;
+
+    for (int n = 0; n < 8; n++) begin
+      stride = (n == 0 || n == 7) ? 1 : 8;
+      for (int k = n % stride; k < 256; k += stride)
+        u_axil.check(lane_base(n) + TWIDDLE + 16'(4 * k), twiddle[k], 32'hFFFF_FFFF,
+                     $sformatf("lane %0d TWIDDLE %0d", n, k));
+      for (int w = n % stride; w < 128; w += stride) begin
+        u_axil.check(lane_base(n) + COEF + 16'(8 * w), coef[n][w][31:0], 32'hFFFF_FFFF,
+                     $sformatf("lane %0d COEF %0d low half", n, w));
+        u_axil.check(lane_base(n) + COEF + 16'(8 * w + 4), coef[n][w][63:32], 32'hFFFF_FFFF,
+                     $sformatf("lane %0d COEF %0d high half", n, w));
+      end
+    end
+  endtask
+
+  task automatic test_loads();
+    int value;
+    bit done;
+
+    load_tables();
+    start_run();
+    done = 0;
+    fork
+      watch_position();
+      begin
+        rewrite_tables();
+        done = 1;
+      end
+    join_none
+    stop_run();
+    drain();
+    if (!done)
+      fail("table rewrite still going at the end of the run");
+    check_flags();
+    check_transform(value);
+    clear_flags();
+    read_back_tables();
+  endtask
+
   // Setup
 
   initial begin : main
@@ -905,6 +1279,8 @@ module umnak_tb;
     case (test)
       "workload", "underrun", "header_late", "delay_clamp", "framing":
         case_name = test;
+      "fifo_slip":
+        case_name = "workload";
       default:
         case_name = "short";
     endcase
@@ -935,6 +1311,11 @@ module umnak_tb;
         "workload": test_workload();
         "underrun", "header_late", "delay_clamp", "framing": play_case();
         "registers": test_registers();
+        "reset_core": test_reset_core();
+        "reset_axi": test_reset_axi();
+        "reset_dac": test_reset_dac();
+        "fifo_slip": test_fifo_slip();
+        "loads": test_loads();
         default: fail($sformatf("unknown test %s", test));
       endcase
     end
