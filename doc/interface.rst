@@ -31,7 +31,9 @@ Port                   Dir    Width   Description
 Scan chains 0 to 31 are the lanes' (lane *n* owns chains 4 *n* to 4 *n* + 3),
 chains 32 to 38 are the top's ``core_clk`` chains, chain 39 is ``axi_clk`` and
 chains 40 to 47 are ``dac_clk0`` to ``dac_clk7``. In functional mode
-``scan_en`` and ``scan_mode`` are low.
+``scan_en`` and ``scan_mode`` are low. Each scan port is timed on the clock
+of its chain, with a fifth of that clock's period left outside the block in
+both modes.
 
 Ingress (AXI4-Stream slave, ``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
