@@ -212,7 +212,9 @@ FIFO is full, and the read side sets the underflow flag when it has started
 and finds the FIFO empty. On either, both pointers are flushed through the
 FIFO's reset handshake and the read side waits for its start level again.
 While flushed or not yet started, ``dac_dataN`` is zero and ``dac_validN`` is
-low. A sample is never repeated.
+low. A sample is never repeated. The FIFO also runs empty once its lane stops
+at the end of a run, so every lane that played has its underflow flag set
+then.
 
 Every ``dac_clkN`` is frequency-locked to ``core_clk`` / 9, and the FIFO
 absorbs phase wander only.
