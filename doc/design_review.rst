@@ -30,7 +30,7 @@ First review
        four bin words 256 bins apart and the lane's 4 x 4 register turns each
        group into whole bit-reversed buffer words. The transform leaves four
        consecutive samples per word (plan, Feed writer and Transform).
-     - Workload run at ``TAPS`` 8 and the separate ``TAPS`` 12 build, both
+     - Workload run at ``TAPS`` 12 and the separate ``TAPS`` 8 build, both
        printing ``FIGURE sample_cycles 9``; the wrappers' one-request
        assertion; the transform unit test against the model in time order.
    * - R2

@@ -1,6 +1,6 @@
 // Lane partition: transform, interpolator and rotator for one beam
 module umnak_lane #(
-  parameter int TAPS = 8
+  parameter int TAPS = 12
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
