@@ -51,12 +51,12 @@ module umnak_tb;
 
   real     period_ns;
   longint  core_half_fs;
-  real     core_half_ns;
+  real     core_half_ns = 0.4521;
   real     core_period_ns;
   real     dac_half_ns [8];
   real     dac_phase_ns [8];
   bit      dac_stop [8];
-  bit      clocks_on;
+  bit      clocks_on = 0;
 
   // Stream
   logic         s_axis_tvalid;
