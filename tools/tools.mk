@@ -6,7 +6,6 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
-SYNTH_THREADS := 4
 EQUIV_THREADS := 4
 
 empty :=
@@ -54,9 +53,6 @@ place_and_route = $(PNR) -exit $(1)
 
 # Simulation: $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS)
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
-
-# Versions for the run records
-tool_versions = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version
 
 # Every tool above must be installed.
 .PHONY: check-tools
