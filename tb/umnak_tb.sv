@@ -10,9 +10,11 @@ module umnak_tb;
   localparam int STREAM_DEPTH = 131072;
   localparam int LANE_DEPTH = 65536;
 
-  // The bench counts symbol starts from the response to the CTRL.run write
-  // and treats each as seen this many cycles after its nominal cycle, which
-  // covers the bridge latency of that write.
+  // Symbol starts are counted in core cycles from the response to the
+  // CTRL.run write rather than polled in POSITION, so the register port stays
+  // free for the tests and a held beat is offered at the same point of every
+  // period. A start counts as seen this many cycles after its nominal cycle,
+  // which covers the bridge latency of the run write.
   localparam int START_MARGIN = 32;
 
   // Output monitor tolerances, in samples, against an undisturbed lane
@@ -113,7 +115,6 @@ module umnak_tb;
   logic [31:0] expected [8][LANE_DEPTH];
   int     sample_count [8];
   int     sample_index [8];
-  int     delivered [8];
   int     monitor_mode [8];
   int     reference_lane [8];
   int     tail_budget [8];
@@ -329,7 +330,6 @@ module umnak_tb;
       return;
     end
 
-    delivered[n]++;
     if (!dac_rst_n[n]) begin
       fail($sformatf("lane %0d: dac_valid high while dac_rst_n%0d is low", n, n));
       return;
@@ -1260,7 +1260,6 @@ module umnak_tb;
       dac_stop[n] = 0;
       sample_count[n] = 0;
       sample_index[n] = 0;
-      delivered[n] = 0;
       monitor_mode[n] = STRICT;
       reference_lane[n] = (n + 1) % 8;
       tail_budget[n] = 0;
