@@ -1,4 +1,4 @@
-# Layout of both levels: floorplan, scan, placement and the clock trials
+# Layout of both levels
 
 PNR_THREADS ?= 4
 LANE_DIR := $(BUILD)/lane
@@ -6,8 +6,9 @@ TOP_DIR := $(BUILD)/top
 LANE_LEF := $(LANE_DIR)/umnak_lane.lef
 LANE_VIEW := $(LANE_DIR)/umnak_lane_%CORNER%.lib
 
-.PHONY: place-lane place-top clock-lane clock-top abstract-lane check-floorplan-lane \
-	check-floorplan-top test-check-floorplan picture-lane picture-top doc-pictures
+.PHONY: place-lane place-top clock-lane clock-top route-lane final-lane abstract-lane check-floorplan-lane \
+	check-floorplan-top test-check-floorplan picture-lane picture-top doc-pictures \
+	picture-lane-routed doc-picture-lane-routed
 
 lane_env = LEVEL=lane BUILD_DIR=$(LANE_DIR) DESIGN=umnak_lane NETLIST=$(SYNTH_LANE)/synth.v
 top_env = LEVEL=top BUILD_DIR=$(TOP_DIR) DESIGN=umnak_mod NETLIST=$(SYNTH_TOP)/synth.v \
@@ -23,33 +24,80 @@ LANE_FUNC_SDC := constraints/umnak_lane.func.sdc constraints/umnak_lane.common.s
 TOP_FUNC_SDC := constraints/umnak_mod.func.sdc constraints/umnak_mod.common.sdc
 
 # Lane
-$(LANE_DIR)/1_floorplan.odb: $(SYNTH_LANE)/synth.v flow/lane_floorplan.tcl flow/lane_grid.tcl flow/query.tcl \
-		$(LANE_SCRIPTS) $(LANE_FUNC_SDC)
+# Each stage reruns when the content of its inputs changes, by the stamps of
+# the Makefile, and runs on its own thread budget.
+LANE_THREADS := 8
+LANE_INPUTS := $(LANE_SCRIPTS) $(LANE_FUNC_SDC)
+lane_stage = $(lane_env) SDC=constraints/umnak_lane.func.sdc $(2) \
+	$(call place_and_route,-threads $(LANE_THREADS) $(1)) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+$(eval $(call stamp,lane-floorplan,$(SYNTH_LANE)/synth.v flow/lane_floorplan.tcl flow/lane_grid.tcl \
+	flow/query.tcl $(LANE_INPUTS)))
+$(BUILD)/stamps/lane-floorplan.sha: $(SYNTH_LANE)/synth.v
+$(LANE_DIR)/1_floorplan.odb: $(BUILD)/stamps/lane-floorplan.sha
 	@mkdir -p $(@D)
-	$(call stage,$(lane_env) SDC=constraints/umnak_lane.func.sdc,flow/lane_floorplan.tcl,$(LANE_DIR)/1_floorplan.log)
+	$(call lane_stage,flow/lane_floorplan.tcl,,$(LANE_DIR)/1_floorplan.log)
 
-$(LANE_DIR)/2_scan.odb: $(LANE_DIR)/1_floorplan.odb flow/scan_swap.tcl
-	$(call stage,$(lane_env) SDC=constraints/umnak_lane.func.sdc,flow/scan_swap.tcl,$(LANE_DIR)/2_scan.log)
+$(eval $(call stamp,lane-scan,$(LANE_DIR)/1_floorplan.odb flow/scan_swap.tcl $(LANE_INPUTS)))
+$(BUILD)/stamps/lane-scan.sha: $(LANE_DIR)/1_floorplan.odb
+$(LANE_DIR)/2_scan.odb: $(BUILD)/stamps/lane-scan.sha
+	$(call lane_stage,flow/scan_swap.tcl,,$(LANE_DIR)/2_scan.log)
 
-$(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_scan.odb flow/place.tcl flow/scan_stitch.tcl
-	$(call stage,$(lane_env) SDC=constraints/umnak_lane.func.sdc,flow/place.tcl,$(LANE_DIR)/3_place.log)
+$(eval $(call stamp,lane-place,$(LANE_DIR)/2_scan.odb flow/place.tcl flow/scan_stitch.tcl $(LANE_INPUTS)))
+$(BUILD)/stamps/lane-place.sha: $(LANE_DIR)/2_scan.odb
+$(LANE_DIR)/3_place.odb: $(BUILD)/stamps/lane-place.sha
+	$(call lane_stage,flow/place.tcl,,$(LANE_DIR)/3_place.log)
 
 $(LANE_DIR)/3_place.v $(LANE_DIR)/3_place.def: $(LANE_DIR)/3_place.odb
 
 $(LANE_DIR)/reports/3_place_%.setup.rpt: $(LANE_DIR)/3_place.odb flow/timing_report.tcl
-	$(call stage,$(lane_env) STAGE=3_place MODE=$* SDC=constraints/umnak_lane.$*.sdc,flow/timing_report.tcl,$(LANE_DIR)/3_place_$*.log)
+	$(call lane_stage,flow/timing_report.tcl,STAGE=3_place MODE=$* SDC=constraints/umnak_lane.$*.sdc,$(LANE_DIR)/3_place_$*.log)
 	grep -A4 '^== ' $(LANE_DIR)/3_place_$*.log
 
-$(LANE_DIR)/4_clock.odb: $(LANE_DIR)/3_place.odb flow/lane_clock.tcl
-	$(call stage,$(lane_env) SDC=constraints/umnak_lane.func.sdc,flow/lane_clock.tcl,$(LANE_DIR)/4_clock.log)
+$(eval $(call stamp,lane-clock,$(LANE_DIR)/3_place.odb flow/lane_clock.tcl $(LANE_INPUTS)))
+$(BUILD)/stamps/lane-clock.sha: $(LANE_DIR)/3_place.odb
+$(LANE_DIR)/4_clock.odb: $(BUILD)/stamps/lane-clock.sha
+	$(call lane_stage,flow/lane_clock.tcl,,$(LANE_DIR)/4_clock.log)
+	grep -A4 '^== clock stage' $(LANE_DIR)/4_clock.log
 
 $(LANE_DIR)/reports/4_clock_%.rpt: $(LANE_DIR)/4_clock.odb flow/clock_report.tcl
-	$(call stage,$(lane_env) CORNER=$* SDC=constraints/umnak_lane.func.sdc,flow/clock_report.tcl,$(LANE_DIR)/4_clock_$*.log)
+	$(call lane_stage,flow/clock_report.tcl,CORNER=$*,$(LANE_DIR)/4_clock_$*.log)
 
-# Views for the top come from the clock trial, one corner a session, from the
-# constraints without the board's driving cell.
-$(LANE_DIR)/umnak_lane_%.lib: $(LANE_DIR)/4_clock.odb flow/lane_abstract.tcl
-	$(call stage,$(lane_env) CORNER=$* TIMING_VIEWS=1 SDC=constraints/umnak_lane.func.sdc,flow/lane_abstract.tcl,$(LANE_DIR)/abstract_$*.log)
+$(eval $(call stamp,lane-route,$(LANE_DIR)/4_clock.odb flow/lane_route.tcl $(LANE_INPUTS)))
+$(BUILD)/stamps/lane-route.sha: $(LANE_DIR)/4_clock.odb
+$(LANE_DIR)/5_route.odb: $(BUILD)/stamps/lane-route.sha
+	$(call lane_stage,flow/lane_route.tcl,,$(LANE_DIR)/5_route.log)
+	grep -A3 '^== global route' $(LANE_DIR)/5_route.log
+
+$(eval $(call stamp,lane-eco,$(LANE_DIR)/5_route.odb flow/lane_eco.tcl $(LANE_INPUTS)))
+$(BUILD)/stamps/lane-eco.sha: $(LANE_DIR)/5_route.odb
+$(LANE_DIR)/6_eco.odb: $(BUILD)/stamps/lane-eco.sha
+	$(call lane_stage,flow/lane_eco.tcl,,$(LANE_DIR)/6_eco.log)
+	grep -A8 '^== ' $(LANE_DIR)/6_eco.log
+
+# The final stage writes the DEF, the netlist, the SPEF of each corner and
+# the constraints as the tree leaves them.
+LANE_FINAL := $(LANE_DIR)/final.def $(LANE_DIR)/umnak_lane.v $(LANE_DIR)/umnak_lane.sdc \
+	$(foreach corner,ss tt ff,$(LANE_DIR)/umnak_lane_$(corner).spef)
+$(eval $(call stamp,lane-final,$(LANE_DIR)/6_eco.odb flow/lane_final.tcl $(LANE_INPUTS)))
+$(BUILD)/stamps/lane-final.sha: $(LANE_DIR)/6_eco.odb
+$(LANE_DIR)/final.odb: $(BUILD)/stamps/lane-final.sha
+	$(call lane_stage,flow/lane_final.tcl,,$(LANE_DIR)/final.log)
+$(LANE_FINAL): $(LANE_DIR)/final.odb
+
+LANE_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+LANE_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.def flow/lane_gds.py
+	klayout -zz -r flow/lane_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$< -rd top_cell=umnak_lane \
+		-rd lef_files="$(LANE_GDS_LEFS)" -rd gds_files="$(LANE_CELL_GDS)" -rd out_file=$@ \
+		> $(LANE_DIR)/gds.log 2>&1 || { tail -20 $(LANE_DIR)/gds.log; exit 1; }
+	tail -1 $(LANE_DIR)/gds.log
+
+# Views for the top, one corner a session, from the constraints without the
+# board's driving cell.
+$(LANE_DIR)/umnak_lane_%.lib: $(LANE_DIR)/final.odb $(LANE_DIR)/umnak_lane_%.spef flow/lane_abstract.tcl
+	$(call lane_stage,flow/lane_abstract.tcl,CORNER=$* TIMING_VIEWS=1,$(LANE_DIR)/abstract_$*.log)
 
 $(LANE_LEF): $(LANE_DIR)/umnak_lane_ss.lib
 
@@ -60,9 +108,13 @@ check-floorplan-lane: $(LANE_DIR)/3_place.odb test-check-floorplan
 place-lane: $(LANE_DIR)/3_place.odb $(LANE_DIR)/reports/3_place_func.setup.rpt \
 	$(LANE_DIR)/reports/3_place_shift.setup.rpt check-floorplan-lane
 
-clock-lane: $(LANE_DIR)/reports/4_clock_ss.rpt $(LANE_DIR)/reports/4_clock_ff.rpt
+clock-lane: $(LANE_DIR)/4_clock.odb $(LANE_DIR)/reports/4_clock_ss.rpt $(LANE_DIR)/reports/4_clock_ff.rpt
 
-abstract-lane: $(LANE_LEF) $(LANE_DIR)/umnak_lane_ss.lib $(LANE_DIR)/umnak_lane_ff.lib
+route-lane: $(LANE_DIR)/5_route.odb
+
+abstract-lane: $(LANE_LEF) $(foreach corner,ss tt ff,$(LANE_DIR)/umnak_lane_$(corner).lib)
+
+final-lane: $(LANE_FINAL) $(LANE_DIR)/final.gds abstract-lane
 
 # Top
 $(TOP_DIR)/1_floorplan.odb: $(SYNTH_TOP)/synth.v $(LANE_LEF) $(LANE_DIR)/umnak_lane_ff.lib \
@@ -114,7 +166,8 @@ test-check-floorplan:
 
 # Pictures, drawn by OpenROAD from the placed DEF:
 # $(call picture,LEVEL,MICRONS_PER_PIXEL,FILE)
-picture = env QT_QPA_PLATFORM=offscreen LEVEL=$(1) LANE_LEF=$(LANE_LEF) PICTURE_DEF=$(BUILD)/$(1)/3_place.def \
+picture = $(call picture_of,$(1),$(2),$(3),$(BUILD)/$(1)/3_place.def)
+picture_of = env QT_QPA_PLATFORM=offscreen LEVEL=$(1) LANE_LEF=$(LANE_LEF) PICTURE_DEF=$(4) \
 	PICTURE=$(3) PICTURE_RESOLUTION=$(2) openroad -exit -no_init flow/picture.tcl \
 	> $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
 
@@ -124,7 +177,15 @@ picture-lane: $(LANE_DIR)/3_place.odb
 picture-top: $(TOP_DIR)/3_place.odb
 	$(call picture,top,0.5,$(TOP_DIR)/3_place.png)
 
+picture-lane-routed: $(LANE_DIR)/final.def
+	$(call picture_of,lane,0.1,$(LANE_DIR)/final.png,$(LANE_DIR)/final.def)
+
 # The small pictures in doc/physical.rst
 doc-pictures: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 	$(call picture,lane,0.3,doc/lane_placed.png)
 	$(call picture,top,1.0,doc/top_placed.png)
+
+doc-picture-lane-routed: $(LANE_DIR)/final.def
+	$(call picture_of,lane,0.3,doc/lane_routed.png,$(LANE_DIR)/final.def)
+
+-include flow/top.mk

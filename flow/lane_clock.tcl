@@ -1,4 +1,4 @@
-# Clock-tree trial of the placed lane
+# Lane clock tree, then setup and hold repair behind it
 set stage_input 3_place
 source [file dirname [info script]]/load.tcl
 set block [ord::get_db_block]
@@ -67,14 +67,13 @@ foreach pin $memory_pins {
 }
 
 detailed_placement
-check_placement -verbose
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# Latency and skew at both corners
+# Latency and skew of the bare tree
 set reports $build/reports
 file mkdir $reports
 foreach corner {ss ff} {
@@ -83,9 +82,38 @@ foreach corner {ss ff} {
   report_clock_skew -corner $corner -digits 1
   report_clock_skew -hold -corner $corner -digits 1
 }
-report_checks -path_delay max -corner ss -group_path_count 20 -digits 1 > $reports/4_clock_setup.rpt
-report_worst_slack -max -digits 1
+
+# Setup and hold, functional mode
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Hold, shift mode
+# Shift uses the same edges and hold uncertainty as the functional mode, so
+# holding scan_en and scan_mode high here gives its hold paths without a
+# second session. Neighbours in a chain on different branches are the risk.
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+puts "== shift hold before repair"
 report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "== clock stage func"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner ss -group_path_count 20 -digits 1 > $reports/4_clock_setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 20 -digits 1 > $reports/4_clock_hold.rpt
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+puts "== clock stage shift hold"
+report_worst_slack -min -digits 1
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 write_db $build/4_clock.odb
 write_def $build/4_clock.def

@@ -43,8 +43,10 @@ set twiddle_y [snap [expr {$band_y - $twiddle_h}] $macro_grid]
 place_macro -macro_name [instances_of $twiddle_master] \
   -location [list $twiddle_x $twiddle_y] -orientation MY -exact
 
+# The coefficient table stands a little below the east buffer. Abutted, the
+# wire into its top pin on M4 ran into the buffer's edge.
 lassign [master_size $coef_master] coef_w coef_h
-set coef_y [snap [expr {$band_y - $coef_h}] $macro_grid]
+set coef_y [snap [expr {$band_y - $stack_gap - $coef_h}] $macro_grid]
 place_macro -macro_name [instances_of $coef_master] \
   -location [list $east_x $coef_y] -orientation R0 -exact
 

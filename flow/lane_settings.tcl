@@ -17,6 +17,7 @@ set macro_masters [list $buffer_master $twiddle_master $coef_master]
 # feed writer. Taps need at least 14 um of row beside a macro.
 set west_strip 24.0
 set macro_halo 2.0
+set stack_gap 1.0
 set min_tapped_row 14.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -47,7 +48,7 @@ set scan_clock core_clk
 set synchronizer_first_stages {}
 set scan_en_fanout 16
 
-# Clock trial
+# Clock tree
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set memory_clock_buffer BUFx6f_ASAP7_75t_SL
@@ -55,3 +56,23 @@ set memory_clock_levels 2
 set clock_wire_rc {-layer M5}
 set clock_latency_budget 245
 set clock_max_skew 30
+
+# Repair behind the tree
+# Hold keeps 8 ps in hand, since flat timing at the top reads a block's hold
+# a few ps worse than the block alone.
+set setup_margin 10
+set hold_margin 8
+
+# Routing
+set route_adjustments {M2-M6 0.25}
+set route_setup_margin 5
+set fill_masters {}
+foreach vt {R L SL} {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${fill}_ASAP7_75t_$vt
+  }
+}
+set physical_masters {TAPCELL_* FILLER* DECAP*}
+
+# ECO
+set eco_hold_margin 4

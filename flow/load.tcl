@@ -57,7 +57,7 @@ set_dont_use $dont_use
 
 # Behind a clock tree the port budgets count from the mean clock arrival, so
 # the constraints are read again once the tree is timed.
-if {[info exists stage_input] && [string match *clock $stage_input]} {
+if {[info exists stage_input] && $stage_input in {4_clock 5_route 6_eco final}} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set ::clock_tree_built 1
