@@ -45,7 +45,7 @@ def read_offsets(path, largest):
                     raise CannotRun("%s:%d: not 'pin_pattern offset_ps reason': %r" % (path, number, text))
                 pattern, offset, reason = match.group(1), float(match.group(2)), match.group(3)
                 if abs(offset) > largest:
-                    problems.append("offset %+g ps on %s is over %g ps" % (offset, pattern, largest))
+                    problems.append("%+g ps on %s" % (offset, pattern))
                 offsets.append((pattern, offset, reason))
     except OSError as error:
         raise CannotRun(str(error))
@@ -108,8 +108,8 @@ def main():
         failed = failed or not ok
 
     # Offsets
-    verdict(not problems, "clock_tree offsets: %d listed, none over %g ps%s"
-            % (len(offsets), arguments.max_offset, "".join("; " + problem for problem in problems)))
+    verdict(not problems, "clock_tree offsets: %d listed, %d over %g ps%s"
+            % (len(offsets), len(problems), arguments.max_offset, "".join(", " + problem for problem in problems)))
     pins = set(corners["SS"]) | set(corners["FF"])
     for pattern, offset, _ in offsets:
         verdict(any(fnmatch.fnmatchcase(pin, pattern) for pin in pins),

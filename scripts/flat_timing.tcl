@@ -96,8 +96,8 @@ foreach line $lines {
 if {$counted != 2} {
   verdict 0 "flat_timing $mode $corner: the parasitic annotation report was not understood"
 }
-verdict [expr {[llength $unannotated] == 0}] [format "flat_timing parasitics %s %s: %d loaded drivers without full parasitics %s" \
-  $mode $corner [llength $unannotated] [lrange $unannotated 0 4]]
+verdict [expr {[llength $unannotated] == 0}] [string trim [format "flat_timing parasitics %s %s: %d loaded drivers without full parasitics %s" \
+  $mode $corner [llength $unannotated] [lrange $unannotated 0 4]]]
 
 # Setup and hold
 foreach {check side} {setup max hold min} {

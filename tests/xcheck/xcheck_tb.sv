@@ -116,7 +116,7 @@ module xcheck_tb;
   task automatic judge(input string name, input logic value);
     if ($isunknown(value)) begin
       if (unknown < 20) begin
-        $display("FAIL xcheck %s is %b at %0t ps", name, value, $realtime);
+        $display("FAIL xcheck %s is %b at %0.1f ns", name, value, $realtime / 1000.0);
       end
       unknown++;
     end
