@@ -112,3 +112,6 @@ test: check-designs design-lane design-top place-lane eqcheck-lane early
 signoff: final-lane final-top
 	$(call signoff_run,umnak_lane)
 	$(call signoff_run,umnak_mod)
+
+# Own sign-off checks
+include scripts/checks.mk
