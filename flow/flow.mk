@@ -6,7 +6,7 @@ TOP_DIR := $(BUILD)/top
 LANE_LEF := $(LANE_DIR)/umnak_lane.lef
 LANE_VIEW := $(LANE_DIR)/umnak_lane_%CORNER%.lib
 
-.PHONY: place-lane place-top clock-lane clock-top route-lane final-lane abstract-lane check-floorplan-lane \
+.PHONY: place-lane place-top clock-lane clock-top route-lane final-lane skew-lane abstract-lane check-floorplan-lane \
 	check-floorplan-top test-check-floorplan picture-lane picture-top doc-pictures \
 	picture-lane-routed doc-picture-lane-routed
 
@@ -114,7 +114,15 @@ route-lane: $(LANE_DIR)/5_route.odb
 
 abstract-lane: $(LANE_LEF) $(foreach corner,ss tt ff,$(LANE_DIR)/umnak_lane_$(corner).lib)
 
-final-lane: $(LANE_FINAL) $(LANE_DIR)/final.gds abstract-lane
+# Scheduled clock offsets of the routed lane, for doc/skew_schedule.rst
+$(LANE_DIR)/reports/skew_%.txt: $(LANE_DIR)/final.odb $(LANE_DIR)/umnak_lane_%.spef flow/lane_skew.tcl
+	@mkdir -p $(@D)
+	$(call lane_stage,flow/lane_skew.tcl,CORNER=$*,$(LANE_DIR)/skew_$*.log)
+	grep -E '^(registers|offset)' $(LANE_DIR)/skew_$*.log | tee $@
+
+skew-lane: $(LANE_DIR)/reports/skew_ss.txt $(LANE_DIR)/reports/skew_ff.txt
+
+final-lane: $(LANE_FINAL) $(LANE_DIR)/final.gds abstract-lane skew-lane
 
 # Top
 $(TOP_DIR)/1_floorplan.odb: $(SYNTH_TOP)/synth.v $(LANE_LEF) $(LANE_DIR)/umnak_lane_ff.lib \
