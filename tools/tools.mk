@@ -55,8 +55,8 @@ place_and_route = $(PNR) -exit $(1)
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
 
 # Four-state run of a gate-level netlist from X, with the cell models' timing
-# left out: $(call simulate_netlist,FILE_LIST,TOP,SEED)
-simulate_netlist = $(SIM) sim -nospecify -f $(1) --top $(2) --seed $(3)
+# left out: $(call simulate_netlist,FILE_LIST,TOP,SEED,THREADS)
+simulate_netlist = $(SIM) sim -nospecify --threads $(4) --build-threads $(4) -f $(1) --top $(2) --seed $(3)
 
 # Every tool above must be installed.
 .PHONY: check-tools
