@@ -139,7 +139,7 @@ scan_flush = rm -rf $(1) && mkdir -p $(1) && \
 	python3 scripts/scan_flush.py prepare --work $(1) --top $(2) --chains $(3) \
 		$(foreach clock,$(4),--clock $(clock)) $(foreach netlist,$(5),--netlist $(netlist)) \
 		$(foreach model,$(CELL_MODELS),--model $(model)) && \
-	{ timeout $(CHECK_TIMEOUT) $(call simulate_netlist,$(1)/files.f,scan_flush_tb,1) > $(1)/run.log 2>&1 || true; } && \
+	{ timeout $(CHECK_TIMEOUT) $(call simulate_netlist,$(1)/files.f,scan_flush_tb,1,$(CHECK_THREADS)) > $(1)/run.log 2>&1 || true; } && \
 	python3 scripts/scan_flush.py judge --work $(1) --log $(1)/run.log
 
 TOP_CLOCKS := core_clk axi_clk $(foreach n,0 1 2 3 4 5 6 7,dac_clk$(n))
@@ -158,7 +158,7 @@ XSTATE_LANE_NETLIST ?= $(SYNTH_LANE)/synth.v
 # $(call xstate,FOLDER,NETLISTS)
 xstate = rm -rf $(1) && mkdir -p $(1) && \
 	printf '%s\n' $(abspath $(CELL_MODELS) $(2) tests/xcheck/xcheck_tb.sv) > $(1)/files.f && \
-	{ timeout $(CHECK_TIMEOUT) $(call simulate_netlist,$(1)/files.f,xcheck_tb,1) > $(1)/run.log 2>&1 \
+	{ timeout $(CHECK_TIMEOUT) $(call simulate_netlist,$(1)/files.f,xcheck_tb,1,$(CHECK_THREADS)) > $(1)/run.log 2>&1 \
 		&& status=0 || status=$$?; } && \
 	grep -E '^(PASS|FAIL) ' $(1)/run.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^PASS xcheck' $(1)/run.log; then \
