@@ -104,6 +104,10 @@ foreach {check side} {setup max hold min} {
   set worst [worst_slack -$side]
   set total [total_negative_slack -$side]
   report_checks -path_delay $side -group_path_count 20 -digits 1 > $results/${check}_${mode}_$corner.rpt
+  if {$worst > 1e20} {
+    verdict 0 "flat_timing $check $mode $corner: no path was timed"
+    continue
+  }
   verdict [expr {$worst >= 0}] [format "flat_timing %s %s %s: worst slack %+.1f ps, total %.1f ps" \
     $check $mode $corner $worst $total]
 }
