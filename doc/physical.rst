@@ -10,15 +10,18 @@ south, and every east-west signal of the top runs in a channel.
 
 The flow lives in ``flow/``, one script per stage, each saving a database and
 a DEF under ``build/lane/`` or ``build/top/``. ``make place-lane`` and
-``make place-top`` run floorplan, scan and placement and the floorplan check,
-and ``make clock-lane`` and ``make clock-top`` run the clock trials. The
-pictures on this page are drawn from the placed DEF by ``make doc-pictures``.
-The tools that run each step are listed in ``tools/README.rst``.
+``make place-top`` run floorplan, scan and placement and the floorplan check.
+``make final-lane`` takes the lane on through the clock tree, routing and an
+ECO stage to its final DEF and GDS, and writes the views that the top reads.
+Each lane stage reruns when the content of its inputs changes. The pictures on
+this page are drawn from the DEF by ``make doc-pictures`` and
+``make doc-picture-lane-routed``. The tools that run each step are listed in
+``tools/README.rst``.
 
 Lane floorplan
 --------------
 
-.. image:: lane_placed.png
+.. image:: lane_routed.png
    :width: 45%
 
 The lane holds three symbol buffers (``fakeram_256x128``, 16.72 x 84 um), the
@@ -33,11 +36,13 @@ west edge where the feed writer sits beside the feed pins. Its read data
 reaches the column over the neighbouring buffer on M5 and M6. The twiddle table
 stands against the west edge of the south band with its pins toward the
 butterfly, and the coefficient table under the east buffer with its pins
-toward the MAC.
+toward the MAC. The coefficient table stands 1 um below that buffer, because
+with the two abutted the router could not reach the table's top pin on M4
+without touching the buffer's edge.
 
 Rows beside a macro are either absent or at least 14 um long, because
 ``tapcell`` puts no tap in a shorter piece and cells there would be untapped.
-The column is 37.7 um wide and the west strip 24 um, which leave 33.7 and
+The column is 44.1 um wide and the west strip 24 um, which leave 40.1 and
 22 um of rows inside the 2 um halos. The macros on the lane's east and west
 edges stand flush with the core.
 
@@ -51,27 +56,41 @@ Instance                   Macro                   Orient      Pins face
 ``u_interpolator.u_coef``  fakeram7_128x64         R0          MAC
 =========================  ======================  ==========  ===========
 
-The outline is a first cut of 112.968 x 145.800 um. The lane is 33 um taller
-than wide so that the top comes out at 2:1 (see below). Its area is sized at
-RTL freeze from the projected routed area over the 52% target, and the first
-netlist gives the projection:
+Lane outline
+~~~~~~~~~~~~
 
-==========================================  ============
-Item                                        Area (um2)
-==========================================  ============
-Memories                                    4,926
-Cells after scan and placement repair       3,770
-Taps and end caps                           102
-Clock tree and repair to routing (+15%)     566
-Projected routed area                       9,364
-Core at 52%                                 18,008
-==========================================  ============
+The outline was frozen with the RTL, from the first full pass of the 12-tap
+lane to a routed layout (``runs/lane_route_1.rst``). The lane's routed area is
+its memories plus its cells and taps. The cells come from synthesis and grow
+by what scan, the clock tree and repair add on the way to routing, which in
+that pass was 16.7% (3,694 to 4,312 um2):
 
-The first-cut core is 16,192 um2, so the placed lane already stands at 54.3%
-and would route at about 58%. A lane of about 118.6 x 151.6 um meets 52% and
-keeps the 33 um difference, and the top then grows to about 678 x 339 um. The
-cell growth from the scan netlist to routing is taken as 15%, within the 8 to
-24% seen on ASAP7 blocks, and the routed lane will tell.
+==============================================  ============
+Item                                            Area (um2)
+==============================================  ============
+Memories                                        4,926
+Cells from synthesis (``TAPS`` = 12)            3,694
+Scan, clock tree and repair (+16.7%)            618
+Taps                                            66
+Projected routed area                           9,304
+Core at 52%                                     17,893
+==============================================  ============
+
+The lane must stay about 33 um taller than wide, so that the top's bank
+columns keep their width (see below). A core of width *w* and height
+*w* + 33 um holding 17,893 um2 has *w* = 118.27 um. On the site and row
+grid that is a core of 118.260 x 151.200 um (2,190 sites by 560 rows), and
+with the 0.54 um margin a lane of **119.340 x 152.280 um**. These sizes are
+set in ``flow/lane_settings.tcl`` (``die_width``, ``die_height``), and the
+LEF abstract carries them to the top.
+
+At that outline the routed lane reads 52.1% (``runs/lane_route_2.rst``).
+The first cut of 112.968 x 145.800 um had routed at 57.5%.
+
+For the top this means a height of 3 x 12 + 2 x 152.28 = 340.56 um and a
+width of 681.12 um at 2:1. Each bank column then takes
+(681.12 - 70) / 4 - 119.34 = 33.44 um, which leaves 14.7 um of tapped rows
+beside a bank with 1 um halos.
 
 Top floorplan
 -------------

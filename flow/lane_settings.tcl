@@ -1,8 +1,8 @@
 # Lane partition settings
 
 # Floorplan
-set die_width 113.0
-set die_height 146.0
+set die_width 119.35
+set die_height 152.3
 set core_margin 0.54
 set site asap7sc7p5t
 set row_height 0.27
