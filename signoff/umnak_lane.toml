@@ -27,6 +27,13 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
+# The lane has no clock gate and no reset bypass, so its test mode drives
+# nothing. The port stays so that every lane is wired alike at the top.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "no clock gate or reset bypass in the lane reads the test mode"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
