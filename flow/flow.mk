@@ -194,6 +194,6 @@ doc-pictures: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 	$(call picture,top,1.0,doc/top_placed.png)
 
 doc-picture-lane-routed: $(LANE_DIR)/final.def
-	$(call picture_of,lane,0.3,doc/lane_routed.png,$(LANE_DIR)/final.def)
+	$(call picture_of,lane,0.45,doc/lane_routed.png,$(LANE_DIR)/final.def)
 
 -include flow/top.mk
