@@ -9,8 +9,9 @@ limit. A missing input, a report section that is not there, a line that cannot
 be parsed, a crash or a time-out is a failure, never a pass.
 
 ``make checks`` runs all of them on the final files of both levels and fails
-if any failed. ``make test-checks`` runs each one on its bad cases in
-``tests/cases``, where it must fail with the line that the test names. The
+if any failed. Each check first runs on its bad cases in ``tests/cases``, where
+it must fail with the line that its test names, and ``make test-checks`` runs
+these tests alone. The
 tools that run each step are listed in ``tools/README.rst``.
 
 Checks

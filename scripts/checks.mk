@@ -15,7 +15,8 @@ CHECK_TARGETS := check-flat-timing check-clock-tree check-cell-mix-lane check-ce
 TEST_TARGETS := test-flat-timing test-clock-tree test-cell-mix test-utilization test-channels \
 	test-ir-drop test-scan-flush test-xstate
 
-# Every check runs, and the target fails if any of them did.
+# Every check runs, and the target fails if any of them did. Each check first
+# runs its bad cases at the end of this file.
 checks:
 	@$(MAKE) --no-print-directory -k $(CHECK_TARGETS)
 
@@ -67,7 +68,7 @@ flat-timing-sessions:
 	@rm -f $(FLAT_DIR)/*.log $(FLAT_DIR)/arrivals_*.tsv
 	@$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(FLAT_DIR),$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))));)
 
-check-flat-timing: flat-timing-sessions
+check-flat-timing: test-flat-timing flat-timing-sessions
 	@$(call flat_verdict,$(FLAT_DIR)); exit $$status
 
 # Insertion delay and skew of core_clk, from the flat sessions
@@ -75,7 +76,7 @@ SKEW_OFFSETS ?= constraints/skew_offsets.txt
 clock_tree = python3 scripts/check_clock_tree.py --slow $(1)/arrivals_ss.tsv --fast $(1)/arrivals_ff.tsv \
 	--offsets $(2) --max-insertion 595 --max-skew 100 --max-offset 150
 
-check-clock-tree: flat-timing-sessions
+check-clock-tree: test-clock-tree flat-timing-sessions
 	@$(call clock_tree,$(FLAT_DIR),$(SKEW_OFFSETS))
 
 # Hold buffers and SLVT share of each level
@@ -84,17 +85,17 @@ HOLD_BUFFER_NAMES ?= ^hold[0-9]+$$
 cell_mix = python3 scripts/check_cell_mix.py --level $(1) --def $(2) $(LANE_LEFS) $(3) \
 	--hold-buffers '$(HOLD_BUFFER_NAMES)' --max-hold-area 10 --max-slvt 32
 
-check-cell-mix-lane:
+check-cell-mix-lane: test-cell-mix
 	@$(call cell_mix,lane,$(LANE_FINAL_DEF))
 
-check-cell-mix-top:
+check-cell-mix-top: test-cell-mix
 	@$(call cell_mix,top,$(TOP_FINAL_DEF),--lef $(LANE_LEF))
 
 # Utilization of the routed lane, 52% planned
 utilization = python3 scripts/check_utilization.py --level lane --def $(1) $(LANE_LEFS) \
 	--settings flow/lane_settings.tcl --low 50 --high 53
 
-check-utilization:
+check-utilization: test-utilization
 	@$(call utilization,$(LANE_FINAL_DEF))
 
 # Plain channels of the routed top, as the floorplan check measures them
@@ -106,11 +107,11 @@ channels = out=$$(python3 scripts/check_floorplan.py --level top --def $(1) --se
 	if grep '^FAIL channels:' <<< "$$out"; then exit 1; fi; \
 	echo "PASS channels: no plain channel of $(1) is over 12 um"
 
-check-channels:
+check-channels: test-channels
 	@$(call channels,$(TOP_FINAL_DEF),$(LANE_LEF))
 
 # IR drop of the two levels added, each from its own sign-off run
-check-ir-drop:
+check-ir-drop: test-ir-drop
 	@python3 scripts/check_ir_drop.py --lane $(LANE_REPORT) --top $(TOP_REPORT) --limit 3
 
 # Cell models for simulation
@@ -144,10 +145,10 @@ scan_flush = rm -rf $(1) && mkdir -p $(1) && \
 
 TOP_CLOCKS := core_clk axi_clk $(foreach n,0 1 2 3 4 5 6 7,dac_clk$(n))
 
-check-scan-lane: $(VT_MODELS)
+check-scan-lane: test-scan-flush $(VT_MODELS)
 	@$(call scan_flush,$(CHECKS_DIR)/scan_lane,umnak_lane,4,core_clk,$(LANE_FINAL_NETLIST))
 
-check-scan-top: $(VT_MODELS)
+check-scan-top: test-scan-flush $(VT_MODELS)
 	@$(call scan_flush,$(CHECKS_DIR)/scan_top,umnak_mod,48,$(TOP_CLOCKS),$(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST))
 
 # Control outputs after reset
@@ -164,7 +165,7 @@ xstate = rm -rf $(1) && mkdir -p $(1) && \
 	if [ $$status -ne 0 ] || ! grep -q '^PASS xcheck' $(1)/run.log; then \
 		grep -q '^FAIL xcheck' $(1)/run.log || { tail -5 $(1)/run.log; echo "FAIL xcheck: cannot run"; }; exit 1; fi
 
-check-xstate: $(VT_MODELS)
+check-xstate: test-xstate $(VT_MODELS)
 	@$(call xstate,$(CHECKS_DIR)/xstate,$(XSTATE_TOP_NETLIST) $(XSTATE_LANE_NETLIST))
 
 # Bad inputs
