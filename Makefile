@@ -106,7 +106,9 @@ early-top: $(SYNTH_TOP)/synth.v
 early: early-lane early-top
 
 # CI
-test: check-designs design-lane design-top place-lane eqcheck-lane early
+# The top's mutants are drawn over the lane's modules too, so CI runs those
+# alone and leaves the lane's own draw to the whole sign-off.
+test: check-designs design-lane design-top mutants-top place-lane eqcheck-lane early
 
 # The whole sign-off, outside CI: the lane first, since the top reads its views.
 signoff: final-lane final-top
