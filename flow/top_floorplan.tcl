@@ -85,8 +85,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Clocks and resets enter at the south-west corner, ingress and AXI4-Lite on
 # the west edge clear of the slot banks, and each converter's ports on the
 # east edge in lane order from the north.
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location {20.028 0}
-place_pin -pin_name axi_clk -layer $pin_layer_vertical -location {30.012 0}
+place_pin -pin_name core_clk -layer $pin_layer_vertical -location {20.028 0} -force_to_die_boundary
+place_pin -pin_name axi_clk -layer $pin_layer_vertical -location {30.012 0} -force_to_die_boundary
 set_io_pin_constraint -pin_names [ports_matching {core_rst_n axi_rst_n}] -region bottom:5-45
 set slot_top [expr {$center_y + $channel + $slot_h + 2 * $macro_halo}]
 set slot_bottom [expr {$center_y - $channel - $slot_h - 2 * $macro_halo}]
@@ -118,7 +118,7 @@ set segment [expr {$die_uy / 8}]
 for {set lane 0} {$lane < 8} {incr lane} {
   set top [expr {$die_uy - $lane * $segment}]
   set middle [expr {[snap [expr {$top - $segment / 2}] $macro_grid] + 0.012}]
-  place_pin -pin_name dac_clk$lane -layer $pin_layer_horizontal -location [list $die_ux $middle]
+  place_pin -pin_name dac_clk$lane -layer $pin_layer_horizontal -location [list $die_ux $middle] -force_to_die_boundary
   set chain [expr {40 + $lane}]
   set converter_ports [list dac_data$lane* dac_valid$lane dac_rst_n$lane "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"]
   set_io_pin_constraint -pin_names [ports_matching $converter_ports] \

@@ -53,7 +53,7 @@ set place_density 0.55
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
 set scan_chains 0
 
-# Clock trunk trial
+# Clock trunk
 set scan_clock core_clk
 set clock_wire_rc {-layers {M6 M7}}
 set trunk_x 40.0
@@ -67,3 +67,39 @@ set max_pads 40
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 30
+
+# Scan
+# Each chain takes the flops of one clock. The core chains share that
+# domain's flops in vertical stripes of equal count.
+set scan_chain_plan {
+  core_clk {32 33 34 35 36 37 38}
+  axi_clk {39}
+  dac_clk0 {40} dac_clk1 {41} dac_clk2 {42} dac_clk3 {43}
+  dac_clk4 {44} dac_clk5 {45} dac_clk6 {46} dac_clk7 {47}
+}
+set synchronizer_first_stages {*sync.stage1*}
+set scan_en_fanout 16
+
+# Clock trees
+set core_clock core_clk
+set axi_clock axi_clk
+set trunk_layers {M6 M7}
+set trunk_rule trunk_double
+set tree_max_skew 25
+set pad_step 10.0
+set pad_guess 25.0
+
+# Repair and routing
+# Hold keeps 10 ps in hand for what the routes and flat timing add.
+set routed_stages {6_routed 7_eco final}
+set hold_margin 10
+set setup_margin 10
+set route_adjustments {M2-M7 0.25}
+set fill_masters {}
+foreach vt {R L SL} {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${fill}_ASAP7_75t_$vt
+  }
+}
+set physical_masters {TAPCELL_* FILLER* DECAP*}
+set eco_hold_margin 4

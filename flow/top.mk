@@ -1,0 +1,96 @@
+# Top layout from the floorplan to GDS and its hand-off views
+
+TOP_THREADS ?= 4
+
+.PHONY: floorplan-top scan-top placed-top clocked-top repaired-top routed-top final-top \
+	views-top timing-top
+
+# One top stage: $(call top_stage,VARIABLES,SCRIPT,LOG)
+TOP_LANE_LEF := $(TOP_DIR)/umnak_lane.lef
+top_stage = $(top_env) LANE_LEF=$(TOP_LANE_LEF) $(1) $(call place_and_route,-threads $(TOP_THREADS) $(2)) \
+	> $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+# The top takes the synthesized netlist and the lane's views as they stand.
+# They enter the stamps by content only, so that no top target rebuilds the
+# lane or runs synthesis.
+TOP_NETLIST := $(SYNTH_TOP)/synth.v
+TOP_LANE_VIEWS := $(TOP_LANE_LEF) $(LANE_DIR)/umnak_lane_ss.lib $(LANE_DIR)/umnak_lane_ff.lib
+TOP_SETTINGS := flow/load.tcl flow/top_load.tcl flow/top_settings.tcl $(TOP_FUNC_SDC)
+TOP_FUNC := SDC=constraints/umnak_mod.func.sdc
+
+# Stamps of each stage's inputs
+$(eval $(call stamp,top-floorplan,$(TOP_NETLIST) $(TOP_LANE_VIEWS) flow/top_floorplan.tcl \
+	flow/top_grid.tcl flow/query.tcl $(TOP_SETTINGS)))
+$(eval $(call stamp,top-scan,$(TOP_DIR)/1_floorplan.odb flow/scan_swap.tcl $(TOP_SETTINGS)))
+$(eval $(call stamp,top-place,$(TOP_DIR)/2_scan.odb flow/top_place.tcl flow/top_scan.tcl $(TOP_SETTINGS)))
+
+$(BUILD)/stamps/top-floorplan.sha: $(TOP_LANE_LEF)
+$(BUILD)/stamps/top-scan.sha: $(TOP_DIR)/1_floorplan.def
+$(BUILD)/stamps/top-place.sha: $(TOP_DIR)/2_scan.odb
+
+# The lane's abstract with its obstructions clipped to its outline
+$(eval $(call stamp,top-lane-lef,$(LANE_LEF) flow/top_lane_lef.py))
+$(TOP_LANE_LEF): $(BUILD)/stamps/top-lane-lef.sha
+	@mkdir -p $(@D)
+	python3 flow/top_lane_lef.py $(LANE_LEF) $@
+
+# Floorplan, by its DEF, since the odb has a rule of its own for the trials
+$(TOP_DIR)/1_floorplan.def: $(BUILD)/stamps/top-floorplan.sha
+	@mkdir -p $(@D)
+	$(call top_stage,$(TOP_FUNC),flow/top_floorplan.tcl,$(TOP_DIR)/1_floorplan.log)
+	grep '^top outline' $(TOP_DIR)/1_floorplan.log
+
+$(TOP_DIR)/2_scan.odb: $(BUILD)/stamps/top-scan.sha
+	$(call top_stage,$(TOP_FUNC),flow/scan_swap.tcl,$(TOP_DIR)/2_scan.log)
+	grep '^scan flops' $(TOP_DIR)/2_scan.log
+
+$(TOP_DIR)/3_placed.odb: $(BUILD)/stamps/top-place.sha
+	$(call top_stage,$(TOP_FUNC),flow/top_place.tcl,$(TOP_DIR)/3_placed.log)
+	grep '^scan chain' $(TOP_DIR)/3_placed.log
+
+floorplan-top: $(TOP_DIR)/1_floorplan.def
+scan-top: $(TOP_DIR)/2_scan.odb
+placed-top: $(TOP_DIR)/3_placed.odb
+
+$(eval $(call stamp,top-clock,$(TOP_DIR)/3_placed.odb flow/top_cts.tcl flow/query.tcl $(TOP_SETTINGS)))
+$(BUILD)/stamps/top-clock.sha: $(TOP_DIR)/3_placed.odb
+
+$(eval $(call stamp,top-skew,$(TOP_DIR)/4_clocked.odb flow/top_skew.tcl $(TOP_SETTINGS)))
+$(BUILD)/stamps/top-skew.sha: $(TOP_DIR)/4_clocked.odb
+
+$(TOP_DIR)/4_clocked.odb: $(BUILD)/stamps/top-clock.sha
+	$(call top_stage,$(TOP_FUNC),flow/top_cts.tcl,$(TOP_DIR)/4_clocked.log)
+
+$(TOP_DIR)/4_matched.odb: $(BUILD)/stamps/top-skew.sha
+	$(call top_stage,$(TOP_FUNC),flow/top_skew.tcl,$(TOP_DIR)/4_matched.log)
+	grep -E '^(branch|lane tree)' $(TOP_DIR)/4_matched.log
+
+clocked-top: $(TOP_DIR)/4_matched.odb
+
+# Timing of a stage: make timing-top STAGE=4_clocked
+TOP_CORNERS := ss ff
+TOP_MODES := func shift
+timing-top:
+	$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),\
+	$(call top_stage,STAGE=$(STAGE) MODE=$(mode) CORNER=$(corner) SDC=constraints/umnak_mod.$(mode).sdc,\
+	flow/top_timing.tcl,$(TOP_DIR)/$(STAGE)_$(mode)_$(corner).log) && \
+	grep -A6 '^== ' $(TOP_DIR)/$(STAGE)_$(mode)_$(corner).log | grep -v '^$$' && \
+	grep -E '^(limit|core_clk|axi_clk|lane clock)' $(TOP_DIR)/$(STAGE)_$(mode)_$(corner).log || true;))
+
+$(eval $(call stamp,top-repair,$(TOP_DIR)/4_matched.odb flow/top_repair.tcl $(TOP_SETTINGS)))
+$(BUILD)/stamps/top-repair.sha: $(TOP_DIR)/4_matched.odb
+
+$(TOP_DIR)/5_repaired.odb: $(BUILD)/stamps/top-repair.sha
+	$(call top_stage,$(TOP_FUNC),flow/top_repair.tcl,$(TOP_DIR)/5_repaired.log)
+	grep -A4 '^== ' $(TOP_DIR)/5_repaired.log
+
+repaired-top: $(TOP_DIR)/5_repaired.odb
+
+$(eval $(call stamp,top-route,$(TOP_DIR)/5_repaired.odb flow/top_route.tcl $(TOP_SETTINGS)))
+$(BUILD)/stamps/top-route.sha: $(TOP_DIR)/5_repaired.odb
+
+$(TOP_DIR)/6_routed.odb: $(BUILD)/stamps/top-route.sha
+	$(call top_stage,$(TOP_FUNC),flow/top_route.tcl,$(TOP_DIR)/6_routed.log)
+	grep -A4 '^== ' $(TOP_DIR)/6_routed.log
+
+routed-top: $(TOP_DIR)/6_routed.odb
