@@ -36,14 +36,10 @@ module axil_master (
 
   int  errors;
   int  accesses;
+  logic [31:0] noise;
   bit  busy;
   bit  write_open;
   bit  read_open;
-  int  cycle;
-
-  // Handshake cycle numbers of the last access, for ordering checks
-  int  aw_cycle;
-  int  ar_cycle;
 
   initial begin
     awvalid = 0;
@@ -61,11 +57,9 @@ module axil_master (
     errors = 0;
     accesses = 0;
     busy = 0;
+    noise = 32'h1357_9BDF;
     write_open = 0;
     read_open = 0;
-    cycle = 0;
-    aw_cycle = 0;
-    ar_cycle = 0;
   end
 
   task automatic error(input string text);
@@ -74,9 +68,8 @@ module axil_master (
       $display("ERROR %0.1f ns axil: %s", $realtime, text);
   endtask
 
-  // Cycle counter and protocol watch, sampled late in the low phase
+  // Protocol watch, just before each rising edge
   always @(negedge clk) begin
-    cycle++;
     #(drive_delay_ns + sample_delay_ns);
     if (!rst_n && (awready || wready || arready || bvalid || rvalid))
       error($sformatf("handshake output high while axi_rst_n is low (aw %b w %b ar %b b %b r %b)",
@@ -102,6 +95,12 @@ module axil_master (
     busy = 0;
   endtask
 
+  // Payloads carry noise while their valid is low, which the slave must ignore
+  function automatic logic [31:0] next_noise();
+    noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
+    return noise;
+  endfunction
+
   task automatic drop_all();
     awvalid = 0;
     wvalid = 0;
@@ -110,10 +109,14 @@ module axil_master (
     rready = 0;
     write_open = 0;
     read_open = 0;
+    awaddr = next_noise()[15:0];
+    wdata = next_noise();
+    wstrb = noise[7:4];
+    araddr = noise[27:12];
   endtask
 
-  // One write, driven from the next falling edge. aborted is set when
-  // axi_rst_n falls before the response, in which case all valids are dropped.
+  // One write from the next drive point. aborted is set when axi_rst_n falls
+  // before the response, and every valid is then dropped.
   task automatic write_raw(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
                            output logic [1:0] resp, output bit aborted);
     bit aw_done;
@@ -141,10 +144,8 @@ module axil_master (
         aborted = 1;
         break;
       end
-      if (awvalid && awready) begin
+      if (awvalid && awready)
         aw_done = 1;
-        aw_cycle = cycle;
-      end
       if (wvalid && wready)
         w_done = 1;
       if (aw_done && w_done && bvalid) begin
@@ -170,6 +171,69 @@ module axil_master (
     drop_all();
   endtask
 
+  // A write whose data leads its address by lead cycles, or trails it for a
+  // negative lead
+  task automatic write_split(input logic [15:0] addr, input logic [31:0] data, input int lead,
+                             input logic [1:0] expect_resp = OKAY);
+    bit aw_done;
+    bit w_done;
+    int waited;
+    int step;
+    logic [1:0] resp;
+
+    lock();
+    aw_done = 0;
+    w_done = 0;
+    waited = 0;
+    step = 0;
+    resp = 2'bxx;
+    to_drive_point();
+    bready = 1;
+    write_open = 1;
+    accesses++;
+
+    while (1) begin
+      if (!aw_done && step >= (lead > 0 ? lead : 0)) begin
+        awvalid = 1;
+        awaddr = addr;
+      end
+      if (!w_done && step >= (lead < 0 ? -lead : 0)) begin
+        wvalid = 1;
+        wdata = data;
+        wstrb = 4'hF;
+      end
+      #(sample_delay_ns);
+      if (awvalid && awready)
+        aw_done = 1;
+      if (wvalid && wready)
+        w_done = 1;
+      if (bvalid && !(aw_done && w_done))
+        error($sformatf("BVALID before both write handshakes at 0x%04h", addr));
+      if (aw_done && w_done && bvalid) begin
+        resp = bresp;
+        break;
+      end
+      waited++;
+      if (waited > TIMEOUT_CYCLES) begin
+        error($sformatf("split write to 0x%04h got no response", addr));
+        break;
+      end
+      to_drive_point();
+      step++;
+      if (aw_done)
+        awvalid = 0;
+      if (w_done)
+        wvalid = 0;
+    end
+
+    to_drive_point();
+    drop_all();
+    unlock();
+    if (resp !== expect_resp)
+      error($sformatf("split write 0x%08h to 0x%04h (lead %0d): response %0d, expected %0d",
+                      data, addr, lead, resp, expect_resp));
+  endtask
+
   task automatic read_raw(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
                           output bit aborted);
     bit ar_done;
@@ -193,10 +257,8 @@ module axil_master (
         aborted = 1;
         break;
       end
-      if (arvalid && arready) begin
+      if (arvalid && arready)
         ar_done = 1;
-        ar_cycle = cycle;
-      end
       if (ar_done && rvalid) begin
         data = rdata;
         resp = rresp;
@@ -296,15 +358,12 @@ module axil_master (
 
     while (!(b_done && r_done)) begin
       #(sample_delay_ns);
-      if (awvalid && awready) begin
+      if (awvalid && awready)
         aw_done = 1;
-        aw_cycle = cycle;
-      end
       if (wvalid && wready)
         w_done = 1;
       if (arvalid && arready) begin
         ar_done = 1;
-        ar_cycle = cycle;
         if (!aw_done)
           error("read address taken before the write address offered with it");
       end

@@ -30,6 +30,7 @@ module axis_source #(
 
   logic [144:0] beat;
   logic         offer;
+  logic [31:0]  noise;
 
   initial begin
     sample_delay_ns = 0.2;
@@ -40,6 +41,7 @@ module axis_source #(
     accepted = 0;
     errors = 0;
     taken = 0;
+    noise = 32'h2468_ACE1;
   end
 
   task automatic error(input string text);
@@ -87,16 +89,19 @@ module axis_source #(
 
   // A beat is offered once its hold count of symbol starts has passed, and
   // stays offered until it is taken, so order is kept.
+  // Header words are ignored on tdest, so they carry the beat number there,
+  // and every payload carries noise while no beat is offered.
   assign beat = (index < count) ? beats[index] : 145'd0;
   assign offer = enable && (index < count) && (starts >= int'(beat[143:136]));
   assign tvalid = offer;
-  assign tdata = offer ? beat[127:0] : 128'd0;
-  assign tdest = offer ? beat[130:128] : 3'd0;
-  assign tuser = offer ? beat[133] : 1'b0;
-  assign tlast = offer ? beat[132] : 1'b0;
+  assign tdata = offer ? beat[127:0] : {noise, ~noise, noise, ~noise};
+  assign tdest = !offer ? noise[10:8] : beat[133] ? 3'(index) : beat[130:128];
+  assign tuser = offer ? beat[133] : noise[3];
+  assign tlast = offer ? beat[132] : noise[5];
 
   // Advance after the edge that took the beat
   always @(negedge clk) begin
+    noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
     if (taken) begin
       index++;
       accepted++;

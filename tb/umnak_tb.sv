@@ -539,13 +539,23 @@ module umnak_tb;
 
   // Tables
 
+  // Some writes offer their address and data apart, as AXI allows
+  task automatic table_write(input logic [15:0] address, input logic [31:0] data, input int k);
+    if (k % 16 == 5)
+      u_axil.write_split(address, data, 2);
+    else if (k % 16 == 13)
+      u_axil.write_split(address, data, -2);
+    else
+      u_axil.write(address, data);
+  endtask
+
   task automatic load_tables();
     for (int k = 0; k < 256; k++)
-      u_axil.write(BROADCAST + TWIDDLE + 16'(4 * k), twiddle[k]);
+      table_write(BROADCAST + TWIDDLE + 16'(4 * k), twiddle[k], k);
     for (int n = 0; n < 8; n++)
       for (int w = 0; w < 128; w++) begin
-        u_axil.write(lane_base(n) + COEF + 16'(8 * w), coef[n][w][31:0]);
-        u_axil.write(lane_base(n) + COEF + 16'(8 * w + 4), coef[n][w][63:32]);
+        table_write(lane_base(n) + COEF + 16'(8 * w), coef[n][w][31:0], w + n);
+        table_write(lane_base(n) + COEF + 16'(8 * w + 4), coef[n][w][63:32], w + n + 3);
       end
   endtask
 
@@ -600,19 +610,30 @@ module umnak_tb;
       accepting[n] = 0;
   endtask
 
-  // POSITION in the middle of every period
-  task automatic watch_position();
+  // POSITION just after each symbol start and just before the next one. A
+  // read that ends too close to a start is not judged.
+  task automatic check_position(input int k);
     logic [31:0] value;
     logic [31:0] expect_value;
 
+    expect_value = (32'(k / 14) << 16) | 32'(k % 14);
+    u_axil.read(POSITION, value);
+    if (run_on && core_cycle < start_cycle(k + 1) - 64 && (value & 32'hFFFF_000F) !== expect_value)
+      fail($sformatf("POSITION in period %0d reads 0x%08h, expected 0x%08h", k, value, expect_value));
+  endtask
+
+  task automatic watch_position();
     for (int k = 0; k < periods; k++) begin
-      wait_cycle(start_cycle(k) + 3000);
+      wait_cycle(start_cycle(k) + START_MARGIN + 8);
       if (!run_on)
         return;
-      expect_value = (32'(k / 14) << 16) | 32'(k % 14);
-      u_axil.read(POSITION, value);
-      if (core_cycle < start_cycle(k + 1) - 64 && (value & 32'hFFFF_000F) !== expect_value)
-        fail($sformatf("POSITION in period %0d reads 0x%08h, expected 0x%08h", k, value, expect_value));
+      check_position(k);
+      if (k == periods - 1)
+        return;
+      wait_cycle(start_cycle(k + 1) - 200);
+      if (!run_on)
+        return;
+      check_position(k);
     end
   endtask
 
@@ -750,8 +771,20 @@ module umnak_tb;
     u_axil.write(ID, 32'h0);
     u_axil.check(ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
 
+    // Address and data apart
+    u_axil.write_split(SCRATCH, 32'h0010_0000, 3);
+    u_axil.check(SCRATCH, 32'h0010_0000, 32'hFFFF_FFFF, "SCRATCH after a write with data first");
+    u_axil.write_split(SCRATCH, 32'h0000_0000, 1);
+    u_axil.check(SCRATCH, 32'h0000_0000, 32'hFFFF_FFFF, "SCRATCH after a write with data first");
+    u_axil.write_split(SCRATCH, 32'hFFEF_FFFF, -3);
+    u_axil.check(SCRATCH, 32'hFFEF_FFFF, 32'hFFFF_FFFF, "SCRATCH after a write with address first");
+    u_axil.write_split(lane_base(1) + TWIDDLE + 16'h08, 32'h0000_0000, 4);
+    u_axil.check(lane_base(1) + TWIDDLE + 16'h08, 32'h0000_0000, 32'hFFFF_FFFF, "TWIDDLE after a write with data first");
+    u_axil.write_split(lane_base(1) + TWIDDLE + 16'h08, 32'hFFFF_FFFF, -4);
+    u_axil.check(lane_base(1) + TWIDDLE + 16'h08, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "TWIDDLE after a write with address first");
+    u_axil.write_split(SCRATCH, 32'h1234_5678, 2, OKAY);
+
     // Partial strobes end with SLVERR and change nothing
-    u_axil.write(SCRATCH, 32'h1234_5678);
     for (int strobe = 0; strobe < 15; strobe++)
       u_axil.write(SCRATCH, 32'hFFFF_FFFF, 4'(strobe), SLVERR);
     u_axil.check(SCRATCH, 32'h1234_5678, 32'hFFFF_FFFF, "SCRATCH after partial writes");
@@ -829,10 +862,7 @@ module umnak_tb;
     run_on = 1;
     monitors_restart();
     u_axil.check(CTRL, 32'd1, 32'h1, "CTRL");
-    wait_cycle(start_cycle(0) + 3000);
-    u_axil.check(POSITION, 32'd0, 32'hFFFF_000F, "POSITION in period 0");
-    wait_cycle(start_cycle(1) + 3000);
-    u_axil.check(POSITION, 32'd1, 32'hFFFF_000F, "POSITION in period 1");
+    watch_position();
     u_axil.check(STATUS, 32'h0001_00FF, 32'hFFFF_FFFF, "STATUS while running");
     u_axil.write(CTRL, 32'd0);
     run_on = 0;
