@@ -11,7 +11,7 @@ set north_y [snap [expr {2 * $channel + $lane_h}] $macro_grid]
 set die_uy [expr {$north_y + $lane_h + $channel}]
 set die_ux [expr {$aspect_ratio * $die_uy}]
 set bank_column [expr {($die_ux - $west_region - $east_strip) / 4 - $lane_w}]
-set bank_rows [expr {$bank_column - $grid_w - 2 * $macro_halo}]
+set bank_rows [expr {$bank_column - $grid_w - $bank_gap - 2 * $macro_halo}]
 puts [format "top outline %.3f x %.3f um, lane %.3f x %.3f um, bank column %.3f um, bank rows %.3f um" \
   $die_ux $die_uy $lane_w $lane_h $bank_column $bank_rows]
 if {$bank_rows < $min_tapped_row} {
@@ -52,7 +52,7 @@ foreach bank [instances_of $grid_master] {
   if {$column == 0} {
     set bank_x [snap $west_region $macro_grid]
   } else {
-    set bank_x [expr {ceil($lane_east([expr {$column - 1}]) / $macro_grid - 1e-6) * $macro_grid}]
+    set bank_x [expr {ceil(($lane_east([expr {$column - 1}]) + $bank_gap) / $macro_grid - 1e-6) * $macro_grid}]
   }
   if {$number < 4} {
     set bank_y [snap [expr {$north_y + $lane_h - $grid_h}] $macro_grid]

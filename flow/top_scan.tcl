@@ -35,6 +35,25 @@ foreach inst [$block getInsts] {
   lappend flops($clock) [list $inst $x $y]
 }
 
+proc distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
+# A chain never ends on a synchronizer's first stage, which would then drive
+# a port, nor on a flop that already drives one.
+proc may_end {inst} {
+  if {[llength [[[$inst findITerm QN] getNet] getBTerms]] > 0} {
+    return 0
+  }
+  foreach pattern $::synchronizer_first_stages {
+    if {[string match $pattern [$inst getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 dict for {clock chains} $scan_chain_plan {
   if {![info exists flops($clock)]} {
     puts "error: no flop is clocked by $clock"
@@ -44,30 +63,45 @@ dict for {clock chains} $scan_chain_plan {
   set total [llength $sorted]
   set count [llength $chains]
 
+  # Each chain runs up the west half of its stripe and down the east half.
   for {set index 0} {$index < $count} {incr index} {
     set chain [lindex $chains $index]
     set stripe [lrange $sorted [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
     set middle [expr {[llength $stripe] / 2}]
-    set order [concat \
+    set order($chain) [lmap item [concat \
       [lsort -integer -index 2 [lrange $stripe 0 [expr {$middle - 1}]]] \
-      [lsort -integer -decreasing -index 2 [lrange $stripe $middle end]]]
-    set order [lmap item $order {lindex $item 0}]
+      [lsort -integer -decreasing -index 2 [lrange $stripe $middle end]]] {lindex $item 0}]
+  }
 
-    # A chain never ends on a synchronizer's first stage, which would then
-    # drive a port, nor on a flop that already drives one.
-    for {set end [expr {[llength $order] - 1}]} {$end > 0} {incr end -1} {
-      set candidate [lindex $order $end]
-      set blocked [expr {[llength [[[$candidate findITerm QN] getNet] getBTerms]] > 0}]
-      foreach pattern $synchronizer_first_stages {
-        if {[string match $pattern [$candidate getName]]} {
-          set blocked 1
-        }
+  # Its last flop is the one of the clock nearest its scan_out port, since
+  # the port has only four fifths of the period. The way back from the stripe
+  # then runs between two flops, which have all of it.
+  foreach chain $chains {
+    set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    set port_x [$box xMin]
+    set port_y [$box yMin]
+    set tail ""
+    foreach item $sorted {
+      set inst [lindex $item 0]
+      if {[info exists taken($inst)] || ![may_end $inst]} {
+        continue
       }
-      if {!$blocked} {
-        break
+      if {$tail eq "" || [distance $inst $port_x $port_y] < [distance $tail $port_x $port_y]} {
+        set tail $inst
       }
     }
-    set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+    set taken($tail) 1
+    foreach other $chains {
+      set at [lsearch -exact $order($other) $tail]
+      if {$at >= 0} {
+        set order($other) [lreplace $order($other) $at $at]
+      }
+    }
+    set tails($chain) $tail
+  }
+
+  foreach chain $chains {
+    set order($chain) [concat $order($chain) [list $tails($chain)]]
 
     # Stitch
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -76,7 +110,7 @@ dict for {clock chains} $scan_chain_plan {
       set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
       $scan_in connect $previous
     }
-    foreach flop $order {
+    foreach flop $order($chain) {
       [$flop findITerm SI] connect $previous
       set previous [[$flop findITerm QN] getNet]
     }
@@ -103,6 +137,6 @@ dict for {clock chains} $scan_chain_plan {
       }
     }
     $scan_out connect $previous
-    puts "scan chain $chain: [llength $order] flops on $clock"
+    puts "scan chain $chain: [llength $order($chain)] flops on $clock, ending on [$tails($chain) getName]"
   }
 }

@@ -23,6 +23,9 @@ set grid_pattern {u_grid([0-7])}
 # A bank column keeps 14 um of tapped rows between the bank's pins and the lane
 # beside it, so the halos here are kept to 1 um.
 set macro_halo 1.0
+# A bank keeps a small gap to the lane on its west. Both abstracts block M4 up
+# to their edges, and closer than this the two blocks break the M4 spacing.
+set bank_gap 0.2
 set min_tapped_row 14.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
