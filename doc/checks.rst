@@ -150,8 +150,10 @@ Variable                  Default                                        Used by
 
 The IR check reads each level's ``drop/NET`` items from the ir check of its
 own sign-off run, so both runs must have been whole. A figure that misses its
-limit is listed in ``signoff/pending`` under a key of the check's own, such as
-``insertion_delay``, until a run meets it.
+limit is listed in ``signoff/pending`` until a run meets it, under one of the
+keys ``flat_setup``, ``flat_hold``, ``insertion_delay``, ``skew``,
+``hold_buffers``, ``slvt``, ``utilization``, ``channels``, ``ir_drop``,
+``scan_flush`` and ``xcheck``.
 
 Bad cases
 ---------
