@@ -2,8 +2,8 @@
 
 TOP_THREADS ?= 4
 
-.PHONY: floorplan-top scan-top placed-top clocked-top repaired-top routed-top final-top \
-	views-top timing-top
+.PHONY: floorplan-top scan-top placed-top clocked-top repaired-top routed-top final-top signoff-top \
+	views-top timing-top picture-routed-top doc-picture-top-routed
 
 # One top stage: $(call top_stage,VARIABLES,SCRIPT,LOG)
 TOP_LANE_LEF := $(TOP_DIR)/umnak_lane.lef
@@ -94,3 +94,57 @@ $(TOP_DIR)/6_routed.odb: $(BUILD)/stamps/top-route.sha
 	grep -A4 '^== ' $(TOP_DIR)/6_routed.log
 
 routed-top: $(TOP_DIR)/6_routed.odb
+
+$(eval $(call stamp,top-eco,$(TOP_DIR)/6_routed.odb flow/top_eco.tcl $(TOP_SETTINGS)))
+$(BUILD)/stamps/top-eco.sha: $(TOP_DIR)/6_routed.odb
+
+$(TOP_DIR)/7_eco.odb: $(BUILD)/stamps/top-eco.sha
+	$(call top_stage,$(TOP_FUNC),flow/top_eco.tcl,$(TOP_DIR)/7_eco.log)
+	grep -A5 '^== ' $(TOP_DIR)/7_eco.log
+
+# The final stage writes the DEF, the netlist, the SPEF of each corner and the
+# constraints as the tree leaves them.
+TOP_FINAL := $(TOP_DIR)/final.def $(TOP_DIR)/umnak_mod.v $(TOP_DIR)/umnak_mod.sdc \
+	$(foreach corner,ss tt ff,$(TOP_DIR)/umnak_mod_$(corner).spef)
+$(eval $(call stamp,top-final,$(TOP_DIR)/7_eco.odb flow/top_final.tcl $(TOP_SETTINGS)))
+$(BUILD)/stamps/top-final.sha: $(TOP_DIR)/7_eco.odb
+
+$(TOP_DIR)/final.odb: $(BUILD)/stamps/top-final.sha
+	$(call top_stage,$(TOP_FUNC),flow/top_final.tcl,$(TOP_DIR)/final.log)
+$(TOP_FINAL): $(TOP_DIR)/final.odb
+
+# GDS, merged with the kit's cells and the lane's GDS
+TOP_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(TOP_LANE_LEF)
+TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(eval $(call stamp,top-gds,$(TOP_DIR)/final.def $(LANE_DIR)/final.gds flow/top_gds.py))
+$(BUILD)/stamps/top-gds.sha: $(TOP_DIR)/final.def
+
+$(TOP_DIR)/final.gds: $(BUILD)/stamps/top-gds.sha
+	klayout -zz -r flow/top_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(TOP_DIR)/final.def \
+		-rd top_cell=umnak_mod -rd lef_files="$(TOP_GDS_LEFS)" -rd gds_files="$(TOP_CELL_GDS)" \
+		-rd lane_gds=$(LANE_DIR)/final.gds -rd lane_cell=umnak_lane -rd out_file=$@ \
+		> $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+	tail -1 $(TOP_DIR)/gds.log
+
+# Views of the top, one corner a session, from the constraints without the
+# board's driving cell
+$(TOP_DIR)/umnak_mod_%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/umnak_mod_%.spef flow/top_views.tcl
+	$(call top_stage,$(TOP_FUNC) CORNER=$* TIMING_VIEWS=1,flow/top_views.tcl,$(TOP_DIR)/views_$*.log)
+$(TOP_DIR)/umnak_mod.lef: $(TOP_DIR)/umnak_mod_ss.lib
+
+views-top: $(TOP_DIR)/umnak_mod.lef $(foreach corner,ss tt ff,$(TOP_DIR)/umnak_mod_$(corner).lib)
+
+final-top: $(TOP_FINAL) $(TOP_DIR)/final.gds views-top
+
+# The whole sign-off of the top, one at a time on the machine, after the lane's
+SIGNOFF_TOP_CORES ?= 8
+signoff-top: final-top
+	flock /var/cache/umnak/signoff.lock signoff run -j $(SIGNOFF_TOP_CORES) signoff/umnak_mod.toml
+
+# Pictures of the routed top: a large one to read and the small one in doc/physical.rst
+picture-routed-top: $(TOP_DIR)/final.odb
+	$(call picture_of,top,0.25,$(TOP_DIR)/final.png,$(TOP_DIR)/final.def)
+
+doc-picture-top-routed: $(TOP_DIR)/final.odb
+	$(call picture_of,top,1.0,doc/top_routed.png,$(TOP_DIR)/final.def)

@@ -15,14 +15,20 @@ global_placement -timing_driven -density $place_density
 source [file dirname [info script]]/top_scan.tcl
 global_placement -incremental -timing_driven -density $place_density
 
-# Ports and repair
-buffer_ports
+# Repair
 estimate_parasitics -placement
 set_max_fanout $scan_en_fanout [get_ports {scan_en scan_mode}]
 repair_design
 
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+# Port buffers
+# They go in after the first setup repair, which would take some of them out
+# again. Every later repair keeps its buffers.
+buffer_ports
+estimate_parasitics -placement
+repair_design
 
 # Legalization
 detailed_placement

@@ -12,8 +12,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $setup_margin
+repair_timing -hold -skip_buffer_removal -hold_margin $hold_margin
 
 detailed_placement
 check_placement -verbose

@@ -23,8 +23,8 @@ report_tns -min -digits 1
 # Repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0
+repair_timing -hold -skip_buffer_removal -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -46,7 +46,7 @@ set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 10.8
 set mesh_width 1.6
-set mesh_pitch 20.0
+set mesh_pitch 12.5
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
@@ -93,9 +93,10 @@ set pad_step 10.0
 set pad_guess 25.0
 
 # Repair and routing
-# Hold keeps 10 ps in hand for what the routes and flat timing add.
+# Hold keeps 15 ps in hand before routing and 8 ps on extracted routes, for
+# what sign-off's own extraction and flat timing read differently.
 set routed_stages {6_routed 7_eco final}
-set hold_margin 10
+set hold_margin 15
 set setup_margin 10
 set route_adjustments {M2-M7 0.25}
 set fill_masters {}
@@ -105,4 +106,4 @@ foreach vt {R L SL} {
   }
 }
 set physical_masters {TAPCELL_* FILLER* DECAP*}
-set eco_hold_margin 4
+set eco_hold_margin 8
