@@ -69,3 +69,15 @@ Scan
 The block has 48 scan chains, listed in :doc:`interface`. Every chain is
 clocked by one clock. Shift runs at 100 MHz on every clock with ``scan_en``
 and ``scan_mode`` high. In functional mode both must be held low.
+
+Supply bumps
+------------
+
+The block is fed through flip-chip bumps over its whole area, on a square
+grid with a 50 um pitch in which VDD and VSS bumps alternate in both
+directions. On the 681 x 341 um block that is 14 columns by 7 rows, 98 bumps
+in all. The block's M9 straps run every 12.5 um in VDD and VSS pairs, so each
+bump of a 16 um pad lands on one pair and takes its own net's strap. The
+south-west bump is a VDD bump centred at (19.64, 20.27) um from the block's
+origin. The payload SoC's bump map must keep this grid, since the block's IR
+drop is signed off with it.

@@ -43,6 +43,13 @@ name = "dac_*"
 modes = ["shift"]
 output_ns = [0.0, 3.66]
 
+# Supply bumps over the whole block, as doc/integration.rst gives them. The
+# lanes count with the power of their own sign-off run.
+[power]
+# 98 bumps, 14 columns by 7 rows, 50 um pitch, written by flow/top_bumps.py
+sources.VDD = [["M9", 21.240, 13.268], ["M9", 21.240, 20.268], ["M9", 21.240, 27.268], ["M9", 21.240, 113.268], ["M9", 21.240, 120.268], ["M9", 21.240, 127.268], ["M9", 21.240, 213.268], ["M9", 21.240, 220.268], ["M9", 21.240, 227.268], ["M9", 21.240, 313.268], ["M9", 21.240, 320.268], ["M9", 21.240, 327.268], ["M9", 71.240, 63.268], ["M9", 71.240, 70.268], ["M9", 71.240, 77.268], ["M9", 71.240, 163.268], ["M9", 71.240, 170.268], ["M9", 71.240, 177.268], ["M9", 71.240, 263.268], ["M9", 71.240, 270.268], ["M9", 71.240, 277.268], ["M9", 121.240, 13.268], ["M9", 121.240, 20.268], ["M9", 121.240, 27.268], ["M9", 121.240, 113.268], ["M9", 121.240, 120.268], ["M9", 121.240, 127.268], ["M9", 121.240, 213.268], ["M9", 121.240, 220.268], ["M9", 121.240, 227.268], ["M9", 121.240, 313.268], ["M9", 121.240, 320.268], ["M9", 121.240, 327.268], ["M9", 171.240, 63.268], ["M9", 171.240, 70.268], ["M9", 171.240, 77.268], ["M9", 171.240, 163.268], ["M9", 171.240, 170.268], ["M9", 171.240, 177.268], ["M9", 171.240, 263.268], ["M9", 171.240, 270.268], ["M9", 171.240, 277.268], ["M9", 221.240, 13.268], ["M9", 221.240, 20.268], ["M9", 221.240, 27.268], ["M9", 221.240, 113.268], ["M9", 221.240, 120.268], ["M9", 221.240, 127.268], ["M9", 221.240, 213.268], ["M9", 221.240, 220.268], ["M9", 221.240, 227.268], ["M9", 221.240, 313.268], ["M9", 221.240, 320.268], ["M9", 221.240, 327.268], ["M9", 271.240, 63.268], ["M9", 271.240, 70.268], ["M9", 271.240, 77.268], ["M9", 271.240, 163.268], ["M9", 271.240, 170.268], ["M9", 271.240, 177.268], ["M9", 271.240, 263.268], ["M9", 271.240, 270.268], ["M9", 271.240, 277.268], ["M9", 321.240, 13.268], ["M9", 321.240, 20.268], ["M9", 321.240, 27.268], ["M9", 321.240, 113.268], ["M9", 321.240, 120.268], ["M9", 321.240, 127.268], ["M9", 321.240, 213.268], ["M9", 321.240, 220.268], ["M9", 321.240, 227.268], ["M9", 321.240, 313.268], ["M9", 321.240, 320.268], ["M9", 321.240, 327.268], ["M9", 371.240, 63.268], ["M9", 371.240, 70.268], ["M9", 371.240, 77.268], ["M9", 371.240, 163.268], ["M9", 371.240, 170.268], ["M9", 371.240, 177.268], ["M9", 371.240, 263.268], ["M9", 371.240, 270.268], ["M9", 371.240, 277.268], ["M9", 421.240, 13.268], ["M9", 421.240, 20.268], ["M9", 421.240, 27.268], ["M9", 421.240, 113.268], ["M9", 421.240, 120.268], ["M9", 421.240, 127.268], ["M9", 421.240, 213.268], ["M9", 421.240, 220.268], ["M9", 421.240, 227.268], ["M9", 421.240, 313.268], ["M9", 421.240, 320.268], ["M9", 421.240, 327.268], ["M9", 471.240, 63.268], ["M9", 471.240, 70.268], ["M9", 471.240, 77.268], ["M9", 471.240, 163.268], ["M9", 471.240, 170.268], ["M9", 471.240, 177.268], ["M9", 471.240, 263.268], ["M9", 471.240, 270.268], ["M9", 471.240, 277.268], ["M9", 521.240, 13.268], ["M9", 521.240, 20.268], ["M9", 521.240, 27.268], ["M9", 521.240, 113.268], ["M9", 521.240, 120.268], ["M9", 521.240, 127.268], ["M9", 521.240, 213.268], ["M9", 521.240, 220.268], ["M9", 521.240, 227.268], ["M9", 521.240, 313.268], ["M9", 521.240, 320.268], ["M9", 521.240, 327.268], ["M9", 571.240, 63.268], ["M9", 571.240, 70.268], ["M9", 571.240, 77.268], ["M9", 571.240, 163.268], ["M9", 571.240, 170.268], ["M9", 571.240, 177.268], ["M9", 571.240, 263.268], ["M9", 571.240, 270.268], ["M9", 571.240, 277.268], ["M9", 621.240, 13.268], ["M9", 621.240, 20.268], ["M9", 621.240, 27.268], ["M9", 621.240, 113.268], ["M9", 621.240, 120.268], ["M9", 621.240, 127.268], ["M9", 621.240, 213.268], ["M9", 621.240, 220.268], ["M9", 621.240, 227.268], ["M9", 621.240, 313.268], ["M9", 621.240, 320.268], ["M9", 621.240, 327.268], ["M9", 671.240, 63.268], ["M9", 671.240, 70.268], ["M9", 671.240, 77.268], ["M9", 671.240, 163.268], ["M9", 671.240, 170.268], ["M9", 671.240, 177.268], ["M9", 671.240, 263.268], ["M9", 671.240, 270.268], ["M9", 671.240, 277.268]]
+sources.VSS = [["M9", 18.040, 63.268], ["M9", 18.040, 70.268], ["M9", 18.040, 77.268], ["M9", 18.040, 163.268], ["M9", 18.040, 170.268], ["M9", 18.040, 177.268], ["M9", 18.040, 263.268], ["M9", 18.040, 270.268], ["M9", 18.040, 277.268], ["M9", 68.040, 13.268], ["M9", 68.040, 20.268], ["M9", 68.040, 27.268], ["M9", 68.040, 113.268], ["M9", 68.040, 120.268], ["M9", 68.040, 127.268], ["M9", 68.040, 213.268], ["M9", 68.040, 220.268], ["M9", 68.040, 227.268], ["M9", 68.040, 313.268], ["M9", 68.040, 320.268], ["M9", 68.040, 327.268], ["M9", 118.040, 63.268], ["M9", 118.040, 70.268], ["M9", 118.040, 77.268], ["M9", 118.040, 163.268], ["M9", 118.040, 170.268], ["M9", 118.040, 177.268], ["M9", 118.040, 263.268], ["M9", 118.040, 270.268], ["M9", 118.040, 277.268], ["M9", 168.040, 13.268], ["M9", 168.040, 20.268], ["M9", 168.040, 27.268], ["M9", 168.040, 113.268], ["M9", 168.040, 120.268], ["M9", 168.040, 127.268], ["M9", 168.040, 213.268], ["M9", 168.040, 220.268], ["M9", 168.040, 227.268], ["M9", 168.040, 313.268], ["M9", 168.040, 320.268], ["M9", 168.040, 327.268], ["M9", 218.040, 63.268], ["M9", 218.040, 70.268], ["M9", 218.040, 77.268], ["M9", 218.040, 163.268], ["M9", 218.040, 170.268], ["M9", 218.040, 177.268], ["M9", 218.040, 263.268], ["M9", 218.040, 270.268], ["M9", 218.040, 277.268], ["M9", 268.040, 13.268], ["M9", 268.040, 20.268], ["M9", 268.040, 27.268], ["M9", 268.040, 113.268], ["M9", 268.040, 120.268], ["M9", 268.040, 127.268], ["M9", 268.040, 213.268], ["M9", 268.040, 220.268], ["M9", 268.040, 227.268], ["M9", 268.040, 313.268], ["M9", 268.040, 320.268], ["M9", 268.040, 327.268], ["M9", 318.040, 63.268], ["M9", 318.040, 70.268], ["M9", 318.040, 77.268], ["M9", 318.040, 163.268], ["M9", 318.040, 170.268], ["M9", 318.040, 177.268], ["M9", 318.040, 263.268], ["M9", 318.040, 270.268], ["M9", 318.040, 277.268], ["M9", 368.040, 13.268], ["M9", 368.040, 20.268], ["M9", 368.040, 27.268], ["M9", 368.040, 113.268], ["M9", 368.040, 120.268], ["M9", 368.040, 127.268], ["M9", 368.040, 213.268], ["M9", 368.040, 220.268], ["M9", 368.040, 227.268], ["M9", 368.040, 313.268], ["M9", 368.040, 320.268], ["M9", 368.040, 327.268], ["M9", 418.040, 63.268], ["M9", 418.040, 70.268], ["M9", 418.040, 77.268], ["M9", 418.040, 163.268], ["M9", 418.040, 170.268], ["M9", 418.040, 177.268], ["M9", 418.040, 263.268], ["M9", 418.040, 270.268], ["M9", 418.040, 277.268], ["M9", 468.040, 13.268], ["M9", 468.040, 20.268], ["M9", 468.040, 27.268], ["M9", 468.040, 113.268], ["M9", 468.040, 120.268], ["M9", 468.040, 127.268], ["M9", 468.040, 213.268], ["M9", 468.040, 220.268], ["M9", 468.040, 227.268], ["M9", 468.040, 313.268], ["M9", 468.040, 320.268], ["M9", 468.040, 327.268], ["M9", 518.040, 63.268], ["M9", 518.040, 70.268], ["M9", 518.040, 77.268], ["M9", 518.040, 163.268], ["M9", 518.040, 170.268], ["M9", 518.040, 177.268], ["M9", 518.040, 263.268], ["M9", 518.040, 270.268], ["M9", 518.040, 277.268], ["M9", 568.040, 13.268], ["M9", 568.040, 20.268], ["M9", 568.040, 27.268], ["M9", 568.040, 113.268], ["M9", 568.040, 120.268], ["M9", 568.040, 127.268], ["M9", 568.040, 213.268], ["M9", 568.040, 220.268], ["M9", 568.040, 227.268], ["M9", 568.040, 313.268], ["M9", 568.040, 320.268], ["M9", 568.040, 327.268], ["M9", 618.040, 63.268], ["M9", 618.040, 70.268], ["M9", 618.040, 77.268], ["M9", 618.040, 163.268], ["M9", 618.040, 170.268], ["M9", 618.040, 177.268], ["M9", 618.040, 263.268], ["M9", 618.040, 270.268], ["M9", 618.040, 277.268], ["M9", 668.040, 13.268], ["M9", 668.040, 20.268], ["M9", 668.040, 27.268], ["M9", 668.040, 113.268], ["M9", 668.040, 120.268], ["M9", 668.040, 127.268], ["M9", 668.040, 213.268], ["M9", 668.040, 220.268], ["M9", 668.040, 227.268], ["M9", 668.040, 313.268], ["M9", 668.040, 320.268], ["M9", 668.040, 327.268]]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
@@ -55,9 +62,11 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
+# The top is laid out with a copy of the lane's abstract whose obstructions
+# stop at the lane's outline (flow/top_lane_lef.py).
 [[macro]]
 name = "umnak_lane"
-lef = "$lane_views/umnak_lane.lef"
+lef = "build/top/umnak_lane.lef"
 gds = "$lane_views/final.gds"
 lib = { slow = "$lane_views/umnak_lane_ss.lib", typical = "$lane_views/umnak_lane_tt.lib", fast = "$lane_views/umnak_lane_ff.lib" }
 
