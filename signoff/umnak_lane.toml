@@ -49,8 +49,3 @@ input_pct = [0, 70]
 output_pct = [0, 70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the test mode pin is kept for clock gates with a test enable, and the lane has none yet"
