@@ -17,7 +17,7 @@ MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 include tools/tools.mk
 
 .PHONY: all synth synth-lane synth-top test check-designs design-lane design-top \
-	mutants-lane mutants-top eqcheck-lane early early-lane early-top signoff FORCE
+	mutants-lane mutants-top eqcheck-lane early early-lane early-top scan-placed-lane signoff FORCE
 all: synth
 
 # Sources, as the design descriptions list them
@@ -107,8 +107,16 @@ early: early-lane early-top
 
 # CI
 # The top's mutants are drawn over the lane's modules too, so CI runs those
-# alone and leaves the lane's own draw to the whole sign-off.
-test: check-designs design-lane design-top mutants-top place-lane eqcheck-lane early
+# alone and leaves the lane's own draw to the whole sign-off. Of the own checks
+# CI runs the bad cases of each, the control outputs after reset on the
+# synthesized netlists and the scan flush of the placed lane.
+test: check-designs design-lane design-top mutants-top place-lane eqcheck-lane early \
+	test-checks check-xstate scan-placed-lane
+
+check-xstate: $(SYNTH_LANE)/synth.v $(SYNTH_TOP)/synth.v
+
+scan-placed-lane: place-lane
+	$(MAKE) --no-print-directory check-scan-lane LANE_FINAL_NETLIST=$(LANE_PLACED_NETLIST)
 
 # The whole sign-off, outside CI: the lane first, since the top reads its views.
 signoff: final-lane final-top
