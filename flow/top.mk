@@ -71,11 +71,14 @@ clocked-top: $(TOP_DIR)/4_matched.odb
 TOP_CORNERS := ss ff
 TOP_MODES := func shift
 timing-top:
-	$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),\
-	$(call top_stage,STAGE=$(STAGE) MODE=$(mode) CORNER=$(corner) SDC=constraints/umnak_mod.$(mode).sdc,\
-	flow/top_timing.tcl,$(TOP_DIR)/$(STAGE)_$(mode)_$(corner).log) && \
-	grep -A6 '^== ' $(TOP_DIR)/$(STAGE)_$(mode)_$(corner).log | grep -v '^$$' && \
-	grep -E '^(limit|core_clk|axi_clk|lane clock)' $(TOP_DIR)/$(STAGE)_$(mode)_$(corner).log || true;))
+	@for mode in $(TOP_MODES); do for corner in $(TOP_CORNERS); do \
+		log=$(TOP_DIR)/$(STAGE)_$${mode}_$${corner}.log; \
+		$(top_env) LANE_LEF=$(TOP_LANE_LEF) STAGE=$(STAGE) MODE=$$mode CORNER=$$corner \
+			SDC=constraints/umnak_mod.$$mode.sdc $(call place_and_route,-threads $(TOP_THREADS) flow/top_timing.tcl) \
+			> $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep -A6 '^== ' $$log | grep -v '^$$'; \
+		grep -E '^(limit|core_clk|axi_clk)' $$log || true; \
+	done; done
 
 $(eval $(call stamp,top-repair,$(TOP_DIR)/4_matched.odb flow/top_repair.tcl $(TOP_SETTINGS)))
 $(BUILD)/stamps/top-repair.sha: $(TOP_DIR)/4_matched.odb

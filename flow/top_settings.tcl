@@ -98,7 +98,9 @@ set pad_guess 25.0
 set routed_stages {6_routed 7_eco final}
 set hold_margin 15
 set setup_margin 10
-set route_adjustments {M2-M7 0.25}
+# The channels are the only way east and west, and at the usual 0.25 global
+# routing saw them 2,500 tracks short where the router had room to spare.
+set route_adjustments {M2-M7 0.1}
 set fill_masters {}
 foreach vt {R L SL} {
   foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -31,26 +31,43 @@ report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.limits.rpt
 puts "limit violations: [llength [regexp -all -inline {\(VIOLATED\)} [exec cat $prefix.limits.rpt]]]"
 
-# Insertion delay and skew of core_clk, the lanes counted to their registers
+# Latest clock arrivals of the top's own registers, its SRAMs and the lanes'
+# clock pins
+proc late_range {pins} {
+  set early 1e9
+  set late 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set early [expr {min($early, $arrival)}]
+    set late [expr {max($late, $arrival)}]
+  }
+  return [format "%.1f to %.1f ps" $early $late]
+}
+
 if {$tree_built} {
   report_clock_latency -clock [all_clocks] -include_internal_latency -digits 1 > $prefix.clock.rpt
   report_clock_skew -setup -include_internal_latency -digits 1 >> $prefix.clock.rpt
   report_clock_skew -hold -include_internal_latency -digits 1 >> $prefix.clock.rpt
-  foreach clock {core_clk axi_clk} {
-    set early 1e9
-    set late 0
+  foreach clock [list $core_clock $axi_clock] {
+    set registers {}
+    set memories {}
+    set lanes {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-      set early [expr {min($early, [get_property $pin arrival_min_rise])}]
-      set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {$cell eq $lane_master} {
+        lappend lanes $pin
+      } elseif {[string match fakeram* $cell]} {
+        lappend memories $pin
+      } else {
+        lappend registers $pin
+      }
     }
-    puts [format "%s registers of the top: %.1f to %.1f ps" $clock $early $late]
+    puts "$clock registers of the top, late: [late_range $registers]"
+    if {[llength $memories] > 0} {
+      puts "$clock SRAM clock pins, late: [late_range $memories]"
+    }
+    if {[llength $lanes] > 0} {
+      puts "$clock lane clock pins, late: [late_range $lanes]"
+    }
   }
-  set early 1e9
-  set late 0
-  foreach inst [get_cells -filter "ref_name == $lane_master"] {
-    set pin [get_pins [get_full_name $inst]/$core_clock]
-    set early [expr {min($early, [get_property $pin arrival_min_rise])}]
-    set late [expr {max($late, [get_property $pin arrival_max_rise])}]
-  }
-  puts [format "lane clock pins: %.1f to %.1f ps" $early $late]
 }
