@@ -1,18 +1,18 @@
 #!/usr/bin/env bash
-# Workload run of the top with the lane built at 12 taps
+# Workload run of the top with the lane built at 8 taps
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
-work="$root/build/taps12"
+work="$root/build/taps8"
 
 rm -rf "$work"
 mkdir -p "$work"
 cp -r "$root/rtl" "$work/rtl"
 
 lane="$work/rtl/lane/umnak_lane.sv"
-sed -i -E 's/(parameter[[:space:]]+int[[:space:]]+TAPS[[:space:]]*=[[:space:]]*)[0-9]+/\112/' "$lane"
-if ! grep -Eq 'parameter[[:space:]]+int[[:space:]]+TAPS[[:space:]]*=[[:space:]]*12\b' "$lane"; then
-  echo "run_taps12: no TAPS default found in $lane" >&2
+sed -i -E 's/(parameter[[:space:]]+int[[:space:]]+TAPS[[:space:]]*=[[:space:]]*)[0-9]+/\18/' "$lane"
+if ! grep -Eq 'parameter[[:space:]]+int[[:space:]]+TAPS[[:space:]]*=[[:space:]]*8\b' "$lane"; then
+  echo "run_taps8: no TAPS default found in $lane" >&2
   exit 1
 fi
 
@@ -24,15 +24,15 @@ verilator --binary --timing --timescale 1ns/1fs -j 3 -Wno-fatal --top-module umn
 
 # The bench reads its case from the project root
 cd "$root"
-"$work/obj_dir/umnak_tb" +test=workload +case=workload_taps12 +period_ns=0.9042 | tee "$work/run.log"
+"$work/obj_dir/umnak_tb" +test=workload +case=workload_taps8 +period_ns=0.9042 | tee "$work/run.log"
 
 verdict="$(grep -v '^- ' "$work/run.log" | tail -n 1)"
 if [ "$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$work/run.log"; then
-  echo "run_taps12: the workload run at 12 taps failed" >&2
+  echo "run_taps8: the workload run at 8 taps failed" >&2
   exit 1
 fi
 if ! grep -qx "FIGURE sample_cycles 9" "$work/run.log"; then
-  echo "run_taps12: no sample every 9 cycles at 12 taps" >&2
+  echo "run_taps8: no sample every 9 cycles at 8 taps" >&2
   exit 1
 fi
-echo "run_taps12: pass"
+echo "run_taps8: pass"
