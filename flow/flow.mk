@@ -88,15 +88,17 @@ $(LANE_FINAL): $(LANE_DIR)/final.odb
 LANE_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
 	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 LANE_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(LANE_DIR)/final.gds: $(LANE_DIR)/final.def flow/lane_gds.py
-	klayout -zz -r flow/lane_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$< -rd top_cell=umnak_lane \
+# Rules below name final.odb rather than the files written beside it, which
+# make would take as unchanged within the same call.
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb flow/lane_gds.py
+	klayout -zz -r flow/lane_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(LANE_DIR)/final.def -rd top_cell=umnak_lane \
 		-rd lef_files="$(LANE_GDS_LEFS)" -rd gds_files="$(LANE_CELL_GDS)" -rd out_file=$@ \
 		> $(LANE_DIR)/gds.log 2>&1 || { tail -20 $(LANE_DIR)/gds.log; exit 1; }
 	tail -1 $(LANE_DIR)/gds.log
 
 # Views for the top, one corner a session, from the constraints without the
 # board's driving cell.
-$(LANE_DIR)/umnak_lane_%.lib: $(LANE_DIR)/final.odb $(LANE_DIR)/umnak_lane_%.spef flow/lane_abstract.tcl
+$(LANE_DIR)/umnak_lane_%.lib: $(LANE_DIR)/final.odb flow/lane_abstract.tcl
 	$(call lane_stage,flow/lane_abstract.tcl,CORNER=$* TIMING_VIEWS=1,$(LANE_DIR)/abstract_$*.log)
 
 $(LANE_LEF): $(LANE_DIR)/umnak_lane_ss.lib
@@ -115,7 +117,7 @@ route-lane: $(LANE_DIR)/5_route.odb
 abstract-lane: $(LANE_LEF) $(foreach corner,ss tt ff,$(LANE_DIR)/umnak_lane_$(corner).lib)
 
 # Scheduled clock offsets of the routed lane, for doc/skew_schedule.rst
-$(LANE_DIR)/reports/skew_%.txt: $(LANE_DIR)/final.odb $(LANE_DIR)/umnak_lane_%.spef flow/lane_skew.tcl
+$(LANE_DIR)/reports/skew_%.txt: $(LANE_DIR)/final.odb flow/lane_skew.tcl
 	@mkdir -p $(@D)
 	$(call lane_stage,flow/lane_skew.tcl,CORNER=$*,$(LANE_DIR)/skew_$*.log)
 	grep -E '^(registers|offset)' $(LANE_DIR)/skew_$*.log | tee $@
@@ -185,7 +187,7 @@ picture-lane: $(LANE_DIR)/3_place.odb
 picture-top: $(TOP_DIR)/3_place.odb
 	$(call picture,top,0.5,$(TOP_DIR)/3_place.png)
 
-picture-lane-routed: $(LANE_DIR)/final.def
+picture-lane-routed: $(LANE_DIR)/final.odb
 	$(call picture_of,lane,0.1,$(LANE_DIR)/final.png,$(LANE_DIR)/final.def)
 
 # The small pictures in doc/physical.rst
@@ -193,7 +195,7 @@ doc-pictures: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 	$(call picture,lane,0.3,doc/lane_placed.png)
 	$(call picture,top,1.0,doc/top_placed.png)
 
-doc-picture-lane-routed: $(LANE_DIR)/final.def
+doc-picture-lane-routed: $(LANE_DIR)/final.odb
 	$(call picture_of,lane,0.45,doc/lane_routed.png,$(LANE_DIR)/final.def)
 
 -include flow/top.mk

@@ -21,6 +21,11 @@ if {$scan_chains > 0} {
 }
 repair_design -case_ports
 
+# Port buffers
+# Every switching input gets a buffer of its own, so that no port meets logic
+# directly. The scan_en tree is built first, so it hangs below its buffer.
+buffer_ports -inputs
+
 # Slew repair leaves long nets on chains of small buffers, so setup is
 # repaired once here, ahead of the clock tree.
 estimate_parasitics -placement
