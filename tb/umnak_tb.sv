@@ -1005,8 +1005,7 @@ module umnak_tb;
     clear_flags();
   endtask
 
-  // Asserts axi_rst_n in a cycle in which the master offers an access,
-  // holds it for four cycles and releases it as the next access is offered
+  // Asserts axi_rst_n in a cycle in which an access is offered or under way
   task automatic axi_reset_with_offer();
     int deadline;
 
