@@ -8,12 +8,15 @@ Cells are counted from the netlist. Slack is the synthesis estimate at the
 slow corner (SS) with the clock ideal at the ports. Cell area leaves out the
 SRAMs, and the top's figures leave out its eight lanes.
 
-================  =====  =======  ======  ======  =========
-Run               Level  Cells    Flops   WNS     Cell area
-================  =====  =======  ======  ======  =========
-`synth_first`_    lane   22,790   4,967   +11     3,335.5
-`synth_first`_    top    21,758   7,726   +7      3,534.4
-================  =====  =======  ======  ======  =========
+================  ==========  =======  ======  ======  =========
+Run               Level       Cells    Flops   WNS     Cell area
+================  ==========  =======  ======  ======  =========
+`synth_first`_    lane, 8     22,790   4,967   +11     3,335.5
+`synth_first`_    lane, 12    25,022   5,386   +2      3,694.1
+`synth_first`_    top         21,758   7,726   +7      3,534.4
+================  ==========  =======  ======  ======  =========
+
+The lane's row names its ``TAPS``.
 
 .. _synth_first: synth_first.rst
 

@@ -51,7 +51,9 @@ TAPS  Cells   Flops  Note
 ====  ======  =====  ==========================================
 
 So every accepted ``TAPS`` stays within 15% of the plan: about 22,800 cells up
-to 9 taps and about 25,000 from 10 to 12.
+to 9 taps and about 25,000 from 10 to 12. The lane's default has since moved to 12
+taps, the count nearest the plan, and its synthesis at the new default gives
+the same 25,022 cells, with the clock met by 2 ps on the estimate.
 
 Top size against the plan
 -------------------------
