@@ -13,9 +13,13 @@ a DEF under ``build/lane/`` or ``build/top/``. ``make place-lane`` and
 ``make place-top`` run floorplan, scan and placement and the floorplan check.
 ``make final-lane`` takes the lane on through the clock tree, routing and an
 ECO stage to its final DEF and GDS, and writes the views that the top reads.
-Each lane stage reruns when the content of its inputs changes. The pictures on
-this page are drawn from the DEF by ``make doc-pictures`` and
-``make doc-picture-lane-routed``. The tools that run each step are listed in
+``make final-top`` takes the top from its floorplan through scan, placement,
+the clock trees, repair, routing and an ECO stage to its final DEF, GDS and
+views, on the lane's views as they stand, and ``make signoff-top`` runs its
+whole sign-off. Each stage of either level reruns when the content of its
+inputs changes. The pictures on this page are drawn from the DEF by
+``make doc-pictures``, ``make doc-picture-lane-routed`` and
+``make doc-picture-top-routed``. The tools that run each step are listed in
 ``tools/README.rst``.
 
 Lane floorplan
@@ -95,32 +99,38 @@ beside a bank with 1 um halos.
 Top floorplan
 -------------
 
-.. image:: top_placed.png
+.. image:: top_routed.png
    :width: 90%
 
 The lanes stand in two rows of four, lanes 0 to 3 in the north row and 4 to 7
 in the south row, west to east. The south lanes are mirrored (MX), so that
 every lane's inner edge faces the 12 um center channel and its outer edge a
 12 um channel along the die's north or south edge. The height is therefore
-two lane heights and three channels, and the width twice that:
+two lane heights and three channels, and the width twice that. The floorplan
+script reads the lane's size from its LEF, so with the frozen lane of
+119.340 x 152.280 um:
 
-- height = 3 x 12 + 2 x 145.8 = 327.6 um (327.576 um on the placement grid),
-- width = 2 x 327.576 = 655.152 um.
+- height = 3 x 12 + 2 x 152.28 = 340.56 um (340.536 um on the placement grid),
+- width = 2 x 340.536 = 681.072 um.
 
 The width holds a 50 um west region, a 20 um east strip and four columns of a
 bank column and a lane. Each bank column therefore takes
-(655.152 - 70) / 4 - 112.968 = 33.32 um. It holds the two grid banks of its
+(681.072 - 70) / 4 - 119.34 = 33.428 um. It holds the two grid banks of its
 lanes, ``u_gridN`` for the north lane and ``u_gridN+4`` for the south one, each
 against the lane to its west (or the west region) with its pins facing east.
-That leaves 33.32 - 16.72 - 2 x 1 = 14.6 um of tapped rows between a bank's
-pins and its lane's feed pins, which is why the top's halos are 1 um. The north
-banks are turned R180 and the south banks MY, so their clock and address pins
-come toward the center channel.
+A bank keeps 0.2 um from that lane, since both abstracts block M4 up to their
+edges and the lane's width is no multiple of the 0.048 um macro grid. That
+leaves 33.428 - 16.72 - 0.2 - 2 x 1 = 14.508 um of tapped rows between a
+bank's pins and its lane's feed pins, which is why the top's halos are 1 um.
+The north banks are turned R180 and the south banks MY, so their clock and
+address pins come toward the center channel.
 
 The west region holds the ingress, the AXI4-Lite slave, the register file, the
 sequencer, the clock and reset entry and the slot banks ``u_slot0`` and
 ``u_slot1``, which stand against the west edge on either side of the center
-channel. The east strip holds the eight output FIFOs and converter registers.
+channel. The east strip holds the converter registers. The output FIFOs,
+about 2,500 flops, do not fit there and spread west along the channels and
+bank columns.
 
 Pin plan
 --------
@@ -160,48 +170,67 @@ and take their M4 supply pins, and the M6 straps are the lane's supply pins.
 
 The top has the same rails and M5 and M6 straps where it has cells of its own,
 M7 straps (0.544 um every 10.8 um) over the whole die, and an M8 and M9 mesh
-(1.6 um every 20 um). The M7 straps cross the lanes' M6 pins and take them with
-vias. The default via arrays between M6 and M7 and between M8 and M9 break the
-cut spacing, so those connections use cut pitches of 0.078 and 0.114 um. The
-memories of the top take the M5 straps on their M4 pins as in the lane. IR
-drop is not yet analysed.
+of 1.6 um straps in VDD and VSS pairs, a pair every 12.5 um. The M7 straps
+cross the lanes' M6 pins and take them with vias. The default via arrays
+between M6 and M7 and between M8 and M9 break the cut spacing, so those
+connections use cut pitches of 0.078 and 0.114 um. The memories of the top
+take the M5 straps on their M4 pins as in the lane.
+
+The block is fed from flip-chip bumps on a 50 um grid, VDD and VSS alternating
+in both directions (see ``doc/integration.rst``). The mesh pitch is a quarter
+of the bump pitch, so every bump of its 16 um pad stands on one strap pair,
+and sign-off takes three points along its own net's strap under the pad as
+the bump's source. ``flow/top_bumps.py`` writes these points from the final
+DEF into ``signoff/umnak_mod.toml``, 98 bumps on this die. The lanes count in
+the top's drop with the power of their own sign-off run.
 
 Clocking
 --------
 
-``core_clk`` enters at the south-west corner. A trunk of BUFx12f SLVT buffers
-runs north through the west region to the center channel and east along it,
-with a stop at each lane column. At each stop a tap drives both lanes' clock
-pins and the column's grid banks, and a logic tap feeds a tree for the
-column's other registers. Taps are delay-matched to the east-most one by
-padding at their inputs. Clock buffers at both levels are SLVT (BUFx12f, BUFx8,
-BUFx6f and BUFx4f in the tree builder's list), while the flops stay LVT.
-Clock wires are priced on M5 in the lane and on M6 and M7 at the top.
+``core_clk`` enters at the south-west corner. A trunk of BUFx12f SLVT buffers,
+at most 150 um apart, runs north through the west region at x = 40 um to the
+center channel and east along it, with a stop at each lane column and one at
+the east strip. At each lane column a tap drives the clock pins of its two
+lanes and nothing else. Every other core sink hangs on the tree of its region,
+which the tree builder grows under a root buffer fed from the nearest stop:
+the west region with the slot banks, each bank column with its grid banks and
+its stretch of channel, and the east strip. ``axi_clk`` gets a tree of its own
+from its port, and so does each ``dac_clkN`` from the east edge. The trunk
+nets are routed on M6 and M7 at twice the width and spacing and are priced
+on those layers. Clock buffers at both levels are SLVT (BUFx12f, BUFx8,
+BUFx6f and BUFx4f in the tree builder's list), while the flops stay LVT. In
+the lane the clock wires are priced on M5.
 
-The budgets are 300 ps from the ``core_clk`` port to a lane's clock pin and
-245 ps inside the lane, against 595 ps of insertion delay at SS with the 5%
-derate and the port's driving cell, and 100 ps of skew over all sinks at SS and
-FF. The memories hang on the register tree in one offset class, up to 60 ps
-early. In the lane each memory clock pin has a buffer of its own fed from two
-levels above the nearest leaf buffer.
+The lane taps are matched to the latest lane clock pin, and the region roots
+and the ``axi_clk`` root to that pin plus the lane's own tree, so that the
+top's registers stand with the lanes' and ``axi_clk`` with ``core_clk``. A
+branch is matched with pads at its input, BUFx4f cells in a line 10 um apart,
+so that part of their delay is wire and the branch scales between the corners
+like the trunk. Matching reads the trees from the database in a session of its
+own, since the session that builds the trees prices the new clock nets about
+30 ps lower than every later one.
+
+The limits are 595 ps of insertion delay at SS from the ``core_clk`` port to
+every sink, with the 5% derate and the port's driving cell and counting the
+lane's own tree, and 100 ps of skew over all sinks at SS and FF, the SRAMs
+apart, which may come up to 60 ps early. The lane's own tree was budgeted
+245 ps of the insertion delay. In the lane each memory clock pin has
+a buffer of its own fed from two levels above the nearest leaf buffer.
 
 =====================================  =========  ==========  ==========
-Clock trial                            Budget     SS          FF
+Figure                                 Limit      SS          FF
 =====================================  =========  ==========  ==========
-Lane, largest latency                  245 ps     180.1 ps    119.7 ps
-Lane, setup skew between registers     100 ps     68.4 ps     55.2 ps
+Lane, largest latency (clock trial)    245 ps     180.1 ps    119.7 ps
 Lane, earliest memory clock pin                   118.6 ps    70.6 ps
-Top, latency to a lane clock pin       300 ps     400.6 ps    303.8 ps
-Top, spread over the lane clock pins   100 ps     8.0 ps      35.7 ps
-Both levels, insertion delay           595 ps     581 ps      424 ps
+Top, latency to a lane clock pin                  361 - 379   235 - 251
+Flat, insertion delay to every sink    595 ps     542.9 ps
+Flat, skew apart from the SRAMs        100 ps     68.0 ps     45.5 ps
 =====================================  =========  ==========  ==========
 
-The trunk is about 700 um of wire and costs about 0.42 ps per um at this
-pricing, so the top's share is over its budget while the lane's is well under
-it. The sum stays within 595 ps. The double-width rule on the trunk, which the
-estimates do not yet see, is the first remedy to try once it is routed. The
-spread at FF comes from the pad buffers, which scale less than wire between
-the corners, so near taps should be padded partly with wire.
+The flat figures come from ``make check-clock-tree`` on the routed top with
+the lanes as netlists. The first trunk trial took 400 ps to the lane clock
+pins, priced at the plain width on average layers. On M6 and M7 at twice the
+width the same trunk, 40 um longer at the larger die, takes about 370 ps.
 
 Scan
 ----
@@ -218,7 +247,43 @@ half, so that it starts and ends near the inner edge where the scan pins are.
 A chain never ends on a synchronizer's first stage or on a flop that drives a
 port. Every chain is clocked by ``core_clk`` alone. ``scan_en`` gets a buffer
 tree from ``repair_design`` under a fanout limit of 16. Placement then runs
-again incrementally. The top's own chains are not stitched yet.
+again incrementally.
+
+The top stitches its own flops the same way, one clock to a chain: the
+``core_clk`` flops into chains 32 to 38 over seven vertical stripes of equal
+count, the ``axi_clk`` flops into chain 39 and each converter domain's flops
+into chain 40 + N. Their ports stand at the south-west corner, except the
+converter chains', which stand on the east edge beside their converter. Each
+chain ends on the flop of its clock nearest its ``scan_out`` port, because the
+port path has only four fifths of the period, and never on a synchronizer's
+first stage or a flop that drives a port. The long way back from a stripe then
+runs between two flops. ``scan_en`` and ``scan_mode`` are left free during the
+top's repairs, with their own paths false, so that shift paths are repaired
+for hold along with the functional ones, and repair buffers both nets.
+
+Top routing
+-----------
+
+The top routes signals on M2 to M7. Over a lane only M7 is free, and it runs
+north to south, so every east-west net of the top takes one of the three
+12 um channels. Global routing therefore takes only 0.1 of the tracks off the
+channel layers for the router's own needs, rather than the usual 0.25, at
+which it read the channels 2,500 tracks short while the router closed them
+with no violation.
+
+The top reads a copy of the lane's abstract whose obstructions stop at the
+lane's outline (``flow/top_lane_lef.py``). The lane's own abstract blocks
+every layer 42 nm past its inner edge, where its clock pin reaches out, and
+there the router could reach none of the inner-edge pins without a violation
+(``runs/top_route_1.rst``). Sign-off is given the same copy.
+
+Repair runs at placement, behind the trees and on the global routes, at both
+corners, for setup and hold. The ECO stage then times the extracted routes
+through a SPEF that it writes and reads back, as flat timing does, since the
+SPEF counts the coupling to neighbouring wires as load and reads the long
+channel nets up to a third heavier than the extraction handed straight to the
+timer. It repairs whatever misses there, or keeps under 8 ps of hold, and
+routes the changes.
 
 Floorplan check
 ---------------
@@ -237,14 +302,15 @@ Main figures
 =====================================  ======================  =================
 Figure                                 Value                   Run
 =====================================  ======================  =================
-Lane outline                           112.968 x 145.800 um    first cut
-Lane utilization, placed               54.3%                   runs/lane_place_1
-Lane setup WNS at SS, func / shift     +19.4 / +2,523 ps       runs/lane_place_1
-Lane cells and taps, placed            25,917                  runs/lane_place_1
+Lane outline                           119.340 x 152.280 um    RTL freeze
+Lane utilization, routed               52.1%                   runs/lane_route_2
+Lane setup WNS at SS, func / shift     SETUP_FUNC / SETUP_SHIFT   runs/lane_route_2
+Lane hold WNS at FF, func / shift      HOLD_FUNC / HOLD_SHIFT     runs/lane_route_2
+Lane cells, routed                     27,463                  runs/lane_route_2
 Top outline                            655.152 x 327.576 um    runs/top_place_1
 Bank column, rows beside a bank        33.32 um, 14.6 um       runs/top_place_1
 Top setup WNS at SS, func / shift      +76.3 / +110.8 ps       runs/top_place_1
-Lane clock latency at SS               180.1 ps                runs/lane_clock_1
+Lane clock latency at SS               163.3 ps                runs/lane_route_2
 Lane clock pin latency at SS           400.6 ps                runs/top_clock_1
-Place-lane run time on 4 threads       32 s                    runs/lane_place_1
+Lane, netlist to views on 8 threads    about 4 minutes         runs/lane_route_2
 =====================================  ======================  =================

@@ -150,4 +150,4 @@ picture-routed-top: $(TOP_DIR)/final.odb
 	$(call picture_of,top,0.25,$(TOP_DIR)/final.png,$(TOP_DIR)/final.def)
 
 doc-picture-top-routed: $(TOP_DIR)/final.odb
-	$(call picture_of,top,1.0,doc/top_routed.png,$(TOP_DIR)/final.def)
+	$(call picture_of,top,1.5,doc/top_routed.png,$(TOP_DIR)/final.def)
