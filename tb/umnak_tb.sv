@@ -43,9 +43,9 @@ module umnak_tb;
   localparam int LOOSE = 1;
 
   // Clocks and resets
-  logic core_clk;
-  logic axi_clk;
-  logic dac_clk [8];
+  logic core_clk = 0;
+  logic axi_clk = 0;
+  logic dac_clk [8] = '{default: 0};
   logic core_rst_n;
   logic axi_rst_n;
   logic dac_rst_n [8];
@@ -506,6 +506,10 @@ module umnak_tb;
   // Resets
 
   task automatic power_on();
+    // From a random start the design's own assertions can fire before reset
+    // has acted, so they are switched off until every reset has been low for
+    // a while.
+    $assertoff;
     core_rst_n = 0;
     axi_rst_n = 0;
     foreach (dac_rst_n[n]) begin
@@ -516,6 +520,7 @@ module umnak_tb;
 
     // Six converter periods low, so every domain sees its reset act
     wait_cycles(6 * 9);
+    $asserton;
     fork
       begin
         @(negedge core_clk);
