@@ -93,8 +93,9 @@ set pad_step 10.0
 set pad_guess 25.0
 
 # Repair and routing
-# Hold keeps 15 ps in hand before routing and 8 ps on extracted routes, for
-# what sign-off's own extraction and flat timing read differently.
+# Hold keeps 15 ps in hand before routing and 20 ps on extracted routes. Flat
+# timing read the input ports' hold 14 ps worse than the ECO's own view, as
+# it takes the mean clock arrival from another register.
 set routed_stages {6_routed 7_eco final}
 set hold_margin 15
 set setup_margin 10
@@ -108,4 +109,4 @@ foreach vt {R L SL} {
   }
 }
 set physical_masters {TAPCELL_* FILLER* DECAP*}
-set eco_hold_margin 8
+set eco_hold_margin 20
