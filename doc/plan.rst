@@ -431,3 +431,47 @@ Reset             Effect
                   and flushes its pointer until both sides are out of reset.
                   The other lanes are not affected.
 ================  ============================================================
+
+Floorplan and clocking
+----------------------
+
+The floorplan follows the data flow. The top is a 2:1 rectangle of two rows
+of four lanes, lanes 0 to 3 in the north row and 4 to 7 in the mirrored south
+row, so that every lane's inner edge (clock, configuration, ``sym_start``)
+faces a 12 um center channel and its outer edge (output) faces a 12 um channel
+along the die's edge. West of each lane column stands a bank column with that
+column's two grid banks, pins facing the lanes' feed pins. The west region
+holds the ingress, the AXI4-Lite slave, the register file, the sequencer, the
+slot banks and the clock and reset entry at the south-west corner. The east
+strip holds the converter registers, and the converter ports leave the east
+edge in lane order from lane 0 at the north end.
+
+Inside a lane, the three symbol buffers stand in the north band with their pin
+edges on one central logic column that holds the read select and the MAC, and
+the twiddle and coefficient tables stand in the south band beside the
+butterfly and the MAC. The lane routes on M1 to M6 and the top on M1 to M7,
+with M8 and M9 for the top's power mesh.
+
+The lane's outline was sized at RTL freeze from its projected routed area
+over 52% utilization, with the lane about 33 um taller than wide so that the
+bank columns keep 14 um of tapped rows beside the banks' pins:
+
+=========================  ======================
+Figure                     Value
+=========================  ======================
+Lane outline               119.340 x 152.280 um
+Top outline                681.072 x 340.536 um
+Channels                   12 um
+Bank column                33.428 um
+=========================  ======================
+
+``core_clk`` enters at the south-west corner and runs on a trunk of SLVT
+buffers north through the west region and east along the center channel, with
+a tap for each lane column, matched to the east-most one. The other core sinks
+hang on region trees built to the same latency, and ``axi_clk`` is built to
+``core_clk``'s latency in the west region. Insertion delay is at most 595 ps at
+SS from the port to every sink, derate and the port's driving cell counted,
+and skew at most 100 ps at SS and FF apart from the scheduled offsets. The
+only offset class is the SRAM clock pins, up to 60 ps early, listed with the
+paths they serve in :doc:`skew_schedule`. Sizes, pins, power grid, scan and
+the measured figures are derived in :doc:`physical`.
