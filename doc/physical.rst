@@ -223,8 +223,8 @@ Figure                                 Limit      SS          FF
 Lane, largest latency (clock trial)    245 ps     180.1 ps    119.7 ps
 Lane, earliest memory clock pin                   118.6 ps    70.6 ps
 Top, latency to a lane clock pin                  361 - 379   235 - 251
-Flat, insertion delay to every sink    595 ps     542.9 ps
-Flat, skew apart from the SRAMs        100 ps     68.0 ps     45.5 ps
+Flat, insertion delay to every sink    595 ps     557.2 ps
+Flat, skew apart from the SRAMs        100 ps     80.9 ps     59.0 ps
 =====================================  =========  ==========  ==========
 
 The flat figures come from ``make check-clock-tree`` on the routed top with
@@ -282,7 +282,7 @@ corners, for setup and hold. The ECO stage then times the extracted routes
 through a SPEF that it writes and reads back, as flat timing does, since the
 SPEF counts the coupling to neighbouring wires as load and reads the long
 channel nets up to a third heavier than the extraction handed straight to the
-timer. It repairs whatever misses there, or keeps under 8 ps of hold, and
+timer. It repairs whatever misses there, or keeps under 20 ps of hold, and
 routes the changes.
 
 Floorplan check

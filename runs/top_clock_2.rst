@@ -48,13 +48,16 @@ and extraction:
 Figure                                   Limit      SS          FF
 =======================================  =========  ==========  ==========
 Lane clock pins, late                               361 - 379   235 - 251
-Top registers, late                                 502 - 551
-Insertion delay, flat, to every sink     595 ps     550.5 ps
-Skew, flat, apart from the SRAM offset   100 ps     73.8 ps     42.5 ps
+Top registers, flat                                 513 - 557   337 - 367
+Lane registers, flat                                476 - 515   308 - 334
+Insertion delay, flat, to every sink     595 ps     557.2 ps
+Skew, flat, apart from the SRAM offset   100 ps     80.9 ps     59.0 ps
 =======================================  =========  ==========  ==========
 
 The flat figures are those of ``make check-clock-tree``, with the lanes as
-netlists. The lane's own tree takes 143 ps at SS, so its registers sit at 477
-to 519 ps, between 24 and 74 ps ahead of the latest registers of the top.
-The converter clocks have trees of their own from their east-edge ports and
-are not matched to core_clk.
+netlists. The top's registers come about 40 ps after the lanes'. The slowest
+region trees, not the lanes, set the registers' target (542 ps at SS), and
+the lane's timing view gives its tree as 143 ps where the routed lane takes
+115 to 136 ps. Faster region trees would take up to 40 ps off both the skew
+and the insertion delay. The converter clocks have trees of their own from
+their east-edge ports and are not matched to core_clk.

@@ -41,16 +41,27 @@ a VDD and VSS pair of straps.
 Results
 -------
 
-=================================  ==========  ==========
-Figure                             Before      After
-=================================  ==========  ==========
-Flat setup WNS, func SS            -15.6 ps    +12.9 ps
-Flat hold WNS, FF                  -0.3 ps     +8.3 ps
-Sign-off hold WNS, FF              -2.0 ps     see below
-Ports without a buffer             2           see below
-Flat insertion delay, SS           550.5 ps    542.9 ps
-Flat skew, SS / FF                 73.8 / 42.5  68.0 / 45.5 ps
-=================================  ==========  ==========
+=================================  ==========  ==========  ==========
+Figure                             First       Second      Third
+=================================  ==========  ==========  ==========
+Flat setup WNS, func SS            -15.6 ps    +22.2 ps    +22.2 ps
+Flat hold WNS, FF                  -0.3 ps     -3.6 ps     +3.7 ps
+Flat hold TNS, FF                  -0.3 ps     -30.3 ps    0
+Flat insertion delay, SS           550.5 ps    557.2 ps    557.2 ps
+Flat skew, SS                      73.8 ps     80.9 ps     80.9 ps
+Flat skew, FF                      42.5 ps     58.9 ps     59.0 ps
+=================================  ==========  ==========  ==========
 
-The sign-off figures of the second layout are those of the whole run in
+The second layout has the fixes above and takes 0.1 of the channel layers'
+tracks off in global routing (1 track of overflow, 0 router violations). It
+is built on the lane's views of its second sign-off. Its flat hold missed on
+the input ports at FF::
+
+  s_axis_tdest[1] -> u_ingress.u_skid.skid_data[129]    -3.6 ps
+  scan_in[33] -> g_column[0].g_row[1].u_feed.feed_data[98]/SI   -3.5 ps
+
+Flat timing takes the mean clock arrival of the input ports from another
+register than the ECO's own view does, and read these paths 14 ps worse. The
+third layout keeps 20 ps of hold in the ECO, which put in the hold buffers
+and routed them with 0 violations. It is the layout of the whole sign-off in
 ``runs/top_signoff_1.rst``.
