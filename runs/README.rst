@@ -26,22 +26,32 @@ Layout runs
 Each placement or clock run that decided something has a row here and a page
 of its own with the failing paths, the cause and the fix. Slack is in ps, setup
 at the slow corner (SS) and hold at the fast corner (FF) with ideal clocks
-unless the page says otherwise. Overflow is that of the last global placement.
-No run is routed yet, so there is no DRC count.
+unless the page says otherwise. Routed runs give slack on extracted
+parasitics, the overflow of global routing and the router's violation count.
+Other runs give the overflow of the last global placement.
 
-===============  ===========  ===============  =========  =======  ========  =====  ===========
-Run              Stage        WNS func/shift   TNS func   Hold     Overflow  DRC    Utilization
-===============  ===========  ===============  =========  =======  ========  =====  ===========
-`lane_place_1`_  placed       +19.4 / +2523    0          -9.9     0.099     n/a    54.3%
-`lane_clock_1`_  clock trial  +7.3 / n/a       0          -46.9    0.099     n/a    54.3%
-`top_place_1`_   placed       +76.3 / +110.8   0          -10.6    0.099     n/a    69.6%
-`top_clock_1`_   trunk trial  n/a              n/a        n/a      0.099     n/a    69.6%
-===============  ===========  ===============  =========  =======  ========  =====  ===========
+=================  ================  ===============  ========  =======  ========  =====  =========  ===========
+Run                Stage             WNS func/shift   TNS func  Hold     Overflow  DRC    Cell area  Utilization
+=================  ================  ===============  ========  =======  ========  =====  =========  ===========
+`lane_place_1`_    placed            +19.4 / +2523    0         -9.9     0.099     n/a    3,770      54.3%
+`lane_clock_1`_    clock trial       +7.3 / n/a       0         -46.9    0.099     n/a    n/a        54.3%
+`top_place_1`_     placed            +76.3 / +110.8   0         -10.6    0.099     n/a    n/a        69.6%
+`top_clock_1`_     trunk trial       n/a              n/a       n/a      0.099     n/a    n/a        69.6%
+`lane_route_1`_    placed, 12 taps   +21.8 / +2531    0         -10.3    0.10      n/a    n/a        n/a
+`lane_route_1`_    routed, failed    +15.8 / n/a      0         +8.4     0         3      4,324      57.8%
+`lane_route_1`_    routed            +18.6 / n/a      0         +8.1     0         0      4,312      57.5%
+`lane_route_2`_    signed off, FAIL  +28.6 / n/a      0         +6.6     0         0      4,315      52.1%
+`lane_route_2`_    signed off, FAIL  +26.5 / +2497    0         +7.0     0         0      4,317      52.1%
+=================  ================  ===============  ========  =======  ========  =====  =========  ===========
 
 Utilization counts cells, taps and macros over the core. At the top the lanes
-count as macros.
+count as macros. Cell area (um2) leaves out taps, fill and macros. Signed-off
+rows give sign-off's own slack, and the last lane run fails only on the gate
+simulations that ``signoff/pending`` lists.
 
 .. _lane_place_1: lane_place_1.rst
 .. _lane_clock_1: lane_clock_1.rst
 .. _top_place_1: top_place_1.rst
 .. _top_clock_1: top_clock_1.rst
+.. _lane_route_1: lane_route_1.rst
+.. _lane_route_2: lane_route_2.rst
