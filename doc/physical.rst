@@ -304,8 +304,8 @@ Figure                                 Value                   Run
 =====================================  ======================  =================
 Lane outline                           119.340 x 152.280 um    RTL freeze
 Lane utilization, routed               52.1%                   runs/lane_route_2
-Lane setup WNS at SS, func / shift     SETUP_FUNC / SETUP_SHIFT   runs/lane_route_2
-Lane hold WNS at FF, func / shift      HOLD_FUNC / HOLD_SHIFT     runs/lane_route_2
+Lane setup WNS at SS, func / shift     +26.5 / +2,497 ps       runs/lane_route_2
+Lane hold WNS at FF, func / shift      +7.0 / +7.0 ps          runs/lane_route_2
 Lane cells, routed                     27,463                  runs/lane_route_2
 Top outline                            655.152 x 327.576 um    runs/top_place_1
 Bank column, rows beside a bank        33.32 um, 14.6 um       runs/top_place_1
