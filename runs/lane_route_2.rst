@@ -44,8 +44,9 @@ together. That is outside the lane's layout and stands in
 Port buffers
 ------------
 
-The 244 port buffers cost 14 ps of setup on the rotator's worst path, which
-only moved, and saved some hold buffers::
+With the 244 port buffers the placement came out differently. The flow's
+worst path, still inside the rotator, read 13 ps less than before, while
+sign-off later read +26.5 ps at SS, and hold repair needed fewer buffers::
 
   == routed
   worst slack max 11.9
