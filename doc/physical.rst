@@ -312,5 +312,5 @@ Bank column, rows beside a bank        33.32 um, 14.6 um       runs/top_place_1
 Top setup WNS at SS, func / shift      +76.3 / +110.8 ps       runs/top_place_1
 Lane clock latency at SS               163.3 ps                runs/lane_route_2
 Lane clock pin latency at SS           400.6 ps                runs/top_clock_1
-Lane, netlist to views on 8 threads    about 4 minutes         runs/lane_route_2
+Lane, netlist to views on 8 threads    about 2 minutes         runs/lane_route_2
 =====================================  ======================  =================
