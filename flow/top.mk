@@ -52,7 +52,7 @@ floorplan-top: $(TOP_DIR)/1_floorplan.def
 scan-top: $(TOP_DIR)/2_scan.odb
 placed-top: $(TOP_DIR)/3_placed.odb
 
-$(eval $(call stamp,top-clock,$(TOP_DIR)/3_placed.odb flow/top_cts.tcl $(TOP_SETTINGS)))
+$(eval $(call stamp,top-clock,$(TOP_DIR)/3_placed.odb flow/top_cts.tcl flow/query.tcl $(TOP_SETTINGS)))
 $(BUILD)/stamps/top-clock.sha: $(TOP_DIR)/3_placed.odb
 
 $(eval $(call stamp,top-skew,$(TOP_DIR)/4_clocked.odb flow/top_skew.tcl $(TOP_SETTINGS)))

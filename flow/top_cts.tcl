@@ -3,6 +3,7 @@
 set corners {ss}
 set stage_input 3_placed
 source [file dirname [info script]]/top_load.tcl
+source [file dirname [info script]]/query.tcl
 set block [ord::get_db_block]
 
 proc add_buffer {name master x y input} {
@@ -73,6 +74,7 @@ foreach iterm [$clock_net getITerms] {
     regexp $lane_pattern [$inst getName] -> number
     set column [expr {$number % 4}]
     lappend tap_sinks($column) $iterm
+    lappend lane_pins($column) [$inst getName]/$core_clock
     lassign [pin_xy $iterm] tap_x($column)
   } else {
     lassign [pin_xy $iterm] x y
@@ -96,6 +98,7 @@ for {set step 1} {$step <= $steps} {incr step} {
   lappend trunk_nets $net
 }
 set stop_net(west) $net
+set stop_x(west) $trunk_x
 
 set east_x [expr {($lane_east($east_column) + $die_ux) / 2}]
 set x $trunk_x
@@ -111,6 +114,7 @@ foreach stop [concat $columns east] {
   }
   set x $target
   set stop_net($stop) $net
+  set stop_x($stop) $target
 }
 
 # Lane taps
@@ -171,6 +175,8 @@ global_connect
 detailed_placement
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $tree_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 global_connect
 detailed_placement
