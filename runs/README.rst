@@ -46,8 +46,8 @@ Run                Stage             WNS func/shift   TNS func  Hold     Overflo
 
 Utilization counts cells, taps and macros over the core. At the top the lanes
 count as macros. Cell area (um2) leaves out taps, fill and macros. Signed-off
-rows give sign-off's own slack, and the last lane run fails only on the gate
-simulations that ``signoff/pending`` lists.
+rows give sign-off's own slack. The last lane run failed only on a pending
+row that no longer had a miss under it, and that row is now removed.
 
 .. _lane_place_1: lane_place_1.rst
 .. _lane_clock_1: lane_clock_1.rst

@@ -82,9 +82,25 @@ as before::
   PASS  ir           2 of 2 items passed, 2248 s
   SIGNOFF FAIL umnak_lane (not signed off): 27 passed; failed: gatesim
 
-The gate simulation row was added to ``signoff/pending`` during the run, so
-the next whole run should read OPEN. The figures were recorded in
-``runs/signoff.csv``.
+The figures were recorded in ``runs/signoff.csv``.
+
+Third sign-off
+--------------
+
+A third whole run on the same layout waited for the lock and took 100
+minutes. In the meantime the testbench had been changed to hold the design's
+assertions until the resets have acted, and every gate simulation passed.
+The only item left failing was the pending row for them, which is now
+removed::
+
+  FAIL  gatesim      22 of 23 items passed, 1836 s
+          fail pending/*: nothing fails under the pending row umnak_lane:gatesim:*: remove the row
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL umnak_lane (not signed off): 28 passed; failed: gatesim
+
+Every other check passed with the figures of the second run. No whole run has
+been made since the row was removed, so the PASS it should now give is not
+yet seen.
 
 ==============================  ==============  ==============
 Sign-off figure                 First sign-off  Second
