@@ -1,6 +1,10 @@
 include = "signoff/umnak_mod.limits.toml"
 design = "designs/umnak_mod.json"
 
+# axi_clk comes from core_clk's synthesizer at half the rate, edge-aligned,
+# and the constraints time the two together.
+related_clocks = [["axi_clk", "core_clk"]]
+
 # Where the lane's layout leaves its views
 [vars]
 lane_views = "build/lane"
@@ -75,6 +79,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# AXI4-Lite addresses are byte addresses of 32-bit registers, and every access
+# is a whole word, so the two low address bits select nothing.
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "byte address bits below the 32-bit word, unused by word-wide registers"
 
 # Resets
 [[crossing]]
