@@ -76,8 +76,8 @@ Supply bumps
 The block is fed through flip-chip bumps over its whole area, on a square
 grid with a 50 um pitch in which VDD and VSS bumps alternate in both
 directions. On the 681 x 341 um block that is 14 columns by 7 rows, 98 bumps
-in all. The block's M9 straps run every 12.5 um in VDD and VSS pairs, so each
-bump of a 16 um pad lands on one pair and takes its own net's strap. The
-south-west bump is a VDD bump centred at (19.64, 20.27) um from the block's
-origin. The payload SoC's bump map must keep this grid, since the block's IR
+in all. The block's M9 straps run every 6.25 um in VDD and VSS pairs, so each
+bump's 16 um pad covers two or three straps of its own net and must join all
+of them. The south-west bump is a VDD bump centred at (13.35, 20.27) um from
+the block's origin. The payload SoC's bump map must keep this grid, since the block's IR
 drop is signed off with it.

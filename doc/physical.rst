@@ -170,17 +170,20 @@ and take their M4 supply pins, and the M6 straps are the lane's supply pins.
 
 The top has the same rails and M5 and M6 straps where it has cells of its own,
 M7 straps (0.544 um every 10.8 um) over the whole die, and an M8 and M9 mesh
-of 1.6 um straps in VDD and VSS pairs, a pair every 12.5 um. The M7 straps
+of 1.92 um straps in VDD and VSS pairs, a pair every 6.25 um. The straps are
+as wide as the kit allows (2 um at most on M8 and M9), so the mesh takes its
+metal from the pitch. At 1.6 um every 12.5 um the top dropped 3.2% on VDD and
+3.6% on VSS, almost all of it in the mesh. The M7 straps
 cross the lanes' M6 pins and take them with vias. The default via arrays
 between M6 and M7 and between M8 and M9 break the cut spacing, so those
 connections use cut pitches of 0.078 and 0.114 um. The memories of the top
 take the M5 straps on their M4 pins as in the lane.
 
 The block is fed from flip-chip bumps on a 50 um grid, VDD and VSS alternating
-in both directions (see ``doc/integration.rst``). The mesh pitch is a quarter
-of the bump pitch, so every bump of its 16 um pad stands on one strap pair,
-and sign-off takes three points along its own net's strap under the pad as
-the bump's source. ``flow/top_bumps.py`` writes these points from the final
+in both directions (see ``doc/integration.rst``). The mesh pitch is an eighth
+of the bump pitch, so every bump is centred on a strap pair and its 16 um pad
+covers two or three straps of its own net. Sign-off takes three points along
+each of them, under the pad, as the bump's source. ``flow/top_bumps.py`` writes these points from the final
 DEF into ``signoff/umnak_mod.toml``, 98 bumps on this die. The lanes count in
 the top's drop with the power of their own sign-off run.
 

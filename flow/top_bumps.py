@@ -1,8 +1,8 @@
 """Supply bumps of the top as sign-off's power sources, from the final DEF.
 
 Bumps stand on a square grid of one pitch, VDD and VSS alternating in both
-directions. Each bump sits over a VDD and VSS pair of M9 straps, and is fed
-in at three points along its own net's strap under its pad.
+directions. Each bump is centred on a VDD and VSS pair of M9 straps, and is
+fed in at three points along every strap of its own net under its pad.
 """
 
 import argparse
@@ -48,12 +48,16 @@ def main():
     for column, x in enumerate(columns):
         for row, y in enumerate(rows):
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
-            strap = min(straps[net], key=lambda value: abs(value - x))
-            for offset in (-arguments.pad / 2 + 1, 0.0, arguments.pad / 2 - 1):
-                sources[net].append((strap, y + offset))
+            under = [strap for strap in straps[net] if abs(strap - x) <= arguments.pad / 2 - 1]
+            if not under:
+                sys.exit("no %s strap under the bump at (%.3f, %.3f)" % (net, x, y))
+            for strap in under:
+                for offset in (-arguments.pad / 2 + 1, 0.0, arguments.pad / 2 - 1):
+                    sources[net].append((strap, y + offset))
 
-    print("# %d bumps, %d columns by %d rows, %.0f um pitch, written by flow/top_bumps.py"
-          % (len(columns) * len(rows), len(columns), len(rows), arguments.pitch))
+    print("# %d bumps, %d columns by %d rows, %.0f um pitch, south-west VDD bump at (%.2f, %.2f),"
+          " written by flow/top_bumps.py"
+          % (len(columns) * len(rows), len(columns), len(rows), arguments.pitch, columns[0], rows[0]))
     for net in ("VDD", "VSS"):
         points = ", ".join('["M9", %.3f, %.3f]' % point for point in sources[net])
         print("sources.%s = [%s]" % (net, points))

@@ -15,8 +15,8 @@ add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing 0.544 -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

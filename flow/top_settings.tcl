@@ -45,8 +45,9 @@ set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 10.8
-set mesh_width 1.6
-set mesh_pitch 12.5
+set mesh_width 1.92
+set mesh_spacing 1.205
+set mesh_pitch 6.25
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
