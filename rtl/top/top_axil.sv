@@ -10,7 +10,6 @@ module top_axil (
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_n_raw,
-  input  logic        core_rst_n_raw,
   input  logic        core_rst,
 
   input  logic        s_axil_awvalid,
@@ -119,7 +118,7 @@ module top_axil (
   assign core_register = top_window && (top_word >= 6'd4) && (top_word <= 6'd8);
   assign core_access   = core_register || lane_window || broadcast;
   assign refused       = (access_write && (access_wstrb != 4'hF)) || (!access_write && broadcast);
-  assign core_down     = !core_rst_n_raw || core_rst;
+  assign core_down     = core_rst;
   assign pending       = (req_toggle != ack_toggle);
 
   always_comb begin
@@ -251,11 +250,12 @@ module top_axil (
     end
   end
 
-  // Core request. Nothing is launched while the axi reset port is low. The
-  // toggle survives an axi reset, so a core access that is under way still
-  // completes and no new one starts before it has. It is cleared only while
-  // the core domain is held in reset as well.
-  assign launch = (state == ISSUE) && !refused && core_access && !core_down && !pending && rst_n_raw;
+  // Core request. The launch and the fields it captures see only synchronized
+  // resets, so no reset edge can split them. The toggle survives an axi reset,
+  // so a core access that is under way still completes and no new one starts
+  // before it has. It is cleared only while the core domain is held in reset
+  // as well.
+  assign launch = (state == ISSUE) && !refused && core_access && !core_down && !pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin

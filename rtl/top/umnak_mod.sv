@@ -226,7 +226,6 @@ module umnak_mod (
     .clk            (axi_clk),
     .rst            (axi_rst),
     .rst_n_raw      (axi_rst_n),
-    .core_rst_n_raw (core_rst_n),
     .core_rst       (core_rst),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
