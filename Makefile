@@ -81,32 +81,34 @@ eqcheck-lane: $(LANE_PLACED_NETLIST) $(SYNTH_LANE)/synth.v
 
 # Sign-off
 signoff_run = signoff run -j $(SIGNOFF_CORES) signoff/$(1).toml
+# Partial runs keep their own folders, since a run empties its folder first.
+partial_run = $(call signoff_run,$(1)) --out $(BUILD)/partial/$(2)
 
 check-designs:
 	python3 scripts/check_design_files.py designs/umnak_lane.json designs/umnak_mod.json
 
 design-lane:
-	$(call signoff_run,umnak_lane) --only lock,design,bench
+	$(call partial_run,umnak_lane,design-lane) --only lock,design,bench,coverage
 
 design-top:
-	$(call signoff_run,umnak_mod) --only lock,design,bench
+	$(call partial_run,umnak_mod,design-top) --only lock,design,bench,coverage
 
 mutants-lane:
-	$(call signoff_run,umnak_lane) --only mutants
+	$(call partial_run,umnak_lane,mutants-lane) --only mutants
 
 mutants-top:
-	$(call signoff_run,umnak_mod) --only mutants
+	$(call partial_run,umnak_mod,mutants-top) --only mutants
 
 early-lane: place-lane
-	$(call signoff_run,umnak_lane) --early $(BUILD)/lane/3_place.def
+	$(call partial_run,umnak_lane,early-lane) --early $(BUILD)/lane/3_place.def
 
 early-top: $(SYNTH_TOP)/synth.v
-	$(call signoff_run,umnak_mod) --early $(SYNTH_TOP)/synth.v
+	$(call partial_run,umnak_mod,early-top) --early $(SYNTH_TOP)/synth.v
 
 early: early-lane early-top
 
 # CI
-# The top's mutants are drawn over the lane's modules too, so CI runs those
+# Coverage runs with the bench at both levels. The top's mutants are drawn over the lane's modules too, so CI runs those
 # alone and leaves the lane's own draw to the whole sign-off. Of the own checks
 # CI runs the bad cases of each, the control outputs after reset on the
 # synthesized netlists and the scan flush of the placed lane.
