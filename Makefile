@@ -82,7 +82,9 @@ eqcheck-lane: $(LANE_PLACED_NETLIST) $(SYNTH_LANE)/synth.v
 # Sign-off
 signoff_run = signoff run -j $(SIGNOFF_CORES) signoff/$(1).toml
 # Partial runs keep their own folders, since a run empties its folder first.
-partial_run = $(call signoff_run,$(1)) --out $(BUILD)/partial/$(2)
+partial_run = signoff run -j $(or $(3),$(SIGNOFF_CORES)) signoff/$(1).toml --out $(BUILD)/partial/$(2)
+# Mutant runs are independent simulations and take more cores.
+MUTANT_CORES := 12
 
 check-designs:
 	python3 scripts/check_design_files.py designs/umnak_lane.json designs/umnak_mod.json
@@ -94,10 +96,10 @@ design-top:
 	$(call partial_run,umnak_mod,design-top) --only lock,design,bench,coverage
 
 mutants-lane:
-	$(call partial_run,umnak_lane,mutants-lane) --only mutants
+	$(call partial_run,umnak_lane,mutants-lane,$(MUTANT_CORES)) --only mutants
 
 mutants-top:
-	$(call partial_run,umnak_mod,mutants-top) --only mutants
+	$(call partial_run,umnak_mod,mutants-top,$(MUTANT_CORES)) --only mutants
 
 early-lane: place-lane
 	$(call partial_run,umnak_lane,early-lane) --early $(BUILD)/lane/3_place.def

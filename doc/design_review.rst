@@ -52,8 +52,12 @@ First review
        can be taken and lost.
      - Every handshake output is gated by its raw reset port and the
        stretched reset; the bridge drops a request that arrives in reset.
+       Only the handshake flops see a raw port. The bridge's launch and its
+       view of the core reset take the synchronized resets, so that a reset
+       edge cannot toggle a request whose fields missed it.
      - Bench runs ``test=reset_core``, ``test=reset_axi`` and
-       ``test=reset_dac``.
+       ``test=reset_dac``; the crossings check of the top's sign-off, with
+       the raw gating listed.
    * - R4
      - major
      - With 125 x 130 um lanes a 2:1 die leaves 17.5 um for a bank column, so
