@@ -13,4 +13,13 @@ if {[llength [get_cells -quiet trunk_root]] > 0} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
+
+  # Flat timing takes the port reference from a register near the mean arrival
+  # of the whole hierarchy, and the lanes' registers bring it ahead of the
+  # top's own. On the first layout with the 6.25 um mesh, s_axis_tready, the one
+  # output on core_clk, missed by 21.5 ps there and met here, so its repair
+  # counts against a tighter budget. The views keep the real one.
+  if {![info exists ::env(TIMING_VIEWS)]} {
+    set_output_delay {*}$core_outside -max [expr {407 + $flat_reference_margin}] [get_ports s_axis_tready]
+  }
 }

@@ -36,6 +36,11 @@ set max_layer M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
+# Port reference
+# Tightening of the s_axis_tready budget, to cover the earlier reference of
+# flat timing
+set flat_reference_margin 100
+
 # Power grid
 set grid_pin_layer M9
 set rail_width 0.018
