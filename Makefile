@@ -123,9 +123,13 @@ scan-placed-lane: place-lane
 	$(MAKE) --no-print-directory check-scan-lane LANE_FINAL_NETLIST=$(LANE_PLACED_NETLIST)
 
 # The whole sign-off, outside CI: the lane first, since the top reads its views.
+# Every part runs, and the target fails if any of them did.
 signoff: final-lane final-top
-	$(call signoff_run,umnak_lane)
-	$(call signoff_run,umnak_mod)
+	status=0; \
+	$(call signoff_run,umnak_lane) || status=1; \
+	$(call signoff_run,umnak_mod) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # Own sign-off checks
 include scripts/checks.mk

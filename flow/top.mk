@@ -143,7 +143,7 @@ final-top: $(TOP_FINAL) $(TOP_DIR)/final.gds views-top
 # The whole sign-off of the top, one at a time on the machine, after the lane's
 SIGNOFF_TOP_CORES ?= 8
 signoff-top: final-top
-	flock /var/cache/umnak/signoff.lock signoff run -j $(SIGNOFF_TOP_CORES) signoff/umnak_mod.toml
+	signoff run -j $(SIGNOFF_TOP_CORES) signoff/umnak_mod.toml
 
 # Pictures of the routed top: a large one to read and the small one in doc/physical.rst
 picture-routed-top: $(TOP_DIR)/final.odb
