@@ -74,6 +74,13 @@ propagated. Each mode and corner gets a session of its own, so that no corner's
 values leak into another's. A loaded driver without parasitics fails the
 session, since its figures would then be estimates.
 
+The port budgets count from a register near the mean clock arrival, and in
+the flat run that mean takes in the lanes' registers too. A lane's buffer
+memory at 505 ps then stands in for the top's registers at about 540 ps, so
+an output reads tighter here than at the top's sign-off. The top's repair
+stages tighten ``s_axis_tready``, its one output on ``core_clk``, by 100 ps to
+match.
+
 The two functional sessions also write the ``core_clk`` arrival at every
 register and SRAM clock pin of both levels, with the 5% late derate and the
 port's driving cell, to ``build/checks/flat/arrivals_ss.tsv`` and
