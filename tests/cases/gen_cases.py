@@ -200,12 +200,13 @@ class Stream:
         self.add(words, hold, tuser=1)
 
 
-def ordinary_stream(rng, tracks, periods, ahead=0.0, skip=()):
+def ordinary_stream(rng, tracks, periods, ahead=0.0, skip=(), order=None):
     """Headers and symbols just in time, or one period early where `ahead` says so.
 
     Symbol k is held for k symbol starts, or k - 1 when early, in which case it
     fills the grid banks and waits for the symbol start that frees them.
     Symbols (symbol, beam) in `skip` are left out for the caller to place.
+    From symbol 1 on the beams are sent in `order`, by default 0 to 7.
     """
     stream = Stream()
     symbols = {}
@@ -217,10 +218,11 @@ def ordinary_stream(rng, tracks, periods, ahead=0.0, skip=()):
         if k % model.SLOT_SYMBOLS == 2:
             stream.header(header_words(tracks, k // model.SLOT_SYMBOLS + 1), k - 1)
         for beam in range(model.BEAMS):
-            words = random_symbol(rng)
-            symbols[k, beam] = words
+            symbols[k, beam] = random_symbol(rng)
+        beams = range(model.BEAMS) if k == 0 or order is None else order
+        for beam in beams:
             if (k, beam) not in skip:
-                stream.symbol(beam, words, hold)
+                stream.symbol(beam, symbols[k, beam], hold)
     return stream, symbols
 
 
@@ -249,14 +251,26 @@ def workload(taps):
 
 def short():
     rng = random.Random(1002)
-    stream, _ = ordinary_stream(rng, random_tracks(rng), 3)
+    tracks = random_tracks(rng)
+
+    # Beam 1's delay grows through a whole sample in period 1, so its phase wraps
+    tracks[1].delay, tracks[1].rate, tracks[1].rate_change = 100 - 1 / 32, 16000, 0
+
+    # Beam 5 leads every later symbol, so its words meet its own feed
+    stream, _ = ordinary_stream(rng, tracks, 3, order=[5, 0, 1, 2, 3, 4, 6, 7])
+
+    # The slot 1 header follows symbol 0 before the run and waits for the swap
+    stream.beats = [beat for beat in stream.beats if not beat.tuser or beat.hold == 0]
+    tail = split(stream, 1)
+    stream.header(header_words(tracks, 1), 0)
+    stream.beats += tail
     return stream, 3, DESIGN_TAPS
 
 
 def underrun():
     rng = random.Random(1003)
     tracks = random_tracks(rng)
-    late = {(2, 4), (2, 5), (2, 6), (2, 7), (3, 7)}
+    late = {(2, 4), (2, 5), (2, 6), (2, 7), (3, 3), (3, 7)}
     stream, symbols = ordinary_stream(rng, tracks, 6, skip=late)
 
     # the source stalls in beam 4's symbol 2, so beams 5 to 7 have none of theirs
@@ -267,9 +281,11 @@ def underrun():
     stream.symbol(6, symbols[2, 6], 3)
     stream.beats += tail
 
-    # beam 7 misses symbols 2 and 3, which then arrive and are dropped
+    # beam 7 misses symbols 2 and 3 and beam 3 misses symbol 3; they then
+    # arrive and are dropped
     tail = split(stream, 4)
     stream.symbol(7, symbols[2, 7], 4)
+    stream.symbol(3, symbols[3, 3], 4)
     stream.symbol(7, symbols[3, 7], 4)
     stream.beats += tail
     return stream, 6, DESIGN_TAPS
