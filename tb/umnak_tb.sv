@@ -10,6 +10,10 @@ module umnak_tb;
   localparam int STREAM_DEPTH = 131072;
   localparam int LANE_DEPTH = 65536;
 
+  // The feed and the ten stages make one buffer access per cycle, 256 + 10 x 512
+  // in all, so no transform can end sooner.
+  localparam int TRANSFORM_FLOOR = 5376;
+
   // Symbol starts are counted in core cycles from the response to the
   // CTRL.run write rather than polled in POSITION, so the register port stays
   // free for the tests and a held beat is offered at the same point of every
@@ -667,9 +671,9 @@ module umnak_tb;
     for (int n = 0; n < 8; n++) begin
       u_axil.read(lane_base(n) + XFORM_MAX, most);
       u_axil.read(lane_base(n) + XFORM_LAST, last);
-      if (most == 0 || most > TRANSFORM_LIMIT)
-        fail($sformatf("lane %0d: XFORM_MAX is %0d, expected 1 to %0d", n, most, TRANSFORM_LIMIT));
-      if (last == 0 || last > most)
+      if (most < TRANSFORM_FLOOR || most > TRANSFORM_LIMIT)
+        fail($sformatf("lane %0d: XFORM_MAX is %0d, expected %0d to %0d", n, most, TRANSFORM_FLOOR, TRANSFORM_LIMIT));
+      if (last < TRANSFORM_FLOOR || last > most)
         fail($sformatf("lane %0d: XFORM_LAST is %0d with XFORM_MAX %0d", n, last, most));
       if (int'(most) > largest)
         largest = int'(most);
