@@ -25,6 +25,11 @@ module umnak_tb;
   localparam int LAG_LIMIT = 12;
   localparam int SETTLED_LAG = 3;
 
+  // A converter reset holds the read side for two synchronizer and eight
+  // stretch cycles. The flush handshake and the write pointer's synchronizer
+  // then take at least six more before the start level is seen.
+  localparam int RESTART_CYCLES = 16;
+
   localparam logic [15:0] ID = 16'h0000;
   localparam logic [15:0] SCRATCH = 16'h0004;
   localparam logic [15:0] CTRL = 16'h0010;
@@ -126,6 +131,8 @@ module umnak_tb;
   bit     settled [8];
   bit     monitor_armed [8];
   int     reset_edges [8];
+  bit     restarting [8];
+  int     release_edges [8];
   int     mismatches [8];
   int     window_count [8];
   bit     window_on;
@@ -323,6 +330,21 @@ module umnak_tb;
         return;
     end else begin
       reset_edges[n] = 0;
+    end
+
+    // First sample after a converter reset
+    if (!dac_rst_n[n]) begin
+      restarting[n] = 1;
+      release_edges[n] = 0;
+    end else if (restarting[n]) begin
+      release_edges[n]++;
+      if (valid) begin
+        restarting[n] = 0;
+        $display("lane %0d: first sample %0d converter cycles after dac_rst_n%0d rose", n, release_edges[n], n);
+        if (release_edges[n] < RESTART_CYCLES)
+          fail($sformatf("lane %0d: first sample %0d converter cycles after dac_rst_n%0d rose, expected %0d or more",
+                         n, release_edges[n], n, RESTART_CYCLES));
+      end
     end
 
     if (window_on && valid)
@@ -1128,10 +1150,15 @@ module umnak_tb;
   endtask
 
   task automatic test_reset_dac();
-    int value;
+    logic [31:0] value;
+    longint nominal_fs;
     int lane;
+    int other;
+    int largest;
 
     lane = 5;
+    other = 1;
+    nominal_fs = 9 * core_half_fs;
     load_tables();
     start_run();
     fork
@@ -1140,16 +1167,34 @@ module umnak_tb;
 
     wait_cycle(start_cycle(1) + 2000);
     monitor_mode[lane] = LOOSE;
+    monitor_mode[other] = LOOSE;
     dac_reset_request[lane] = 1;
+    dac_reset_request[other] = 1;
     wait_cycles(6 * 9);
     dac_reset_request[lane] = 0;
+    dac_reset_request[other] = 0;
     wait_cycles(3000);
+    settled[lane] = 1;
+    settled[other] = 1;
+    wait_cycles(1000);
+
+    // A converter clock 10% fast for 500 ns empties the FIFO. The flag is
+    // cleared here, so the end of the run must raise it again.
+    settled[lane] = 0;
+    dac_half_ns[lane] = real'(longint'($floor(real'(nominal_fs) / 1.1 + 0.5))) / 1.0e6;
+    #(500.0);
+    dac_half_ns[lane] = real'(nominal_fs) / 1.0e6;
+    wait_cycles(2000);
+    u_axil.read(FIFO, value);
+    if (value !== (32'h100 << lane))
+      fail($sformatf("FIFO reads 0x%08h after the fast converter clock, expected 0x%08h", value, 32'h100 << lane));
+    u_axil.write(FIFO, value);
     settled[lane] = 1;
 
     stop_run();
     drain();
     check_flags();
-    check_transform(value);
+    check_transform(largest);
     clear_flags();
   endtask
 
@@ -1305,6 +1350,8 @@ module umnak_tb;
       settled[n] = 0;
       monitor_armed[n] = 0;
       reset_edges[n] = 0;
+      restarting[n] = 0;
+      release_edges[n] = 0;
       mismatches[n] = 0;
       window_count[n] = 0;
     end
