@@ -42,7 +42,7 @@ Figures are from commit 8d043f9's tree, by the runs named (`runs/`).
 | IR drop | 1% lane, 2% top, 3% sum | 0.63% | 3.60% (open) | sign-off |
 | Cells | about 26,000 / 15,000 | 27,463 placed (25,016 logic) | 21,758 synthesized | sign-off, synthesis |
 | Coverage lines / branches | 90% | 99.9 / 98.5% | 99.7 / 98.1% | sign-off |
-| Mutants all / control | 85% / 70% | 96.7 / 100% | 86.7 / 70% | sign-off |
+| Mutants all / control | 85% / 70% | 96.7 / 100% | 93.3 / 95% | sign-off, function checks after the mutant tests |
 | DRC, router violations | 0 | 0 | 0 | sign-off |
 
 SRAM figures rest on the kit's abstract SRAMs with typical-only Liberty
@@ -61,9 +61,17 @@ SRAM figures rest on the kit's abstract SRAMs with typical-only Liberty
 - The lane needs one more whole run to show PASS (its last failed only on a
   stale pending row), and the top a rerun with its mended structure and
   crossing entries and a recorded row in `runs/signoff.csv`.
-- Surviving mutants (bars met): a sequencer counter bit, beam 5's feed-busy
-  flag, a reset-stretch constant, the slot bank's loaded flag, the 12-tap
-  step logic, a FIFO read flush, the transform-done flag, a framing ready flag.
+- Four mutants survive (bars met), and we found no input that shows them:
+  - The sequencer's count with bit 12 inverted still reaches 9,863 on the
+    same cycles, from its park value and from zero.
+  - Lane 5's read offset into the next buffer matters only when sample 0's
+    first tap lies there, which needs the pointer 13 samples ahead of an
+    undelayed one. Delays are unsigned and every present entry pulls the
+    pointer back to its target.
+  - Lane 2's phase row at step 0 differs only at the anchoring sample, whose
+    taps all fall in a buffer that holds no finished transform of data.
+  - In the lane's own draw, bit 2 of the held symbol-start pointer toggles
+    twice between its load at step 5 and its commit at step 8.
 - After a 1 us converter clock stop, two in-order samples about 1 us old come
   out before the flush; the FIFO slip run accepts them.
 - A framing error on a symbol that the source does not resend makes the beam
