@@ -10,6 +10,10 @@ module umnak_tb;
   localparam int STREAM_DEPTH = 131072;
   localparam int LANE_DEPTH = 65536;
 
+  // The feed and the ten stages make one buffer access per cycle, 256 + 10 x 512
+  // in all, so no transform can end sooner.
+  localparam int TRANSFORM_FLOOR = 5376;
+
   // Symbol starts are counted in core cycles from the response to the
   // CTRL.run write rather than polled in POSITION, so the register port stays
   // free for the tests and a held beat is offered at the same point of every
@@ -20,6 +24,11 @@ module umnak_tb;
   // Output monitor tolerances, in samples, against an undisturbed lane
   localparam int LAG_LIMIT = 12;
   localparam int SETTLED_LAG = 3;
+
+  // A converter reset holds the read side for two synchronizer and eight
+  // stretch cycles. The flush handshake and the write pointer's synchronizer
+  // then take at least six more before the start level is seen.
+  localparam int RESTART_CYCLES = 16;
 
   localparam logic [15:0] ID = 16'h0000;
   localparam logic [15:0] SCRATCH = 16'h0004;
@@ -122,6 +131,8 @@ module umnak_tb;
   bit     settled [8];
   bit     monitor_armed [8];
   int     reset_edges [8];
+  bit     restarting [8];
+  int     release_edges [8];
   int     mismatches [8];
   int     window_count [8];
   bit     window_on;
@@ -319,6 +330,21 @@ module umnak_tb;
         return;
     end else begin
       reset_edges[n] = 0;
+    end
+
+    // First sample after a converter reset
+    if (!dac_rst_n[n]) begin
+      restarting[n] = 1;
+      release_edges[n] = 0;
+    end else if (restarting[n]) begin
+      release_edges[n]++;
+      if (valid) begin
+        restarting[n] = 0;
+        $display("lane %0d: first sample %0d converter cycles after dac_rst_n%0d rose", n, release_edges[n], n);
+        if (release_edges[n] < RESTART_CYCLES)
+          fail($sformatf("lane %0d: first sample %0d converter cycles after dac_rst_n%0d rose, expected %0d or more",
+                         n, release_edges[n], n, RESTART_CYCLES));
+      end
     end
 
     if (window_on && valid)
@@ -667,9 +693,9 @@ module umnak_tb;
     for (int n = 0; n < 8; n++) begin
       u_axil.read(lane_base(n) + XFORM_MAX, most);
       u_axil.read(lane_base(n) + XFORM_LAST, last);
-      if (most == 0 || most > TRANSFORM_LIMIT)
-        fail($sformatf("lane %0d: XFORM_MAX is %0d, expected 1 to %0d", n, most, TRANSFORM_LIMIT));
-      if (last == 0 || last > most)
+      if (most < TRANSFORM_FLOOR || most > TRANSFORM_LIMIT)
+        fail($sformatf("lane %0d: XFORM_MAX is %0d, expected %0d to %0d", n, most, TRANSFORM_FLOOR, TRANSFORM_LIMIT));
+      if (last < TRANSFORM_FLOOR || last > most)
         fail($sformatf("lane %0d: XFORM_LAST is %0d with XFORM_MAX %0d", n, last, most));
       if (int'(most) > largest)
         largest = int'(most);
@@ -1124,10 +1150,15 @@ module umnak_tb;
   endtask
 
   task automatic test_reset_dac();
-    int value;
+    logic [31:0] value;
+    longint nominal_fs;
     int lane;
+    int other;
+    int largest;
 
     lane = 5;
+    other = 1;
+    nominal_fs = 9 * core_half_fs;
     load_tables();
     start_run();
     fork
@@ -1136,16 +1167,34 @@ module umnak_tb;
 
     wait_cycle(start_cycle(1) + 2000);
     monitor_mode[lane] = LOOSE;
+    monitor_mode[other] = LOOSE;
     dac_reset_request[lane] = 1;
+    dac_reset_request[other] = 1;
     wait_cycles(6 * 9);
     dac_reset_request[lane] = 0;
+    dac_reset_request[other] = 0;
     wait_cycles(3000);
+    settled[lane] = 1;
+    settled[other] = 1;
+    wait_cycles(1000);
+
+    // A converter clock 10% fast for 500 ns empties the FIFO. The flag is
+    // cleared here, so the end of the run must raise it again.
+    settled[lane] = 0;
+    dac_half_ns[lane] = real'(longint'($floor(real'(nominal_fs) / 1.1 + 0.5))) / 1.0e6;
+    #(500.0);
+    dac_half_ns[lane] = real'(nominal_fs) / 1.0e6;
+    wait_cycles(2000);
+    u_axil.read(FIFO, value);
+    if (value !== (32'h100 << lane))
+      fail($sformatf("FIFO reads 0x%08h after the fast converter clock, expected 0x%08h", value, 32'h100 << lane));
+    u_axil.write(FIFO, value);
     settled[lane] = 1;
 
     stop_run();
     drain();
     check_flags();
-    check_transform(value);
+    check_transform(largest);
     clear_flags();
   endtask
 
@@ -1301,6 +1350,8 @@ module umnak_tb;
       settled[n] = 0;
       monitor_armed[n] = 0;
       reset_edges[n] = 0;
+      restarting[n] = 0;
+      release_edges[n] = 0;
       mismatches[n] = 0;
       window_count[n] = 0;
     end
