@@ -15,4 +15,6 @@ if {$level eq "top"} {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)
+# The M8 and M9 mesh covers most of the top, so supply nets are left out.
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

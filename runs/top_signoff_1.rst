@@ -30,8 +30,10 @@ against 147)::
   FAIL  ir           2 of 3 items passed, 808 s
           fail pending/*: nothing fails under the pending row umnak_mod:ir:*: remove the row
 
-The run read 1.10% (7.7 mV). With the lane's 0.63% the two levels add up to
-1.73% against 3%.
+That partial run read 1.10% (7.7 mV). It had no activity from the bench,
+which only a whole run's power check gives. The whole run of the last layout
+below, with the same grid, read 1.80% (12.6 mV, at 390 mW). With the lane's 0.63% the two levels
+add up to 2.43% against 3%.
 
 Reset crossings
 ---------------
@@ -75,7 +77,8 @@ Results
 ===========================  ==============  ==============  ==============
 Figure                       First run       New mesh        New RTL, repair
 ===========================  ==============  ==============  ==============
-IR drop VDD / VSS            3.18 / 3.60%    1.10% (worst)   not rerun
+IR drop, worst rail          3.60%           1.10% (no       1.80%
+                                             activity)
 Crossings                    FAIL            FAIL            PASS
 Structure                    FAIL            PASS            PASS
 Sign-off setup SS / hold FF  +30.6 / +14.9   n/a             +36.7 / +19.0
