@@ -42,12 +42,21 @@ Run                Stage             WNS func/shift   TNS func  Hold     Overflo
 `lane_route_1`_    routed            +18.6 / n/a      0         +8.1     0         0      4,312      57.5%
 `lane_route_2`_    signed off, FAIL  +28.6 / n/a      0         +6.6     0         0      4,315      52.1%
 `lane_route_2`_    signed off, FAIL  +26.5 / +2497    0         +7.0     0         0      4,317      52.1%
+`lane_route_2`_    signed off, PASS  +26.5 / +2497    0         +7.0     0         0      4,317      52.1%
+`top_clock_2`_     clock trees       n/a              n/a       n/a      n/a       n/a    n/a        n/a
+`top_route_1`_     routed, failed    n/a              n/a       n/a      192       2,292  n/a        n/a
+`top_route_2`_     routed            +48.2 / +165.4   0         +10.7    n/a       0      n/a        n/a
+`top_final_1`_     final, flat       +22.2 / n/a      0         +3.7     n/a       0      n/a        n/a
+`top_signoff_1`_   signed off, FAIL  +30.6 / n/a      0         +14.9    n/a       0      n/a        n/a
+`top_signoff_1`_   new mesh, RTL     +36.7 / n/a      0         +19.0    n/a       0      5,968      71.0%
+`top_signoff_2`_   signed off, PASS  +34.9 / +271.7   0         +20.1    n/a       0      5,967      71.0%
 =================  ================  ===============  ========  =======  ========  =====  =========  ===========
 
 Utilization counts cells, taps and macros over the core. At the top the lanes
 count as macros. Cell area (um2) leaves out taps, fill and macros. Signed-off
-rows give sign-off's own slack. The last lane run failed only on a pending
-row that no longer had a miss under it, and that row is now removed.
+rows give sign-off's own slack. The lane's fourth and fifth whole runs, on
+the same layout rebuilt from the committed files, passed. The ``top_final_1``
+row gives flat timing, whose figures the top's own views cannot show.
 
 .. _lane_place_1: lane_place_1.rst
 .. _lane_clock_1: lane_clock_1.rst
@@ -55,3 +64,9 @@ row that no longer had a miss under it, and that row is now removed.
 .. _top_clock_1: top_clock_1.rst
 .. _lane_route_1: lane_route_1.rst
 .. _lane_route_2: lane_route_2.rst
+.. _top_clock_2: top_clock_2.rst
+.. _top_route_1: top_route_1.rst
+.. _top_route_2: top_route_2.rst
+.. _top_final_1: top_final_1.rst
+.. _top_signoff_1: top_signoff_1.rst
+.. _top_signoff_2: top_signoff_2.rst
