@@ -18,49 +18,46 @@ The specification is `doc/plan.rst` with `doc/interface.rst`,
 lane's outline was sized then (119.340 x 152.280 um, die 681.072 x
 340.536 um).
 
-**Status: not signed off.** The lane passes every sign-off check; the top's
-first whole run fails on IR drop, reset crossings and two items already
-mended but not rerun (see below and `signoff/pending`).
+**Status: signed off.** Both levels read SIGNOFF PASS in whole sign-off runs
+of commit e9daade's tree, and every own check passed on the same layouts
+(`runs/top_signoff_2.rst`). `signoff/pending` is empty.
 
 ## Targets against results
 
-Figures are from commit 8d043f9's tree, by the runs named (`runs/`).
+Figures are from commit e9daade's tree, by the runs named (`runs/`). "Sign-off"
+means the whole runs of `runs/top_signoff_2.rst`, and the check names are the
+make targets of `make checks` on the same layouts.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
 | Sample interval | 9 cycles | 9 | 9 | bench workload (12 taps); 9 at 8 taps too |
 | Transform | 9,864 cycles | 5,515 | | bench workload |
-| Setup WNS, SS, func / shift | >= 0 | +26.5 / +2,497 ps | +30.6 / +205 ps | sign-off, lane 3rd run, top 1st run |
-| Hold WNS, FF | >= 0 | +7.0 ps | +14.9 ps | same |
-| Flat timing, whole hierarchy | >= 0 | setup -15.6 ps, hold -0.3 ps | | check-flat-timing, earlier top layout |
-| Core insertion delay | 595 ps | | 542.9 ps | check-clock-tree |
-| Skew (SRAMs apart, listed) | 100 ps | 14.7 ps | 68.0 / 45.5 ps SS/FF | check-clock-tree |
-| Hold buffers | < 10% of cell area | 1.8% | 3.1% | check-cell-mix |
-| SLVT cells | <= 32% | 9.9% | 4.8% | check-cell-mix |
+| Setup WNS, SS, func / shift | >= 0 | +26.5 / +2,497 ps | +34.9 / +271.7 ps | sign-off |
+| Hold WNS, FF | >= 0 | +7.0 ps | +20.1 ps | sign-off |
+| Flat timing, whole hierarchy | >= 0 | setup +22.2 ps (SS), hold +6.9 ps (FF) | | check-flat-timing |
+| Core insertion delay | 595 ps | | 561.2 ps | check-clock-tree |
+| Skew (SRAMs apart, listed) | 100 ps | 14.7 ps | 77.2 / 50.2 ps SS/FF | sign-off (lane), check-clock-tree |
+| Hold buffers | < 10% of cell area | 1.77% | 7.38% | check-cell-mix |
+| SLVT cells | <= 32% | 9.93% | 10.23% | check-cell-mix |
 | Lane utilization | 52% | 52.07% | | sign-off |
 | Channels | <= 12 um | | 12.0 um | check-channels |
-| IR drop | 1% lane, 2% top, 3% sum | 0.63% | 3.60% (open) | sign-off |
-| Cells | about 26,000 / 15,000 | 27,463 placed (25,016 logic) | 21,758 synthesized | sign-off, synthesis |
+| IR drop | 1% lane, 2% top, 3% sum | 0.63% | 1.80%; sum 2.24% | sign-off, check-ir-drop |
+| Cells | about 26,000 / 15,000 | 27,463 placed (25,016 logic) | 21,753 synthesized, 221,862 in all | sign-off |
 | Coverage lines / branches | 90% | 99.9 / 98.5% | 99.7 / 98.1% | sign-off |
-| Mutants all / control | 85% / 70% | 96.7 / 100% | 93.3 / 95% | sign-off, function checks after the mutant tests |
+| Mutants all / control | 85% / 70% | 96.7 / 100% | 93.3 / 95% | sign-off |
 | DRC, router violations | 0 | 0 | 0 | sign-off |
 
 SRAM figures rest on the kit's abstract SRAMs with typical-only Liberty
-(10% derate) and are estimates.
+(10% derate) and are estimates. The kit has no LVS deck and no antenna rules,
+so LVS traced metal and vias to the cells' pins only.
 
-## Open items
+## Open items and known weaknesses
 
-- Top IR drop 3.18% (VDD) and 3.60% (VSS) against 2%: the M8/M9 mesh and
-  the 50 um bump grid carry about 390 mW (lanes counted at their own power).
-- Raw reset ports reach flops of their own domain through the handshake
-  gating that review finding R3 asks for, and `core_rst_n` reaches the
-  bridge's axi-side state without a synchronizer. This is a metastability
-  exposure at reset edges that the crossings check rejects.
-- Flat timing on an earlier top layout: -15.6 ps setup (top-internal path to
-  lane column 3), -0.3 ps hold.
-- The lane needs one more whole run to show PASS (its last failed only on a
-  stale pending row), and the top a rerun with its mended structure and
-  crossing entries and a recorded row in `runs/signoff.csv`.
+- Flat hold inside a lane is +6.9 ps at FF. Flat timing has been seen to
+  lose 4 to 6 ps against a block's own run, so this margin is thin.
+- The raw reset gating of the handshake flops is listed as a crossing of
+  scheme `other` in `signoff/umnak_mod.toml`. The crossings check takes it on
+  its reason and does not verify it; the reset runs of the bench exercise it.
 - Four mutants survive (bars met), and we found no input that shows them:
   - The sequencer's count with bit 12 inverted still reaches 9,863 on the
     same cycles, from its park value and from zero.
@@ -76,7 +73,8 @@ SRAM figures rest on the kit's abstract SRAMs with typical-only Liberty
   out before the flush; the FIFO slip run accepts them.
 - A framing error on a symbol that the source does not resend makes the beam
   miss at every later start while the source stays just in time.
-- CI took 32.5 minutes in a clean clone (the top's mutants take 19).
+- CI (`.ci/run`) took 23 minutes in a clean clone of commit 05a630f with an
+  empty HOME, the top's mutants 8 of them on 12 cores.
 
 ## Running
 
