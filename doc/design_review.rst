@@ -75,8 +75,8 @@ First review
      - SLVT clock buffers, trunk on M6 and M7 with a double-width rule, clock
        wire RC by layer, 300 ps to the lane pin and 245 ps inside it, near
        branches padded partly with wire, skew checked at FF too.
-     - Clock trial of the placed lane and trunk-only top tree; later the flat
-       insertion and skew script.
+     - Clock trial of the placed lane and trunk-only top tree, then the flat
+       insertion and skew check on the routed hierarchy (561.2 ps, 77.2 ps).
    * - R6
      - major
      - At 52% a 125 x 130 um lane leaves 3,524 um2 for cells, and scan,
