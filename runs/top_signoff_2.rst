@@ -22,6 +22,21 @@ in drc. The top's run wrote its first row set into ``runs/signoff.csv``::
 The own checks (``make checks``) then ran on the same layouts and passed
 every item. Each of them had first failed on its bad cases, as it should.
 
+Clean checkout
+--------------
+
+``make signoff`` then ran in a fresh clone of commit 12d47ea with an empty
+HOME, fast-forwarded during the run to 47b4c19, which changed only the run
+records and the README. It rebuilt both levels from synthesis to GDS, ran both
+whole sign-offs and ``make checks``, and took 2 hours 12 minutes with the
+machine shared. Both levels read SIGNOFF PASS again, the top's record check
+now comparing its figures with ``runs/signoff.csv``, and every own check gave
+the figures below to the last digit. The lock check was N/A there, since a
+clone outside the project's folder has no lock to compare::
+
+  SIGNOFF PASS umnak_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS umnak_mod: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
 Sign-off timing
 ---------------
 

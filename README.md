@@ -20,7 +20,9 @@ lane's outline was sized then (119.340 x 152.280 um, die 681.072 x
 
 **Status: signed off.** Both levels read SIGNOFF PASS in whole sign-off runs
 of commit e9daade's tree, and every own check passed on the same layouts
-(`runs/top_signoff_2.rst`). `signoff/pending` is empty.
+(`runs/top_signoff_2.rst`). `make signoff` in a clean clone rebuilt both
+levels, passed both sign-offs again and gave the same own-check figures.
+`signoff/pending` is empty.
 
 ## Targets against results
 
