@@ -62,6 +62,7 @@
       "+test=header_late",
       "+test=delay_clamp",
       "+test=framing",
+      "+test=header_framing",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_axi",

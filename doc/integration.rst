@@ -52,7 +52,9 @@ deliver each beam's symbol before its symbol start. A beam's grid bank holds
 one symbol and 58 words of the next, so a source that runs ahead is stalled
 with ``s_axis_tready``, and the stall holds every beam behind it in the
 stream. A symbol or header that misses its start is dropped whole and flagged
-in ``STATUS``.
+in ``STATUS``. A symbol or header that breaks the framing is flagged and costs
+its own symbol or slot only. The source must not send it again, since the next
+one that it sends is taken as the following symbol or slot.
 
 Converter ports
 ---------------

@@ -143,11 +143,26 @@ or a 198th word without it) sets the beam's framing flag, and the words of that
 symbol, those already stored included, are dropped up to and including its
 ``s_axis_tlast``.
 
+A symbol dropped for framing keeps its place in the beam's sequence. The bank
+holds it as a bad complete symbol that takes no words of storage, and at the
+symbol start that it was due for, the lane is fed zeros with its parameters
+marked missing. That start sets no underrun flag and counts nothing to discard,
+so the symbols after it keep their own starts whatever the source's lead. The
+source does not send a broken symbol again: the next symbol it sends for the
+beam is taken as the following one. If the bank already holds a complete
+symbol when the next one breaks (the break then lies within the 58 words that
+the bank takes behind it), the bad symbol waits behind the complete one, and
+further words of that beam wait with ``s_axis_tready`` low until the next
+symbol start. For example, if beam 3's symbol *n* ends with ``s_axis_tlast`` on
+word 150 and the source is just in time for every start, symbol *n* plays as
+zeros with its parameters missing, one framing flag is set, and symbols *n* + 1
+onward play at their own starts.
+
 Missed symbols
 ~~~~~~~~~~~~~~
 
-At every symbol start, each beam whose bank holds no complete symbol misses
-the symbol. Its lane is fed zeros with its parameters marked missing, the
+At every symbol start, each beam whose bank holds no complete symbol, good or
+bad, misses the symbol. Its lane is fed zeros with its parameters marked missing, the
 beam's underrun flag is set, and the missed symbol is dropped whole: the words
 of it already stored are discarded at once, and its remaining words are
 discarded up to ``s_axis_tlast`` as they arrive. A beam that has no word of the
@@ -175,8 +190,13 @@ saturating count of headers to discard as symbols do.
 
 A header word that breaks the framing (``s_axis_tlast`` before the 56th word,
 or a 56th word without it) sets the header framing flag, and the header, its
-written words included, is dropped up to and including its ``s_axis_tlast``, so
-the inactive bank stays unloaded.
+written words included, is dropped up to and including its ``s_axis_tlast``.
+Like a broken symbol it keeps its place: the inactive bank counts as loaded
+with a bad header, so the next header waits, and at the slot's first symbol
+start the banks do not swap and the slot is missed without the header-late
+flag, its complete symbols taken and thrown away as for a late header. The
+next header then loads into the same bank for the slot after, so one broken
+header costs its own slot only. A broken header is not sent again.
 
 Feed engines
 ~~~~~~~~~~~~

@@ -175,6 +175,59 @@ def test_missed_symbols():
     assert not ingress.offer(0, 0, 2, 50)
 
 
+def test_framing_keeps_place():
+    ingress = model.Ingress()
+    header = [1 << 64 | 2] * model.HEADER_WORDS
+
+    def send(beam, count, marker, tlast=True):
+        for index in range(count):
+            last = tlast and index == count - 1
+            assert ingress.offer(0, int(last), beam, marker)
+
+    for index, word in enumerate(header):
+        assert ingress.offer(1, int(index == model.HEADER_WORDS - 1), 0, word)
+    for beam in range(model.BEAMS):
+        send(beam, model.GRID_WORDS, 10 + beam)
+
+    # beam 0 breaks symbol 1 just in time, beam 1 while symbol 0 is still held
+    send(1, 40, 21)
+    send(0, 58, 20, tlast=False)
+    assert ingress.status() == 0x200
+    feeds = ingress.symbol_start(0)
+    assert all(present for _, present, _ in feeds)
+    send(0, 92, 20)
+    assert ingress.status() == 0x300
+    for beam in range(2, model.BEAMS):
+        send(beam, model.GRID_WORDS, 20 + beam)
+    feeds = ingress.symbol_start(1)
+    assert [present for _, present, _ in feeds] == [False, False] + [True] * 6
+    assert not any(feeds[0][0]) and not any(feeds[1][0])
+
+    # no underrun and nothing to discard: the next symbols play at their starts
+    assert ingress.status() == 0x300
+    for beam in range(model.BEAMS):
+        send(beam, model.GRID_WORDS, 30 + beam)
+    feeds = ingress.symbol_start(2)
+    assert all(present for _, present, _ in feeds)
+    assert [words[0] for words, _, _ in feeds] == [30 + beam for beam in range(model.BEAMS)]
+
+    # a second break behind a held symbol holds the stream until the next start
+    send(3, model.GRID_WORDS, 43)
+    send(3, 10, 53)
+    assert not ingress.offer(0, 0, 3, 63)
+
+    # a header dropped for framing takes its slot, and the next header waits
+    for index in range(30):
+        assert ingress.offer(1, int(index == 29), 0, 7)
+    assert not ingress.offer(1, 0, 0, 8)
+    for index in range(3, 14):
+        ingress.symbol_start(index)
+    feeds = ingress.symbol_start(0)
+    assert not any(present for _, present, _ in feeds)
+    assert ingress.status() & 0x30000 == 0x20000
+    assert ingress.offer(1, 0, 0, 8)
+
+
 def test_delay_follows_rate():
     # A rising delay must slow the pointer: +20 ppm over one slot adds 0.307 sample
     lane = model.Lane(8, nominal_twiddle(), [0] * 128)
@@ -191,6 +244,7 @@ def test_delay_follows_rate():
 
 
 TESTS = [test_single_bin, test_constant, test_cordic, test_feed_order, test_unit_impulse_filter,
+         test_framing_keeps_place,
          test_missed_symbols, test_delay_follows_rate]
 
 

@@ -349,9 +349,14 @@ class Lane:
 
 # Top level
 
+# A symbol or header dropped for framing keeps its place in the sequence
+BAD = "bad"
+
+
 class GridBank:
     def __init__(self):
         self.complete = None
+        self.bad_next = False
         self.partial = []
         self.dropping = False
         self.discard = 0
@@ -368,6 +373,7 @@ class Ingress:
 
         self.header = []
         self.header_loaded = False
+        self.header_bad = False
         self.header_dropping = False
         self.header_discard = 0
         self.active = [0] * (2 * HEADER_WORDS)
@@ -405,6 +411,8 @@ class Ingress:
 
         count = len(bank.partial) + 1
         breaks = (tlast and count < GRID_WORDS) or (count == GRID_WORDS and not tlast)
+        if bank.bad_next:
+            return False
         if full:
             if breaks:
                 raise Unspecified("framing error at a full grid bank")
@@ -415,6 +423,10 @@ class Ingress:
             self.framing |= 1 << beam
             bank.partial = []
             bank.dropping = not tlast
+            if bank.complete is None:
+                bank.complete = BAD
+            else:
+                bank.bad_next = True
         elif count == GRID_WORDS:
             bank.complete = bank.partial
             bank.partial = []
@@ -438,6 +450,8 @@ class Ingress:
             self.header_framing = True
             self.header = []
             self.header_dropping = not tlast
+            self.header_loaded = True
+            self.header_bad = True
         elif count == HEADER_WORDS:
             self.header_loaded = True
         return True
@@ -445,7 +459,11 @@ class Ingress:
     def symbol_start(self, index):
         """Return (feed words, prm_valid, prm_data) of each beam for symbol index 0 to 13."""
         if index == 0:
-            if self.header_loaded:
+            if self.header_bad:
+                self.header_loaded = False
+                self.header_bad = False
+                self.slot_valid = False
+            elif self.header_loaded:
                 self.active = []
                 for word in self.header:
                     self.active.append(word & ((1 << 64) - 1))
@@ -465,8 +483,11 @@ class Ingress:
         feeds = []
         for beam, bank in enumerate(self.banks):
             words = bank.complete
-            bank.complete = None
-            if words is None:
+            bank.complete = BAD if bank.bad_next else None
+            bank.bad_next = False
+            if words is BAD:
+                words = None
+            elif words is None:
                 self.underrun |= 1 << beam
                 if bank.partial:
                     bank.partial = []

@@ -33,3 +33,9 @@ max = 9.0
 [[goal]]
 figure = "bench_max_transform_cycles"
 max = 9864
+
+# Outline frozen with the RTL: 52% utilization at the projected routed area,
+# 119.340 x 152.280 um.
+[[goal]]
+figure = "die_area_um2"
+max = 18173.1

@@ -67,3 +67,9 @@ max = 9.0
 [[goal]]
 figure = "bench_max_transform_cycles"
 max = 9864
+
+# Outline frozen with the RTL: two lane rows and three 12 um channels high,
+# 2:1, 681.072 x 340.536 um.
+[[goal]]
+figure = "die_area_um2"
+max = 231930

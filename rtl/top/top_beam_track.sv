@@ -4,6 +4,9 @@
 // 58 words of the next. Words of a symbol that breaks the framing, or of a
 // symbol missed at a symbol start, are dropped up to their tlast, and symbols
 // missed before any of their words arrived are counted and dropped whole.
+// A symbol dropped for framing still takes its place in the sequence: it is
+// held as a bad complete symbol, so its own start plays it as missing and
+// the symbols after it keep their starts.
 module top_beam_track (
   input  logic       clk,
   input  logic       rst,
@@ -27,6 +30,8 @@ module top_beam_track (
   logic [7:0] symbol_base;
   logic [7:0] word_count;
   logic       ready;
+  logic       ready_bad;
+  logic       bad_next;
   logic       dropping;
   logic       reading;
   logic [3:0] discard;
@@ -39,7 +44,7 @@ module top_beam_track (
   assign skip_whole   = (word_count == 8'd0) && (discard != 4'd0);
   assign full         = ready && (word_count == FULL_FILL);
 
-  assign can_take   = dropping || skip_whole || (!full && !reading);
+  assign can_take   = dropping || skip_whole || (!full && !reading && !bad_next);
   assign word_store = word_fire && !dropping && !skip_whole && (word_last == at_last_word);
   assign write_addr = write_ptr;
 
@@ -49,6 +54,8 @@ module top_beam_track (
       symbol_base  <= '0;
       word_count   <= '0;
       ready        <= 1'b0;
+      ready_bad    <= 1'b0;
+      bad_next     <= 1'b0;
       dropping     <= 1'b0;
       reading      <= 1'b0;
       discard      <= '0;
@@ -65,9 +72,11 @@ module top_beam_track (
 
       // Symbol start: feed the complete symbol or miss this one
       if (sym_pulse) begin
-        have_symbol <= ready;
-        reading     <= ready && slot_ok;
-        ready       <= 1'b0;
+        have_symbol <= ready && !ready_bad;
+        reading     <= ready && !ready_bad && slot_ok;
+        ready       <= bad_next;
+        ready_bad   <= bad_next;
+        bad_next    <= 1'b0;
         if (!ready) begin
           underrun_set <= 1'b1;
           if (word_count != 8'd0) begin
@@ -96,6 +105,12 @@ module top_beam_track (
           write_ptr   <= symbol_base;
           word_count  <= '0;
           dropping    <= !word_last;
+          if (ready) begin
+            bad_next <= 1'b1;
+          end else begin
+            ready     <= 1'b1;
+            ready_bad <= 1'b1;
+          end
         end else begin
           write_ptr  <= write_ptr + 8'd1;
           word_count <= word_count + 8'd1;

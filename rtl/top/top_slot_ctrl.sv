@@ -3,7 +3,9 @@
 // Header words go two entries per word into the inactive bank, so a header
 // word is taken at most every second cycle. At the first symbol start of a
 // slot the banks swap if the inactive one is loaded, and otherwise the slot is
-// missed and its late header is dropped. At every symbol start the eight
+// missed and its late header is dropped. A header dropped for framing leaves
+// the inactive bank loaded but bad, so its own slot is missed without a swap
+// and the next header keeps its slot. At every symbol start the eight
 // entries of that symbol are read from the active bank onto the parameter bus.
 module top_slot_ctrl (
   input  logic         clk,
@@ -37,6 +39,7 @@ module top_slot_ctrl (
 
   logic        active;
   logic        loaded;
+  logic        loaded_bad;
   logic        slot_ok;
   logic        dropping;
   logic [3:0]  discard;
@@ -66,13 +69,14 @@ module top_slot_ctrl (
   assign can_take     = !pair_pending && (dropping || skip_whole || !loaded);
   assign word_store   = word_fire && !dropping && !skip_whole && (word_last == at_last_word);
   assign slot_start   = sym_pulse && (sym_index == 4'd0);
-  assign slot_ok_now  = slot_start ? loaded : slot_ok;
+  assign slot_ok_now  = slot_start ? (loaded && !loaded_bad) : slot_ok;
 
   // Header framing, swap and discard
   always_ff @(posedge clk) begin
     if (rst) begin
       active             <= 1'b0;
       loaded             <= 1'b0;
+      loaded_bad         <= 1'b0;
       slot_ok            <= 1'b0;
       dropping           <= 1'b0;
       discard            <= '0;
@@ -84,9 +88,10 @@ module top_slot_ctrl (
       header_framing_set <= 1'b0;
 
       if (slot_start) begin
-        slot_ok <= loaded;
+        slot_ok    <= loaded && !loaded_bad;
+        loaded_bad <= 1'b0;
         if (loaded) begin
-          active <= !active;
+          active <= active ^ !loaded_bad;
           loaded <= 1'b0;
         end else begin
           header_late_set <= 1'b1;
@@ -110,6 +115,8 @@ module top_slot_ctrl (
           header_framing_set <= 1'b1;
           word_count         <= '0;
           dropping           <= !word_last;
+          loaded             <= 1'b1;
+          loaded_bad         <= 1'b1;
         end else begin
           word_count <= word_count + 6'd1;
         end

@@ -294,23 +294,53 @@ def underrun():
 def framing():
     rng = random.Random(1004)
     tracks = random_tracks(rng)
-    stream, symbols = ordinary_stream(rng, tracks, 5, skip={(1, 2), (1, 5)})
+    broken = {(1, 5), (2, 2), (2, 3), (2, 6)}
+    stream, symbols = ordinary_stream(rng, tracks, 6, skip=broken)
     stream.beats = [beat for beat in stream.beats if not beat.tuser or beat.hold == 0]
 
-    # beam 2 ends a symbol on word 150, beam 5 leaves tlast off word 198
-    tail = split(stream, 2)
-    stream.add(symbols[1, 2][:150], 1, tdest=2)
-    stream.symbol(2, symbols[1, 2], 1)
-    stream.add(symbols[1, 5] + symbols[1, 5][:2], 1, tdest=5)
-    stream.symbol(5, symbols[1, 5], 1)
+    # beams 2 and 6 run ahead from symbol 3 on, so their symbol 1 is still
+    # held when their symbol 2 arrives
+    for beat in stream.beats:
+        if beat.tdest in (2, 6) and not beat.tuser and beat.hold >= 2:
+            beat.hold -= 1
 
-    # slot 1 header, once too short and once too long, then whole
+    # beam 5 leaves tlast off word 198 of symbol 1 and ends it on word 200;
+    # the slot 1 header runs two words long
+    tail = split(stream, 2)
+    stream.add(symbols[1, 5] + symbols[1, 5][:2], 1, tdest=5)
     header = header_words(tracks, 1)
-    stream.header(header[:30], 1)
     stream.header(header + header[:2], 1)
-    stream.header(header, 1)
+
+    # beam 6 ends symbol 2 on word 40, inside the held words, and beam 2 on
+    # word 150, once the stall at 58 words has waited for symbol start 1
+    stream.add(symbols[2, 6][:40], 1, tdest=6)
+    stream.add(symbols[2, 2][:150], 1, tdest=2)
+
+    # beam 3 ends symbol 2 on word 150 just before its start
     stream.beats += tail
-    return stream, 5, DESIGN_TAPS
+    tail = split(stream, 3)
+    stream.add(symbols[2, 3][:150], 2, tdest=3)
+    stream.beats += tail
+
+    # no broken symbol or header is sent again
+    stream.beats.sort(key=lambda beat: beat.hold)
+    return stream, 6, DESIGN_TAPS
+
+
+def header_framing():
+    rng = random.Random(1009)
+    tracks = random_tracks(rng)
+    stream, _ = ordinary_stream(rng, tracks, 16)
+
+    # the slot 0 header ends on word 30 and is not sent again, so slot 0 is
+    # missed and slot 1 plays with its own header
+    first = next(index for index, beat in enumerate(stream.beats) if not beat.tuser)
+    header = [beat.tdata for beat in stream.beats[:first]]
+    stream.beats = stream.beats[first:]
+    head = Stream()
+    head.add(header[:30], 0, tuser=1)
+    stream.beats = head.beats + stream.beats
+    return stream, 16, DESIGN_TAPS
 
 
 def delay_clamp():
@@ -370,6 +400,7 @@ CASES = {
     "header_late": header_late,
     "delay_clamp": delay_clamp,
     "framing": framing,
+    "header_framing": header_framing,
     "short": short,
 }
 
