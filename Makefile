@@ -80,7 +80,9 @@ eqcheck-lane: $(LANE_PLACED_NETLIST) $(SYNTH_LANE)/synth.v
 	$(call check_equivalence,$$(realpath $(EQUIV_LANE)),umnak_lane,core_clk,scan_en:0 scan_mode:0,rst_n:0,$(LANE_LIBS) $(MACRO_LIBS))
 
 # Sign-off
-signoff_run = signoff run -j $(SIGNOFF_CORES) signoff/$(1).toml
+# RELEASE=1 makes each whole run a release run, which also judges the release
+# bars and the faults kept for it.
+signoff_run = signoff run -j $(SIGNOFF_CORES) signoff/$(1).toml $(if $(filter 1,$(RELEASE)),--release)
 # Partial runs keep their own folders, since a run empties its folder first.
 partial_run = signoff run -j $(or $(3),$(SIGNOFF_CORES)) signoff/$(1).toml --out $(BUILD)/partial/$(2)
 # Mutant runs are independent simulations and take more cores.
