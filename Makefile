@@ -133,3 +133,6 @@ signoff: final-lane final-top
 
 # Own sign-off checks
 include scripts/checks.mk
+
+# Skew schedule tables
+include scripts/skew.mk
