@@ -240,8 +240,8 @@ def hold_table(reports, level):
         total_area += buffer_area
         rows.append([title, "{:,}".format(buffers), "%.1f" % buffer_area, "%.2f" % (100 * buffer_area / area)])
     rows.append(["All", "{:,}".format(total_count), "%.1f" % total_area, "%.2f" % (100 * total_area / area)])
-    return ["Hold buffers by the pins their chains end on, against %s cells of %.1f um2:"
-            % ("{:,}".format(count), area), ""] + \
+    return ["Hold buffers by the pins their chains end on, against {:,} cells of {:,.1f} um2:".format(count, area),
+            ""] + \
         table(["Class", "Buffers", "Area (um2)", "Share (%)"], rows) + [""]
 
 
@@ -319,7 +319,8 @@ def main():
 
     # The top is timed flat, so its tables rest on the lane's files as well.
     inputs = {
-        "lane": [path for path in arguments.input if "umnak_lane" in os.path.basename(path)],
+        "lane": [path for path in arguments.input
+                 if path == arguments.offsets or "umnak_lane" in os.path.basename(path)],
         "top": arguments.input,
     }
 
