@@ -338,7 +338,7 @@ def main():
         for level in LEVELS:
             text = fragment(level, reports[level], patterns, inputs[level], arguments.command)
             with open(fragments[level], "w") as stream:
-                stream.write(text + "\n")
+                stream.write(text.rstrip("\n") + "\n")
     except (CannotRun, OSError) as error:
         print("FAIL skew_tables: cannot run: %s" % error)
         return 2
