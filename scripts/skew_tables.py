@@ -240,8 +240,8 @@ def hold_table(reports, level):
         total_area += buffer_area
         rows.append([title, "{:,}".format(buffers), "%.1f" % buffer_area, "%.2f" % (100 * buffer_area / area)])
     rows.append(["All", "{:,}".format(total_count), "%.1f" % total_area, "%.2f" % (100 * total_area / area)])
-    return ["Hold buffers by the pins their chains end on, against {:,} cells of {:,.1f} um2:".format(count, area),
-            ""] + \
+    return textwrap.wrap("Hold buffers by the pins their chains end on, against {:,} cells of {:,.1f} um2:"
+                         .format(count, area), 78) + [""] + \
         table(["Class", "Buffers", "Area (um2)", "Share (%)"], rows) + [""]
 
 
