@@ -136,3 +136,6 @@ signoff: final-lane final-top
 # Own sign-off checks
 include scripts/checks.mk
 include scripts/lane_hold.mk
+
+# Skew schedule tables
+include scripts/skew.mk
