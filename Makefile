@@ -133,3 +133,4 @@ signoff: final-lane final-top
 
 # Own sign-off checks
 include scripts/checks.mk
+include scripts/handoff.mk
