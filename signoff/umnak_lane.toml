@@ -49,3 +49,16 @@ input_pct = [0, 70]
 output_pct = [0, 70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Hand-off views, committed under views/ and rebuilt by make handoff-views
+[[rebuilt]]
+committed = "views/umnak_lane/umnak_lane.lef"
+built = "build/handoff/umnak_lane/umnak_lane.lef"
+
+[[rebuilt]]
+committed = "views/umnak_lane/umnak_lane_*.lib"
+built = "build/handoff/umnak_lane/umnak_lane_*.lib"
+
+[[rebuilt]]
+committed = "views/umnak_lane/umnak_lane.*.sdc"
+built = "build/handoff/umnak_lane/umnak_lane.*.sdc"

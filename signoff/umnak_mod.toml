@@ -119,3 +119,16 @@ reason = "Gray read pointer, the read side's flush handshake and its underflow f
 scheme = "qualified"
 from = ["g_out*.u_fifo.memory"]
 reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
+
+# Hand-off views, committed under views/ and rebuilt by make handoff-views
+[[rebuilt]]
+committed = "views/umnak_mod/umnak_mod.lef"
+built = "build/handoff/umnak_mod/umnak_mod.lef"
+
+[[rebuilt]]
+committed = "views/umnak_mod/umnak_mod_*.lib"
+built = "build/handoff/umnak_mod/umnak_mod_*.lib"
+
+[[rebuilt]]
+committed = "views/umnak_mod/umnak_mod.*.sdc"
+built = "build/handoff/umnak_mod/umnak_mod.*.sdc"
