@@ -1,0 +1,92 @@
+Hand-off package
+================
+
+A team that integrates or re-times one of our levels gets both of them,
+``umnak_lane`` and ``umnak_mod``, as the final layouts leave them:
+``make handoff`` collects each level's files into
+``build/handoff/umnak_lane/`` and ``build/handoff/umnak_mod/`` and lists them
+in ``build/handoff/MANIFEST.tsv`` with their size, SHA-256, the commit
+(``git describe --always --dirty``) and the make target and script that wrote
+them. The text views are also committed, in ``views/umnak_lane/`` and
+``views/umnak_mod/``.
+
+Files
+-----
+
+Each level has the same set, named after its module (here the lane's).
+
+==========================  ===================  ===============================
+File                        Corner and mode      Checked by
+==========================  ===================  ===============================
+``umnak_lane.gds``          all                  sign-off run
+``umnak_lane.v``            all                  own checks (flat timing, scan)
+``umnak_lane_ss.spef``      SS, likewise TT, FF  own checks, constraint
+                                                 comparison
+``umnak_lane.lef``          all                  rebuilt comparison
+``umnak_lane_ss.lib``       SS, likewise TT, FF  rebuilt comparison
+``umnak_lane.func.ss.sdc``  one mode and corner  constraint comparison,
+                                                 rebuilt comparison
+==========================  ===================  ===============================
+
+The GDS is the final layout merged with the kit's cells, and the top's holds
+the lane's too. It is a copy of the file that the sign-off run reads.
+The netlist leaves out taps, fill and decaps. The kit has one set of extraction rules, so the three SPEF files hold
+the same values under the corner names that the timer reads. The sign-off
+extracts its own parasitics from the DEF and does not read these files.
+
+The LEF abstract and the Liberty models are written from the routed layout,
+one corner a session. The Liberty leaves out the board's driving cell, since
+the level that instantiates the block drives its pins itself. The copies in
+the package drop the first line of the writer's output, which names its build
+only.
+
+Constraints
+-----------
+
+The project's constraints set every port budget against the clock's mean
+arrival at the registers, through a helper of the sign-off installation that
+picks the register nearest that mean. A receiving team has no such helper, so
+the hand-off SDC is the project's SDC as the timer applied it to the final
+layout. It names each budget's reference register
+(``-reference_pin``) explicitly, and its header lists them. It needs no other
+file and no environment variable. The board side is included (a
+``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output), as in
+the sign-off.
+
+The sign-off times each corner in a session of its own, where the helper
+picks the register nearest that corner's mean. The registers differ by corner
+on both levels, so there is one SDC for each mode and corner. One file a mode
+with a register picked for all three corners at once was measured to move the
+lane's setup WNS at FF by 0.11 ps. The reference registers also differ from
+the ones in the sign-off's own reports, since the sign-off extracts its own
+parasitics.
+
+Checks
+------
+
+``make check-handoff-constraints`` times each level, mode and corner on the
+DEF and the package's SPEF twice, once with the project's SDC and once with
+the hand-off SDC, each in a session of its own. It fails where setup or hold
+WNS or TNS, or the worst slack of the paths from the inputs or to the
+outputs, differs by more than 0.1 ps, or where a figure can't be read. It
+first runs its bad case from ``tests/cases/handoff_constraints``, the lane's
+functional FF constraints with ``core_clk`` counting from another register,
+which must fail.
+
+The rebuilt comparison is part of every whole sign-off run: ``make signoff``
+builds the views first, and the ``[[rebuilt]]`` entries of both sign-off
+configurations compare them with the committed copies. Liberty figures may
+differ by 1% or 0.5 ps, and the LEF and SDC must be equal.
+
+Rebuilding
+----------
+
+Every input defaults to the project's own ``build/lane`` and ``build/top``,
+and ``make handoff`` then depends on ``final-lane`` and ``final-top``, whose
+stages rerun only when their inputs' content changes. The inputs can be
+pointed at another build instead, in which case no stage runs::
+
+    make handoff HANDOFF_LANE_DIR=/var/cache/umnak/build/lane HANDOFF_TOP_DIR=/var/cache/umnak/build/top
+
+After a new layout, ``make views`` copies the rebuilt text views into
+``views/``, to be committed with a new commit line in their README.

@@ -1,0 +1,94 @@
+Hand-off constraints against the project's
+==========================================
+
+We wrote the stand-alone constraints of both levels from the final layouts in
+the main build (commit e7ab107's tree) and timed every level, mode and corner
+with them and with the project's own SDC::
+
+    make handoff HANDOFF_LANE_DIR=/var/cache/umnak/build/lane HANDOFF_TOP_DIR=/var/cache/umnak/build/top
+    make check-handoff-constraints HANDOFF_LANE_DIR=/var/cache/umnak/build/lane HANDOFF_TOP_DIR=/var/cache/umnak/build/top
+
+Each session reads the level's DEF and the flow's SPEF of its corner, the top
+with the lane's Liberty, and times with propagated clocks and on-chip
+variation as the sign-off does.
+
+One file a mode
+---------------
+
+The first generator wrote one SDC a mode, evaluated in a session with all
+three corners loaded, where the helper picks the register whose arrival is
+nearest the mean at every corner at once. For the lane that is
+``u_interpolator.u_pointer.theta[14]``, which is also the SS session's pick,
+so SS matched. At FF the project's SDC picks
+``u_transform.u_feed_writer.samples[1][86]``, and since an input path sets the
+setup WNS there, the single file missed by 0.11 ps::
+
+    == constraints constraints/umnak_lane.func.sdc
+    worst slack max 149.5858
+    == constraints build/handoff/work/lane_func.sdc
+    worst slack max 149.4727
+
+The sign-off times each corner in a session of its own, so the reference
+register is a per-corner result. The generator now writes one SDC for each
+mode and corner from a session of that corner alone. Both levels pick a
+different ``core_clk`` register at each corner, and the top a different
+``axi_clk`` register too.
+
+Lane, functional mode, FF, slack in ps:
+
+===================  =========  =========  ==========  =============
+Figure               Project    One file   Per corner  Gap, one file
+===================  =========  =========  ==========  =============
+setup WNS            +149.5858  +149.4727  +149.5858   0.1131
+input paths, setup   +149.5858  +149.4727  +149.5858   0.1131
+output paths, setup  +158.3793  +158.4924  +158.3793   0.1131
+input paths, hold    +9.9540    +9.8879    +9.9540     0.0661
+output paths, hold   +44.0247   +44.0908   +44.0247    0.0661
+===================  =========  =========  ==========  =============
+
+Result
+------
+
+Every session gives the same figures with both sets of constraints. The table
+gives the project's figures in ps, and the gap is the largest of the eight
+figures compared (WNS and TNS of setup and hold, and the worst setup and hold
+slack of the paths from the inputs and to the outputs)::
+
+    PASS handoff_constraints: 12 sessions alike within 0.1 ps
+
+==========  =====  ======  =========  =========  ========  ========  ===========
+Level       Mode   Corner  setup WNS  setup TNS  hold WNS  hold TNS  Largest gap
+==========  =====  ======  =========  =========  ========  ========  ===========
+umnak_lane  func   SS      +22.75     +0.00      +23.84    +0.00     0.0000
+umnak_lane  func   TT      +115.71    +0.00      +13.17    +0.00     0.0000
+umnak_lane  func   FF      +149.59    +0.00      +6.92     +0.00     0.0000
+umnak_lane  shift  SS      +2497.04   +0.00      +23.84    +0.00     0.0000
+umnak_lane  shift  TT      +2571.71   +0.00      +13.17    +0.00     0.0000
+umnak_lane  shift  FF      +2605.59   +0.00      +6.92     +0.00     0.0000
+umnak_mod   func   SS      +51.88     +0.00      +47.12    +0.00     0.0000
+umnak_mod   func   TT      +172.83    +0.00      +32.12    +0.00     0.0000
+umnak_mod   func   FF      +230.39    +0.00      +21.18    +0.00     0.0000
+umnak_mod   shift  SS      +267.88    +0.00      +47.12    +0.00     0.0000
+umnak_mod   shift  TT      +349.13    +0.00      +32.12    +0.00     0.0000
+umnak_mod   shift  FF      +379.06    +0.00      +21.18    +0.00     0.0000
+==========  =====  ======  =========  =========  ========  ========  ===========
+
+The bad case, the lane's functional FF file with ``core_clk`` counting from
+``u_transform.captured[117]``, failed as it should, by 0.49 ps of setup WNS::
+
+    FAIL handoff_constraints umnak_lane func ff: setup WNS +149.5858 ps with the project's constraints, +149.0985 ps with the hand-off's
+
+The rebuilt check alone passed 10 of 10 items at each level
+(``signoff run signoff/umnak_lane.toml --only rebuilt --out build/partial/rebuilt-lane``,
+and likewise for the top).
+
+Not checked
+-----------
+
+- TNS is zero in every session, so its comparison shows nothing here. The
+  port-path slacks are what moves with a reference register.
+- The figures are on the flow's SPEF. The sign-off extracts its own, on which
+  the top's functional setup WNS at SS is +34.9 ps against +51.88 ps here, and
+  its reference registers differ from these.
+- The hand-off files were read by OpenROAD only, and the sessions read the
+  DEF rather than the package's netlist.
