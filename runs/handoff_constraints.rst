@@ -90,5 +90,7 @@ Not checked
 - The figures are on the flow's SPEF. The sign-off extracts its own, on which
   the top's functional setup WNS at SS is +34.9 ps against +51.88 ps here, and
   its reference registers differ from these.
-- The hand-off files were read by OpenROAD only, and the sessions read the
-  DEF rather than the package's netlist.
+- The comparison sessions read the DEF rather than the package's netlist. One
+  session by hand in OpenSTA alone, on the package's netlist and SS SPEF with
+  the lane's functional SS file, gave the same setup and hold WNS (+22.7455
+  and +23.8422 ps). No other timer has read the files.

@@ -4,7 +4,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_JOBS := 3
-HANDOFF_COMMIT := $(shell git describe --always --dirty)
+HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 
 .PHONY: handoff handoff-views views check-handoff-constraints test-handoff-constraints
 

@@ -1,4 +1,4 @@
-# Final database of one level with its parasitics, at the corners named in CORNERS
+# Final layout of one level with its parasitics, at the corners named in CORNERS
 
 set platform $::env(PLATFORM_DIR)
 set corners $::env(CORNERS)
@@ -26,7 +26,8 @@ foreach corner $corners {
 }
 
 # Layout and parasitics
-# The layout is read from its DEF, which every version of the timer reads.
+# The final database is written in a newer schema than this timer reads, so
+# the layout comes from its DEF.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
