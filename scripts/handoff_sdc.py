@@ -28,6 +28,32 @@ for pattern, what in ((r"^\s*source\b", "a source command"), (r"::env\(", "an en
     if re.search(pattern, text, re.M):
         fail(f"the applied constraints still hold {what}")
 
+# Derates on library cells
+# The timer writes these in no fixed order, which would make the committed
+# files differ from run to run. They are written in order where the first of
+# them stood, a repeated one once. Two values for the same cell, side and delay
+# would make the order matter, so that stops the script.
+lines = text.split("\n")
+derate = re.compile(r"^set_timing_derate (.*) (\S+) (\[get_lib_cells .*\])$")
+derates = {}
+first = None
+kept = []
+for line in lines:
+    found = derate.match(line)
+    if not found:
+        kept.append(line)
+        continue
+    key = (found.group(1), found.group(3))
+    if derates.setdefault(key, found.group(2)) != found.group(2):
+        fail(f"two derates on {found.group(3)} {found.group(1)}: {derates[key]} and {found.group(2)}")
+    if first is None:
+        first = len(kept)
+if first is not None:
+    ordered = [f"set_timing_derate {options} {value} {cells}"
+               for (options, cells), value in sorted(derates.items(), key=lambda item: (item[0][1], item[0][0]))]
+    kept[first:first] = ordered
+text = "\n".join(kept)
+
 if args.reference:
     clock, pin = args.reference.split("=", 1)
     pattern = rf"(-clock \[get_clocks \{{{re.escape(clock)}\}}\].*?-reference_pin \[get_pins \{{)\S+(\}}\])"
