@@ -49,7 +49,8 @@ picks the register nearest that mean. A receiving team has no such helper, so
 the hand-off SDC is the project's SDC as the timer applied it to the final
 layout. It names each budget's reference register
 (``-reference_pin``) explicitly, and its header lists them. It needs no other
-file and no environment variable. The board side is included (a
+file and no environment variable. The derates on the SRAM cells are sorted,
+since the timer writes them in no fixed order. The board side is included (a
 ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output), as in
 the sign-off.
 

@@ -78,6 +78,12 @@ The bad case, the lane's functional FF file with ``core_clk`` counting from
 
     FAIL handoff_constraints umnak_lane func ff: setup WNS +149.5858 ps with the project's constraints, +149.0985 ps with the hand-off's
 
+A second build from an empty folder gave the same files but one, the lane's
+functional FF SDC, whose six derates on the SRAM cells stood in another order.
+The timer writes those in no fixed order, and the rebuilt comparison wants
+equal SDC files, so the generator now sorts them. The figures above did not
+move.
+
 The rebuilt check alone passed 10 of 10 items at each level
 (``signoff run signoff/umnak_lane.toml --only rebuilt --out build/partial/rebuilt-lane``,
 and likewise for the top).
