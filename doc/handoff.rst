@@ -2,7 +2,7 @@ Hand-off package
 ================
 
 A team that integrates or re-times one of our levels gets both of them,
-``umnak_lane`` and ``umnak_mod``, as the final layouts leave them:
+``umnak_lane`` and ``umnak_mod``, as the final layouts leave them.
 ``make handoff`` collects each level's files into
 ``build/handoff/umnak_lane/`` and ``build/handoff/umnak_mod/`` and lists them
 in ``build/handoff/MANIFEST.tsv`` with their size, SHA-256, the commit
@@ -74,7 +74,7 @@ first runs its bad case from ``tests/cases/handoff_constraints``, the lane's
 functional FF constraints with ``core_clk`` counting from another register,
 which must fail.
 
-The rebuilt comparison is part of every whole sign-off run: ``make signoff``
+The rebuilt comparison is part of every whole sign-off run. ``make signoff``
 builds the views first, and the ``[[rebuilt]]`` entries of both sign-off
 configurations compare them with the committed copies. Liberty figures may
 differ by 1% or 0.5 ps, and the LEF and SDC must be equal.
