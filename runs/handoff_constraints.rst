@@ -96,7 +96,8 @@ Not checked
 - The figures are on the flow's SPEF. The sign-off extracts its own, on which
   the top's functional setup WNS at SS is +34.9 ps against +51.88 ps here, and
   its reference registers differ from these.
-- The comparison sessions read the DEF rather than the package's netlist. One
-  session by hand in OpenSTA alone, on the package's netlist and SS SPEF with
-  the lane's functional SS file, gave the same setup and hold WNS (+22.7455
-  and +23.8422 ps). No other timer has read the files.
+- The comparison sessions read the DEF rather than the package's netlist. Two
+  sessions by hand in OpenSTA alone, on the package's netlist, SS SPEF and
+  functional SS file (the top's with the lane's SS Liberty from the package),
+  gave the same setup and hold WNS: +22.7455 and +23.8422 ps for the lane,
+  +51.8795 and +47.1196 ps for the top. No other timer has read the files.
