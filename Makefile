@@ -139,3 +139,6 @@ include scripts/lane_hold.mk
 
 # Skew schedule tables
 include scripts/skew.mk
+
+# Hand-off package
+include scripts/handoff.mk
