@@ -15,16 +15,16 @@ umnak_lane,timed_endpoints,22698
 umnak_lane,wire_length_um,165582
 umnak_mod,bench_sample_cycles,9
 umnak_mod,bench_transform_cycles,5515
-umnak_mod,cell_area_um2,5967.49
+umnak_mod,cell_area_um2,5940.04
 umnak_mod,core_area_um2,230774
 umnak_mod,die_area_um2,231930
 umnak_mod,excepted_endpoints,2296
 umnak_mod,exceptions,12
-umnak_mod,hold_slack_ns,0.020079
+umnak_mod,hold_slack_ns,0.014179
 umnak_mod,max_delays_ns,10.8506
 umnak_mod,period_ns,0.9042
-umnak_mod,power_mw,389.625
-umnak_mod,setup_slack_ns,0.034897
-umnak_mod,synth_cells,21753
-umnak_mod,timed_endpoints,38016
-umnak_mod,wire_length_um,712017
+umnak_mod,power_mw,74.9875
+umnak_mod,setup_slack_ns,0.024307
+umnak_mod,synth_cells,21832
+umnak_mod,timed_endpoints,38084
+umnak_mod,wire_length_um,697442
