@@ -28,9 +28,23 @@ Clock              Frequency     Requirement
                                  which sets a flag and restarts the FIFO.
 =================  ============  ==============================================
 
-The core insertion delay inside the block is at most 595 ps from the
+The core insertion delay inside the block is at most 595 ps at SS from the
 ``core_clk`` pin to every register and SRAM, so that the beam mapper and the
-converter interface can be balanced with it.
+converter interface can be balanced with it. On the final layout it reads as
+follows (ps, with the 5% derate, counting each lane's own tree):
+
+======  ========================  =======================  =====================
+Corner  Largest, to every sink    Mean, all sinks          Mean, top registers
+======  ========================  =======================  =====================
+SS      539.6                     498.5                    515.8
+TT      420.7                     386.9                    405.8
+FF      358.1                     328.1                    347.6
+======  ========================  =======================  =====================
+
+The first two columns come from flat timing of the whole hierarchy
+(``make check-clock-tree``, and a session of the same script at TT), the
+third from the top's whole sign-off run, which gives the port budgets against
+that mean. The latest sink at SS is the clock pin of ``u_grid1``.
 
 Resets
 ------
@@ -56,6 +70,19 @@ in ``STATUS``. A symbol or header that breaks the framing is flagged and costs
 its own symbol or slot only. The source must not send it again, since the next
 one that it sends is taken as the following symbol or slot.
 
+Timing views
+------------
+
+Both levels come with a LEF abstract and Liberty timing models at SS, TT and
+FF, written from the routed layout one corner a session and without the
+board's driving cell on the inputs, and with stand-alone constraints for each
+mode and corner (see the Hand-off package document). The SRAMs have a typical
+view only, which every corner reads with a 10% derate. The lane's views are
+what the top's own sign-off reads, and the top's views are for a level that
+instantiates the block. Hold at the lanes' outputs reads up to 2 ps better in
+the lane's FF view than in flat timing, so the top keeps more than that at
+those paths.
+
 Converter ports
 ---------------
 
@@ -64,6 +91,15 @@ are timed against that clock at its pin, with an output delay of 3.66 ns. The
 converter should take one sample in every cycle with ``dac_validN`` high. After
 a reset or a FIFO restart, ``dac_validN`` stays low until the FIFO has refilled
 to its start level, and ``dac_dataN`` is zero while it is low.
+
+A converter clock that stops while the lane runs overflows its FIFO, since
+the write side goes on. The flush needs the converter clock too, so when the
+clock returns after a stop of about 1 us, the converter first sees two
+samples from before the stop, in order and with ``dac_validN`` high but about
+1 us old (the ``fifo_slip`` bench run shows them), then ``dac_validN`` low while
+the FIFO is flushed and refilled, and then samples in order again. The
+overflow flag in ``FIFO`` is set. A converter that stops its clock should
+discard what it receives until ``dac_validN`` has been low once.
 
 Scan
 ----
