@@ -1,8 +1,9 @@
 #!/bin/bash
 # Sequential equivalence of one RTL unit and its mutant, from reset
 #   tools/mutants/prove.sh OUT_DIR PATCH TOP RESET_INPUT [NAME=VALUE..] -- SOURCES..
-# NAME=VALUE words before -- are the unit's parameters. Exit 0 when both
-# checks pass, else the first failing checker exit (1 differs, 2 no answer).
+# NAME=VALUE words before -- are the unit's parameters. The exit is the
+# checker's on the mutant (0 equal, 1 differs, 2 no answer), or 4 when the
+# mutant's netlist could not be shown to match its RTL.
 set -euo pipefail
 
 out=$1 patch=$2 top=$3 reset=$4
@@ -84,14 +85,15 @@ job equal golden.v reset
 job faithful mutant.v reset
 
 cd "$out"
-status=0
-for name in faithful equal; do
-  result=0
-  /usr/bin/time -f "$name: %e s wall" -o "$name.time" eqcheck --config "$name.yaml" > "$name.log" 2>&1 || result=$?
-  echo "$name: exit $result, $(cat "$name.time" | tail -1)"
+run() {
+  local name=$1 result=0
+  /usr/bin/time -f "%e s wall" -o "$name.time" eqcheck --config "$name.yaml" > "$name.log" 2>&1 || result=$?
+  echo "$name: exit $result, $(tail -1 "$name.time")"
   grep -h 'Verdict' "$name.log" | sed 's/^.*Verdict: /  /'
-  if [ "$status" -eq 0 ] && [ "$result" -ne 0 ]; then
-    status=$result
-  fi
-done
-exit $status
+  return $result
+}
+
+# A netlist that differs from its own RTL says nothing of the mutant, so that
+# ends the run with exit 4.
+run faithful || exit 4
+run equal
