@@ -15,6 +15,7 @@ MACROS := fakeram_256x128 fakeram7_256x32 fakeram7_128x64
 MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 include tools/tools.mk
+include tools/mutant_proofs.mk
 
 .PHONY: all synth synth-lane synth-top test check-designs design-lane design-top \
 	mutants-lane mutants-top eqcheck-lane early early-lane early-top scan-placed-lane signoff FORCE
