@@ -156,7 +156,8 @@
       "+test=reset_axi",
       "+test=reset_dac",
       "+test=fifo_slip",
-      "+test=loads"
+      "+test=loads",
+      "+test=drift"
     ]
   },
   "spec": "doc/plan.rst",

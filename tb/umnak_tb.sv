@@ -1361,7 +1361,7 @@ module umnak_tb;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     case (test)
-      "workload", "underrun", "header_late", "delay_clamp", "framing":
+      "workload", "underrun", "header_late", "delay_clamp", "framing", "drift":
         case_name = test;
       "fifo_slip":
         case_name = "workload";
@@ -1393,7 +1393,7 @@ module umnak_tb;
       power_on();
       case (test)
         "workload": test_workload();
-        "underrun", "header_late", "delay_clamp", "framing": play_case();
+        "underrun", "header_late", "delay_clamp", "framing", "drift": play_case();
         "registers": test_registers();
         "reset_core": test_reset_core();
         "reset_axi": test_reset_axi();

@@ -363,6 +363,25 @@ def header_late():
     return stream, 16, DESIGN_TAPS
 
 
+def drift():
+    rng = random.Random(1007)
+    tracks = random_tracks(rng)
+
+    # beam 5 keeps the largest rate and rate change and then arrives one period
+    # late from symbol 2 to 25, so its pointer runs free and gains 14 samples
+    track = tracks[5]
+    track.delay, track.rate, track.rate_change = 0.0, -32768, -32768
+    for symbol in range(3 * model.SLOT_SYMBOLS):
+        track.overrides[symbol] = (track.doppler, 0, track.rate, track.rate_change)
+    late = range(2, 26)
+    stream, symbols = ordinary_stream(rng, tracks, 28, skip={(k, 5) for k in late})
+    for k in late:
+        tail = split(stream, k + 1)
+        stream.symbol(5, symbols[k, 5], k + 1)
+        stream.beats += tail
+    return stream, 28, DESIGN_TAPS
+
+
 CASES = {
     "workload": lambda: workload(DESIGN_TAPS),
     "workload_taps8": lambda: workload(8),
@@ -371,6 +390,7 @@ CASES = {
     "delay_clamp": delay_clamp,
     "framing": framing,
     "short": short,
+    "drift": drift,
 }
 
 
