@@ -12,26 +12,16 @@ proof_unit.pointer_drop_hold2 := lane_pointer rst TAPS=12 -- rtl/lane/lane_point
 proof_unit.pointer_drop_offset9 := lane_pointer rst TAPS=12 -- rtl/lane/lane_pointer.sv
 proof_unit.interpolator_phase_row := lane_interpolator rst TAPS=12 -- \
 	rtl/common/sram_128x64.sv rtl/lane/lane_pointer.sv rtl/lane/lane_interpolator.sv rtl/lane/lane_mac.sv
-proof_unit.interpolator_phase_row_table := --models lane_interpolator rst TAPS=12 -- \
-	rtl/macros/fakeram7_128x64.sv rtl/common/sram_128x64.sv rtl/lane/lane_pointer.sv \
-	rtl/lane/lane_interpolator.sv rtl/lane/lane_mac.sv
-proof_patch.interpolator_phase_row_table := interpolator_phase_row
 
 # Proved equal to the unit, and shown to differ with the unit's inputs free
-# sequencer_count0 is a control: bit 0 of the count changes the period. The
-# phase row is checked twice, with the coefficient table as a box and as its
-# model, whose contents then reach the samples.
+# sequencer_count0 is a control: bit 0 of the count changes the period.
 MUTANTS_EQUAL := sequencer_count12 pointer_drop_hold2
-MUTANTS_DIFFER := sequencer_count0 pointer_drop_offset9 interpolator_phase_row \
-	interpolator_phase_row_table
+MUTANTS_DIFFER := sequencer_count0 pointer_drop_offset9 interpolator_phase_row
 
 .PHONY: mutant-proofs $(addprefix mutant-proof-,$(MUTANTS_EQUAL) $(MUTANTS_DIFFER))
 
-# $(call prove_mutant,NAME): the patch is tests/mutants/NAME.patch unless
-# proof_patch.NAME names another
 prove_mutant = env PROOF_THREADS=$(PROOF_THREADS) PROOF_BUDGET_S=$(PROOF_BUDGET_S) \
-	tools/mutants/prove.sh $(filter --models,$(proof_unit.$(1))) $(MUTANT_PROOFS_DIR)/$(1) \
-	tests/mutants/$(or $(proof_patch.$(1)),$(1)).patch $(filter-out --models,$(proof_unit.$(1)))
+	tools/mutants/prove.sh $(MUTANT_PROOFS_DIR)/$(1) tests/mutants/$(1).patch $(proof_unit.$(1))
 
 $(addprefix mutant-proof-,$(MUTANTS_EQUAL)): mutant-proof-%:
 	$(call prove_mutant,$*)

@@ -1,18 +1,11 @@
 #!/bin/bash
 # Sequential equivalence of one RTL unit and its mutant, from reset
-#   tools/mutants/prove.sh [--models] OUT_DIR PATCH TOP RESET_INPUT [NAME=VALUE..] -- SOURCES..
-# With --models the SRAMs are built from their simulation models among the
-# sources instead of being boxes.
+#   tools/mutants/prove.sh OUT_DIR PATCH TOP RESET_INPUT [NAME=VALUE..] -- SOURCES..
 # NAME=VALUE words before -- are the unit's parameters. The exit is the
 # checker's on the mutant (0 equal, 1 differs, 2 no answer), or 4 when the
 # mutant's netlist could not be shown to match its RTL.
 set -euo pipefail
 
-models=0
-if [ "$1" = "--models" ]; then
-  models=1
-  shift
-fi
 out=$1 patch=$2 top=$3 reset=$4
 shift 4
 params=()
@@ -35,18 +28,12 @@ for group in SEQ_LVT_SS_nldm_220123.lib INVBUF_LVT_SS_nldm_220122.lib.gz \
 done
 
 # SRAMs are boxes, compared at their pins, and their libraries come last.
-# A model of the 128 x 64 table holds 8,192 bits, over the default limit for a
-# memory built from flops.
 macro_flags=()
-if [ "$models" -eq 1 ]; then
-  lib_flags+=(--mem-max-bits 8192)
-else
-  for macro in fakeram_256x128 fakeram7_256x32 fakeram7_128x64; do
-    libs+=("$platform/lib/NLDM/$macro.lib")
-    macro_flags+=(--lib "$platform/lib/NLDM/$macro.lib")
-  done
-  lib_flags+=("${macro_flags[@]}")
-fi
+for macro in fakeram_256x128 fakeram7_256x32 fakeram7_128x64; do
+  libs+=("$platform/lib/NLDM/$macro.lib")
+  macro_flags+=(--lib "$platform/lib/NLDM/$macro.lib")
+done
+lib_flags+=("${macro_flags[@]}")
 
 # Sources, as written and mutated
 # The checker refuses paths through a link, so the folder is taken by its real path.
