@@ -77,7 +77,13 @@ outside the repository, the run fails at sample 0 of period 27::
   BENCH FAIL
 
 The drift run takes 5.5 s in Verilator. All twelve runs together took 28.0 s,
-against a limit of 40 s.
+against a limit of 40 s. The sign-off's own bench check passed all twelve in a
+partial run (``signoff run -j 3 signoff/umnak_mod.toml --only design,bench``)::
+
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  bench        24 of 24 items passed, 159 s
+
+It gave ``rtl_simulation_s`` as 17.5 s.
 
 Lane 2's phase row
 ~~~~~~~~~~~~~~~~~~
@@ -151,6 +157,8 @@ Open and unchecked
   power-up and is not part of the make target.
 - eqcheck on 3 threads used 2.8 cores on average over the make target, and
   up to 3.8 in a run where one search took its whole budget.
-- The sign-off has not been rerun with the drift run in the bench, so the
-  new mutant figures are not yet recorded.
+- The mutants check of the sign-off has not been rerun with the drift run in
+  the bench, so the new figure (29 of 30 expected in the top's draw) is not
+  yet measured. Sign-off cannot take a proof from outside, so the two proved
+  mutants still count as survivors there.
 
