@@ -159,6 +159,6 @@ Open and unchecked
   up to 3.8 in a run where one search took its whole budget.
 - The mutants check of the sign-off has not been rerun with the drift run in
   the bench, so the new figure (29 of 30 expected in the top's draw) is not
-  yet measured. Sign-off cannot take a proof from outside, so the two proved
-  mutants still count as survivors there.
+  yet measured. The sign-off's mutants section names no way to take a proof
+  made elsewhere, so the two proved mutants still count as survivors there.
 
