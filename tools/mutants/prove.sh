@@ -3,8 +3,10 @@
 #   tools/mutants/prove.sh OUT_DIR PATCH TOP RESET_INPUT [NAME=VALUE..] -- SOURCES..
 # NAME=VALUE words before -- are the unit's parameters. The exit is the
 # checker's on the mutant (0 equal, 1 differs, 2 no answer), or 4 when the
-# mutant's netlist could not be shown to match its RTL.
+# mutant's netlist could not be shown to match its RTL, or 5 when a step
+# before the checks failed.
 set -euo pipefail
+trap 'exit 5' ERR
 
 out=$1 patch=$2 top=$3 reset=$4
 shift 4
@@ -85,6 +87,7 @@ job equal golden.v reset
 job faithful mutant.v replace
 
 cd "$out"
+trap - ERR
 run() {
   local name=$1 result=0
   /usr/bin/time -f "%e s wall" -o "$name.time" eqcheck --config "$name.yaml" > "$name.log" 2>&1 || result=$?
