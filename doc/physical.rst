@@ -220,20 +220,26 @@ apart, which may come up to 60 ps early. The lane's own tree was budgeted
 245 ps of the insertion delay. In the lane each memory clock pin has
 a buffer of its own fed from two levels above the nearest leaf buffer.
 
-=====================================  =========  ==========  ==========
-Figure                                 Limit      SS          FF
-=====================================  =========  ==========  ==========
-Lane, largest latency (clock trial)    245 ps     180.1 ps    119.7 ps
-Lane, earliest memory clock pin                   118.6 ps    70.6 ps
-Top, latency to a lane clock pin                  361 - 379   235 - 251
-Flat, insertion delay to every sink    595 ps     557.2 ps
-Flat, skew apart from the SRAMs        100 ps     80.9 ps     59.0 ps
-=====================================  =========  ==========  ==========
+==========================================  =========  ==========  ==========
+Figure                                      Limit      SS          FF
+==========================================  =========  ==========  ==========
+Lane, mean register latency, alone          245 ps     154.3 ps    95.6 ps
+Lane, earliest memory clock pin, alone                 115.5 ps    69.1 ps
+Lane, tree from its pin in place                       133 ps      85 ps
+Top, latency to a lane clock pin                       349.5-      236.8-
+                                                       373.8 ps    244.9 ps
+Flat, insertion delay to every sink         595 ps     539.6 ps    358.1 ps
+Flat, skew apart from the SRAMs             100 ps     62.9 ps     43.6 ps
+==========================================  =========  ==========  ==========
 
-The flat figures come from ``make check-clock-tree`` on the routed top with
-the lanes as netlists. The first trunk trial took 400 ps to the lane clock
-pins, priced at the plain width on average layers. On M6 and M7 at twice the
-width the same trunk, 40 um longer at the larger die, takes about 370 ps.
+The lane's figures alone come from its own layout with its constraints, which
+drive the clock port with a ``BUFx4_ASAP7_75t_R``, and the in-place and top
+figures from ``make skew-tables`` (see the Skew schedule) on the layout after
+the framing change. The flat figures come from ``make check-clock-tree`` on
+the same routed top with the lanes as netlists. As history: the first trunk
+trial took 400 ps to the lane clock pins, priced at the plain width on average
+layers, and the clock trial of the lane gave 180.1 ps of largest latency at
+SS.
 
 Scan
 ----
@@ -302,18 +308,25 @@ item it names.
 Main figures
 ------------
 
-=====================================  ======================  =================
+=====================================  ======================  ===============================
 Figure                                 Value                   Run
-=====================================  ======================  =================
+=====================================  ======================  ===============================
 Lane outline                           119.340 x 152.280 um    RTL freeze
-Lane utilization, routed               52.1%                   runs/lane_route_2
-Lane setup WNS at SS, func / shift     +26.5 / +2,497 ps       runs/lane_route_2
-Lane hold WNS at FF, func / shift      +7.0 / +7.0 ps          runs/lane_route_2
-Lane cells, routed                     27,463                  runs/lane_route_2
-Top outline                            655.152 x 327.576 um    runs/top_place_1
-Bank column, rows beside a bank        33.32 um, 14.6 um       runs/top_place_1
-Top setup WNS at SS, func / shift      +76.3 / +110.8 ps       runs/top_place_1
-Lane clock latency at SS               163.3 ps                runs/lane_route_2
-Lane clock pin latency at SS           400.6 ps                runs/top_clock_1
+Lane utilization, routed               52.1%                   lane sign-off
+Lane setup WNS at SS, func / shift     +26.5 / +2,497 ps       lane sign-off
+Lane hold WNS at FF, func / shift      +7.0 / +7.0 ps          lane sign-off
+Lane cells, routed                     27,463                  lane sign-off
+Top outline                            681.072 x 340.536 um    RTL freeze, top sign-off
+Bank column, rows beside a bank        33.428 um, 14.508 um    RTL freeze
+Top setup WNS at SS, func / shift      +24.3 / +229.9 ps       top sign-off
+Top hold WNS at FF                     +14.2 ps                top sign-off
+Top cells, placed (lanes apart)        44,024                  top sign-off
+Top utilization (lanes as macros)      71.0%                   top sign-off
+Flat setup at SS / hold at FF          +22.2 / +6.9 ps         make checks
+Top, netlist to GDS and views          about 3 minutes         make final-top, 4 threads
 Lane, netlist to views on 8 threads    about 2 minutes         runs/lane_route_2
-=====================================  ======================  =================
+=====================================  ======================  ===============================
+
+"Lane sign-off" is the lane's whole run and "top sign-off" the top's whole run
+on the layout after the framing change (see the run records, top sign-off 3),
+and "make checks" the own checks on the same layouts.

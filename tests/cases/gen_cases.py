@@ -294,53 +294,47 @@ def underrun():
 def framing():
     rng = random.Random(1004)
     tracks = random_tracks(rng)
-    broken = {(1, 5), (2, 2), (2, 3), (2, 6)}
-    stream, symbols = ordinary_stream(rng, tracks, 6, skip=broken)
-    stream.beats = [beat for beat in stream.beats if not beat.tuser or beat.hold == 0]
+    first = model.SLOT_SYMBOLS + 1
+    second = first + 1
+    broken = {(first, 5), (second, 2), (second, 3), (second, 6)}
+    stream, symbols = ordinary_stream(rng, tracks, second + 4, skip=broken)
 
-    # beams 2 and 6 run ahead from symbol 3 on, so their symbol 1 is still
-    # held when their symbol 2 arrives
+    # the slot 0 header ends on word 30, so slot 0 is missed and slot 1 plays
+    # with its own header
+    slot0 = [beat for beat in stream.beats if beat.tuser and beat.hold == 0]
+    stream.beats = [beat for beat in stream.beats
+                    if not beat.tuser or beat.hold == 1]
+    head = Stream()
+    head.add([beat.tdata for beat in slot0][:30], 0, tuser=1)
+    stream.beats = head.beats + stream.beats
+
+    # beams 2 and 6 run ahead after symbol 16, so their symbol 15 is still
+    # held when symbol 16 arrives
     for beat in stream.beats:
-        if beat.tdest in (2, 6) and not beat.tuser and beat.hold >= 2:
+        if beat.tdest in (2, 6) and not beat.tuser and beat.hold > second:
             beat.hold -= 1
 
-    # beam 5 leaves tlast off word 198 of symbol 1 and ends it on word 200;
-    # the slot 1 header runs two words long
-    tail = split(stream, 2)
-    stream.add(symbols[1, 5] + symbols[1, 5][:2], 1, tdest=5)
-    header = header_words(tracks, 1)
-    stream.header(header + header[:2], 1)
+    # beam 5 leaves tlast off word 198 of symbol 15 and ends it on word 200;
+    # the slot 2 header runs two words long
+    tail = split(stream, second)
+    stream.add(symbols[first, 5] + symbols[first, 5][:2], first, tdest=5)
+    header = header_words(tracks, 2)
+    stream.header(header + header[:2], first)
 
-    # beam 6 ends symbol 2 on word 40, inside the held words, and beam 2 on
-    # word 150, once the stall at 58 words has waited for symbol start 1
-    stream.add(symbols[2, 6][:40], 1, tdest=6)
-    stream.add(symbols[2, 2][:150], 1, tdest=2)
+    # beam 6 ends symbol 16 on word 40, inside the held words, and beam 2 on
+    # word 150, once the stall at 58 words has waited for symbol start 15
+    stream.add(symbols[second, 6][:40], first, tdest=6)
+    stream.add(symbols[second, 2][:150], first, tdest=2)
 
-    # beam 3 ends symbol 2 on word 150 just before its start
+    # beam 3 ends symbol 16 on word 150 just before its start
     stream.beats += tail
-    tail = split(stream, 3)
-    stream.add(symbols[2, 3][:150], 2, tdest=3)
+    tail = split(stream, second + 1)
+    stream.add(symbols[second, 3][:150], second, tdest=3)
     stream.beats += tail
 
     # no broken symbol or header is sent again
     stream.beats.sort(key=lambda beat: beat.hold)
-    return stream, 6, DESIGN_TAPS
-
-
-def header_framing():
-    rng = random.Random(1009)
-    tracks = random_tracks(rng)
-    stream, _ = ordinary_stream(rng, tracks, 16)
-
-    # the slot 0 header ends on word 30 and is not sent again, so slot 0 is
-    # missed and slot 1 plays with its own header
-    first = next(index for index, beat in enumerate(stream.beats) if not beat.tuser)
-    header = [beat.tdata for beat in stream.beats[:first]]
-    stream.beats = stream.beats[first:]
-    head = Stream()
-    head.add(header[:30], 0, tuser=1)
-    stream.beats = head.beats + stream.beats
-    return stream, 16, DESIGN_TAPS
+    return stream, second + 4, DESIGN_TAPS
 
 
 def delay_clamp():
@@ -393,6 +387,25 @@ def header_late():
     return stream, 16, DESIGN_TAPS
 
 
+def drift():
+    rng = random.Random(1007)
+    tracks = random_tracks(rng)
+
+    # beam 5 keeps the largest rate and rate change and then arrives one period
+    # late from symbol 2 to 25, so its pointer runs free and gains 14 samples
+    track = tracks[5]
+    track.delay, track.rate, track.rate_change = 0.0, -32768, -32768
+    for symbol in range(3 * model.SLOT_SYMBOLS):
+        track.overrides[symbol] = (track.doppler, 0, track.rate, track.rate_change)
+    late = range(2, 26)
+    stream, symbols = ordinary_stream(rng, tracks, 28, skip={(k, 5) for k in late})
+    for k in late:
+        tail = split(stream, k + 1)
+        stream.symbol(5, symbols[k, 5], k + 1)
+        stream.beats += tail
+    return stream, 28, DESIGN_TAPS
+
+
 CASES = {
     "workload": lambda: workload(DESIGN_TAPS),
     "workload_taps8": lambda: workload(8),
@@ -400,8 +413,8 @@ CASES = {
     "header_late": header_late,
     "delay_clamp": delay_clamp,
     "framing": framing,
-    "header_framing": header_framing,
     "short": short,
+    "drift": drift,
 }
 
 
