@@ -933,7 +933,9 @@ module umnak_tb;
 
   // Resets in mid-traffic
 
-  // Asserts core_rst_n in a cycle in which a beat is offered
+  // Asserts core_rst_n in a cycle in which a beat is offered and the skid
+  // buffer has room, so that only the raw reset gating of s_axis_tready can
+  // refuse it
   task automatic core_reset_with_offer();
     int deadline;
 
@@ -941,11 +943,11 @@ module umnak_tb;
     forever begin
       @(negedge core_clk);
       #(core_half_ns / 4.0);
-      if (s_axis_tvalid || core_cycle > deadline)
+      if ((s_axis_tvalid && s_axis_tready) || core_cycle > deadline)
         break;
     end
-    if (!s_axis_tvalid)
-      fail("no beat offered to meet the core reset");
+    if (!(s_axis_tvalid && s_axis_tready))
+      fail("no beat offered with s_axis_tready high to meet the core reset");
     core_rst_n = 0;
     run_on = 0;
     foreach (accepting[n]) begin
@@ -1242,6 +1244,11 @@ module umnak_tb;
     if ((value & ~(32'h101 << lane)) !== 32'd0 || value[lane] !== 1'b1)
       fail($sformatf("FIFO reads 0x%08h after the stop, expected the overflow flag of lane %0d", value, lane));
     u_axil.write(FIFO, value);
+
+    // The overflow's flush must leave the FIFO at its start level
+    settled[lane] = 1;
+    #(2000.0);
+    settled[lane] = 0;
 
     // Reset pulsed during a stop; the clock runs again while it is still low
     dac_stop[lane] = 1;
