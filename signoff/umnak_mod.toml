@@ -119,3 +119,46 @@ reason = "Gray read pointer, the read side's flush handshake and its underflow f
 scheme = "qualified"
 from = ["g_out*.u_fifo.memory"]
 reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
+
+# Faults
+# Each patch plants one bug in the design's own rules, and the bench run named
+# must fail on it.
+[[fault]]
+name = "symbol_framing_unheld"
+patch = "tests/faults/symbol_framing_unheld.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+name = "header_framing_unheld"
+patch = "tests/faults/header_framing_unheld.patch"
+fails = "bench:run/test=header_framing"
+
+[[fault]]
+name = "stream_ready_no_raw_reset"
+patch = "tests/faults/stream_ready_no_raw_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+name = "fifo_flush_without_ack"
+patch = "tests/faults/fifo_flush_without_ack.patch"
+fails = "bench:run/test=fifo_slip"
+
+[[fault]]
+name = "fifo_overflow_no_flush"
+patch = "tests/faults/fifo_overflow_no_flush.patch"
+fails = "bench:run/test=fifo_slip"
+
+[[fault]]
+name = "fifo_underflow_no_flush"
+patch = "tests/faults/fifo_underflow_no_flush.patch"
+fails = "bench:run/test=reset_dac"
+
+[[fault]]
+name = "slot_swap_on_partial_header"
+patch = "tests/faults/slot_swap_on_partial_header.patch"
+fails = "bench:run/test=header_late"
+
+[[fault]]
+name = "slot_swap_any_start"
+patch = "tests/faults/slot_swap_any_start.patch"
+fails = "bench:run/test=workload"
