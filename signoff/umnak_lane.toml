@@ -49,3 +49,46 @@ input_pct = [0, 70]
 output_pct = [0, 70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Faults
+# The bench is the top's testbench, so the faults planted in the top's RTL
+# fail the same runs here.
+[[fault]]
+name = "symbol_framing_unheld"
+patch = "tests/faults/symbol_framing_unheld.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+name = "header_framing_unheld"
+patch = "tests/faults/header_framing_unheld.patch"
+fails = "bench:run/test=header_framing"
+
+[[fault]]
+name = "stream_ready_no_raw_reset"
+patch = "tests/faults/stream_ready_no_raw_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+name = "fifo_flush_without_ack"
+patch = "tests/faults/fifo_flush_without_ack.patch"
+fails = "bench:run/test=fifo_slip"
+
+[[fault]]
+name = "fifo_overflow_no_flush"
+patch = "tests/faults/fifo_overflow_no_flush.patch"
+fails = "bench:run/test=fifo_slip"
+
+[[fault]]
+name = "fifo_underflow_no_flush"
+patch = "tests/faults/fifo_underflow_no_flush.patch"
+fails = "bench:run/test=reset_dac"
+
+[[fault]]
+name = "slot_swap_on_partial_header"
+patch = "tests/faults/slot_swap_on_partial_header.patch"
+fails = "bench:run/test=header_late"
+
+[[fault]]
+name = "slot_swap_any_start"
+patch = "tests/faults/slot_swap_any_start.patch"
+fails = "bench:run/test=workload"
