@@ -69,6 +69,11 @@ patch = "tests/faults/stream_ready_no_raw_reset.patch"
 fails = "bench:run/test=reset_core"
 
 [[fault]]
+name = "axil_ready_no_raw_reset"
+patch = "tests/faults/axil_ready_no_raw_reset.patch"
+fails = "bench:run/test=reset_axi"
+
+[[fault]]
 name = "fifo_flush_without_ack"
 patch = "tests/faults/fifo_flush_without_ack.patch"
 fails = "bench:run/test=fifo_slip"
