@@ -62,3 +62,51 @@ built = "build/handoff/umnak_lane/umnak_lane_*.lib"
 [[rebuilt]]
 committed = "views/umnak_lane/umnak_lane.*.sdc"
 built = "build/handoff/umnak_lane/umnak_lane.*.sdc"
+
+# Faults
+# The bench is the top's testbench, so the faults planted in the top's RTL
+# fail the same runs here.
+[[fault]]
+name = "symbol_framing_unheld"
+patch = "tests/faults/symbol_framing_unheld.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+name = "header_framing_unheld"
+patch = "tests/faults/header_framing_unheld.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+name = "stream_ready_no_raw_reset"
+patch = "tests/faults/stream_ready_no_raw_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+name = "axil_ready_no_raw_reset"
+patch = "tests/faults/axil_ready_no_raw_reset.patch"
+fails = "bench:run/test=reset_axi"
+
+[[fault]]
+name = "fifo_flush_without_ack"
+patch = "tests/faults/fifo_flush_without_ack.patch"
+fails = "bench:run/test=fifo_slip"
+
+[[fault]]
+name = "fifo_overflow_no_flush"
+patch = "tests/faults/fifo_overflow_no_flush.patch"
+fails = "bench:run/test=fifo_slip"
+
+[[fault]]
+name = "fifo_underflow_no_flush"
+patch = "tests/faults/fifo_underflow_no_flush.patch"
+fails = "bench:run/test=reset_dac"
+
+[[fault]]
+name = "slot_swap_on_partial_header"
+patch = "tests/faults/slot_swap_on_partial_header.patch"
+fails = "bench:run/test=header_late"
+
+[[fault]]
+name = "slot_swap_any_start"
+patch = "tests/faults/slot_swap_any_start.patch"
+fails = "bench:run/test=workload"
