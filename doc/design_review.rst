@@ -159,3 +159,31 @@ Second review
        overridden.
      - The top's ``ir`` check, and the script that adds the drops of both
        levels.
+
+After the freeze
+----------------
+
+A reading of the ingress against the plan after the RTL freeze found one more
+fault, which changed the RTL of the top (not the lane).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 30 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - major
+     - A symbol that breaks the framing is dropped and its bank counts no
+       words, so the next start misses and counts a symbol to discard. The
+       next symbol, sent on time, is discarded, and so on at every start
+       while the source stays just in time. A header dropped for framing
+       does the same to every later slot.
+     - A symbol or header dropped for framing keeps its place as a bad
+       complete one, which its own start plays as missing, with no underrun
+       and nothing to discard (plan, Ingress, Missed symbols and Slot banks).
+     - Bench run ``test=framing``, and the faults ``symbol_framing_unheld``
+       and ``header_framing_unheld``.

@@ -50,6 +50,7 @@ Run                Stage             WNS func/shift   TNS func  Hold     Overflo
 `top_signoff_1`_   signed off, FAIL  +30.6 / n/a      0         +14.9    n/a       0      n/a        n/a
 `top_signoff_1`_   new mesh, RTL     +36.7 / n/a      0         +19.0    n/a       0      5,968      71.0%
 `top_signoff_2`_   signed off, PASS  +34.9 / +271.7   0         +20.1    n/a       0      5,967      71.0%
+`top_signoff_3`_   framing rule      +24.3 / +229.9   0         +14.2    n/a       0      5,940      71.0%
 =================  ================  ===============  ========  =======  ========  =====  =========  ===========
 
 Utilization counts cells, taps and macros over the core. At the top the lanes
@@ -70,3 +71,22 @@ row gives flat timing, whose figures the top's own views cannot show.
 .. _top_final_1: top_final_1.rst
 .. _top_signoff_1: top_signoff_1.rst
 .. _top_signoff_2: top_signoff_2.rst
+.. _top_signoff_3: top_signoff_3.rst
+
+Other records
+-------------
+
+=========================  ==================================================
+Record                     What it holds
+=========================  ==================================================
+`lane_flat_hold`_          the lane's worst hold endpoints timed flat, alone
+                           and over its FF view
+`handoff_constraints`_     the stand-alone constraints of both levels timed
+                           against the project's, every mode and corner
+`mutant_proofs`_           equivalence proofs and a new test for the
+                           surviving mutants
+=========================  ==================================================
+
+.. _lane_flat_hold: lane_flat_hold.rst
+.. _handoff_constraints: handoff_constraints.rst
+.. _mutant_proofs: mutant_proofs.rst
