@@ -49,8 +49,11 @@ output paths, hold   +44.0247   +44.0908   +44.0247    0.0661
 Result
 ------
 
-Every session gives the same figures with both sets of constraints. The table
-gives the project's figures in ps, and the gap is the largest of the eight
+Every session gives the same figures with both sets of constraints. The
+table is from the rerun of both targets in the main build on the top's
+layout after the framing change (commit 623ce6b's tree, 7 minutes on 3 jobs);
+the lane's rows are those of the first run to the last digit, since the lane
+was not laid out again. It gives the project's figures in ps, and the gap is the largest of the eight
 figures compared (WNS and TNS of setup and hold, and the worst setup and hold
 slack of the paths from the inputs and to the outputs)::
 
@@ -65,12 +68,12 @@ umnak_lane  func   FF      +149.59    +0.00      +6.92     +0.00     0.0000
 umnak_lane  shift  SS      +2497.04   +0.00      +23.84    +0.00     0.0000
 umnak_lane  shift  TT      +2571.71   +0.00      +13.17    +0.00     0.0000
 umnak_lane  shift  FF      +2605.59   +0.00      +6.92     +0.00     0.0000
-umnak_mod   func   SS      +51.88     +0.00      +47.12    +0.00     0.0000
-umnak_mod   func   TT      +172.83    +0.00      +32.12    +0.00     0.0000
-umnak_mod   func   FF      +230.39    +0.00      +21.18    +0.00     0.0000
-umnak_mod   shift  SS      +267.88    +0.00      +47.12    +0.00     0.0000
-umnak_mod   shift  TT      +349.13    +0.00      +32.12    +0.00     0.0000
-umnak_mod   shift  FF      +379.06    +0.00      +21.18    +0.00     0.0000
+umnak_mod   func   SS      +31.71     +0.00      +50.67    +0.00     0.0000
+umnak_mod   func   TT      +163.09    +0.00      +33.87    +0.00     0.0000
+umnak_mod   func   FF      +222.45    +0.00      +22.23    +0.00     0.0000
+umnak_mod   shift  SS      +227.03    +0.00      +50.67    +0.00     0.0000
+umnak_mod   shift  TT      +308.97    +0.00      +33.87    +0.00     0.0000
+umnak_mod   shift  FF      +354.28    +0.00      +22.23    +0.00     0.0000
 ==========  =====  ======  =========  =========  ========  ========  ===========
 
 The bad case, the lane's functional FF file with ``core_clk`` counting from
@@ -94,10 +97,13 @@ Not checked
 - TNS is zero in every session, so its comparison shows nothing here. The
   port-path slacks are what moves with a reference register.
 - The figures are on the flow's SPEF. The sign-off extracts its own, on which
-  the top's functional setup WNS at SS is +34.9 ps against +51.88 ps here, and
-  its reference registers differ from these.
+  the top's functional setup WNS at SS is +24.3 ps against +31.71 ps here
+  (+34.9 against +51.88 on the earlier layout), and its reference registers
+  differ from these.
 - The comparison sessions read the DEF rather than the package's netlist. Two
   sessions by hand in OpenSTA alone, on the package's netlist, SS SPEF and
   functional SS file (the top's with the lane's SS Liberty from the package),
-  gave the same setup and hold WNS: +22.7455 and +23.8422 ps for the lane,
-  +51.8795 and +47.1196 ps for the top. No other timer has read the files.
+  gave the same setup and hold WNS on the earlier layout: +22.7455 and
+  +23.8422 ps for the lane, +51.8795 and +47.1196 ps for the top. They were
+  not repeated on the top's present layout. No other timer has read the
+  files.
