@@ -23,7 +23,7 @@ umnak_mod,exceptions,12
 umnak_mod,hold_slack_ns,0.014179
 umnak_mod,max_delays_ns,10.8506
 umnak_mod,period_ns,0.9042
-umnak_mod,power_mw,74.9875
+umnak_mod,power_mw,389.611
 umnak_mod,setup_slack_ns,0.024307
 umnak_mod,synth_cells,21832
 umnak_mod,timed_endpoints,38084

@@ -70,15 +70,20 @@ lane's own run on the same RTL, and renewed the top's rows of
   PASS  goals        3 of 3 items passed, 0 s
   SIGNOFF FAIL umnak_mod (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-The closure runs of both levels on one tree are the release run
-(``runs/release_1_0.rst``).
+That run counted no power for the lanes, since without a lane run of the same
+RTL the levels check had no lane figures to take. Its power (75.0 mW) and IR
+drop (1.10%) were those of the top alone, and ``--record`` wrote that power
+into ``runs/signoff.csv``, which the release run then failed on (389.6 mW with
+the eight lanes). The release run's figures stand in the table below, and the
+recorded power was renewed from it. The closure runs of both levels on one
+tree are the release run (``runs/release_1_0.rst``).
 
 Figures
 -------
 
 The top's figures before (``runs/top_signoff_2.rst``) and after the change,
-from its whole runs and from ``make checks`` on the same layouts (slack, skew
-and insertion delay in ps):
+from its whole runs (after: the release run) and from ``make checks`` on the
+same layouts (slack, skew and insertion delay in ps):
 
 ===================  =========  ========
 Figure               Before     After
@@ -86,7 +91,7 @@ Figure               Before     After
 Setup, func SS       +34.9      +24.3
 Setup, shift SS      +271.7     +229.9
 Hold, FF             +20.1      +14.2
-IR drop              1.80%      1.10%
+IR drop              1.80%      1.79%
 Cells, placed        44,336     44,024
 Hold buffers         7.38%      7.93%
 Skew, flat, SS       77.2       62.9
