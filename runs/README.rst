@@ -85,8 +85,10 @@ Record                     What it holds
                            against the project's, every mode and corner
 `mutant_proofs`_           equivalence proofs and a new test for the
                            surviving mutants
+`release_1_0`_             the clean rebuild and release runs of Release 1.0
 =========================  ==================================================
 
 .. _lane_flat_hold: lane_flat_hold.rst
 .. _handoff_constraints: handoff_constraints.rst
 .. _mutant_proofs: mutant_proofs.rst
+.. _release_1_0: release_1_0.rst

@@ -1,0 +1,102 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is commit f8c9a60. It holds the RTL of both levels, the
+testbench with its twelve runs and the reference model, the constraints of
+both modes, the layout flows of the lane and the top from synthesis to GDS,
+the sign-off configurations with nine planted faults, the own checks, and the
+hand-off views (LEF, Liberty at SS, TT and FF, stand-alone constraints for
+each mode and corner) committed under ``views/``. ``make signoff RELEASE=1``
+rebuilds both levels from these files and signs them off, and ``make
+handoff`` writes the package with its manifest (see the Hand-off package).
+
+Changes since the signed-off layouts of the previous record
+(``runs/top_signoff_2.rst``):
+
+- A symbol or header dropped for framing keeps its place in the sequence and
+  costs only its own symbol or slot (``runs/top_signoff_3.rst``). This is
+  the one RTL change after the freeze, in the top's ingress only. The top was
+  laid out again, and the lane is unchanged.
+- The ``framing`` run covers the rule, and the new ``drift`` run catches a
+  mutant of the lane's pointer that had survived.
+- Nine planted faults, each caught by a bench run at both levels.
+- Hand-off views and stand-alone constraints, compared with the rebuilt ones
+  in every whole run.
+- The skew schedule covers both levels, with hold buffers by path class.
+
+Figures
+-------
+
+Figures of the release run (``runs/release_1_0.rst``), against the targets
+of the requirements and the locked limits. Slack is sign-off's, in ps, with
+extracted parasitics and 5% OCV, and every TNS is 0.
+
+====================================  ==================  ================  ================
+Figure                                Target              Lane              Top
+====================================  ==================  ================  ================
+Sample interval, cycles               9                   9                 9
+Outline, um2                          18,173.1 / 231,930  18,173.1          231,929.5
+Setup WNS, SS, func / shift           >= 0                +26.5 / +2,497    +24.3 / +229.9
+Hold WNS, FF                          >= 0                +7.0              +14.2
+Flat setup (SS) / hold (FF)           >= 0                +22.2 / +6.9
+Insertion delay, flat, SS             595 ps                                539.6 ps
+Skew, flat, SS / FF                   100 ps              14.7 (sign-off)   62.9 / 43.6 ps
+Hold buffers, of cell area            < 10%               1.77%             7.93%
+SLVT cells                            <= 32%              9.93%             8.87%
+IR drop                               1% / 2% / 3% sum    0.63%             1.79%, sum 2.24%
+Power, TT, workload                                       39.3 mW           389.6 mW
+Coverage, lines / branches            90%                 99.9 / 98.8%      99.7 / 98.3%
+Mutants, all / control                85% / 70%           96.7 / 100%       96.7 / 95%
+Planted faults caught                 all                 9 of 9            9 of 9
+DRC and router violations             0                   0                 0
+====================================  ==================  ================  ================
+
+The top's power counts each lane with the power of the lane's own run. The
+hand-off constraints give the same WNS and TNS as the project's at every
+corner and mode of both levels (``runs/handoff_constraints.rst``).
+
+
+Known weaknesses and open items
+-------------------------------
+
+- The header skip path (a slot missed with none of its header's words, whose
+  header then arrives and is dropped whole) is reached by no bench run since
+  the framing fix: the old framing case reached it only through the defect.
+  Coverage passes without it (99.7% of lines, 98.1% of branches at the top).
+- Lane 2's phase row at step 0, a surviving mutant of the top's draw, is
+  undecided: a proof from reset needs the symbol buffers, the transform and
+  the feed, far beyond a unit proof. The two other survivors are proved
+  equivalent from reset on their own units (``runs/mutant_proofs.rst``), and the
+  sign-off still counts them as survivors, since it takes no outside proof.
+- The raw reset gating of the handshake flops is listed as a crossing of
+  scheme ``other`` in ``signoff/umnak_mod.toml``. The crossings check takes it on
+  its reason and does not verify it. The bench does: without the gating of
+  ``s_axis_tready`` the reset_core run fails, and without that of the AXI4-Lite
+  handshakes reset_axi fails (planted faults in ``tests/faults/``).
+- The planted fault of an overflow without a flush is caught by a lag of 4
+  samples against a limit of 3 in the fifo_slip run, a thin margin. A bank
+  swap at a missed slot with nothing loaded shows at no output and has no
+  planted fault.
+- After a 1 us converter clock stop, two in-order samples from before the
+  stop come out before the flush (integration notes, Converter ports).
+- Flat timing and the hand-off package read the flow's SPEF, which gives the
+  top's M6 and M7 clock trunk less delay than the sign-off's extraction. The
+  top's setup at SS reads +31.7 ps there against +24.3 ps at sign-off, and on
+  the earlier layout the paths out of the lanes read +34.5 ps of hold flat
+  against +26.1 ps at sign-off, so the top's sign-off is the binding check on
+  the top's side. Inside a lane flat hold equals the lane alone to 0.01 ps
+  (``runs/lane_flat_hold.rst``).
+- The lanes' clock pins are uneven after routing: ``u_lane1`` and ``u_lane5``
+  arrive up to 24 ps after the others at SS, and the lanes' registers stand
+  19 to 44 ps ahead of the top's. This is inside the 100 ps skew limit. The
+  top's SRAM clock pins are not scheduled early; they fall under the early
+  class of ``constraints/skew_offsets.txt`` only by its pattern.
+- SRAM timing, power and IR rest on typical-only abstract views. The kit has
+  no LVS deck and no antenna rules. The SS and FF SPEF files are equal, since
+  the kit has one set of extraction rules.
+- The layout tool's databases can't be read by the installed OpenROAD
+  (schema 0.139 against 0.129), so the hand-off and timing scripts read DEF.
+

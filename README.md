@@ -14,39 +14,48 @@ Doppler rotator. Each lane delivers a sample every 9 core cycles
 
 The specification is `doc/plan.rst` with `doc/interface.rst`,
 `doc/physical.rst`, `doc/skew_schedule.rst`, `doc/integration.rst`,
-`doc/checks.rst` and `doc/design_review.rst`. The RTL is frozen, and the
-lane's outline was sized then (119.340 x 152.280 um, die 681.072 x
-340.536 um).
+`doc/handoff.rst`, `doc/checks.rst` and `doc/design_review.rst`, and the
+release notes are `doc/release_notes.rst`. The RTL was
+frozen with the outline (lane 119.340 x 152.280 um, die 681.072 x
+340.536 um), and the locked limits hold both areas as goals. One change came
+after the freeze: a symbol or header dropped for framing now keeps its place
+in the sequence, so one framing error costs only the symbol or slot that it
+hit (`runs/top_signoff_3.rst`).
 
-**Status: signed off.** Both levels read SIGNOFF PASS in whole sign-off runs
-of commit e9daade's tree, and every own check passed on the same layouts
-(`runs/top_signoff_2.rst`). `make signoff` in a clean clone rebuilt both
-levels, passed both sign-offs again and gave the same own-check figures.
+**Status: Release 1.0, signed off.** Release 1.0 is commit f8c9a60. From a
+clean clone with an empty HOME, `make signoff RELEASE=1` read SIGNOFF PASS at
+both levels, as release runs, and `make checks` passed on the same layouts;
+`make handoff` wrote the hand-off package (`runs/release_1_0.rst`).
 `signoff/pending` is empty.
 
 ## Targets against results
 
-Figures are from commit e9daade's tree, by the runs named (`runs/`). "Sign-off"
-means the whole runs of `runs/top_signoff_2.rst`, and the check names are the
-make targets of `make checks` on the same layouts.
+Figures are from the release run of commit f8c9a60's tree (`runs/release_1_0.rst`),
+made from a clean clone with `make signoff RELEASE=1`. "Sign-off" means its
+whole runs, and the check names are the make targets of `make checks` on the
+same layouts.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
 | Sample interval | 9 cycles | 9 | 9 | bench workload (12 taps); 9 at 8 taps too |
 | Transform | 9,864 cycles | 5,515 | | bench workload |
-| Setup WNS, SS, func / shift | >= 0 | +26.5 / +2,497 ps | +34.9 / +271.7 ps | sign-off |
-| Hold WNS, FF | >= 0 | +7.0 ps | +20.1 ps | sign-off |
+| Outline | 18,173.1 / 231,930 um2 | 18,173.1 um2 (119.340 x 152.280 um) | 231,929.5 um2 (681.072 x 340.536 um) | sign-off (goals) |
+| Setup WNS, SS, func / shift | >= 0 | +26.5 / +2,497 ps | +24.3 / +229.9 ps | sign-off |
+| Hold WNS, FF | >= 0 | +7.0 ps | +14.2 ps | sign-off |
 | Flat timing, whole hierarchy | >= 0 | setup +22.2 ps (SS), hold +6.9 ps (FF) | | check-flat-timing |
-| Core insertion delay | 595 ps | | 561.2 ps | check-clock-tree |
-| Skew (SRAMs apart, listed) | 100 ps | 14.7 ps | 77.2 / 50.2 ps SS/FF | sign-off (lane), check-clock-tree |
-| Hold buffers | < 10% of cell area | 1.77% | 7.38% | check-cell-mix |
-| SLVT cells | <= 32% | 9.93% | 10.23% | check-cell-mix |
+| Core insertion delay | 595 ps | | 539.6 ps (SS) | check-clock-tree |
+| Skew (SRAMs apart, listed) | 100 ps | 14.7 ps | 62.9 / 43.6 ps SS/FF | sign-off (lane), check-clock-tree |
+| Hold buffers | < 10% of cell area | 1.77% | 7.93% | check-cell-mix |
+| SLVT cells | <= 32% | 9.93% | 8.87% | check-cell-mix |
 | Lane utilization | 52% | 52.07% | | sign-off |
 | Channels | <= 12 um | | 12.0 um | check-channels |
-| IR drop | 1% lane, 2% top, 3% sum | 0.63% | 1.80%; sum 2.24% | sign-off, check-ir-drop |
-| Cells | about 26,000 / 15,000 | 27,463 placed (25,016 logic) | 21,753 synthesized, 221,862 in all | sign-off |
-| Coverage lines / branches | 90% | 99.9 / 98.5% | 99.7 / 98.1% | sign-off |
-| Mutants all / control | 85% / 70% | 96.7 / 100% | 93.3 / 95% | sign-off |
+| IR drop | 1% lane, 2% top, 3% sum | 0.63% | 1.79%; sum 2.24% VDD, 2.23% VSS | sign-off, check-ir-drop |
+| Cells | about 26,000 / 15,000 | 27,463 placed (25,016 logic) | 21,832 synthesized, 221,960 in all | sign-off |
+| Coverage lines / branches | 90% | 99.9 / 98.8% | 99.7 / 98.3% | sign-off |
+| Mutants all / control | 85% / 70% | 96.7 / 100% | 96.7 / 95% | sign-off |
+| Planted faults caught | all | 9 of 9 | 9 of 9 | sign-off (faults) |
+| Committed views equal rebuilt | 1% / 0.5 ps | 10 of 10 equal | 10 of 10 equal | sign-off (rebuilt) |
+| Hand-off constraints against own | within 0.1 ps | 0.0000 ps | 0.0000 ps | check-handoff-constraints |
 | DRC, router violations | 0 | 0 | 0 | sign-off |
 
 SRAM figures rest on the kit's abstract SRAMs with typical-only Liberty
@@ -55,34 +64,61 @@ so LVS traced metal and vias to the cells' pins only.
 
 ## Open items and known weaknesses
 
-- Flat hold inside a lane is +6.9 ps at FF. Flat timing has been seen to
-  lose 4 to 6 ps against a block's own run, so this margin is thin.
+- The header skip path (a slot missed with none of its header's words, whose
+  header then arrives and is dropped whole) is reached by no bench run since
+  the framing fix: the old framing case reached it only through the defect.
+  Coverage passes without it (99.7% of lines, 98.1% of branches at the top).
+- Lane 2's phase row at step 0, a surviving mutant of the top's draw, is
+  undecided: a proof from reset needs the symbol buffers, the transform and
+  the feed, far beyond a unit proof. The two other survivors are proved
+  equivalent from reset on their own units (`runs/mutant_proofs.rst`), and the
+  sign-off still counts them as survivors, since it takes no outside proof.
 - The raw reset gating of the handshake flops is listed as a crossing of
   scheme `other` in `signoff/umnak_mod.toml`. The crossings check takes it on
-  its reason and does not verify it; the reset runs of the bench exercise it.
-- Four mutants survive (bars met), and we found no input that shows them:
-  - The sequencer's count with bit 12 inverted still reaches 9,863 on the
-    same cycles, from its park value and from zero.
-  - Lane 5's read offset into the next buffer matters only when sample 0's
-    first tap lies there, which needs the pointer 13 samples ahead of an
-    undelayed one. Delays are unsigned and every present entry pulls the
-    pointer back to its target.
-  - Lane 2's phase row at step 0 differs only at the anchoring sample, whose
-    taps all fall in a buffer that holds no finished transform of data.
-  - In the lane's own draw, bit 2 of the held symbol-start pointer toggles
-    twice between its load at step 5 and its commit at step 8.
-- After a 1 us converter clock stop, two in-order samples about 1 us old come
-  out before the flush; the FIFO slip run accepts them.
-- A framing error on a symbol that the source does not resend makes the beam
-  miss at every later start while the source stays just in time.
-- CI (`.ci/run`) took 23 minutes in a clean clone of commit 05a630f with an
-  empty HOME, the top's mutants 8 of them on 12 cores.
+  its reason and does not verify it. The bench does: without the gating of
+  `s_axis_tready` the reset_core run fails, and without that of the AXI4-Lite
+  handshakes reset_axi fails (planted faults in `tests/faults/`).
+- The planted fault of an overflow without a flush is caught by a lag of 4
+  samples against a limit of 3 in the fifo_slip run, a thin margin. A bank
+  swap at a missed slot with nothing loaded shows at no output and has no
+  planted fault.
+- After a 1 us converter clock stop, two in-order samples from before the
+  stop come out before the flush (integration notes, Converter ports).
+- Flat timing and the hand-off package read the flow's SPEF, which gives the
+  top's M6 and M7 clock trunk less delay than the sign-off's extraction. The
+  top's setup at SS reads +31.7 ps there against +24.3 ps at sign-off, and on
+  the earlier layout the paths out of the lanes read +34.5 ps of hold flat
+  against +26.1 ps at sign-off, so the top's sign-off is the binding check on
+  the top's side. Inside a lane flat hold equals the lane alone to 0.01 ps
+  (`runs/lane_flat_hold.rst`).
+- The lanes' clock pins are uneven after routing: `u_lane1` and `u_lane5`
+  arrive up to 24 ps after the others at SS, and the lanes' registers stand
+  19 to 44 ps ahead of the top's. This is inside the 100 ps skew limit. The
+  top's SRAM clock pins are not scheduled early; they fall under the early
+  class of `constraints/skew_offsets.txt` only by its pattern.
+- SRAM timing, power and IR rest on typical-only abstract views. The kit has
+  no LVS deck and no antenna rules. The SS and FF SPEF files are equal, since
+  the kit has one set of extraction rules.
+- The layout tool's databases can't be read by the installed OpenROAD
+  (schema 0.139 against 0.129), so the hand-off and timing scripts read DEF.
 
 ## Running
 
-The test command is `make test` (CI runs `.ci/run`, which calls it).
-`make signoff` rebuilds both levels to GDS and runs the whole sign-off and
-`make checks`. Tools needed: the `signoff` command, Verilator, OpenROAD,
-KLayout, Python 3, and the synthesis, layout, simulation and equivalence
-tools listed with their versions and steps in `tools/README.rst`.
-`build/` should be a link to a folder under /var/cache.
+The test command is `make test` (CI runs `.ci/run`, which calls it). It took
+22 minutes in a clean clone of commit 57aca30 with an empty HOME, the top's
+mutant runs on 6 cores.
+`make signoff` rebuilds both levels to GDS, builds the hand-off views and runs
+the whole sign-off of both levels and `make checks`; `make signoff RELEASE=1`
+makes both whole runs release runs. `make handoff` collects the hand-off
+package (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and stand-alone
+constraints of both modes, with a manifest) into `build/handoff/`, and
+`make views` copies its text views into `views/`, which every whole run
+compares with the rebuilt ones. `make check-handoff-constraints` times both
+levels with the hand-off and the project's constraints. `make skew-tables`
+and `make skew-doc` write the skew schedule's tables from the final layouts,
+`make lane-hold` times the lanes' worst hold endpoints flat and alone, and
+`make mutant-proofs` repeats the equivalence proofs of surviving mutants.
+Tools needed: the `signoff` command, Verilator, OpenROAD, KLayout, Python 3,
+and the synthesis, layout, simulation and equivalence tools listed with their
+versions and steps in `tools/README.rst`. `build/` should be a link to a
+folder under /var/cache.
