@@ -143,3 +143,6 @@ include scripts/skew.mk
 
 # Hand-off package
 include scripts/handoff.mk
+
+# Beam mute ECO
+include eco/mute/mute.mk
