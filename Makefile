@@ -134,6 +134,9 @@ signoff: final-lane final-top
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
+# Sign-off parasitics and the timing views made from them
+include scripts/parasitics.mk
+
 # Own sign-off checks
 include scripts/checks.mk
 include scripts/lane_hold.mk

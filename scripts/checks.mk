@@ -11,9 +11,10 @@ CHECK_TIMEOUT := 1800
 	test-ir-drop test-scan-flush test-xstate
 
 CHECK_TARGETS := check-flat-timing check-clock-tree check-cell-mix-lane check-cell-mix-top \
-	check-utilization check-channels check-ir-drop check-scan-lane check-scan-top check-xstate
+	check-utilization check-channels check-ir-drop check-scan-lane check-scan-top check-xstate \
+	check-parasitics-agreement
 TEST_TARGETS := test-flat-timing test-clock-tree test-cell-mix test-utilization test-channels \
-	test-ir-drop test-scan-flush test-xstate
+	test-ir-drop test-scan-flush test-xstate test-parasitics-agreement
 
 # Every check runs, and the target fails if any of them did. Each check first
 # runs its bad cases at the end of this file.
@@ -27,10 +28,10 @@ test-checks:
 # %CORNER% stands for ss or ff.
 LANE_FINAL_DEF ?= $(LANE_DIR)/final.def
 LANE_FINAL_NETLIST ?= $(LANE_DIR)/umnak_lane.v
-LANE_FINAL_SPEF ?= $(LANE_DIR)/umnak_lane_%CORNER%.spef
+LANE_FINAL_SPEF ?= $(PARASITICS_DIR)/umnak_lane.spef
 TOP_FINAL_DEF ?= $(TOP_DIR)/final.def
 TOP_FINAL_NETLIST ?= $(TOP_DIR)/umnak_mod.v
-TOP_FINAL_SPEF ?= $(TOP_DIR)/umnak_mod_%CORNER%.spef
+TOP_FINAL_SPEF ?= $(PARASITICS_DIR)/umnak_mod.spef
 LANE_REPORT ?= $(BUILD)/signoff/umnak_lane/report.json
 TOP_REPORT ?= $(BUILD)/signoff/umnak_mod/report.json
 
@@ -72,12 +73,13 @@ check-flat-timing: test-flat-timing flat-timing-sessions
 	@$(call flat_verdict,$(FLAT_DIR)); exit $$status
 
 # Insertion delay and skew of core_clk, from the flat sessions
-SKEW_OFFSETS ?= constraints/skew_offsets.txt
+# The whole hierarchy is timed flat here, so it takes the top's schedule.
+CLOCK_TREE_OFFSETS ?= constraints/umnak_mod.skew_offsets.txt
 clock_tree = python3 scripts/check_clock_tree.py --slow $(1)/arrivals_ss.tsv --fast $(1)/arrivals_ff.tsv \
 	--offsets $(2) --max-insertion 595 --max-skew 100 --max-offset 150
 
 check-clock-tree: test-clock-tree flat-timing-sessions
-	@$(call clock_tree,$(FLAT_DIR),$(SKEW_OFFSETS))
+	@$(call clock_tree,$(FLAT_DIR),$(CLOCK_TREE_OFFSETS))
 
 # Hold buffers and SLVT share of each level
 # Hold repair names its buffers holdN.

@@ -9,7 +9,9 @@ HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unkn
 .PHONY: handoff handoff-views views check-handoff-constraints test-handoff-constraints
 
 # Final layouts the package is taken from. Pointed at another build folder,
-# the files are taken as they stand and no stage of this tree runs.
+# the files are taken as they stand and no stage of this tree runs. The SPEF
+# and Liberty views come from the sign-off parasitics (scripts/parasitics.mk),
+# not from the layout stages' own extraction.
 HANDOFF_LANE_DIR ?= $(LANE_DIR)
 HANDOFF_TOP_DIR ?= $(TOP_DIR)
 handoff_stages := $(if $(filter $(LANE_DIR),$(HANDOFF_LANE_DIR)),final-lane) \
@@ -22,15 +24,15 @@ LANE_HANDOFF_DEF ?= $(HANDOFF_LANE_DIR)/final.def
 LANE_HANDOFF_GDS ?= $(HANDOFF_LANE_DIR)/final.gds
 LANE_HANDOFF_NETLIST ?= $(HANDOFF_LANE_DIR)/umnak_lane.v
 LANE_HANDOFF_LEF ?= $(HANDOFF_LANE_DIR)/umnak_lane.lef
-LANE_HANDOFF_LIB ?= $(HANDOFF_LANE_DIR)/umnak_lane_%CORNER%.lib
-LANE_HANDOFF_SPEF ?= $(HANDOFF_LANE_DIR)/umnak_lane_%CORNER%.spef
+LANE_HANDOFF_LIB ?= $(VIEWS_DIR)/umnak_lane_%CORNER%.lib
+LANE_HANDOFF_SPEF ?= $(PARASITICS_DIR)/umnak_lane.spef
 TOP_HANDOFF_ODB ?= $(HANDOFF_TOP_DIR)/final.odb
 TOP_HANDOFF_DEF ?= $(HANDOFF_TOP_DIR)/final.def
 TOP_HANDOFF_GDS ?= $(HANDOFF_TOP_DIR)/final.gds
 TOP_HANDOFF_NETLIST ?= $(HANDOFF_TOP_DIR)/umnak_mod.v
 TOP_HANDOFF_LEF ?= $(HANDOFF_TOP_DIR)/umnak_mod.lef
-TOP_HANDOFF_LIB ?= $(HANDOFF_TOP_DIR)/umnak_mod_%CORNER%.lib
-TOP_HANDOFF_SPEF ?= $(HANDOFF_TOP_DIR)/umnak_mod_%CORNER%.spef
+TOP_HANDOFF_LIB ?= $(VIEWS_DIR)/umnak_mod_%CORNER%.lib
+TOP_HANDOFF_SPEF ?= $(PARASITICS_DIR)/umnak_mod.spef
 # The top is laid out with the lane's abstract clipped to its outline.
 TOP_HANDOFF_LANE_LEF ?= $(HANDOFF_TOP_DIR)/umnak_lane.lef
 
@@ -86,7 +88,7 @@ $(HANDOFF_DIR)/umnak_mod/umnak_mod_%.lib: $(subst %CORNER%,%,$(TOP_HANDOFF_LIB))
 	@mkdir -p $(@D)
 	$(call strip_banner,$<,$@)
 
-# Layout files, as the flow wrote them
+# Layout files, as the flow wrote them, and the sign-off parasitics
 $(HANDOFF_DIR)/umnak_lane/umnak_lane.gds: $(LANE_HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
@@ -115,17 +117,17 @@ $(HANDOFF_DIR)/umnak_mod/umnak_mod_%.spef: $(subst %CORNER%,%,$(TOP_HANDOFF_SPEF
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(1)/$(1).$(mode).$(corner).sdc=handoff=scripts/handoff_sdc.tcl))
 HANDOFF_TEXT := umnak_lane/umnak_lane.lef=abstract-lane=flow/lane_abstract.tcl \
-	$(foreach corner,$(HANDOFF_CORNERS),umnak_lane/umnak_lane_$(corner).lib=abstract-lane=flow/lane_abstract.tcl) \
+	$(foreach corner,$(HANDOFF_CORNERS),umnak_lane/umnak_lane_$(corner).lib=signoff-views=scripts/timing_view.tcl) \
 	$(call handoff_sdcs,umnak_lane) \
 	umnak_mod/umnak_mod.lef=views-top=flow/top_views.tcl \
-	$(foreach corner,$(HANDOFF_CORNERS),umnak_mod/umnak_mod_$(corner).lib=views-top=flow/top_views.tcl) \
+	$(foreach corner,$(HANDOFF_CORNERS),umnak_mod/umnak_mod_$(corner).lib=signoff-views=scripts/timing_view.tcl) \
 	$(call handoff_sdcs,umnak_mod)
 HANDOFF_LAYOUT := umnak_lane/umnak_lane.gds=final-lane=flow/lane_gds.py \
 	umnak_lane/umnak_lane.v=final-lane=flow/lane_final.tcl \
-	$(foreach corner,$(HANDOFF_CORNERS),umnak_lane/umnak_lane_$(corner).spef=final-lane=flow/lane_final.tcl) \
+	$(foreach corner,$(HANDOFF_CORNERS),umnak_lane/umnak_lane_$(corner).spef=parasitics=scripts/extract.tcl) \
 	umnak_mod/umnak_mod.gds=final-top=flow/top_gds.py \
 	umnak_mod/umnak_mod.v=final-top=flow/top_final.tcl \
-	$(foreach corner,$(HANDOFF_CORNERS),umnak_mod/umnak_mod_$(corner).spef=final-top=flow/top_final.tcl)
+	$(foreach corner,$(HANDOFF_CORNERS),umnak_mod/umnak_mod_$(corner).spef=parasitics=scripts/extract.tcl)
 handoff_paths = $(foreach entry,$(1),$(HANDOFF_DIR)/$(word 1,$(subst =, ,$(entry))))
 HANDOFF_VIEW_FILES := $(call handoff_paths,$(HANDOFF_TEXT))
 HANDOFF_LAYOUT_FILES := $(call handoff_paths,$(HANDOFF_LAYOUT))

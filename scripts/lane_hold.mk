@@ -5,7 +5,7 @@ LANE_HOLD_MODES ?= func shift
 LANE_HOLD_CORNER ?= ff
 LANE_HOLD_COUNT ?= 20
 LANE_HOLD_THREADS ?= 3
-LANE_HOLD_VIEW ?= $(LANE_VIEW)
+LANE_HOLD_VIEW ?= $(VIEWS_DIR)/umnak_lane_%CORNER%.lib
 LANE_HOLD_SDC ?= constraints/umnak_lane.%MODE%.sdc
 LANE_HOLD_SIGNOFF ?= $(BUILD)/signoff/umnak_lane/timing/%MODE%/$(call uppercase,$(LANE_HOLD_CORNER))/sta.tsv
 

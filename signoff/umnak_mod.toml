@@ -5,9 +5,10 @@ design = "designs/umnak_mod.json"
 # and the constraints time the two together.
 related_clocks = [["axi_clk", "core_clk"]]
 
-# Where the lane's layout leaves its views
+# Where the lane's layout and its timing views are
 [vars]
 lane_views = "build/lane"
+signoff_views = "build/views"
 
 [files]
 synth = "build/synth/top/synth.v"
@@ -67,12 +68,13 @@ name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
 # The top is laid out with a copy of the lane's abstract whose obstructions
-# stop at the lane's outline (flow/top_lane_lef.py).
+# stop at the lane's outline (flow/top_lane_lef.py). Its timing views are the
+# hand-off ones, made on the lane's sign-off parasitics (scripts/parasitics.mk).
 [[macro]]
 name = "umnak_lane"
 lef = "build/top/umnak_lane.lef"
 gds = "$lane_views/final.gds"
-lib = { slow = "$lane_views/umnak_lane_ss.lib", typical = "$lane_views/umnak_lane_tt.lib", fast = "$lane_views/umnak_lane_ff.lib" }
+lib = { slow = "$signoff_views/umnak_lane_ss.lib", typical = "$signoff_views/umnak_lane_tt.lib", fast = "$signoff_views/umnak_lane_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

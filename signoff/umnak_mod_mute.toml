@@ -8,6 +8,7 @@ related_clocks = [["axi_clk", "core_clk"]]
 # Where the lane's layout leaves its views
 [vars]
 lane_views = "build/lane"
+signoff_views = "build/views"
 
 # The ECO's own synthesis of the patched RTL, and its layout
 [files]
@@ -78,7 +79,7 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 name = "umnak_lane"
 lef = "build/top/umnak_lane.lef"
 gds = "$lane_views/final.gds"
-lib = { slow = "$lane_views/umnak_lane_ss.lib", typical = "$lane_views/umnak_lane_tt.lib", fast = "$lane_views/umnak_lane_ff.lib" }
+lib = { slow = "$signoff_views/umnak_lane_ss.lib", typical = "$signoff_views/umnak_lane_tt.lib", fast = "$signoff_views/umnak_lane_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
