@@ -23,7 +23,7 @@ HOLD_CLASSES = [
     ("other", "Others"),
 ]
 FIELDS = {
-    "session": 3, "registers": 5, "scheduled": 5, "lane": 7, "cells": 3,
+    "session": 3, "registers": 5, "pattern": 3, "scheduled": 5, "memory": 5, "lane": 7, "cells": 3,
     "hold": 4, "memory_hold": 3, "end": 1,
 }
 PATHS = ("read", "write", "write_hold")
@@ -43,7 +43,8 @@ def read_report(path, level, corner):
             lines = stream.read().splitlines()
     except OSError as error:
         raise CannotRun(str(error))
-    report = {"scheduled": {}, "paths": {}, "lanes": {}, "hold": {}, "memory_hold": {}}
+    report = {"patterns": {}, "scheduled": {}, "memories": {}, "paths": {}, "lanes": {}, "hold": {},
+              "memory_hold": {}}
     ended = False
     for index, line in enumerate(lines, 1):
         where = "%s:%d" % (path, index)
@@ -68,8 +69,12 @@ def read_report(path, level, corner):
                 raise CannotRun("%s: session %s, expected %s %s" % (where, " ".join(fields[1:]), level, corner))
         elif kind == "registers":
             report["registers"] = (number(fields[1], where, int),) + tuple(number(f, where) for f in fields[2:])
+        elif kind == "pattern":
+            report["patterns"][fields[1]] = number(fields[2], where, int)
         elif kind == "scheduled":
             report["scheduled"][fields[2]] = (fields[1], number(fields[3], where), number(fields[4], where))
+        elif kind == "memory":
+            report["memories"][fields[2]] = (fields[1], number(fields[3], where), number(fields[4], where))
         elif kind == "lane":
             report["lanes"][fields[1]] = (number(fields[2], where), number(fields[3], where, int)) + \
                 tuple(number(f, where) for f in fields[4:])
@@ -89,7 +94,7 @@ def read_report(path, level, corner):
     missing = [name for name, _ in HOLD_CLASSES if name not in report["hold"]]
     if missing:
         raise CannotRun("%s has no hold line for %s" % (path, ", ".join(missing)))
-    for pin in report["scheduled"]:
+    for pin in list(report["scheduled"]) + list(report["memories"]):
         for kind in PATHS:
             if (pin, kind) not in report["paths"]:
                 raise CannotRun("%s has no %s path for %s" % (path, kind, pin))
@@ -180,27 +185,33 @@ def registers_table(reports, own):
         table(["Corner", "Registers", "Earliest", "Latest", "Mean"], rows) + [""]
 
 
-def offsets_table(reports, patterns):
+def offsets_table(reports, patterns, kind="scheduled"):
     slow, fast = reports["ss"], reports["ff"]
-    several = len(patterns) > 1
+    several = kind == "scheduled" and len(patterns) > 1
     header = ["Clock pin"] + (["Pattern"] if several else []) + \
         ["SS arrival", "SS offset", "FF arrival", "FF offset", "Hold buffers"]
     rows = []
-    for pin in sorted(slow["scheduled"]):
-        pattern, slow_at, slow_offset = slow["scheduled"][pin]
-        _, fast_at, fast_offset = fast["scheduled"][pin]
+    for pin in sorted(slow[kind]):
+        pattern, slow_at, slow_offset = slow[kind][pin]
+        _, fast_at, fast_offset = fast[kind][pin]
         rows.append([literal(instance(pin))] + ([literal(pattern)] if several else []) +
                     [ps(slow_at), signed(slow_offset), ps(fast_at), signed(fast_offset),
                      str(slow["memory_hold"][instance(pin)])])
-    return ["Scheduled clock pins (ps, the offset positive when the pin is early):", ""] + \
-        table(header, rows) + [""]
+    if not rows:
+        return []
+    if kind == "scheduled":
+        title = ["Scheduled clock pins (ps, the offset positive when the pin is early):"]
+    else:
+        title = textwrap.wrap("Memory clock pins under no offset, held to the skew limit like the registers "
+                              "(ps, the offset from the registers' mean, positive when the pin is early):", 78)
+    return title + [""] + table(header, rows) + [""]
 
 
 def paths_table(reports):
     slow, fast = reports["ss"], reports["ff"]
     sides = [("read", "read out", "ss"), ("write", "write in", "ss"), ("write_hold", "hold in", "ff")]
     rows = []
-    for pin in sorted(slow["scheduled"]):
+    for pin in sorted(slow["scheduled"]) + sorted(slow["memories"]):
         memory = instance(pin)
         for kind, side, binding in sides:
             named = reports[binding]["paths"][(pin, kind)]
@@ -250,6 +261,7 @@ def fragment(level, reports, patterns, inputs, command):
     lines = provenance(level, inputs, command)
     lines += registers_table(reports, own)
     lines += offsets_table(reports, patterns)
+    lines += offsets_table(reports, patterns, "memories")
     lines += paths_table(reports)
     if level == "top":
         lines += lanes_table(reports)
@@ -259,8 +271,8 @@ def fragment(level, reports, patterns, inputs, command):
 
 def compare_corners(level, reports):
     slow, fast = reports["ss"], reports["ff"]
-    if set(slow["scheduled"]) != set(fast["scheduled"]):
-        raise CannotRun("%s: the scheduled pins differ between SS and FF" % level)
+    if set(slow["scheduled"]) != set(fast["scheduled"]) or set(slow["memories"]) != set(fast["memories"]):
+        raise CannotRun("%s: the scheduled or memory pins differ between SS and FF" % level)
     if set(slow["lanes"]) != set(fast["lanes"]):
         raise CannotRun("%s: the lanes differ between SS and FF" % level)
     if slow["hold"] != fast["hold"] or slow["cells"] != fast["cells"]:
@@ -286,7 +298,8 @@ def splice(document, fragments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--offsets")
+    parser.add_argument("--lane-offsets")
+    parser.add_argument("--top-offsets")
     parser.add_argument("--reports", help="folder of the sessions' reports, LEVEL_CORNER.txt")
     parser.add_argument("--input", action="append", default=[], help="an input file of the sessions")
     parser.add_argument("--lane-fragment", required=True)
@@ -301,14 +314,17 @@ def main():
             splice(arguments.splice, fragments)
             print("skew_tables: %s updated from %s" % (arguments.splice, ", ".join(fragments.values())))
             return 0
-        if not arguments.offsets or not arguments.reports or not arguments.input:
-            raise CannotRun("--offsets, --reports and the inputs are needed")
+        files = {"lane": arguments.lane_offsets, "top": arguments.top_offsets}
+        if not all(files.values()) or not arguments.reports or not arguments.input:
+            raise CannotRun("--lane-offsets, --top-offsets, --reports and the inputs are needed")
         for path in arguments.input:
             if not os.path.isfile(path):
                 raise CannotRun("input %s is missing" % path)
-        offsets, _ = read_offsets(arguments.offsets, float("inf"))
-        if not offsets:
-            raise CannotRun("%s lists no offset" % arguments.offsets)
+        offsets = {}
+        for level in LEVELS:
+            offsets[level], _ = read_offsets(files[level], float("inf"))
+            if not offsets[level]:
+                raise CannotRun("%s lists no offset" % files[level])
         reports = {level: {corner: read_report(os.path.join(arguments.reports, "%s_%s.txt" % (level, corner)),
                                                level, corner) for corner in CORNERS} for level in LEVELS}
         for level in LEVELS:
@@ -320,22 +336,21 @@ def main():
     # The top is timed flat, so its tables rest on the lane's files as well.
     inputs = {
         "lane": [path for path in arguments.input
-                 if path == arguments.offsets or "umnak_lane" in os.path.basename(path)],
-        "top": arguments.input,
+                 if path != files["top"] and "umnak_lane" in os.path.basename(path)],
+        "top": [path for path in arguments.input if path != files["lane"]],
     }
 
-    # Every pattern must reach a pin at one level at least.
-    patterns = [pattern for pattern, _, _ in offsets]
-    matched = {pattern for level in LEVELS for corner in CORNERS
-               for pattern, _, _ in reports[level][corner]["scheduled"].values()}
-    unmatched = [(pattern, offset) for pattern, offset, _ in offsets if pattern not in matched]
-    for pattern, offset in unmatched:
-        print("FAIL skew_tables offset %s (%+g ps) matches no clock pin of either level" % (pattern, offset))
+    # Every pattern of a level's schedule must reach a clock pin of that level.
+    unmatched = [(level, pattern, offset) for level in LEVELS for pattern, offset, _ in offsets[level]
+                 if any(reports[level][corner]["patterns"].get(pattern, 0) == 0 for corner in CORNERS)]
+    for level, pattern, offset in unmatched:
+        print("FAIL skew_tables offset %s (%+g ps) matches no clock pin of the %s" % (pattern, offset, level))
     if unmatched:
         return 1
 
     try:
         for level in LEVELS:
+            patterns = [pattern for pattern, _, _ in offsets[level]]
             text = fragment(level, reports[level], patterns, inputs[level], arguments.command)
             with open(fragments[level], "w") as stream:
                 stream.write(text.rstrip("\n") + "\n")
@@ -347,8 +362,8 @@ def main():
         for corner in CORNERS:
             report = reports[level][corner]
             count, low, high, mean = report["registers"]
-            print("skew_tables %s %s: %d registers, mean %.1f ps, %d scheduled pins%s" % (
-                level, corner, count, mean, len(report["scheduled"]),
+            print("skew_tables %s %s: %d registers, mean %.1f ps, %d scheduled pins, %d other memory pins%s" % (
+                level, corner, count, mean, len(report["scheduled"]), len(report["memories"]),
                 ", %d lanes" % len(report["lanes"]) if report["lanes"] else ""))
     print("skew_tables: wrote %s" % ", ".join(fragments.values()))
     return 0

@@ -107,9 +107,16 @@ proc lane_of {name} {
 }
 
 # Clock pins of this level's own core_clk registers and memories
+# A memory under no pattern is held to the skew limit like the registers, and
+# is listed with its paths all the same.
 set registers {}
 set scheduled {}
+set memories {}
 set lane_registers {}
+set matches [dict create]
+foreach pattern $patterns {
+  dict set matches $pattern 0
+}
 foreach pin [get_pins [all_registers -clock [get_clocks core_clk] -clock_pins]] {
   set name [get_full_name $pin]
   set cell [get_cells -of_objects $pin]
@@ -117,6 +124,7 @@ foreach pin [get_pins [all_registers -clock [get_clocks core_clk] -clock_pins]] 
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
       set matched $pattern
+      dict incr matches $pattern
       break
     }
   }
@@ -125,7 +133,9 @@ foreach pin [get_pins [all_registers -clock [get_clocks core_clk] -clock_pins]] 
     dict lappend lane_registers $lane $pin
   } elseif {$matched ne ""} {
     lappend scheduled [list $name $matched $pin]
-  } elseif {![get_property $cell is_memory]} {
+  } elseif {[get_property $cell is_memory]} {
+    lappend memories [list $name $pin]
+  } else {
     lappend registers [arrival $pin]
   }
 }
@@ -150,11 +160,20 @@ proc worst_path {args} {
     [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 }
 
-foreach entry [lsort -dictionary -index 0 $scheduled] {
-  lassign $entry name pattern pin
+foreach pattern $patterns {
+  puts $report [format "pattern\t%s\t%d" $pattern [dict get $matches $pattern]]
+}
+foreach entry [concat [lsort -dictionary -index 0 $scheduled] [lsort -dictionary -index 0 $memories]] {
+  if {[llength $entry] == 3} {
+    lassign $entry name pattern pin
+  } else {
+    lassign $entry name pin
+    set pattern none
+  }
   set instance [get_cells -of_objects $pin]
   set at [arrival $pin]
-  puts $report [format "scheduled\t%s\t%s\t%.2f\t%.2f" $pattern $name $at [expr {$mean - $at}]]
+  set kind [expr {$pattern eq "none" ? "memory" : "scheduled"}]
+  puts $report [format "%s\t%s\t%s\t%.2f\t%.2f" $kind $pattern $name $at [expr {$mean - $at}]]
   puts $report "read\t$name\t[worst_path -from $instance -path_delay max]"
   puts $report "write\t$name\t[worst_path -to $instance -path_delay max]"
   puts $report "write_hold\t$name\t[worst_path -to $instance -path_delay min]"
@@ -272,8 +291,8 @@ foreach cell [get_cells hold*] {
 foreach class $classes {
   puts $report [format "hold\t%s\t%d\t%.3f" $class [dict get $hold_count $class] [dict get $hold_area $class]]
 }
-foreach entry $scheduled {
-  set memory [get_full_name [get_cells -of_objects [lindex $entry 2]]]
+foreach entry [concat $scheduled $memories] {
+  set memory [get_full_name [get_cells -of_objects [lindex $entry end]]]
   puts $report [format "memory_hold\t%s\t%d" $memory [expr {[dict exists $memory_buffers $memory] ? [dict get $memory_buffers $memory] : 0}]]
 }
 
