@@ -32,7 +32,7 @@ skew_session = env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) CORNER=$(2) \
 	echo "FAIL skew_tables: session $(1) $(2) failed, see $(3)/$(1)_$(2).log"; exit 1; }
 
 skew_inputs = $(SKEW_LANE_OFFSETS) $(SKEW_TOP_OFFSETS) $(SKEW_LANE_SDC) $(SKEW_TOP_SDC) $(SKEW_LANE_NETLIST) $(SKEW_TOP_NETLIST) \
-	$(foreach corner,$(SKEW_CORNERS),$(subst %CORNER%,$(corner),$(SKEW_LANE_SPEF) $(SKEW_TOP_SPEF)))
+	$(sort $(foreach corner,$(SKEW_CORNERS),$(subst %CORNER%,$(corner),$(SKEW_LANE_SPEF) $(SKEW_TOP_SPEF))))
 
 # $(call skew_run,FOLDER)
 skew_run = rm -rf $(1) && mkdir -p $(1) && \
