@@ -36,15 +36,18 @@ follows (ps, with the 5% derate, counting each lane's own tree):
 ======  ========================  =======================  =====================
 Corner  Largest, to every sink    Mean, all sinks          Mean, top registers
 ======  ========================  =======================  =====================
-SS      539.6                     498.5                    515.8
-TT      420.7                     386.9                    405.8
-FF      358.1                     328.1                    347.6
+SS      568.1                     514.4                    550.3
+TT      445.4                     401.5                    432.3
+FF      383.4                     342.1                    369.9
 ======  ========================  =======================  =====================
 
-The first two columns come from flat timing of the whole hierarchy
-(``make check-clock-tree``, and a session of the same script at TT), the
-third from the top's whole sign-off run, which gives the port budgets against
-that mean. The latest sink at SS is the clock pin of ``u_grid1``.
+All three columns come from flat timing of the whole hierarchy on the
+sign-off's parasitics (``make check-clock-tree``, and a session of the same
+script at TT, on release 1.0's layouts with the tree of commit a78ca37). The
+port budgets count from a register near the third column's mean. The latest
+sink at SS and TT is a feed register of ``g_column[1]``. Release 1.0's notes
+gave 539.6, 420.7 and 358.1 ps, read on the layout tool's own extraction,
+which is lighter on the clock trunk (runs/extraction_agreement.rst).
 
 Resets
 ------

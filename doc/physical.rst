@@ -223,20 +223,26 @@ a buffer of its own fed from two levels above the nearest leaf buffer.
 ==========================================  =========  ==========  ==========
 Figure                                      Limit      SS          FF
 ==========================================  =========  ==========  ==========
-Lane, mean register latency, alone          245 ps     154.3 ps    95.6 ps
-Lane, earliest memory clock pin, alone                 115.5 ps    69.1 ps
-Lane, tree from its pin in place                       133 ps      85 ps
-Top, latency to a lane clock pin                       349.5-      236.8-
-                                                       373.8 ps    244.9 ps
-Flat, insertion delay to every sink         595 ps     539.6 ps    358.1 ps
-Flat, skew apart from the SRAMs             100 ps     62.9 ps     43.6 ps
+Lane, mean register latency, alone          245 ps     152.7 ps    95.1 ps
+Lane, earliest memory clock pin, alone                 114.7 ps    68.8 ps
+Lane, tree from its pin in place                       132 ps      85 ps
+Top, latency to a lane clock pin                       370.7-      242.6-
+                                                       389.7 ps    258.4 ps
+Flat, insertion delay to every sink         595 ps     568.1 ps    383.4 ps
+Flat, skew apart from the lane SRAMs        100 ps     71.3 ps     63.6 ps
 ==========================================  =========  ==========  ==========
 
 The lane's figures alone come from its own layout with its constraints, which
 drive the clock port with a ``BUFx4_ASAP7_75t_R``, and the in-place and top
-figures from ``make skew-tables`` (see the Skew schedule) on the layout after
-the framing change. The flat figures come from ``make check-clock-tree`` on
-the same routed top with the lanes as netlists. As history: the first trunk
+figures from ``make skew-tables`` (see the Skew schedule) on release 1.0's
+layouts. The flat figures come from ``make check-clock-tree`` on the same
+routed top with the lanes as netlists. All of them read the sign-off's
+parasitics (tree of commit a78ca37). Release 1.0's documents gave 539.6 ps of
+insertion and 62.9 and 43.6 ps of skew, read on the layout tool's own
+extraction, which prices the M6 and M7 trunk lighter
+(runs/extraction_agreement.rst). The trunk nets carry the double-width rule,
+but the router drew every segment of theirs at the default width (TAPER in the
+DEF, 0.032 um in the GDS), so the insertion delay was met without it. As history: the first trunk
 trial took 400 ps to the lane clock pins, priced at the plain width on average
 layers, and the clock trial of the lane gave 180.1 ps of largest latency at
 SS.

@@ -132,6 +132,22 @@ residue of up to 2 ps against flat is what we expect of such a model. The
 worst boundary path flat is +24.6 ps, so the top keeps 22 ps after those
 2 ps.
 
+On the sign-off parasitics
+--------------------------
+
+The tables above were made with the flow's SPEF. Since the hand-off and the
+own checks moved to the sign-off's parasitics (runs/extraction_agreement.rst),
+``make lane-hold`` reads those and the lane's FF view made from them, with
+no other setting. Rerun on release 1.0's layouts (tree of commit a78ca37):
+
+- Inside the lanes the 20 worst endpoints read the same flat, alone and in the
+  lane's sign-off to 0.02 ps, the first at +6.98 ps against +6.99 ps.
+- At the boundary the top over the view reads the paths out of the lanes 0.61
+  to 0.87 ps better than flat, and the paths into them 0.78 to 0.80 ps worse,
+  where the flow's parasitics gave up to 2.0 and 2.3 ps. The worst pin is
+  ``u_lane4/out_data[5]``, +13.24 ps over the view and +12.58 ps flat, which is
+  the path that sets the top's hold at FF in its sign-off (+13.28 ps).
+
 Result
 ------
 
