@@ -149,3 +149,4 @@ include scripts/handoff.mk
 
 # Beam mute ECO
 include eco/mute/mute.mk
+include eco/mute/views.mk

@@ -113,21 +113,26 @@ $(HANDOFF_DIR)/umnak_mod/umnak_mod_%.spef: $(subst %CORNER%,%,$(TOP_HANDOFF_SPEF
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Contents, each file with the make target and script that wrote it
+# Contents, each file with the make target and script that wrote it. The
+# top's sources can be named again for a package taken from an ECO.
+HANDOFF_TOP_LEF_SOURCE ?= views-top=flow/top_views.tcl
+HANDOFF_TOP_GDS_SOURCE ?= final-top=flow/top_gds.py
+HANDOFF_TOP_LAYOUT_SOURCE ?= final-top=flow/top_final.tcl
+HANDOFF_TOP_SPEF_SOURCE ?= parasitics=scripts/extract.tcl
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(1)/$(1).$(mode).$(corner).sdc=handoff=scripts/handoff_sdc.tcl))
 HANDOFF_TEXT := umnak_lane/umnak_lane.lef=abstract-lane=flow/lane_abstract.tcl \
 	$(foreach corner,$(HANDOFF_CORNERS),umnak_lane/umnak_lane_$(corner).lib=signoff-views=scripts/timing_view.tcl) \
 	$(call handoff_sdcs,umnak_lane) \
-	umnak_mod/umnak_mod.lef=views-top=flow/top_views.tcl \
+	umnak_mod/umnak_mod.lef=$(HANDOFF_TOP_LEF_SOURCE) \
 	$(foreach corner,$(HANDOFF_CORNERS),umnak_mod/umnak_mod_$(corner).lib=signoff-views=scripts/timing_view.tcl) \
 	$(call handoff_sdcs,umnak_mod)
 HANDOFF_LAYOUT := umnak_lane/umnak_lane.gds=final-lane=flow/lane_gds.py \
 	umnak_lane/umnak_lane.v=final-lane=flow/lane_final.tcl \
 	$(foreach corner,$(HANDOFF_CORNERS),umnak_lane/umnak_lane_$(corner).spef=parasitics=scripts/extract.tcl) \
-	umnak_mod/umnak_mod.gds=final-top=flow/top_gds.py \
-	umnak_mod/umnak_mod.v=final-top=flow/top_final.tcl \
-	$(foreach corner,$(HANDOFF_CORNERS),umnak_mod/umnak_mod_$(corner).spef=parasitics=scripts/extract.tcl)
+	umnak_mod/umnak_mod.gds=$(HANDOFF_TOP_GDS_SOURCE) \
+	umnak_mod/umnak_mod.v=$(HANDOFF_TOP_LAYOUT_SOURCE) \
+	$(foreach corner,$(HANDOFF_CORNERS),umnak_mod/umnak_mod_$(corner).spef=$(HANDOFF_TOP_SPEF_SOURCE))
 handoff_paths = $(foreach entry,$(1),$(HANDOFF_DIR)/$(word 1,$(subst =, ,$(entry))))
 HANDOFF_VIEW_FILES := $(call handoff_paths,$(HANDOFF_TEXT))
 HANDOFF_LAYOUT_FILES := $(call handoff_paths,$(HANDOFF_LAYOUT))
