@@ -20,8 +20,8 @@ File                        Corner and mode      Checked by
 ==========================  ===================  ===============================
 ``umnak_lane.gds``          all                  sign-off run
 ``umnak_lane.v``            all                  own checks (flat timing, scan)
-``umnak_lane_ss.spef``      SS, likewise TT, FF  own checks, constraint
-                                                 comparison
+``umnak_lane_ss.spef``      SS, likewise TT, FF  parasitics agreement, own
+                                                 checks, constraint comparison
 ``umnak_lane.lef``          all                  rebuilt comparison
 ``umnak_lane_ss.lib``       SS, likewise TT, FF  rebuilt comparison
 ``umnak_lane.func.ss.sdc``  one mode and corner  constraint comparison,
@@ -30,12 +30,20 @@ File                        Corner and mode      Checked by
 
 The GDS is the final layout merged with the kit's cells, and the top's holds
 the lane's too. It is a copy of the file that the sign-off run reads.
-The netlist leaves out taps, fill and decaps. The kit has one set of extraction rules, so the three SPEF files hold
-the same values under the corner names that the timer reads. The sign-off
-extracts its own parasitics from the DEF and does not read these files.
+The netlist leaves out taps, fill and decaps.
 
-The LEF abstract and the Liberty models are written from the routed layout,
-one corner a session. The Liberty leaves out the board's driving cell, since
+The SPEF is the sign-off's own extraction: the open extractor reads the
+final DEF with the kit's rules and the platform's via resistances
+(``scripts/extract.tcl``), and gives the same file as the sign-off run, byte
+for byte apart from the date. The layout tool's own extraction, which the
+layout stages use, prices the lower layers heavier and the M6 and M7 clock
+trunk lighter, and release 1.0's package was made from it
+(runs/extraction_agreement.rst). The kit has one set of extraction rules, so
+the three SPEF files hold the same values under the corner names that the
+timer reads.
+
+The LEF abstract is written from the routed layout, and the Liberty models
+from the routed layout with that SPEF, one corner a session. The Liberty leaves out the board's driving cell, since
 the level that instantiates the block drives its pins itself. The copies in
 the package drop the first line of the writer's output, which names its build
 only.
@@ -58,12 +66,18 @@ The sign-off times each corner in a session of its own, where the helper
 picks the register nearest that corner's mean. The registers differ by corner
 on both levels, so there is one SDC for each mode and corner. One file a mode
 with a register picked for all three corners at once was measured to move the
-lane's setup WNS at FF by 0.11 ps. The reference registers also differ from
-the ones in the sign-off's own reports, since the sign-off extracts its own
-parasitics.
+lane's setup WNS at FF by 0.11 ps.
 
 Checks
 ------
+
+``make check-parasitics-agreement`` times each level, mode and corner on the
+package's SPEF and Liberty with the project's constraints and holds the worst
+setup and hold slack to the figures of the level's last whole sign-off run
+within 1 ps. The tolerance is a tenth of the smallest hold margin signed off,
+so a path that passes it cannot hide a miss. It fails on its bad case in
+``tests/cases/parasitics_agreement``, release 1.0's package figures of the
+top.
 
 ``make check-handoff-constraints`` times each level, mode and corner on the
 DEF and the package's SPEF twice, once with the project's SDC and once with
