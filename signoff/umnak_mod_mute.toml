@@ -125,3 +125,26 @@ reason = "Gray read pointer, the read side's flush handshake and its underflow f
 scheme = "qualified"
 from = ["g_out*.u_fifo.memory"]
 reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
+
+# Faults
+# Each patch plants one bug in the ECO's patched copy of the RTL, which is
+# what the bench reads, and the bench run named must fail on it.
+[[fault]]
+name = "mute_wrong_beam"
+patch = "eco/mute/faults/mute_wrong_beam.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "mute_drops_valid"
+patch = "eco/mute/faults/mute_drops_valid.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "mute_split_word"
+patch = "eco/mute/faults/mute_split_word.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "mute_kept_by_core_reset"
+patch = "eco/mute/faults/mute_kept_by_core_reset.patch"
+fails = "bench:run/test=registers"
