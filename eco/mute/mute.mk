@@ -23,3 +23,12 @@ $(MUTE_SRC)/.patched: $(BUILD)/stamps/mute-src.sha
 	touch $@
 
 mute-src: $(MUTE_SRC)/.patched
+
+# Function of the ECO: the patched copy's design description and bench. CI's
+# test runs it beside the released design's.
+.PHONY: design-mute
+
+design-mute: mute-src
+	$(call partial_run,umnak_mod_mute,design-mute,3) --only lock,design,bench
+
+test: design-mute
