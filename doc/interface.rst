@@ -148,6 +148,7 @@ Address       Name      Dom.  Fields
 0x001C        FIFO      core  W1C: 7:0 overflow per lane, 15:8 underflow per lane
 0x0020        LANES     core  RO: 7:0 window flag, 15:8 delay flag, per lane
                               (sticky in the lane, cleared there)
+0x0024        MUTE      core  RW: 7:0 mute per beam, reset 0 (beam mute ECO)
 ============  ========  ====  =================================================
 
 POSITION holds the symbol index and slot number of the latest symbol start.
@@ -157,6 +158,16 @@ or FIFO flag that is set in the same cycle as a write clears it stays set.
 The ``core`` registers are reached through the bridge. Such an access while
 the core domain is in reset, or one under way when the core reset arrives,
 ends with SLVERR and no effect; a read then returns zero.
+
+MUTE comes with the beam mute ECO. While bit *n* is set, ``dac_dataN``
+carries a zero word in place of every sample and ``dac_validN`` keeps exactly
+the pattern it has unmuted. The lane, the feed, the stream, the FIFO's fill
+and every flag run as before, so clearing the bit brings back the model's
+samples with none lost or repeated. A change takes effect at one sample
+boundary, 3 or 4 samples after the write's BVALID, and never later than 4
+(plan, Beam mute). Only the core reset clears MUTE. An AXI reset or a
+converter reset leaves it as it is, and a muted beam stays muted through a
+FIFO flush.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -211,4 +222,9 @@ Header for a slot that is still in    Cannot happen: headers go to the inactive
 use                                   bank only, and wait while it is loaded.
 Transfer offered in the cycle a       Refused: its ready output is already low.
 reset port falls
+MUTE write and a sample of a beam     The sample follows the setting in force
+whose bit it changes (beam mute       when its word is written into the FIFO,
+ECO)                                  whole. Words written up to the core edge
+                                      on which BVALID rises follow the old
+                                      setting, later ones the new.
 ====================================  ==========================================

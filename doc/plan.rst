@@ -239,6 +239,59 @@ then.
 Every ``dac_clkN`` is frequency-locked to ``core_clk`` / 9, and the FIFO
 absorbs phase wander only.
 
+Beam mute
+~~~~~~~~~
+
+This part comes with the beam mute ECO. The payload controller can silence
+any beam at its converter port while the stream, its lane and the other beams
+go on. MUTE (0x0024, bit *n* for beam *n*) is a core-domain register like
+CTRL, cleared by the core reset only. Each bit goes through a two-stage
+pipeline beside the lane's output data (``g_out[n].u_mute``) and zeroes the
+whole word at the FIFO's write side while it is set. The FIFO's pointers and
+``dac_validN`` therefore never see it. A muted beam gives a zero word for each
+sample it would give unmuted, in the same cycles, and after unmuting it goes
+on with the model's next sample, with none lost or repeated.
+
+A change of a bit takes effect at one sample boundary. Every sample before it
+follows the old setting and every sample after it the new one, because the
+setting is taken once per word when the word is written. The boundary lies at
+most 4 samples after the write's response, which is the bound that
+verification holds the port to. We count it from the register outwards, with
+E the core edge on which the core domain executes the write:
+
+- MUTE and the bridge's acknowledge change together on edge E. The AXI side
+  launched the request on one of its own edges, and the core takes it on the
+  next core edge and executes it on the one after, so E is also an
+  ``axi_clk`` edge. The acknowledge is seen on the next ``axi_clk`` edge,
+  E + 2, where BVALID rises.
+- The two stages of ``u_mute`` bring the new bit to the FIFO's write data
+  after edge E + 2. Words written on E + 2 or earlier keep the old setting,
+  and the first word written on E + 3 or later is the first with the new one.
+  It is written within 9 cycles, since the lane writes a word every 9 core
+  cycles.
+- The read side sees the write pointer through two ``dac_clkN`` flops and
+  starts when it sees 2 words. At that edge 4 words have been written, so
+  from then on each word is read 3 to 4 converter cycles after it was
+  written, and the FIFO holds 3 words just after a read and 4 just after a
+  write.
+- At BVALID the FIFO therefore holds 3 or 4 words that were written with the
+  old setting and have not reached the port. All of them come out after
+  BVALID, and the next sample is the first new one.
+
+So 3 or 4 samples with the old setting follow BVALID, which of the two
+depending on the converter clock's phase against the lane's write cycle. The
+first sample with the new setting reaches the port 28.5 to 44.5 core cycles
+(26 to 40 ns) after BVALID. The reference model gives the same range over
+every write and converter phase (``mute_lag_range``). The plan's review
+estimated about 10 samples, and the design keeps well inside that.
+
+The bound assumes the FIFO at its start level, where the frequency lock keeps
+it. Each word that phase wander adds above that level adds one old sample,
+and a FIFO holds at most 8 words, so no change reaches the port more than 8
+samples after BVALID. A converter reset or a FIFO flush leaves MUTE alone,
+and the FIFO refills at its start level as usual, with zero words for a
+muted beam.
+
 Lane
 ----
 
