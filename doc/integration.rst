@@ -101,6 +101,28 @@ the FIFO is flushed and refilled, and then samples in order again. The
 overflow flag in ``FIFO`` is set. A converter that stops its clock should
 discard what it receives until ``dac_validN`` has been low once.
 
+Beam mute
+---------
+
+The beam mute ECO adds MUTE at 0x0024, one bit per beam, so the payload
+controller can silence a beam at its converter without stopping the stream,
+the lane or the other beams. A muted converter keeps receiving exactly the
+``dac_validN`` pattern it would see unmuted, one word per cycle, but every
+word is zero. The stream source and the flags are not affected, so nothing
+else in the SoC needs to know about the mute.
+
+A change takes effect at one sample boundary. After the write's BVALID the
+converter receives 3 or 4 more samples with the old setting, never more than
+4 while the converter clock is locked, and then only samples with the new
+setting. In time, the first sample with the new setting arrives 26 to 40 ns
+after BVALID. A controller that needs a beam silent from a given sample on should
+therefore have the write's BVALID at least 5 samples before it. On unmuting, the beam
+resumes with the sample it would be playing anyway, so it stays aligned with
+the other beams.
+
+MUTE is cleared by ``core_rst_n`` only. It keeps its value through
+``axi_rst_n`` and through a converter reset or a FIFO restart.
+
 Scan
 ----
 
