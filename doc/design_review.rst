@@ -187,3 +187,41 @@ fault, which changed the RTL of the top (not the lane).
        and nothing to discard (plan, Ingress, Missed symbols and Slot banks).
      - Bench run ``test=framing``, and the faults ``symbol_framing_unheld``
        and ``header_framing_unheld``.
+
+Review of the beam mute ECO
+---------------------------
+
+The findings below concern the plan of the beam mute ECO, a functional
+change of the top on the released layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 30 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - major
+     - The released database has filler in every empty site. Placing the
+       new cells in free sites and then routing, filling, extracting and
+       repairing last leaves no site for the new cells, or places them after
+       fill with their nets unrouted and missing from the parasitics.
+     - Remove the filler, then place the new cells, connect their clocks and
+       scan, and repair setup, hold, slew and capacitance on the ECO's nets
+       with the released cells untouched. Legalize, route the new and
+       changed nets, refill, and extract last. Filler that the new cells
+       displace is listed as an exception of the frozen layout, with its
+       reason.
+     - The ECO's whole sign-off run and its run record (Beam mute ECO).
+   * - M2
+     - minor
+     - Equivalence checked only against a netlist resynthesized from the
+       patched RTL proves that the ECO's netlist equals synthesis of the
+       patched RTL, so an error of that synthesis passes.
+     - The patched RTL is the reference. The sign-off compares the ECO's
+       final netlist with the patched RTL and with its synthesized netlist.
+     - The ``rtl`` and ``equiv`` checks of the ECO's sign-off, with
+       ``scan_en`` and ``scan_mode`` held low.
