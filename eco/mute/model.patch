@@ -19,15 +19,23 @@ diff -ru a/model/README.rst b/model/README.rst
 +Mute port              muted samples are whole zero words, and the port gives
 +                       every sample once, muted or not
 +Mute bound             over every write and converter phase, 3 or 4 samples
-+                       follow the old setting after BVALID, which is
-+                       ``MUTE_BOUND``
++                       follow the old setting after BVALID, and the most is
++                       ``MUTE_BOUND``, which the bench's ``MUTE_BOUND`` equals
  =====================  ========================================================
  
  The rotator's worst error over 20,000 random inputs was 4.7 LSB, from the
 diff -ru a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -243,9 +243,34 @@
+@@ -3,6 +3,7 @@
+ import math
+ import os
+ import random
++import re
+ import sys
+ 
+ import numpy as np
+@@ -243,9 +244,40 @@
      assert abs(measured - expected) < 0.03, (measured, expected)
  
  
@@ -49,6 +57,12 @@ diff -ru a/model/test_model.py b/model/test_model.py
 +    fewest, most = model.mute_lag_range()
 +    assert (fewest, most) == (3, model.MUTE_BOUND), (fewest, most)
 +    assert model.MUTE_BOUND < model.FIFO_WORDS
++
++    # the bench holds the port to the same bound
++    bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "umnak_tb.sv")
++    with open(bench) as text:
++        match = re.search(r"localparam int MUTE_BOUND = (\d+);", text.read())
++    assert match and int(match.group(1)) == model.MUTE_BOUND, "bench bound differs from the model's"
 +
 +    # the start level leaves four words between a write and its read
 +    writes, reads = model.fifo_reads(0, 4.5, 16)
