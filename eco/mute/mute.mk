@@ -24,11 +24,15 @@ $(MUTE_SRC)/.patched: $(BUILD)/stamps/mute-src.sha
 
 mute-src: $(MUTE_SRC)/.patched
 
-# Function of the ECO: the patched copy's design description and bench. CI's
-# test runs it beside the released design's.
-.PHONY: design-mute
+# Function of the ECO: the patched copy's design description and bench, and
+# the patched model's self-checks. CI's test runs both beside the released
+# design's checks.
+.PHONY: design-mute model-mute
 
 design-mute: mute-src
 	$(call partial_run,umnak_mod_mute,design-mute,3) --only lock,design,bench
 
-test: design-mute
+model-mute: mute-src
+	python3 $(MUTE_SRC)/model/test_model.py
+
+test: design-mute model-mute
