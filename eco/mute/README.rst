@@ -19,7 +19,8 @@ Patch              Change
 =================  ============================================================
 
 ``make design-mute`` runs the design and bench checks of the patched copy,
-and CI's ``make test`` includes it.
+``make model-mute`` the patched model's self-checks, and CI's ``make test``
+includes both.
 
 Changing a patch
 ----------------
