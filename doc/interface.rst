@@ -164,8 +164,8 @@ carries a zero word in place of every sample and ``dac_validN`` keeps exactly
 the pattern it has unmuted. The lane, the feed, the stream, the FIFO's fill
 and every flag run as before, so clearing the bit brings back the model's
 samples with none lost or repeated. A change takes effect at one sample
-boundary, 3 or 4 samples after the write's BVALID, and never later than 4
-(plan, Beam mute). Only the core reset clears MUTE. An AXI reset or a
+boundary, a few samples after the write's BVALID, within the bound that the
+plan derives (plan, Beam mute). Only the core reset clears MUTE. An AXI reset or a
 converter reset leaves it as it is, and a muted beam stays muted through a
 FIFO flush.
 
