@@ -23,3 +23,16 @@ $(MUTE_SRC)/.patched: $(BUILD)/stamps/mute-src.sha
 	touch $@
 
 mute-src: $(MUTE_SRC)/.patched
+
+# Function of the ECO: the patched copy's design description and bench, and
+# the patched model's self-checks. CI's test runs both beside the released
+# design's checks.
+.PHONY: design-mute model-mute
+
+design-mute: mute-src
+	$(call partial_run,umnak_mod_mute,design-mute,3) --only lock,design,bench
+
+model-mute: mute-src
+	python3 $(MUTE_SRC)/model/test_model.py
+
+test: design-mute model-mute
