@@ -23,17 +23,17 @@ $(MUTE_SPEF): $(BUILD)/stamps/parasitics-mute.sha
 	$(call extract,$(MUTE_FINAL_DEF),$@,LANE_LEF=$(TOP_LANE_LEF))
 
 # Timing views, one corner a session, over the lane's released views
-mute_env = $(top_env) BUILD_DIR=$(MUTE_DIR) LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(VIEWS_DIR)/umnak_lane_%CORNER%.lib \
+mute_view_env = $(top_env) BUILD_DIR=$(MUTE_DIR) LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(VIEWS_DIR)/umnak_lane_%CORNER%.lib \
 	SDC=constraints/umnak_mod.func.sdc
 
 $(MUTE_VIEWS)/umnak_mod_%.lib: $(MUTE_SPEF) $(VIEWS_DIR)/umnak_lane_%.lib $(MUTE_FINAL_ODB) scripts/timing_view.tcl
 	@mkdir -p $(@D)
-	$(call view_session,$(mute_env),$*,$<,$@)
+	$(call view_session,$(mute_view_env),$*,$<,$@)
 
 # The abstract, whose pins and outline must equal release 1.0's
 $(MUTE_VIEWS)/umnak_mod.lef: $(MUTE_FINAL_ODB) scripts/abstract_lef.tcl
 	@mkdir -p $(@D)
-	$(mute_env) LEF=$@ $(call place_and_route,-threads $(VIEW_THREADS) scripts/abstract_lef.tcl) \
+	$(mute_view_env) LEF=$@ $(call place_and_route,-threads $(VIEW_THREADS) scripts/abstract_lef.tcl) \
 		> $(@:.lef=.log) 2>&1 || { tail -20 $(@:.lef=.log); exit 1; }
 
 mute-views: $(MUTE_VIEWS)/umnak_mod.lef $(foreach corner,ss tt ff,$(MUTE_VIEWS)/umnak_mod_$(corner).lib)
