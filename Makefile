@@ -125,13 +125,21 @@ check-xstate: $(SYNTH_LANE)/synth.v $(SYNTH_TOP)/synth.v
 scan-placed-lane: place-lane
 	$(MAKE) --no-print-directory check-scan-lane LANE_FINAL_NETLIST=$(LANE_PLACED_NETLIST)
 
-# The whole sign-off, outside CI: the lane first, since the top reads its views.
-# Every part runs, and the target fails if any of them did.
-signoff: final-lane final-top
+# The whole sign-off, outside CI: the lane first, since the top and the beam
+# mute ECO read its views and its run. The released top and the ECO then run
+# side by side, each into a log of its own. Every part runs, and the target
+# fails if any of them did.
+signoff: final-lane final-top eco-mute handoff-views-mute
 	status=0; \
 	$(call signoff_run,umnak_lane) || status=1; \
-	$(call signoff_run,umnak_mod) || status=1; \
+	$(call signoff_run,umnak_mod) > $(BUILD)/signoff_umnak_mod.log 2>&1 & top=$$!; \
+	$(call signoff_run,umnak_mod_mute) > $(BUILD)/signoff_umnak_mod_mute.log 2>&1 & mute=$$!; \
+	wait $$top || status=1; \
+	grep -E '^(FAIL|ERROR|SIGNOFF)' $(BUILD)/signoff_umnak_mod.log || tail -5 $(BUILD)/signoff_umnak_mod.log; \
+	wait $$mute || status=1; \
+	grep -E '^(FAIL|ERROR|SIGNOFF)' $(BUILD)/signoff_umnak_mod_mute.log || tail -5 $(BUILD)/signoff_umnak_mod_mute.log; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-mute || status=1; \
 	exit $$status
 
 # Sign-off parasitics and the timing views made from them

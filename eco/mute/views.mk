@@ -13,7 +13,7 @@ MUTE_HANDOFF := $(BUILD)/handoff-mute
 MUTE_REPORT := $(BUILD)/signoff/umnak_mod_mute/report.json
 MUTE_LAYOUT_SCRIPT ?= flow/top_mute_eco.tcl
 
-.PHONY: mute-views handoff-mute views-mute checks-mute check-mute-lef test-mute-lef check-floorplan-mute
+.PHONY: mute-views handoff-mute handoff-views-mute views-mute checks-mute check-mute-lef test-mute-lef check-floorplan-mute
 
 # Sign-off parasitics of the ECO's layout
 $(eval $(call stamp,parasitics-mute,$(MUTE_FINAL_DEF) $(TOP_LANE_LEF) scripts/extract.tcl))
@@ -49,9 +49,10 @@ mute_handoff = $(MAKE) --no-print-directory HANDOFF_DIR=$(MUTE_HANDOFF) HANDOFF_
 handoff-mute: mute-views
 	@$(call mute_handoff,handoff)
 
+handoff-views-mute: handoff-views-mute
+
 # Committed text views of the ECO, which its whole run compares with these
-views-mute: mute-views
-	@$(call mute_handoff,handoff-views)
+views-mute: handoff-views-mute
 	$(foreach view,$(filter umnak_mod/%,$(COMMITTED_VIEWS)),mkdir -p views/umnak_mod_mute && \
 		cp $(MUTE_HANDOFF)/$(view) views/umnak_mod_mute/$(notdir $(view));)
 
