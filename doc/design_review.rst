@@ -44,7 +44,19 @@ First review
        overflow and underflow flags, a flush of both pointers through the
        reset handshake and a refill to the start level. Converter clocks are
        frequency-locked to ``core_clk`` / 9 (integration notes).
-     - Bench run ``test=fifo_slip``.
+
+       The fix is partial for a stopped clock. When it runs again, exactly
+       two samples from before the stop still reach the converter with
+       ``dac_validN`` high. The read side sees the write side's flush
+       request only through its two-flop synchronizer, which stood still
+       with the converter clock, so for two more edges it sees no request
+       and the old write pointer and reads two more words. The integration
+       notes tell the converter to discard samples until ``dac_validN`` has
+       been low once.
+     - Bench run ``test=fifo_slip``. After a stop of 123 converter cycles it
+       counts the two old samples against the model and checks the sticky
+       overflow flag, the flush, exactly which samples are skipped, the
+       refill to the start level and every sample after it.
    * - R3
      - minor
      - With resets acting through synchronizers, the ready outputs stay high

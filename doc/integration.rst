@@ -93,13 +93,17 @@ a reset or a FIFO restart, ``dac_validN`` stays low until the FIFO has refilled
 to its start level, and ``dac_dataN`` is zero while it is low.
 
 A converter clock that stops while the lane runs overflows its FIFO, since
-the write side goes on. The flush needs the converter clock too, so when the
-clock returns after a stop of about 1 us, the converter first sees two
-samples from before the stop, in order and with ``dac_validN`` high but about
-1 us old (the ``fifo_slip`` bench run shows them), then ``dac_validN`` low while
-the FIFO is flushed and refilled, and then samples in order again. The
-overflow flag in ``FIFO`` is set. A converter that stops its clock should
-discard what it receives until ``dac_validN`` has been low once.
+the write side goes on. The flush needs the converter clock too, and the read
+side sees the flush request through a two-flop synchronizer of that clock. So
+when the clock returns after a stop of about 1 us, the converter first sees
+exactly two samples from before the stop, the two that were due next, in
+order and with ``dac_validN`` high but about 1 us old. Then ``dac_validN`` is
+low for 7 or 8 cycles while the FIFO is flushed and refilled to its start
+level, and the samples then follow in order with the lane's usual latency.
+The samples made during the stop and the flush are lost. The overflow flag in
+``FIFO`` is set. A converter that stops its clock should discard what it
+receives until ``dac_validN`` has been low once. The ``fifo_slip`` bench run
+checks each of these steps against the model.
 
 Scan
 ----

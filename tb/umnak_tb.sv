@@ -30,6 +30,22 @@ module umnak_tb;
   // then take at least six more before the start level is seen.
   localparam int RESTART_CYCLES = 16;
 
+  // A converter clock that stops while its lane runs overflows the FIFO. Two
+  // samples from before the stop still come out when it runs again, because
+  // the read side sees the write side's flush request only through the two
+  // synchronizer flops of that clock.
+  localparam int STALE_SAMPLES = 2;
+  localparam int STOP_PERIODS = 123;
+  localparam int STALE_LIMIT = 64;
+
+  // The read side is then busy for four cycles while the flush request and its
+  // acknowledge cross both ways, and it sees the refill's second word two or
+  // three cycles after the write, so dac_valid stays low for 7 or 8 cycles
+  // with the clock's phase against core_clk.
+  localparam int FLUSH_MIN = 7;
+  localparam int FLUSH_MAX = 8;
+  localparam int FLUSH_LIMIT = 64;
+
   localparam logic [15:0] ID = 16'h0000;
   localparam logic [15:0] SCRATCH = 16'h0004;
   localparam logic [15:0] CTRL = 16'h0010;
@@ -50,6 +66,10 @@ module umnak_tb;
 
   localparam int STRICT = 0;
   localparam int LOOSE = 1;
+
+  localparam int SLIP_OFF = 0;
+  localparam int SLIP_STALE = 1;
+  localparam int SLIP_FLUSH = 2;
 
   // Clocks and resets
   logic core_clk = 0;
@@ -136,6 +156,13 @@ module umnak_tb;
   int     mismatches [8];
   int     window_count [8];
   bit     window_on;
+
+  // Clock stop tracking
+  int     start_lead [8];
+  int     slip_state [8];
+  int     stop_index [8];
+  int     stale_count [8];
+  int     flush_cycles [8];
 
   umnak_mod dut (
     .core_clk       (core_clk),
@@ -350,6 +377,11 @@ module umnak_tb;
     if (window_on && valid)
       window_count[n]++;
 
+    if (slip_state[n] != SLIP_OFF) begin
+      watch_slip(n, valid, data);
+      return;
+    end
+
     if (!valid) begin
       if (data !== 32'd0)
         fail($sformatf("lane %0d: dac_data 0x%08h with dac_valid low", n, data));
@@ -370,6 +402,8 @@ module umnak_tb;
     end
 
     if (monitor_mode[n] == STRICT || !accepting[n]) begin
+      if (sample_index[n] == 0 && accepting[n])
+        start_lead[n] = sample_index[reference_lane[n]];
       if (sample_index[n] >= sample_count[n]) begin
         fail($sformatf("lane %0d: extra sample 0x%08h after all %0d expected", n, data, sample_count[n]));
         return;
@@ -418,6 +452,77 @@ module umnak_tb;
       fail($sformatf("lane %0d: sample %0d comes while lane %0d gives %0d, fill not back at its start level",
                      n, found, reference_lane[n], reference));
     sample_index[n] = found + 1;
+  endtask
+
+  // After a clock stop: the samples from before it, in order, then dac_valid
+  // low through the flush and the refill, then playback from the sample that
+  // puts the lane as far behind its reference lane as at the start of the run
+  task automatic watch_slip(input int n, input logic valid, input logic [31:0] data);
+    int due;
+    int found;
+
+    if (!valid && data !== 32'd0)
+      fail($sformatf("lane %0d: dac_data 0x%08h with dac_valid low", n, data));
+
+    if (slip_state[n] == SLIP_STALE) begin
+      if (!valid) begin
+        $display("lane %0d: %0d samples from before the clock stop, samples %0d to %0d", n, stale_count[n],
+                  stop_index[n], stop_index[n] + stale_count[n] - 1);
+        if (stale_count[n] != STALE_SAMPLES)
+          fail($sformatf("lane %0d: %0d samples from before the clock stop came out, expected %0d",
+                         n, stale_count[n], STALE_SAMPLES));
+        slip_state[n] = SLIP_FLUSH;
+        flush_cycles[n] = 1;
+        return;
+      end
+      if (data !== expected[n][sample_index[n]]) begin
+        mismatches[n]++;
+        if (mismatches[n] <= 5)
+          fail($sformatf("lane %0d: sample %0d after the clock stop is 0x%08h, expected sample %0d, 0x%08h",
+                         n, stale_count[n], data, sample_index[n], expected[n][sample_index[n]]));
+        else
+          errors++;
+      end
+      stale_count[n]++;
+      sample_index[n]++;
+      if (stale_count[n] == STALE_LIMIT) begin
+        fail($sformatf("lane %0d: %0d samples in a row after the clock stop with no flush, expected %0d",
+                       n, STALE_LIMIT, STALE_SAMPLES));
+        slip_state[n] = SLIP_OFF;
+      end
+      return;
+    end
+
+    if (!valid) begin
+      flush_cycles[n]++;
+      if (flush_cycles[n] == FLUSH_LIMIT) begin
+        fail($sformatf("lane %0d: dac_valid low for %0d converter cycles after the clock stop", n, FLUSH_LIMIT));
+        slip_state[n] = SLIP_OFF;
+      end
+      return;
+    end
+
+    due = sample_index[reference_lane[n]] - start_lead[n];
+    $display("lane %0d: dac_valid low for %0d converter cycles, samples %0d to %0d skipped, playback again from sample %0d",
+             n, flush_cycles[n], sample_index[n], due - 1, due);
+    if (flush_cycles[n] < FLUSH_MIN || flush_cycles[n] > FLUSH_MAX)
+      fail($sformatf("lane %0d: dac_valid low for %0d converter cycles after the clock stop, expected %0d to %0d",
+                     n, flush_cycles[n], FLUSH_MIN, FLUSH_MAX));
+    if (data !== expected[n][due]) begin
+      found = -1;
+      for (int k = sample_index[n]; k < sample_count[n]; k++)
+        if (expected[n][k] === data) begin
+          found = k;
+          break;
+        end
+      fail($sformatf("lane %0d: playback after the refill starts with sample %0d (0x%08h), expected sample %0d",
+                     n, found, data, due));
+      if (found >= 0)
+        due = found;
+    end
+    sample_index[n] = due + 1;
+    monitor_mode[n] = STRICT;
+    slip_state[n] = SLIP_OFF;
   endtask
 
   task automatic monitors_restart();
@@ -717,7 +822,7 @@ module umnak_tb;
       u_axil.check(lane_base(n) + XFORM_MAX, 32'd0, 32'hFFFF_FFFF, $sformatf("lane %0d XFORM_MAX after clearing", n));
   endtask
 
-  // Plain run of a case
+  // Plain run of a case. The model takes every beat by the end of the run.
   task automatic play_case(input logic [31:0] fifo_mask = 32'hFFFF_FFFF);
     int largest;
 
@@ -728,6 +833,8 @@ module umnak_tb;
     join_none
     stop_run();
     drain();
+    if (u_source.accepted != u_source.count)
+      fail($sformatf("%0d of %0d beats taken by the end of the run", u_source.accepted, u_source.count));
     check_flags(fifo_mask);
     check_transform(largest);
     clear_flags();
@@ -1206,6 +1313,7 @@ module umnak_tb;
     longint nominal_fs;
     int lane;
     int result;
+    int deadline;
 
     lane = 2;
     nominal_fs = 9 * core_half_fs;
@@ -1234,21 +1342,37 @@ module umnak_tb;
     u_axil.write(FIFO, value);
     #(3000.0);
 
-    // Stopped for 1 us, the FIFO overflows
+    // Stopped for a whole number of converter periods, about 1 us, so that the
+    // clock comes back in its old phase against core_clk. The FIFO overflows.
+    u_axil.check(FIFO, 32'd0, 32'hFFFF_FFFF, "FIFO before the clock stop");
+    @(negedge dac_clk[lane]);
     dac_stop[lane] = 1;
-    #(1000.0);
+    @(negedge dac_clk[lane]);
+    #(1.0);
+    stop_index[lane] = sample_index[lane];
+    stale_count[lane] = 0;
+    slip_state[lane] = SLIP_STALE;
+    $display("%0.1f ns: dac_clk%0d stopped at sample %0d", $realtime, lane, stop_index[lane]);
+    #(real'(STOP_PERIODS) * 2.0 * dac_half_ns[lane] - 1.0);
     dac_stop[lane] = 0;
-    #(3000.0);
-    u_axil.read(FIFO, value);
-    $display("FIFO after a 1 us stop: 0x%08h", value);
-    if ((value & ~(32'h101 << lane)) !== 32'd0 || value[lane] !== 1'b1)
-      fail($sformatf("FIFO reads 0x%08h after the stop, expected the overflow flag of lane %0d", value, lane));
-    u_axil.write(FIFO, value);
+    deadline = core_cycle + 2000;
+    while (slip_state[lane] != SLIP_OFF && core_cycle < deadline)
+      @(negedge core_clk);
+    if (slip_state[lane] != SLIP_OFF) begin
+      fail($sformatf("lane %0d: no playback 2000 cycles after the clock stop", lane));
+      slip_state[lane] = SLIP_OFF;
+    end
 
-    // The overflow's flush must leave the FIFO at its start level
-    settled[lane] = 1;
+    // The overflow flag alone is set, and it stays set until it is cleared
+    u_axil.read(FIFO, value);
+    $display("FIFO after the clock stop: 0x%08h", value);
+    if (value !== (32'h1 << lane))
+      fail($sformatf("FIFO reads 0x%08h after the clock stop, expected 0x%08h", value, 32'h1 << lane));
     #(2000.0);
-    settled[lane] = 0;
+    u_axil.check(FIFO, 32'h1 << lane, 32'hFFFF_FFFF, "FIFO 2 us after the clock stop");
+    u_axil.write(FIFO, 32'h1 << lane);
+    u_axil.check(FIFO, 32'd0, 32'hFFFF_FFFF, "FIFO after clearing the overflow flag");
+    monitor_mode[lane] = LOOSE;
 
     // Reset pulsed during a stop; the clock runs again while it is still low
     dac_stop[lane] = 1;
@@ -1361,6 +1485,11 @@ module umnak_tb;
       release_edges[n] = 0;
       mismatches[n] = 0;
       window_count[n] = 0;
+      start_lead[n] = 0;
+      slip_state[n] = SLIP_OFF;
+      stop_index[n] = 0;
+      stale_count[n] = 0;
+      flush_cycles[n] = 0;
     end
 
     period_ns = 0.9042;
