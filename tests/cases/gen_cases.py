@@ -363,28 +363,36 @@ def delay_clamp():
 def header_late():
     rng = random.Random(1006)
     tracks = random_tracks(rng)
+    periods = 2 * model.SLOT_SYMBOLS + 2
 
     # beams 1 and 6 get symbol 0 only, run free and leave the window
     tracks[1].delay, tracks[1].rate, tracks[1].rate_change = 0.0, -32768, -32768
     tracks[6].delay, tracks[6].rate, tracks[6].rate_change = 1100.0, 32767, 32767
     for beam in (1, 6):
         track = tracks[beam]
-        for symbol in range(3 * model.SLOT_SYMBOLS):
+        for symbol in range(4 * model.SLOT_SYMBOLS):
             track.overrides[symbol] = (track.doppler, int(track.delay * 32),
                                        track.rate, track.rate_change)
-    starved = {(k, beam) for k in range(1, 16) for beam in (1, 6)}
-    stream, _ = ordinary_stream(rng, tracks, 16, skip=starved)
+    starved = {(k, beam) for k in range(1, periods) for beam in (1, 6)}
+    stream, _ = ordinary_stream(rng, tracks, periods, skip=starved)
+    stream.beats = [beat for beat in stream.beats if not beat.tuser or beat.hold == 0]
 
     # slot 1 header: 20 words during slot 0 and the rest after its start
     header = header_words(tracks, 1)
-    stream.beats = [beat for beat in stream.beats if not beat.tuser or beat.hold != 1]
     tail = split(stream, 10)
     stream.add(header[:20], 10, tuser=1, last=-1)
     stream.beats += tail
     tail = split(stream, 15)
     stream.add(header[20:], 15, tuser=1)
     stream.beats += tail
-    return stream, 16, DESIGN_TAPS
+
+    # slot 2 header: none of it at its start, then whole and dropped, and the
+    # slot 3 header behind it
+    tail = split(stream, 2 * model.SLOT_SYMBOLS + 1)
+    stream.header(header_words(tracks, 2), 2 * model.SLOT_SYMBOLS + 1)
+    stream.header(header_words(tracks, 3), 2 * model.SLOT_SYMBOLS + 1)
+    stream.beats += tail
+    return stream, periods, DESIGN_TAPS
 
 
 def drift():
