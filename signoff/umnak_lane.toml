@@ -107,6 +107,11 @@ patch = "tests/faults/slot_swap_on_partial_header.patch"
 fails = "bench:run/test=header_late"
 
 [[fault]]
+name = "header_skip_first_word_only"
+patch = "tests/faults/header_skip_first_word_only.patch"
+fails = "bench:run/test=header_late"
+
+[[fault]]
 name = "slot_swap_any_start"
 patch = "tests/faults/slot_swap_any_start.patch"
 fails = "bench:run/test=workload"
