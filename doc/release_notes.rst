@@ -1,6 +1,38 @@
 Release notes
 =============
 
+After release 1.0: hand-off findings
+------------------------------------
+
+These changes follow a reading of release 1.0 as a receiving team would read
+it. The RTL and the layouts of both levels are unchanged, so release 1.0's
+GDS stands, and release 1.1 carries the changes.
+
+- The hand-off SPEF and Liberty of both levels, flat timing, the skew tables
+  and the lane hold tables read the sign-off's own extraction. Release 1.0's
+  package came from the layout tool's extraction, which read the top up to
+  20.1 ps kinder in setup (TT) and 8.9 ps kinder in hold (FF) than signed off.
+  ``make check-parasitics-agreement`` now holds every level, mode and corner
+  of the package to the sign-off within 1 ps (runs/extraction_agreement.rst).
+  The top's sign-off reads the lane's view made on those parasitics, and its
+  hold at FF reads +13.3 ps where release 1.0 signed off +14.2 ps.
+- On the sign-off's parasitics the flat insertion delay is 568.1 ps at SS and
+  the skew 71.3 and 63.6 ps at SS and FF, where release 1.0's documents gave
+  539.6, 62.9 and 43.6 ps from the layout tool's extraction. Both limits hold.
+  The top's clock trunk carries the double-width rule, but the router drew it
+  at the default width.
+- Each level has its own skew schedule. The lane's five memory clock pins are
+  early, and the top's ten SRAM pins are held to the skew limit like its
+  registers (``constraints/umnak_lane.skew_offsets.txt``,
+  ``constraints/umnak_mod.skew_offsets.txt``).
+- ``fifo_slip`` checks a converter clock stop sample by sample: exactly two
+  samples from before the stop, the flush, which samples are skipped and the
+  refill. R2's fix is partial for a stopped clock, and the design review says
+  why.
+- ``header_late`` also misses a slot with none of its header, whose header
+  then arrives whole and is dropped, and a tenth planted fault breaks that
+  skip.
+
 Release 1.0
 -----------
 
