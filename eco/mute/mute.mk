@@ -23,3 +23,22 @@ $(MUTE_SRC)/.patched: $(BUILD)/stamps/mute-src.sha
 	touch $@
 
 mute-src: $(MUTE_SRC)/.patched
+
+# Synthesis of the patched RTL, with the top's own settings
+MUTE_RTL := $(call design_files,designs/umnak_mod_mute.json)
+MUTE_SYNTH := $(MUTE_DIR)/synth
+
+.PHONY: synth-mute
+
+$(eval $(call stamp,synth-mute,$(SYNTH_SCRIPTS) constraints/umnak_mod.func.sdc \
+	constraints/umnak_mod.common.sdc $(BUILD)/stamps/mute-src.sha designs/umnak_mod_mute.json))
+$(BUILD)/stamps/synth-mute.sha: $(MUTE_SRC)/.patched
+
+$(MUTE_SYNTH)/synth.v: $(BUILD)/stamps/synth-mute.sha
+	@mkdir -p $(@D)
+	$(call synthesize,umnak_mod,$(@D),constraints/umnak_mod.func.sdc,$(MUTE_RTL))
+	python3 scripts/cell_counts.py $@ $(PLATFORM_DIR)/lib/NLDM > $(@D)/counts.txt
+	cat $(@D)/counts.txt
+
+synth-mute: $(MUTE_SYNTH)/synth.v
+
