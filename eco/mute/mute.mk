@@ -42,3 +42,35 @@ $(MUTE_SYNTH)/synth.v: $(BUILD)/stamps/synth-mute.sha
 
 synth-mute: $(MUTE_SYNTH)/synth.v
 
+# Layout of the ECO, from the released top's routed database. The start and
+# the lane's views enter the stamp by content only, so that nothing of the
+# release is built again here.
+MUTE_START ?= $(TOP_DIR)/final.odb
+MUTE_LAYOUT := $(MUTE_DIR)/final.def $(MUTE_DIR)/umnak_mod.v $(MUTE_DIR)/umnak_mod.sdc \
+	$(foreach corner,ss tt ff,$(MUTE_DIR)/umnak_mod_$(corner).spef)
+mute_env = LEVEL=top BUILD_DIR=$(dir $(MUTE_START)) DESIGN=umnak_mod LANE_LEF=$(TOP_LANE_LEF) \
+	LANE_LIB=$(LANE_VIEW) SDC=constraints/umnak_mod.func.sdc MUTE_START=$(MUTE_START) ECO_DIR=$(MUTE_DIR)
+
+.PHONY: eco-mute
+
+$(eval $(call stamp,mute-layout,$(MUTE_START) flow/top_mute_eco.tcl $(TOP_SETTINGS) $(TOP_LANE_VIEWS)))
+
+$(MUTE_DIR)/final.odb: $(BUILD)/stamps/mute-layout.sha
+	@mkdir -p $(@D)
+	$(mute_env) $(call place_and_route,-threads $(TOP_THREADS) flow/top_mute_eco.tcl) \
+		> $(MUTE_DIR)/eco.log 2>&1 || { tail -20 $(MUTE_DIR)/eco.log; exit 1; }
+	sed -n '/^== /,/^\[/p' $(MUTE_DIR)/eco.log | grep -v '^\['
+$(MUTE_LAYOUT): $(MUTE_DIR)/final.odb
+
+# GDS, by the top's own merge
+$(eval $(call stamp,mute-gds,$(MUTE_DIR)/final.def $(LANE_DIR)/final.gds flow/top_gds.py))
+$(BUILD)/stamps/mute-gds.sha: $(MUTE_DIR)/final.odb
+
+$(MUTE_DIR)/final.gds: $(BUILD)/stamps/mute-gds.sha
+	klayout -zz -r flow/top_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(MUTE_DIR)/final.def \
+		-rd top_cell=umnak_mod -rd lef_files="$(TOP_GDS_LEFS)" -rd gds_files="$(TOP_CELL_GDS)" \
+		-rd lane_gds=$(LANE_DIR)/final.gds -rd lane_cell=umnak_lane -rd out_file=$@ \
+		> $(MUTE_DIR)/gds.log 2>&1 || { tail -20 $(MUTE_DIR)/gds.log; exit 1; }
+	tail -1 $(MUTE_DIR)/gds.log
+
+eco-mute: $(MUTE_LAYOUT) $(MUTE_DIR)/final.gds
