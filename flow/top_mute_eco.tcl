@@ -16,6 +16,8 @@ file mkdir $reports
 write_sdc -digits 3 $out/umnak_mod.sdc
 
 # Shift paths are timed with the functional ones, as in the top's own repairs.
+# Hold has the same 8 ps of uncertainty in both modes, so this also repairs
+# the shift-mode hold of the new scan hops.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports {scan_en scan_mode}]
 
@@ -528,3 +530,11 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+
+# Paths through the new cells alone, setup at SS and hold at FF
+set outputs [get_pins -of_objects [get_cells {eco_mute_* u_regs.mute* g_out*.u_mute.*}] -filter "direction == output"]
+foreach {delay corner} {max ss min ff} {
+  set path [lindex [find_timing_paths -through $outputs -path_delay $delay -corner $corner -sort_by_slack] 0]
+  puts [format "ECO paths %s at %s: %.1f ps, %s to %s" $delay $corner [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
