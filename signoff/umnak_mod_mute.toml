@@ -20,6 +20,30 @@ gds = "build/eco/mute/final.gds"
 start = "build/top/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 
+# Size of the ECO against the plan's estimate. It adds 24 flops and the 256
+# gates that zero the words, and about 70 more for the decode, the read back,
+# the reset gates of the pipes and the inverters, so 350 cells, with room for
+# about 100 buffers on the long mute wires. No released cell moves or goes.
+[[goal]]
+figure = "cells_added"
+max = 450
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# Rerouted are the net of every added cell, the 256 word nets that the zeroing
+# gates split, the buffered word nets that hand their scan inputs back to the
+# flops (up to 256), and some 100 released nets that gain a pin: decode
+# inputs, reset and clock leaves, scan enables and scan hops.
+[[goal]]
+figure = "nets_rerouted"
+max = 1100
+
 [[mode]]
 name = "func"
 sdc = ["constraints/umnak_mod.func.sdc"]
