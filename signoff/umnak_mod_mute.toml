@@ -15,7 +15,9 @@ synth = "build/eco/mute/synth/synth.v"
 def = "build/eco/mute/final.def"
 gds = "build/eco/mute/final.gds"
 
-# Release 1.0's routed top is the start of the ECO.
+# Release 1.0's routed top is the start of the ECO. The check counts no fill
+# cell as a start cell, and the ECO adds no clock tree cell, so nothing is
+# excepted.
 [frozen]
 start = "build/top/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
