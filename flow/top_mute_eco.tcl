@@ -200,14 +200,8 @@ for {set beam 0} {$beam < 8} {incr beam} {
   for {set bit 0} {$bit < 32} {incr bit} {
     set data [qn g_out\[$beam\].u_out_data.stage\[1\]\[$bit\]]
     set loads {}
-    set scan_loads {}
     foreach iterm [$data getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend scan_loads $iterm
-      } else {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
         lappend loads $iterm
       }
     }

@@ -62,13 +62,17 @@ $(MUTE_DIR)/final.odb: $(BUILD)/stamps/mute-layout.sha
 	sed -n '/^== /,/^\[/p' $(MUTE_DIR)/eco.log | grep -v '^\['
 $(MUTE_LAYOUT): $(MUTE_DIR)/final.odb
 
-# GDS, by the top's own merge
-$(eval $(call stamp,mute-gds,$(MUTE_DIR)/final.def $(LANE_DIR)/final.gds flow/top_gds.py))
+# GDS, by the top's own merge. The merge read no lane abstract from the
+# relative path (KLayout made a dummy macro), and the lanes of the lower row
+# came out flipped without their shift. The top's merge finds the abstract
+# only because it lies beside the top's DEF, so the ECO gives its full path.
+MUTE_GDS_LEFS = $(filter-out $(TOP_LANE_LEF),$(TOP_GDS_LEFS)) $(abspath $(TOP_LANE_LEF))
+$(eval $(call stamp,mute-gds,$(MUTE_DIR)/final.def $(LANE_DIR)/final.gds flow/top_gds.py eco/mute/mute.mk))
 $(BUILD)/stamps/mute-gds.sha: $(MUTE_DIR)/final.odb
 
 $(MUTE_DIR)/final.gds: $(BUILD)/stamps/mute-gds.sha
 	klayout -zz -r flow/top_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(MUTE_DIR)/final.def \
-		-rd top_cell=umnak_mod -rd lef_files="$(TOP_GDS_LEFS)" -rd gds_files="$(TOP_CELL_GDS)" \
+		-rd top_cell=umnak_mod -rd lef_files="$(MUTE_GDS_LEFS)" -rd gds_files="$(TOP_CELL_GDS)" \
 		-rd lane_gds=$(LANE_DIR)/final.gds -rd lane_cell=umnak_lane -rd out_file=$@ \
 		> $(MUTE_DIR)/gds.log 2>&1 || { tail -20 $(MUTE_DIR)/gds.log; exit 1; }
 	tail -1 $(MUTE_DIR)/gds.log
