@@ -1,10 +1,4 @@
-# Beam mute ECO on the routed top: new cells around released ones that stay put
-#
-# The mute register joins top_regs, and each beam gets a two-stage mute pipe
-# that zeroes its words at the FIFO's write side. Every released cell keeps its
-# place and master. We add the new cells, wire them into the clock tree, the
-# reset tree and the scan chains beside their nearest released flops, repair
-# only the new nets, route them and fill again.
+# Beam mute ECO on the routed top, with every released cell kept as it is
 
 set stage_input [file rootname [file tail $::env(MUTE_START)]]
 source [file dirname [info script]]/top_load.tcl
