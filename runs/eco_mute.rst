@@ -39,13 +39,14 @@ The scan inputs that hung on the word's net or its buffers stay on the flop's
 own QN. Had they moved behind the OR, a chain would shift a zero wherever a
 mute flop held a 1.
 
-Each flop sits on the place of a released core_clk flop, taken by query, and
-the legalizer moves it to the nearest free site. A register bit sits between
-its write data flop and its response flop. Stage 1 of a pipe sits by the
-beam's FIFO words, and stage 0 halfway between the register and stage 1. For
-beam 3 stage 0 landed in the middle channel at (432, 175) and stage 1 in the
-east strip at (664, 242). For beam 4 they landed at (279, 170) and, in the
-column beside its FIFO, at (379, 102).
+A register bit is placed between its write data flop and its response flop.
+Stage 1 of a pipe goes by the beam's FIFO words, and stage 0 halfway between
+the register and stage 1, each on the place of the released core_clk flop
+nearest to that point, and the legalizer moves them to the nearest free site.
+For beam 3 stage 0 landed in the middle channel at (432, 175) and stage 1 in
+the east strip at (664, 242). For beam 4 they landed at (279, 170) and, in
+the column beside its FIFO, at (379, 102). Each gate is placed beside the
+flop it feeds, or at the centre of the cells it connects.
 
 Every new flop takes the clock leaf, scan enable and scan hop of its nearest
 released core_clk flop, and goes into the chain just ahead of it. The chains
@@ -70,14 +71,16 @@ The flops hang on 18 leaf nets of the core_clk tree. Examples are
 
 Repair acted only on the new nets and on the released nets that gained or
 lost a pin. Every other net and every released cell was marked dont_touch,
-and the released cells were locked around both legalizations. Repair sized
+and the released cells were locked around both legalizations. The layout
+tool honoured both: no released cell changed master or place. Repair sized
 seven of the new flops up (SDFHx2 to SDFHx4).
 
 Frozen check
 ------------
 
 ``signoff run signoff/umnak_mod_mute.toml --only frozen,rtl,equiv --out
-build/partial/mute-b`` passed with no entry under ``except``. The fill cells
+build/partial/mute-b`` passed with no entry under ``except``, and so did the
+last run on the final files (``--out build/partial/mute-h``). The fill cells
 that the new cells displaced do not count as start cells, and no clock tree
 cell was added.
 
@@ -153,12 +156,29 @@ netlist with the lane's, and every bit arrived (chains 33 to 38 now hold
 Run times
 ---------
 
-On 4 threads: synthesis 18 s, the layout stage 46 s to 62 s (about 20 s of
-loading, 10 s of repair, 10 s of detailed routing, extraction and writing),
-the GDS merge about 10 s. The router reached 0 violations in its 5th
-iteration and did not stop on DRT-1231. Sign-off took 8.6 minutes for
-``frozen,rtl,equiv,placement,routing``, of which routing took 513 s, and
-3.5 minutes for ``slack,electrical``.
+On 4 threads: synthesis 18 s, the layout stage about 50 s and the GDS merge
+about 10 s. Of the layout stage, repair took 11 s, detailed routing 10 s and
+extraction 2 s, and most of the rest went to reading the libraries and the
+database and to writing the results. The router reached 0 violations in its
+5th iteration and did not stop on DRT-1231. A rebuild gives the same DEF.
+
+Sign-off's partial runs, each with its own ``--out`` under ``build/partial``
+and with ``-j 4`` (the fourth with ``-j 2``):
+
+===========================================  =======  ================================
+Checks                                       Minutes  Result
+===========================================  =======  ================================
+frozen, rtl, equiv                           1.4      pass
+slack, electrical                            3.5      pass
+timing (the whole group)                     12.2     pass
+frozen, goals, structure, crossings          1.7      pass, but for the limits' goals
+size, macros, grid, power, ir, antenna       15.6     pass, antenna N/A, stopped in drc
+grid, drc, lvs                               54.9     pass, 0 DRC violations
+frozen, rtl, equiv, placement, routing       9.4      pass
+===========================================  =======  ================================
+
+The goals that failed in the fourth row are those of the limits on the bench
+and the die area, which that run did not measure.
 
 What failed on the way
 ----------------------
@@ -169,13 +189,27 @@ keeps both in one namespace, so the sign-off's netlist reader stopped::
   ERROR: Cannot add cell `\eco_mute_decode_0' because a signal with the same
   name was already created
 
-and equiv, rtl and frozen could not run. The nets now end in ``_y``.
+and equiv, rtl and frozen could not run. The nets now end in ``_y``. The
+placement and routing checks of that run passed (routing in 8.6 minutes).
 
-Not checked yet
----------------
+The first GDS failed LVS::
 
-``--only frozen,goals,structure,crossings`` passed structure, crossings and
-frozen, and the four goals of the ECO. The limits' goals on the bench and the
-die area need a whole run. The whole sign-off of the ECO has not run, so the
-bench, coverage, mutants, gatesim and faults, which follow the ECO's bench,
-are open.
+  fail gds/cells: 8 cells differ between the GDS and the database: u_lane4
+  (umnak_lane) is not at its place in the GDS, ... only the GDS has a
+  umnak_lane at 236.160 12.000 um and 3 more
+
+The merge had read no lane abstract from the relative path
+``build/top/umnak_lane.lef`` and made a dummy macro, so the lower row's lanes
+(orientation FS) were flipped at y = 12 um instead of being placed at
+y = 164.28 um. The top's own merge passes the same relative path and works
+only because the abstract lies beside the top's DEF. The ECO's rule now gives
+the full path, and its lanes stand where the release's do. The run that found
+this was stopped before its DRC, and DRC and LVS ran again on the new GDS.
+
+Not checked
+-----------
+
+No whole sign-off run of the ECO has been made. The bench, coverage,
+mutants, gatesim and faults follow the ECO's bench and model, which are
+written apart from the layout, and the limits' goals on the bench and the die
+area are judged only in a whole run.
