@@ -150,3 +150,4 @@ include scripts/handoff.mk
 # Beam mute ECO
 include eco/mute/mute.mk
 include eco/mute/views.mk
+include eco/mute/axil.mk
