@@ -67,16 +67,17 @@ candidates", so it cannot silently apply itself again.
 Proof
 -----
 
-``make mute-axil-proof`` applies the change alone to the released top's DEF in
-OpenROAD (``scripts/axil_apply.tcl``, with stand-ins for the ECO script's
-procs), cuts u_axil out of the written netlist as a module with top_axil's
-ports (``scripts/axil_extract.py``), and proves it against top_axil with only
-its hunk of the RTL patch in Yosys (``equiv_make``, ``equiv_simple -seq 2``,
-``equiv_induct``, ``equiv_status -assert``). Registers are paired by their RTL
-names, so the proof holds from any common state, reachable or not. The scan
-mux of the flops is left out, which is scan_en held at 0. We checked that the
-cone of the moved pin reaches only u_axil registers, so the proof covers every
-load of the change.
+``make mute-axil-proof`` applies the change alone to a top DEF in OpenROAD
+with stand-ins for the ECO script's procs (``scripts/axil_apply.tcl``). For
+release 1.0, ``MUTE_AXIL_DEF`` and ``MUTE_AXIL_LANE_LEF`` point at its final DEF
+and lane LEF. The rule then cuts u_axil out of the written netlist as a module
+with top_axil's ports (``scripts/axil_extract.py``) and proves it against
+top_axil with only its hunk of the RTL patch in Yosys (``equiv_make``,
+``equiv_simple -seq 2``, ``equiv_induct``, ``equiv_status -assert``).
+Registers are paired by their RTL names, so the proof holds from any common
+state, reachable or not. The scan mux of the flops is left out, which is
+scan_en held at 0. We checked that the cone of the moved pin reaches only
+u_axil registers, so the proof covers every load of the change.
 
 The same proof runs on the unchanged layout and must fail:
 

@@ -5,8 +5,8 @@
 # The same proof on the unchanged layout must fail, or the proof shows nothing.
 
 MUTE_AXIL := $(BUILD)/eco/mute/axil
-MUTE_AXIL_DEF ?= $(BUILD)/top/final.def
-MUTE_AXIL_LANE_LEF ?= $(BUILD)/top/umnak_lane.lef
+MUTE_AXIL_DEF ?= $(TOP_DIR)/final.def
+MUTE_AXIL_LANE_LEF ?= $(TOP_LANE_LEF)
 
 .PHONY: mute-axil-proof
 
