@@ -105,4 +105,21 @@ Not checked
 -----------
 
 The change was not run inside the ECO script with its placement, repair and
-routing, and the project's equivalence flow was not run on it.
+routing.
+
+The project's equivalence flow was tried on the whole top with the change,
+against a reference of umnak_mod with the top_axil hunk and the lanes as
+boxes, scan_en and scan_mode held at 0, every reset port low for the eight
+cycles and release 1.0's synthesis stages as hints, on 3 threads. Both runs
+ended inconclusive (exit 2), so they neither confirm nor contradict the proof
+above. The flow had not been run on the released top before either.
+
+==================================  ======  ==================================
+Setting                             Budget  Verdict
+==================================  ======  ==================================
+as the flow writes the job          1800 s  no relation between the registers
+                                            found, 832 reference registers
+                                            unknown after reset
+registers unset after reset         1200 s  no relation between the registers
+chosen freely                               found
+==================================  ======  ==================================
