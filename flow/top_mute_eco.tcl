@@ -228,6 +228,8 @@ for {set beam 0} {$beam < 8} {incr beam} {
     }
   }
 }
+# Word 9 in the AXI4-Lite decode
+source [file dirname [info script]]/top_mute_axil.tcl
 puts "new cells [llength $new_cells], flops [llength $new_flops]"
 
 # Core clock flops

@@ -66,7 +66,7 @@ mute_env = LEVEL=top BUILD_DIR=$(dir $(MUTE_START)) DESIGN=umnak_mod LANE_LEF=$(
 
 .PHONY: eco-mute
 
-$(eval $(call stamp,mute-layout,$(MUTE_START) flow/top_mute_eco.tcl $(TOP_SETTINGS) $(TOP_LANE_VIEWS)))
+$(eval $(call stamp,mute-layout,$(MUTE_START) flow/top_mute_eco.tcl flow/top_mute_axil.tcl $(TOP_SETTINGS) $(TOP_LANE_VIEWS)))
 
 $(MUTE_DIR)/final.odb: $(BUILD)/stamps/mute-layout.sha
 	@mkdir -p $(@D)
