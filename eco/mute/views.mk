@@ -63,12 +63,14 @@ check-mute-lef: test-mute-lef $(MUTE_VIEWS)/umnak_mod.lef
 		--report $(MUTE_DIR)/lef_comparison.txt
 	@cp $(MUTE_DIR)/lef_comparison.txt $(MUTE_LEF_COMPARISON)
 
-# Bad case: release 1.0's abstract with its first pin shape changed
+# Bad case: release 1.0's abstract with its first pin shape changed. It is
+# written below the ECO's folder, since the GDS merge reads every LEF beside the
+# DEF.
 test-mute-lef:
-	@mkdir -p $(MUTE_DIR)
-	@sed '0,/RECT /s/RECT \([0-9.]*\)/RECT 0.001/' views/umnak_mod/umnak_mod.lef > $(MUTE_DIR)/moved_pin.lef
+	@mkdir -p $(MUTE_DIR)/test
+	@sed '0,/RECT /s/RECT \([0-9.]*\)/RECT 0.001/' views/umnak_mod/umnak_mod.lef > $(MUTE_DIR)/test/moved_pin.lef
 	@$(call expect_failure,lef_compare,a moved pin,^FAIL lef_compare umnak_mod: 1 pins differ,\
-		python3 scripts/lef_compare.py --macro umnak_mod views/umnak_mod/umnak_mod.lef $(MUTE_DIR)/moved_pin.lef)
+		python3 scripts/lef_compare.py --macro umnak_mod views/umnak_mod/umnak_mod.lef $(MUTE_DIR)/test/moved_pin.lef)
 
 # Floorplan of the ECO's layout, as the release's placed top is held to it
 check-floorplan-mute: $(MUTE_FINAL_DEF)

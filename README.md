@@ -41,21 +41,22 @@ same layouts.
 | Transform | 9,864 cycles | 5,515 | | bench workload |
 | Outline | 18,173.1 / 231,930 um2 | 18,173.1 um2 (119.340 x 152.280 um) | 231,929.5 um2 (681.072 x 340.536 um) | sign-off (goals) |
 | Setup WNS, SS, func / shift | >= 0 | +26.5 / +2,497 ps | +24.3 / +229.9 ps | sign-off |
-| Hold WNS, FF | >= 0 | +7.0 ps | +14.2 ps | sign-off |
-| Flat timing, whole hierarchy | >= 0 | setup +22.2 ps (SS), hold +6.9 ps (FF) | | check-flat-timing |
-| Core insertion delay | 595 ps | | 539.6 ps (SS) | check-clock-tree |
-| Skew (SRAMs apart, listed) | 100 ps | 14.7 ps | 62.9 / 43.6 ps SS/FF | sign-off (lane), check-clock-tree |
+| Hold WNS, FF | >= 0 | +7.0 ps | +13.3 ps | sign-off |
+| Flat timing, whole hierarchy | >= 0 | setup +20.9 ps (SS), hold +7.0 ps (FF) | | check-flat-timing |
+| Core insertion delay | 595 ps | | 568.1 ps (SS) | check-clock-tree |
+| Skew (lane SRAMs apart, listed) | 100 ps | 14.7 ps | 71.3 / 63.6 ps SS/FF | sign-off (lane), check-clock-tree |
 | Hold buffers | < 10% of cell area | 1.77% | 7.93% | check-cell-mix |
 | SLVT cells | <= 32% | 9.93% | 8.87% | check-cell-mix |
 | Lane utilization | 52% | 52.07% | | sign-off |
 | Channels | <= 12 um | | 12.0 um | check-channels |
 | IR drop | 1% lane, 2% top, 3% sum | 0.63% | 1.79%; sum 2.24% VDD, 2.23% VSS | sign-off, check-ir-drop |
 | Cells | about 26,000 / 15,000 | 27,463 placed (25,016 logic) | 21,832 synthesized, 221,960 in all | sign-off |
-| Coverage lines / branches | 90% | 99.9 / 98.8% | 99.7 / 98.3% | sign-off |
+| Coverage lines / branches | 90% | 99.9 / 98.8% | 99.9 / 98.7% | sign-off |
 | Mutants all / control | 85% / 70% | 96.7 / 100% | 96.7 / 95% | sign-off |
-| Planted faults caught | all | 9 of 9 | 9 of 9 | sign-off (faults) |
+| Planted faults caught | all | 10 of 10 | 10 of 10 | sign-off (faults) |
 | Committed views equal rebuilt | 1% / 0.5 ps | 10 of 10 equal | 10 of 10 equal | sign-off (rebuilt) |
 | Hand-off constraints against own | within 0.1 ps | 0.0000 ps | 0.0000 ps | check-handoff-constraints |
+| Hand-off package slack against sign-off | within 1 ps | 0.00 ps | 0.00 ps | check-parasitics-agreement |
 | DRC, router violations | 0 | 0 | 0 | sign-off |
 
 SRAM figures rest on the kit's abstract SRAMs with typical-only Liberty
@@ -64,10 +65,6 @@ so LVS traced metal and vias to the cells' pins only.
 
 ## Open items and known weaknesses
 
-- The header skip path (a slot missed with none of its header's words, whose
-  header then arrives and is dropped whole) is reached by no bench run since
-  the framing fix: the old framing case reached it only through the defect.
-  Coverage passes without it (99.7% of lines, 98.1% of branches at the top).
 - Lane 2's phase row at step 0, a surviving mutant of the top's draw, is
   undecided: a proof from reset needs the symbol buffers, the transform and
   the feed, far beyond a unit proof. The two other survivors are proved
@@ -78,24 +75,23 @@ so LVS traced metal and vias to the cells' pins only.
   its reason and does not verify it. The bench does: without the gating of
   `s_axis_tready` the reset_core run fails, and without that of the AXI4-Lite
   handshakes reset_axi fails (planted faults in `tests/faults/`).
-- The planted fault of an overflow without a flush is caught by a lag of 4
-  samples against a limit of 3 in the fifo_slip run, a thin margin. A bank
-  swap at a missed slot with nothing loaded shows at no output and has no
-  planted fault.
-- After a 1 us converter clock stop, two in-order samples from before the
-  stop come out before the flush (integration notes, Converter ports).
-- Flat timing and the hand-off package read the flow's SPEF, which gives the
-  top's M6 and M7 clock trunk less delay than the sign-off's extraction. The
-  top's setup at SS reads +31.7 ps there against +24.3 ps at sign-off, and on
-  the earlier layout the paths out of the lanes read +34.5 ps of hold flat
-  against +26.1 ps at sign-off, so the top's sign-off is the binding check on
-  the top's side. Inside a lane flat hold equals the lane alone to 0.01 ps
-  (`runs/lane_flat_hold.rst`).
+- R2's fix is partial: after a converter clock stop exactly two in-order
+  samples from before the stop still come out before the flush (design review
+  R2; integration notes, Converter ports). The fifo_slip run checks the count,
+  the flush, the skipped samples and the refill.
+- A bank swap at a missed slot with nothing loaded shows at no output and has
+  no planted fault. The header skip fault shows in STATUS and the beat count
+  only, since a missed slot plays zeros either way.
+- The layout stages repair on the layout tool's own extraction, which prices
+  the lower layers heavier and the top's M6 and M7 trunk lighter than the
+  sign-off does (`runs/extraction_agreement.rst`). Everything outside the
+  layout stages reads the sign-off's extraction.
+- The top's clock trunk nets carry a double-width rule, but the router drew
+  them at the default width (every segment TAPER in the DEF). Insertion delay
+  and skew are met as drawn.
 - The lanes' clock pins are uneven after routing: `u_lane1` and `u_lane5`
-  arrive up to 24 ps after the others at SS, and the lanes' registers stand
-  19 to 44 ps ahead of the top's. This is inside the 100 ps skew limit. The
-  top's SRAM clock pins are not scheduled early; they fall under the early
-  class of `constraints/skew_offsets.txt` only by its pattern.
+  arrive up to 19 ps after the others at SS, and the lanes' registers stand
+  28 to 48 ps ahead of the top's. This is inside the 100 ps skew limit.
 - SRAM timing, power and IR rest on typical-only abstract views. The kit has
   no LVS deck and no antenna rules. The SS and FF SPEF files are equal, since
   the kit has one set of extraction rules.
