@@ -153,6 +153,20 @@ scheme = "qualified"
 from = ["g_out*.u_fifo.memory"]
 reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
 
+# Hand-off views of the ECO, committed under views/umnak_mod_mute and rebuilt
+# by make views-mute
+[[rebuilt]]
+committed = "views/umnak_mod_mute/umnak_mod.lef"
+built = "build/handoff-mute/umnak_mod/umnak_mod.lef"
+
+[[rebuilt]]
+committed = "views/umnak_mod_mute/umnak_mod_*.lib"
+built = "build/handoff-mute/umnak_mod/umnak_mod_*.lib"
+
+[[rebuilt]]
+committed = "views/umnak_mod_mute/umnak_mod.*.sdc"
+built = "build/handoff-mute/umnak_mod/umnak_mod.*.sdc"
+
 # Faults
 # Each patch plants one bug in the ECO's patched copy of the RTL, which is
 # what the bench reads, and the bench run named must fail on it.

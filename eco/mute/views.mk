@@ -49,7 +49,8 @@ mute_handoff = $(MAKE) --no-print-directory HANDOFF_DIR=$(MUTE_HANDOFF) HANDOFF_
 handoff-mute: mute-views
 	@$(call mute_handoff,handoff)
 
-handoff-views-mute: handoff-views-mute
+handoff-views-mute: mute-views
+	@$(call mute_handoff,handoff-views)
 
 # Committed text views of the ECO, which its whole run compares with these
 views-mute: handoff-views-mute
@@ -61,7 +62,8 @@ MUTE_LEF_COMPARISON := runs/eco_mute_lef.txt
 check-mute-lef: test-mute-lef $(MUTE_VIEWS)/umnak_mod.lef
 	@python3 scripts/lef_compare.py --macro umnak_mod views/umnak_mod/umnak_mod.lef $(MUTE_VIEWS)/umnak_mod.lef \
 		--report $(MUTE_DIR)/lef_comparison.txt
-	@cp $(MUTE_DIR)/lef_comparison.txt $(MUTE_LEF_COMPARISON)
+	@{ echo "# Written by make check-mute-lef (scripts/lef_compare.py) from the ECO's layout"; \
+		cat $(MUTE_DIR)/lef_comparison.txt; } > $(MUTE_LEF_COMPARISON)
 
 # Bad case: release 1.0's abstract with its first pin shape changed. It is
 # written below the ECO's folder, since the GDS merge reads every LEF beside the
