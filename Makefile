@@ -129,7 +129,7 @@ scan-placed-lane: place-lane
 # mute ECO read its views and its run. The released top and the ECO then run
 # side by side, each into a log of its own. Every part runs, and the target
 # fails if any of them did.
-signoff: final-lane final-top eco-mute handoff-views-mute
+signoff: final-lane final-top synth-mute eco-mute handoff-views-mute
 	status=0; \
 	$(call signoff_run,umnak_lane) || status=1; \
 	$(call signoff_run,umnak_mod) > $(BUILD)/signoff_umnak_mod.log 2>&1 & top=$$!; \
