@@ -225,9 +225,10 @@ change of the top on the released layout.
        scan, and repair setup, hold, slew and capacitance on the ECO's nets
        with the released cells untouched. Legalize, route the new and
        changed nets, refill, and extract last. Filler that the new cells
-       displace is listed as an exception of the frozen layout, with its
-       reason.
-     - The ECO's whole sign-off run and its run record (Beam mute ECO).
+       displace would be listed as an exception of the frozen layout, with
+       its reason. The frozen check counts no fill cell as a start cell, so
+       the ECO lists none.
+     - The ECO's whole sign-off run and its run record (runs/eco_mute.rst).
    * - M2
      - minor
      - Equivalence checked only against a netlist resynthesized from the
