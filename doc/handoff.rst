@@ -93,6 +93,23 @@ builds the views first, and the ``[[rebuilt]]`` entries of both sign-off
 configurations compare them with the committed copies. Liberty figures may
 differ by 1% or 0.5 ps, and the LEF and SDC must be equal.
 
+Release 1.1: the beam mute ECO
+------------------------------
+
+Release 1.1 hands over the lane as in release 1.0 and the top after the beam
+mute ECO (runs/eco_mute.rst). ``make handoff-mute`` collects the same files
+for both levels into ``build/handoff-mute/`` with its own manifest: the lane's
+from the lane's final layout, the top's from the ECO's layout in
+``build/eco/mute/`` (GDS, netlist, the sign-off parasitics of the ECO's DEF,
+the abstract, the Liberty of each corner over the lane's views, and the
+constraints of each mode and corner). The ECO's text views are committed in
+``views/umnak_mod_mute/`` and compared with the rebuilt ones in the ECO's
+whole sign-off run. The top's pins and outline are those of release 1.0:
+``make check-mute-lef`` compares the two abstracts pin by pin and shape by
+shape and writes ``runs/eco_mute_lef.txt`` (633 pins and the outline
+equal). A chip that has integrated release 1.0's abstract therefore needs no
+new floorplan, only the new GDS, netlist, SPEF and Liberty.
+
 Rebuilding
 ----------
 
