@@ -90,6 +90,8 @@ Record                     What it holds
                            sign-off's, net by net and per layer, and the
                            package's slack against the sign-off's
 `eco_mute`_                the beam mute ECO on release 1.0's routed top
+`eco_mute_axil`_           the ECO's change of the AXI4-Lite decode, where it
+                           enters the released netlist and its proof
 =========================  ==================================================
 
 .. _lane_flat_hold: lane_flat_hold.rst
@@ -98,3 +100,4 @@ Record                     What it holds
 .. _release_1_0: release_1_0.rst
 .. _extraction_agreement: extraction_agreement.rst
 .. _eco_mute: eco_mute.rst
+.. _eco_mute_axil: eco_mute_axil.rst
