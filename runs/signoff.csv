@@ -20,10 +20,10 @@ umnak_mod,core_area_um2,230774
 umnak_mod,die_area_um2,231930
 umnak_mod,excepted_endpoints,2296
 umnak_mod,exceptions,12
-umnak_mod,hold_slack_ns,0.014179
+umnak_mod,hold_slack_ns,0.01328
 umnak_mod,max_delays_ns,10.8506
 umnak_mod,period_ns,0.9042
-umnak_mod,power_mw,389.611
+umnak_mod,power_mw,389.609
 umnak_mod,setup_slack_ns,0.024307
 umnak_mod,synth_cells,21832
 umnak_mod,timed_endpoints,38084
