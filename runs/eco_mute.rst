@@ -11,10 +11,10 @@ layout from the released database (``MUTE_START``, by default
 What was added
 --------------
 
-Synthesis of the patched RTL gave 22,174 cells and 7,767 flops, 342 cells and
-24 flops over the release's netlist. The layout stage does not take that
-netlist over. It builds the same function from the released registers by name
-and adds 340 cells, and repair adds 68 more:
+Synthesis of the patched RTL gave 22,212 cells, 24 flops more than the
+release's netlist. The layout stage does not take that netlist over. It
+builds the same function from the released registers by name and adds 343
+cells, and repair adds 68 more, 411 in all, as the frozen check counts them:
 
 ==================================  =====  ==========================================
 Part                                Cells  Kind
@@ -23,6 +23,7 @@ Mute register ``u_regs.mute``       8      SDFH scan flops
 Next state of the register          8      AOI221: write data, hold or reset
 Offset 9 select and write           12     5 AND4, AND5, AND2, 5 inverters
 Read back into ``ack_rdata[7:0]``   16     8 inverters, 8 AO21 (the new OR term)
+Word 9 in the AXI4-Lite decode      3      NOR2, AND5, AO21 (runs/eco_mute_axil.rst)
 Mute pipes ``g_out[n].u_mute``      16     SDFH scan flops, two a beam
 Reset gates of the pipes            16     NOR2 on the nearest ``core_rst`` leaf
 Mute bit to the beam's word gates   8      inverters
@@ -31,6 +32,11 @@ Repair of slew and capacitance      48     buffers on the long mute wires
 Repair of setup                     9      buffers
 Repair of hold                      11     buffers
 ==================================  =====  ==========================================
+
+The AXI4-Lite slave sent only words 4 to 8 to the core domain, so the RTL
+patch also widens that compare to word 9. In the released netlist the compare
+is one AND5 whose only load is the OR3 that forms ``core_access``, so the ECO
+ORs the word 9 decode into that one pin (``flow/top_mute_axil.tcl``).
 
 The FIFO takes each word bit inverted, from the QN of its
 ``g_out[n].u_out_data`` stage-1 flop through the released buffers. The zeroing
@@ -78,80 +84,85 @@ seven of the new flops up (SDFHx2 to SDFHx4).
 Frozen check
 ------------
 
-``signoff run signoff/umnak_mod_mute.toml --only frozen,rtl,equiv --out
-build/partial/mute-b`` passed with no entry under ``except``, and so did the
-last run on the final files (``--out build/partial/mute-h``). The fill cells
-that the new cells displaced do not count as start cells, and no clock tree
-cell was added.
+The ECO's whole sign-off run (``signoff run -j 5 signoff/umnak_mod_mute.toml
+--record`` in the main build, on the tree of commit 0b2501e, 71 minutes)
+read ``SIGNOFF PASS umnak_mod_mute: 32 passed; not applicable: antenna,
+record``. Its frozen check passed with no entry under ``except``: the fill
+cells that the new cells displaced do not count as start cells, and no clock
+tree cell was added.
 
 =================  =====  ====
 Figure             Value  Goal
 =================  =====  ====
-cells_added        408    450
+cells_added        411    450
 cells_removed      0      0
 cells_resized      0
 cells_moved        0      0
-nets_rerouted      929    1100
+nets_rerouted      950    1100
 =================  =====  ====
 
-The equivalence check proved all 7,767 registers and 306 outputs against the
-synthesized netlist, and the RTL check against the patched RTL, both with
-scan_en and scan_mode at 0.
+Its ``equiv`` check proved the ECO's netlist against the synthesized netlist
+of the patched RTL, and its ``rtl`` check against the patched RTL itself, both
+with ``scan_en`` and ``scan_mode`` at 0 (review finding M2). The bench of the
+patched copy passed its twelve runs, and the four planted faults of the ECO
+were each caught. Coverage and mutants passed, and the survivors are the
+release's two known ones.
 
 Timing
 ------
 
-Sign-off's slack in ps, before from release 1.0's whole run and after from
-``signoff run signoff/umnak_mod_mute.toml --only slack,electrical --out
-build/partial/mute-c``:
+Sign-off's slack in ps. Before is the released top's whole run on the same
+lane views (``signoff run signoff/umnak_mod.toml --record``, same tree; its
+hold at FF is +13.3 ps, not release 1.0's +14.2 ps, because the top now reads
+the lane's view made on the sign-off parasitics). After is the ECO's whole
+run:
 
-============  =========  ========  =========  ========
-Corner        Setup      Setup     Hold       Hold
-              before     after     before     after
-============  =========  ========  =========  ========
-func SS       +24.3      +23.7     +49.9      +49.9
-func TT       +143.0     +142.3    +33.7      +33.7
-func FF       +204.0     +203.7    +14.2      +14.5
-shift SS      +229.9     +229.9    +49.9      +49.9
-shift TT      +310.3     +310.3    +33.7      +33.7
-shift FF      +354.9     +354.9    +14.2      +14.5
-============  =========  ========  =========  ========
+==========  ============  ===========  ===========  ==========
+Corner      Setup before  Setup after  Hold before  Hold after
+==========  ============  ===========  ===========  ==========
+func SS     +24.3         +22.8        +49.9        +49.9
+func TT     +143.0        +141.5       +33.7        +33.3
+func FF     +204.0        +202.6       +13.3        +13.1
+shift SS    +229.9        +229.9       +49.9        +49.9
+shift TT    +310.3        +310.3       +33.7        +33.3
+shift FF    +354.9        +354.9       +13.3        +13.1
+==========  ============  ===========  ===========  ==========
 
-The worst setup path at SS is still the port path from ``core_rst_n`` to
-``s_axis_tready``, not an ECO path. On the flow's own extraction the worst
-paths through the new cells are +27.4 ps of setup at SS (``op_lanes[5]``
-through the offset 9 select into ``ack_rdata[5]``) and +21.8 ps of hold at
-FF, on the new scan hop from beam 0's stage 0.
+The worst paths at the top are released paths. On the layout tool's own
+extraction, which the stage's repair reads, the worst paths through the new
+cells are +27.5 ps of setup at SS (``u_regs.op_lanes[5]`` through the offset
+9 select into ``ack_rdata[5]``) and +21.9 ps of hold at FF, on the new scan
+hop from beam 0's stage 0 (build/eco/mute/eco.log). The sign-off's clock
+figures of its own registers moved by about a picosecond: latency 515.8 to
+517.2 ps and skew 43.6 to 46.1 ps. Power with the lanes is 389.65 mW
+against 389.61 mW, and the IR drop of the top 1.79% of VSS as before.
 
-The rest of ``--only timing`` (``--out build/partial/mute-d``, 12 minutes)
-passed as well: clocks, constrained, exceptions, sdc, corners and
-parasitics. Its clock figures moved by less than a picosecond: latency 515.8
-to 516.4 ps, skew 43.6 to 44.4 ps, port skew 29.8 to 30.2 ps and clock slew
-27.0 to 27.1 ps.
+Own checks
+----------
 
-The project's own checks on the ECO's files, with ``TOP_FINAL_NETLIST``,
-``TOP_FINAL_SPEF`` and ``TOP_FINAL_DEF`` set to ``build/eco/mute`` and
-``CHECKS_DIR=build/checks-mute``, read:
+``make checks-mute`` runs the top's own checks on the ECO's files, with the
+sign-off parasitics of the ECO's DEF (``scripts/extract.tcl``). Release 1.0's
+column is the released top's layout, read the same way (``make checks``):
 
 =====================================  ===================  ===================
 Figure                                 Release 1.0          ECO
 =====================================  ===================  ===================
-Flat setup, func SS                    +22.2 ps             +22.2 ps
-Flat hold, func FF                     +6.9 ps              +6.9 ps
-Core insertion delay, SS (595 ps)      539.6 ps             541.9 ps
-Skew SS / FF (100 ps)                  62.9 / 43.6 ps       64.1 / 44.1 ps
+Flat setup, func SS                    +20.9 ps             +20.4 ps
+Flat hold, func FF                     +7.0 ps              +7.0 ps
+Core insertion delay, SS (595 ps)      568.1 ps             569.5 ps
+Skew SS / FF (100 ps)                  71.3 / 63.6 ps       71.4 / 66.1 ps
 Hold buffers (10%)                     470.9 um2, 7.93%     471.8 um2, 7.88%
-Top cell area                          5,940.0 um2          5,983.8 um2
+Top cell area                          5,940.0 um2          5,984.1 um2
 SLVT cells (32%)                       8.87%                8.85%
+IR drop, lane and top added (3%)       2.24% / 2.23%        2.24% / 2.23%
 =====================================  ===================  ===================
 
-These come from ``make check-flat-timing check-clock-tree`` (2.4 minutes) and
-``make check-cell-mix-top``. The latest clock pin is still
-``u_regs.status[1]``. Its leaf, ``clknet_leaf_21_region_1_clk``, took five
-of the new register bits, which made it 2.3 ps later.
-``make check-scan-top`` shifted a pattern through all 48 chains of the ECO's
-netlist with the lane's, and every bit arrived (chains 33 to 38 now hold
-1,010 to 1,013 flops).
+The scan flush shifted a pattern through all 48 chains of the ECO's netlist
+with the lane's, and every bit arrived (chains 33 to 38 now hold 1,010 to
+1,013 flops). The four-state simulation found none of the 14 control outputs
+unknown after reset, the floorplan check passed on the ECO's DEF (596,766
+checks), no plain channel is over 12 um, and the ECO's abstract has release
+1.0's outline and 633 pins shape for shape (``runs/eco_mute_lef.txt``).
 
 Run times
 ---------
@@ -162,23 +173,12 @@ extraction 2 s, and most of the rest went to reading the libraries and the
 database and to writing the results. The router reached 0 violations in its
 5th iteration and did not stop on DRT-1231. A rebuild gives the same DEF.
 
-Sign-off's partial runs, each with its own ``--out`` under ``build/partial``
-and with ``-j 4`` (the fourth with ``-j 2``):
-
-===========================================  =======  ================================
-Checks                                       Minutes  Result
-===========================================  =======  ================================
-frozen, rtl, equiv                           1.4      pass
-slack, electrical                            3.5      pass
-timing (the whole group)                     12.2     pass
-frozen, goals, structure, crossings          1.7      pass, but for the limits' goals
-size, macros, grid, power, ir, antenna       15.6     pass, antenna N/A, stopped in drc
-grid, drc, lvs                               54.9     pass, 0 DRC violations
-frozen, rtl, equiv, placement, routing       9.4      pass
-===========================================  =======  ================================
-
-The goals that failed in the fourth row are those of the limits on the bench
-and the die area, which that run did not measure.
+Sign-off's partial runs on the first layout, before the decode change, each
+with its own ``--out`` under ``build/partial`` and ``-j 4`` or fewer, took
+1.4 minutes for frozen, rtl and equiv, 3.5 for slack and electrical, 12.2
+for the whole timing group and 54.9 for grid, DRC and LVS. The whole run on
+the final layout took 71 minutes on 5 threads beside the released top's
+whole run, most of it in DRC.
 
 What failed on the way
 ----------------------
@@ -206,10 +206,19 @@ only because the abstract lies beside the top's DEF. The ECO's rule now gives
 the full path, and its lanes stand where the release's do. The run that found
 this was stopped before its DRC, and DRC and LVS ran again on the new GDS.
 
+The first layout left out the AXI4-Lite decode, because the RTL patch of
+that time did. With it, an access to 0x0024 was answered by the slave as an
+unmapped word, so MUTE read zero and took no write; the bench of the patched
+copy found this before the layout was signed off, the RTL patch gained the
+``top_axil`` hunk, and the layout its three cells. The sign-off's ``rtl``
+check then passed on the new layout against the new patch.
+
 Not checked
 -----------
 
-No whole sign-off run of the ECO has been made. The bench, coverage,
-mutants, gatesim and faults follow the ECO's bench and model, which are
-written apart from the layout, and the limits' goals on the bench and the die
-area are judged only in a whole run.
+The equivalence tool of the project (``tools/README.rst``) came back without
+an answer on the whole top with the decode change, as it had never been run
+on the released top either; the sign-off's ``rtl`` and ``equiv`` checks and
+an open-tool proof of the AXI4-Lite slave alone (runs/eco_mute_axil.rst)
+stand for it. The converter port's boundary bound is tested with the FIFO at
+its start level only.
