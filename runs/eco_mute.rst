@@ -85,7 +85,7 @@ Frozen check
 ------------
 
 The ECO's whole sign-off run (``signoff run -j 5 signoff/umnak_mod_mute.toml
---record`` in the main build, on the tree of commit 0b2501e, 71 minutes)
+--record`` in the main build, on the tree of commit a617552, 71 minutes)
 read ``SIGNOFF PASS umnak_mod_mute: 32 passed; not applicable: antenna,
 record``. Its frozen check passed with no entry under ``except``: the fill
 cells that the new cells displaced do not count as start cells, and no clock
@@ -112,7 +112,7 @@ Timing
 ------
 
 Sign-off's slack in ps. Before is the released top's whole run on the same
-lane views (``signoff run signoff/umnak_mod.toml --record``, same tree; its
+lane views (``signoff run signoff/umnak_mod.toml --record`` on the tree of commit 785e2e5; its
 hold at FF is +13.3 ps, not release 1.0's +14.2 ps, because the top now reads
 the lane's view made on the sign-off parasitics). After is the ECO's whole
 run:
