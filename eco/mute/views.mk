@@ -31,7 +31,7 @@ $(MUTE_VIEWS)/umnak_mod_%.lib: $(MUTE_SPEF) $(VIEWS_DIR)/umnak_lane_%.lib $(MUTE
 	$(call view_session,$(mute_view_env),$*,$<,$@)
 
 # The abstract, whose pins and outline must equal release 1.0's
-$(MUTE_VIEWS)/umnak_mod.lef: $(MUTE_FINAL_ODB) scripts/abstract_lef.tcl
+$(MUTE_VIEWS)/umnak_mod.lef: $(MUTE_FINAL_ODB) $(VIEWS_DIR)/umnak_lane_ss.lib scripts/abstract_lef.tcl
 	@mkdir -p $(@D)
 	$(mute_view_env) LEF=$@ $(call place_and_route,-threads $(VIEW_THREADS) scripts/abstract_lef.tcl) \
 		> $(@:.lef=.log) 2>&1 || { tail -20 $(@:.lef=.log); exit 1; }
