@@ -13,7 +13,7 @@ MUTE_HANDOFF := $(BUILD)/handoff-mute
 MUTE_REPORT := $(BUILD)/signoff/umnak_mod_mute/report.json
 MUTE_LAYOUT_SCRIPT ?= flow/top_mute_eco.tcl
 
-.PHONY: mute-views handoff-mute handoff-views-mute views-mute checks-mute check-mute-lef test-mute-lef check-floorplan-mute
+.PHONY: mute-views handoff-mute handoff-views-mute views-mute check-handoff-mute checks-mute check-mute-lef test-mute-lef check-floorplan-mute
 
 # Sign-off parasitics of the ECO's layout
 $(eval $(call stamp,parasitics-mute,$(MUTE_FINAL_DEF) $(TOP_LANE_LEF) scripts/extract.tcl))
@@ -51,6 +51,14 @@ handoff-mute: mute-views
 
 handoff-views-mute: mute-views
 	@$(call mute_handoff,handoff-views)
+
+# The package's constraints against the project's, and its slack against the
+# ECO's sign-off, as for release 1.0's package
+check-handoff-mute: mute-views
+	@$(call mute_handoff,check-handoff-constraints)
+	@$(call mute_handoff,check-parasitics-agreement \
+		AGREEMENT_SESSIONS="$(foreach mode,func shift,$(foreach corner,ss tt ff,umnak_mod.$(mode).$(corner)))" \
+		'agreement_report=$(MUTE_REPORT)')
 
 # Committed text views of the ECO, which its whole run compares with these
 views-mute: handoff-views-mute
