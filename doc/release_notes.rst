@@ -1,6 +1,35 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit facfdad. It hands over the lane as in release 1.0 and
+the top after the beam mute ECO, with the hand-off findings below.
+
+- MUTE at 0x0024 holds one bit per beam. A muted beam's converter port
+  carries zero samples while ``dac_validN`` keeps the pattern it has
+  unmuted, and a change takes effect at one sample boundary, at most 4
+  samples after the write's response (plan, Beam mute). The lanes, the
+  feed, the stream, the FIFO's fill and every flag run as before.
+- The ECO is made on release 1.0's routed top (runs/eco_mute.rst). It adds
+  411 cells (24 flops, the 256 word gates, the decode, the read back, three
+  cells in the AXI4-Lite decode and 68 repair buffers), moves and removes no
+  released cell, and reroutes 950 nets. The top's pins and outline are those
+  of release 1.0 (``runs/eco_mute_lef.txt``), so a chip that has integrated
+  release 1.0's abstract needs no new floorplan.
+- The released RTL, bench and model stay as they are. The ECO's RTL, model
+  and bench are patches in ``eco/mute/``, applied by make to a copy, and the
+  ECO has its own sign-off configuration with the same limits, a frozen
+  check against release 1.0's layout and four planted faults of its own.
+- Setup at SS is +22.8 ps (func) against +24.3 ps, hold at FF +13.1 ps
+  against +13.3 ps, hold buffers 7.88% of the top's cell area, insertion
+  delay 569.5 ps at SS and skew 71.4 and 66.1 ps at SS and FF.
+
+The package is ``make handoff-mute`` (Hand-off package, Release 1.1). The
+lane's files are release 1.0's layout with the views and SPEF made on the
+sign-off's parasitics.
+
 After release 1.0: hand-off findings
 ------------------------------------
 

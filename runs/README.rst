@@ -86,6 +86,7 @@ Record                     What it holds
 `mutant_proofs`_           equivalence proofs and a new test for the
                            surviving mutants
 `release_1_0`_             the clean rebuild and release runs of Release 1.0
+`release_1_1`_             the clean rebuild and release runs of Release 1.1
 `extraction_agreement`_    the layout tool's extraction against the
                            sign-off's, net by net and per layer, and the
                            package's slack against the sign-off's
@@ -98,6 +99,7 @@ Record                     What it holds
 .. _handoff_constraints: handoff_constraints.rst
 .. _mutant_proofs: mutant_proofs.rst
 .. _release_1_0: release_1_0.rst
+.. _release_1_1: release_1_1.rst
 .. _extraction_agreement: extraction_agreement.rst
 .. _eco_mute: eco_mute.rst
 .. _eco_mute_axil: eco_mute_axil.rst
