@@ -123,6 +123,17 @@ release 1.1 package.
 - SRAM timing, power and IR rest on typical-only abstract views. The kit has
   no LVS deck and no antenna rules. The SS and FF SPEF files are equal, since
   the kit has one set of extraction rules.
+- The top's GDS merge (`flow/top.mk`) finds the lane's abstract only because
+  it lies beside the top's DEF; from another folder the merge drew the lower
+  lanes unshifted, which LVS caught on the ECO's first GDS. The ECO's merge
+  gives the full path. Release 1.0's rule is left as it is, since its scripts
+  are frozen.
+- The beam mute bound (4 samples after the write's response) is tested with
+  the FIFO at its start level only; phase wander can add old samples up to
+  the FIFO's depth. The project's equivalence tool gave no answer on the
+  whole top with the ECO, as on the released top; the sign-off's `rtl` and
+  `equiv` checks and an open-tool proof of the AXI4-Lite slave
+  (`runs/eco_mute_axil.rst`) stand for it.
 - The layout tool's databases can't be read by the installed OpenROAD
   (schema 0.139 against 0.129), so the hand-off and timing scripts read DEF.
 
