@@ -49,8 +49,10 @@ $(VIEWS_DIR)/umnak_mod_%.lib: $(PARASITICS_DIR)/umnak_mod.spef $(VIEWS_DIR)/umna
 
 signoff-views: $(foreach level,umnak_lane umnak_mod,$(foreach corner,ss tt ff,$(VIEWS_DIR)/$(level)_$(corner).lib))
 
-# Readers of the parasitics and views outside the layout stages
-flat-timing-sessions skew-tables lane-hold: parasitics signoff-views
+# Readers of the parasitics and views outside the layout stages. The flat
+# timing sessions get them through checks, since their bad case reads files
+# of its own and CI has no layout.
+skew-tables lane-hold checks: parasitics signoff-views
 signoff: signoff-views
 
 # Agreement with the sign-off
