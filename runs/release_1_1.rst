@@ -80,10 +80,14 @@ ECO's package constraints and slack were checked in the main build with
 within 0.01 ps of the ECO's sign-off), a target added after facfdad that
 reads the same files.
 
-Not done
---------
+CI after the release
+--------------------
 
-The CI command was not run in a clean clone of facfdad. Its new parts,
-``make design-mute model-mute test-parasitics-agreement``, were run in a
-clean clone of commit 504e3e8, whose only later change is one make
-prerequisite, and passed in 4 minutes 15 seconds.
+``.ci/run`` in a clean clone of commit 730e8bf (the release's documents on
+top of facfdad) failed after 17 minutes in ``test-flat-timing``: facfdad had
+made every flat timing session depend on the sign-off parasitics, so the
+check's bad case, which reads files of its own, tried to build the layouts
+that CI does not have. Commit 8448aa7 moves that prerequisite to ``make
+checks``, which changes no result of the release run (the parasitics are
+built before the checks there anyway). The rest of ``make test`` was then run
+in the same clone on 8448aa7 (see the README for its time).

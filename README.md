@@ -139,9 +139,11 @@ release 1.1 package.
 
 ## Running
 
-The test command is `make test` (CI runs `.ci/run`, which calls it). It took
-22 minutes in a clean clone of commit 57aca30 with an empty HOME, the top's
-mutant runs on 6 cores.
+The test command is `make test` (CI runs `.ci/run`, which calls it). In a
+clean clone with an empty HOME it ran about 20 minutes in all: 18 minutes up
+to the own checks' bad cases on commit 730e8bf, where it failed on a make
+prerequisite that commit 8448aa7 fixed, and the rest, with the ECO's design,
+bench and model checks, in 2.5 minutes on 8448aa7 (`runs/release_1_1.rst`).
 `make signoff` rebuilds both levels and the beam mute ECO to GDS, builds the
 hand-off views and runs the whole sign-off of the lane, then of the released
 top and the ECO side by side, then `make checks` and `make checks-mute`;
