@@ -1,6 +1,7 @@
 {
   "top": "umnak_lane",
   "files": [
+    "rtl/common/clock_gate.sv",
     "rtl/common/sram_256x128.sv",
     "rtl/common/sram_256x32.sv",
     "rtl/common/sram_128x64.sv",
@@ -33,6 +34,7 @@
     "files": [
       "rtl/common/sync_2ff.sv",
       "rtl/common/reset_sync.sv",
+      "rtl/common/clock_gate.sv",
       "rtl/common/sram_256x128.sv",
       "rtl/common/sram_256x32.sv",
       "rtl/common/sram_128x64.sv",

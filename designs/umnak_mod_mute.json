@@ -3,6 +3,7 @@
   "files": [
     "build/eco/mute/src/rtl/common/sync_2ff.sv",
     "build/eco/mute/src/rtl/common/reset_sync.sv",
+    "build/eco/mute/src/rtl/common/clock_gate.sv",
     "build/eco/mute/src/rtl/common/sram_256x128.sv",
     "build/eco/mute/src/rtl/common/sram_256x32.sv",
     "build/eco/mute/src/rtl/common/sram_128x64.sv",

@@ -2,6 +2,7 @@
 module lane_config (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic        cfg_req,
   input  logic        cfg_write,
@@ -70,7 +71,16 @@ module lane_config (
 
   assign clear_max = cfg_req && cfg_write && is_max;
 
-  always_ff @(posedge clk) begin
+  logic count_clk;
+
+  clock_gate u_cg_counts (
+    .clk         (clk),
+    .enable      (xform_done | clear_max | rst),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (rst) begin
       xform_last <= '0;
       xform_max  <= '0;
@@ -106,7 +116,16 @@ module lane_config (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic request_clk;
+
+  clock_gate u_cg_request (
+    .clk         (clk),
+    .enable      (cfg_req | rst),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (cfg_req) begin
       tw_write       <= cfg_write;
       tw_addr        <= cfg_addr[7:0];

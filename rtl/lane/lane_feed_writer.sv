@@ -6,6 +6,7 @@
 module lane_feed_writer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         start,
   input  logic         feed_valid,
   input  logic [127:0] feed_data,
@@ -65,7 +66,16 @@ module lane_feed_writer (
   end
 
   // Sample register
-  always_ff @(posedge clk) begin
+  logic sample_clk;
+
+  clock_gate u_cg_samples (
+    .clk         (clk),
+    .enable      (take | rst),
+    .test_enable (test_enable),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     if (take) begin
       for (int j = 0; j < 4; j++) begin
         if (transposed) begin

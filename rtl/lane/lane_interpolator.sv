@@ -10,6 +10,7 @@ module lane_interpolator #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         sym_start,
 
   input  logic         entry_valid,
@@ -57,6 +58,7 @@ module lane_interpolator #(
   lane_pointer #(.TAPS(TAPS)) u_pointer (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (test_enable),
     .sym_start      (sym_start),
     .entry_valid    (entry_valid),
     .entry_data     (entry_data),
@@ -254,7 +256,16 @@ module lane_interpolator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic answer_clk;
+
+  clock_gate u_cg_answer (
+    .clk         (clk),
+    .enable      (config_data | rst),
+    .test_enable (test_enable),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (config_data) begin
       coef_rdata <= table_rdata;
     end
@@ -438,12 +449,33 @@ module lane_interpolator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The sum and the finished sample change once a sample, on clocks of their own.
+  logic total_clk;
+  logic sample_clk;
+
+  clock_gate u_cg_total (
+    .clk         (clk),
+    .enable      (last_pipe[2] | rst),
+    .test_enable (test_enable),
+    .gated_clk   (total_clk)
+  );
+
+  clock_gate u_cg_sample (
+    .clk         (clk),
+    .enable      (total_valid | rst),
+    .test_enable (test_enable),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
     if (last_pipe[2]) begin
       total_i     <= 37'(sum_a_i) + 37'(sum_b_i);
       total_q     <= 37'(sum_a_q) + 37'(sum_b_q);
       total_theta <= theta;
     end
+  end
+
+  always_ff @(posedge sample_clk) begin
     if (total_valid) begin
       sample_data  <= {round_sat(total_q), round_sat(total_i)};
       sample_theta <= total_theta;

@@ -10,6 +10,7 @@ module lane_pointer #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
   input  logic        sym_start,
 
   input  logic        entry_valid,
@@ -96,6 +97,43 @@ module lane_pointer #(
     pend_target  <= (42'd1088 << 28) - {3'b000, pend_delay, 23'd0};
   end
 
+  // Slot clocks
+  // The pointer's arithmetic and both candidates' read positions work in
+  // steps 1 to 7 of the slot, and the committed state changes only at a slot
+  // end or a symbol start, so each gets a clock of its own.
+  logic walk_clk;
+  logic check_clk;
+  logic commit_clk;
+  logic theta_clk;
+
+  clock_gate u_cg_walk (
+    .clk         (clk),
+    .enable      ((step >= 4'd1 && step <= 4'd4) | rst),
+    .test_enable (test_enable),
+    .gated_clk   (walk_clk)
+  );
+
+  clock_gate u_cg_check (
+    .clk         (clk),
+    .enable      ((step >= 4'd5 && step <= 4'd7) | rst),
+    .test_enable (test_enable),
+    .gated_clk   (check_clk)
+  );
+
+  clock_gate u_cg_commit (
+    .clk         (clk),
+    .enable      (sym_start | slot_end | rst),
+    .test_enable (test_enable),
+    .gated_clk   (commit_clk)
+  );
+
+  clock_gate u_cg_theta (
+    .clk         (clk),
+    .enable      ((slot_end && playing) | rst),
+    .test_enable (test_enable),
+    .gated_clk   (theta_clk)
+  );
+
   // pointer state
   logic [41:0] pointer;
   logic [31:0] rate;
@@ -113,7 +151,7 @@ module lane_pointer #(
   logic [31:0] rate_next;
   logic [19:0] theta_next;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge walk_clk) begin
     if (step == 4'd1) begin
       rate_sum <= correction - {{12{rate[31]}}, rate[31:12]};
     end
@@ -144,7 +182,7 @@ module lane_pointer #(
   logic [11:0] diff_low;
   logic [31:0] correction_drop;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (step == 4'd5) begin
       drop_anchored <= anchored | pend_valid;
       drop_corrects <= anchored & pend_valid;
@@ -186,7 +224,7 @@ module lane_pointer #(
     return 10'(offset - 11'd72);
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (step == 4'd5) begin
       next_start <= $signed({pointer_next[41], pointer_next[41:28]}) - OFFSET;
     end
@@ -223,7 +261,7 @@ module lane_pointer #(
   logic [31:0] correction_committed;
   logic        anchored_committed;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge commit_clk) begin
     if (rst) begin
       pointer                <= '0;
       rate                   <= '0;
@@ -272,7 +310,7 @@ module lane_pointer #(
 
   // The phase of a finished sample is held until the next slot end, which comes after the
   // rotator has taken it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge theta_clk) begin
     if (slot_end && playing) begin
       sample_theta <= theta;
     end

@@ -2,6 +2,7 @@
 module lane_rotator (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
   input  logic        in_valid,
   input  logic [31:0] in_data,
   input  logic [19:0] in_theta,
@@ -59,54 +60,102 @@ module lane_rotator (
   logic [1:0]         direction [8];
   logic signed [19:0] angle [7];
   logic [8:0]         valid_pipe;
+  logic [8:0]         stage_clk;
+  logic               out_clk;
+
+  // Stage clocks
+  // A sample enters every ninth cycle, so each stage is clocked only in the
+  // cycle a sample moves into it, and the output register also in the cycle
+  // after, when it returns to zero.
+  clock_gate u_cg_input (
+    .clk         (clk),
+    .enable      (in_valid | rst),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk[0])
+  );
+
+  clock_gate u_cg_output (
+    .clk         (clk),
+    .enable      (valid_pipe[8] | out_valid | rst),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
 
   assign in_i  = 19'($signed(in_data[15:0]));
   assign in_q  = 19'($signed(in_data[31:16]));
   assign in_z  = {2'b00, in_theta[17:0]};
   assign in_z1 = angle_step(in_z, 4'd0);
 
-  always_ff @(posedge clk) begin
+  // Each stage's registers sit in its own block, since the stages have
+  // clocks of their own.
+  vector_t            stage_in;
+  logic [1:0]         direction_in;
+  logic signed [19:0] angle_in;
+
+  always_ff @(posedge stage_clk[0]) begin
     case (in_theta[19:18])
       2'd0: begin
-        stage[0].x <= in_i;
-        stage[0].y <= in_q;
+        stage_in.x <= in_i;
+        stage_in.y <= in_q;
       end
       2'd1: begin
-        stage[0].x <= -in_q;
-        stage[0].y <= in_i;
+        stage_in.x <= -in_q;
+        stage_in.y <= in_i;
       end
       2'd2: begin
-        stage[0].x <= -in_i;
-        stage[0].y <= -in_q;
+        stage_in.x <= -in_i;
+        stage_in.y <= -in_q;
       end
       default: begin
-        stage[0].x <= in_q;
-        stage[0].y <= -in_i;
+        stage_in.x <= in_q;
+        stage_in.y <= -in_i;
       end
     endcase
-    direction[0] <= {!in_z1[19], !in_z[19]};
-    angle[0]     <= angle_step(in_z1, 4'd1);
+    direction_in <= {!in_z1[19], !in_z[19]};
+    angle_in     <= angle_step(in_z1, 4'd1);
   end
+
+  assign stage[0]     = stage_in;
+  assign direction[0] = direction_in;
+  assign angle[0]     = angle_in;
 
   // micro-rotations
   for (genvar s = 0; s < 8; s++) begin : g_stage
-    always_ff @(posedge clk) begin
-      stage[s + 1] <= micro_rotate(micro_rotate(stage[s], direction[s][0], 2 * s), direction[s][1], 2 * s + 1);
+    clock_gate u_cg (
+      .clk         (clk),
+      .enable      (valid_pipe[s] | rst),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk[s + 1])
+    );
+
+    vector_t rotated;
+
+    always_ff @(posedge stage_clk[s + 1]) begin
+      rotated <= micro_rotate(micro_rotate(stage[s], direction[s][0], 2 * s), direction[s][1], 2 * s + 1);
     end
+
+    assign stage[s + 1] = rotated;
 
     if (s < 7) begin : g_angle
       logic signed [19:0] angle_mid;
+      logic [1:0]         turn;
 
       assign angle_mid = angle_step(angle[s], 4'(2 * s + 2));
 
-      always_ff @(posedge clk) begin
-        direction[s + 1] <= {!angle_mid[19], !angle[s][19]};
+      always_ff @(posedge stage_clk[s + 1]) begin
+        turn <= {!angle_mid[19], !angle[s][19]};
       end
 
+      assign direction[s + 1] = turn;
+
       if (s < 6) begin : g_next
-        always_ff @(posedge clk) begin
-          angle[s + 1] <= angle_step(angle_mid, 4'(2 * s + 3));
+        logic signed [19:0] remaining;
+
+        always_ff @(posedge stage_clk[s + 1]) begin
+          remaining <= angle_step(angle_mid, 4'(2 * s + 3));
         end
+
+        assign angle[s + 1] = remaining;
       end else begin : g_last
         logic unused_angle;
 
@@ -120,11 +169,17 @@ module lane_rotator (
     if (rst) begin
       valid_pipe <= '0;
       out_valid  <= 1'b0;
-      out_data   <= '0;
     end else begin
       valid_pipe <= {valid_pipe[7:0], in_valid};
       out_valid  <= valid_pipe[8];
-      out_data   <= valid_pipe[8] ? {round_sat(stage[8].y), round_sat(stage[8].x)} : 32'd0;
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (rst) begin
+      out_data <= '0;
+    end else begin
+      out_data <= valid_pipe[8] ? {round_sat(stage[8].y), round_sat(stage[8].x)} : 32'd0;
     end
   end
 

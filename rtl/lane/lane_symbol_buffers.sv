@@ -2,6 +2,7 @@
 module lane_symbol_buffers (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         sym_start,
 
   input  logic         xf_rd_en,
@@ -75,7 +76,16 @@ module lane_symbol_buffers (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic entry_clk;
+
+  clock_gate u_cg_entry (
+    .clk         (clk),
+    .enable      (prm_capture | rst),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (prm_capture) begin
       entry_data <= prm_data;
     end
@@ -85,30 +95,60 @@ module lane_symbol_buffers (
   assign nxt_prm_data  = entry_data;
 
   // requests
-  assign ip_role = ip_sel ? nxt_role : cur_role;
+  // Each buffer's clock runs only in the cycles it is read or written. The
+  // interpolator's request goes by the buffer its address falls in (ip_sel),
+  // whatever the buffer's role.
+  logic [2:0] buf_rd_en;
+  logic [2:0] buf_wr_en;
+  logic [2:0] buf_clk;
+
+  assign ip_role   = ip_sel ? nxt_role : cur_role;
+  assign buf_rd_en = (xf_role & {3{xf_rd_en}}) | (ip_role & {3{ip_rd_en}});
+  assign buf_wr_en = xf_role & {3{xf_wr_en}};
+
+  clock_gate u_cg_buf0 (
+    .clk         (clk),
+    .enable      (buf_rd_en[0] | buf_wr_en[0] | rst),
+    .test_enable (test_enable),
+    .gated_clk   (buf_clk[0])
+  );
+
+  clock_gate u_cg_buf1 (
+    .clk         (clk),
+    .enable      (buf_rd_en[1] | buf_wr_en[1] | rst),
+    .test_enable (test_enable),
+    .gated_clk   (buf_clk[1])
+  );
+
+  clock_gate u_cg_buf2 (
+    .clk         (clk),
+    .enable      (buf_rd_en[2] | buf_wr_en[2] | rst),
+    .test_enable (test_enable),
+    .gated_clk   (buf_clk[2])
+  );
 
   sram_256x128 u_buf0 (
-    .clk   (clk),
-    .rd_en ((xf_role[0] & xf_rd_en) | (ip_role[0] & ip_rd_en)),
-    .wr_en (xf_role[0] & xf_wr_en),
+    .clk   (buf_clk[0]),
+    .rd_en (buf_rd_en[0]),
+    .wr_en (buf_wr_en[0]),
     .addr  (xf_role[0] ? xf_addr : ip_addr),
     .wdata (xf_wdata),
     .rdata (rdata[0])
   );
 
   sram_256x128 u_buf1 (
-    .clk   (clk),
-    .rd_en ((xf_role[1] & xf_rd_en) | (ip_role[1] & ip_rd_en)),
-    .wr_en (xf_role[1] & xf_wr_en),
+    .clk   (buf_clk[1]),
+    .rd_en (buf_rd_en[1]),
+    .wr_en (buf_wr_en[1]),
     .addr  (xf_role[1] ? xf_addr : ip_addr),
     .wdata (xf_wdata),
     .rdata (rdata[1])
   );
 
   sram_256x128 u_buf2 (
-    .clk   (clk),
-    .rd_en ((xf_role[2] & xf_rd_en) | (ip_role[2] & ip_rd_en)),
-    .wr_en (xf_role[2] & xf_wr_en),
+    .clk   (buf_clk[2]),
+    .rd_en (buf_rd_en[2]),
+    .wr_en (buf_wr_en[2]),
     .addr  (xf_role[2] ? xf_addr : ip_addr),
     .wdata (xf_wdata),
     .rdata (rdata[2])

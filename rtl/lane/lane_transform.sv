@@ -7,6 +7,7 @@
 module lane_transform (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         sym_start,
   input  logic         feed_valid,
   input  logic [127:0] feed_data,
@@ -42,15 +43,16 @@ module lane_transform (
   logic         feed_wr_last;
 
   lane_feed_writer u_feed_writer (
-    .clk        (clk),
-    .rst        (rst),
-    .start      (sym_start),
-    .feed_valid (feed_valid),
-    .feed_data  (feed_data),
-    .wr_en      (feed_wr_en),
-    .wr_addr    (feed_wr_addr),
-    .wr_data    (feed_wr_data),
-    .wr_last    (feed_wr_last)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .start       (sym_start),
+    .feed_valid  (feed_valid),
+    .feed_data   (feed_data),
+    .wr_en       (feed_wr_en),
+    .wr_addr     (feed_wr_addr),
+    .wr_data     (feed_wr_data),
+    .wr_last     (feed_wr_last)
   );
 
   // Stage sequencer
@@ -81,6 +83,27 @@ module lane_transform (
     end
   end
 
+  // Datapath clocks
+  // The read words, operands, twiddle pipeline, butterfly and result words
+  // only matter while a transform runs, and the write word also while the
+  // feed writer fills the buffer.
+  logic datapath_clk;
+  logic write_clk;
+
+  clock_gate u_cg_datapath (
+    .clk         (clk),
+    .enable      (running | rst),
+    .test_enable (test_enable),
+    .gated_clk   (datapath_clk)
+  );
+
+  clock_gate u_cg_write (
+    .clk         (clk),
+    .enable      (running | feed_wr_en | rst),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
   // Stage decode
   // Stages 0 and 1 keep both samples of a butterfly in one word and pair
   // neighbouring words. From stage 2 on, the words of a frame lie h/4 apart.
@@ -110,7 +133,7 @@ module lane_transform (
   logic [3:0][31:0] read_a;
   logic [3:0][31:0] read_b;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     captured <= buf_rdata;
     if (step[1:0] == 2'd3) begin
       read_a <= captured;
@@ -142,7 +165,7 @@ module lane_transform (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     operand_top    <= top_pick;
     operand_bottom <= bottom_pick;
   end
@@ -171,7 +194,7 @@ module lane_transform (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     twiddle_step <= step[8:0];
     twiddle_addr <= twiddle_index[7:0];
     turn_access  <= twiddle_index[8];
@@ -206,7 +229,16 @@ module lane_transform (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic access_clk;
+
+  clock_gate u_cg_access (
+    .clk         (clk),
+    .enable      (tw_req | rst),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (tw_req) begin
       access_write <= tw_write;
       access_addr  <= tw_addr;
@@ -218,10 +250,26 @@ module lane_transform (
     tw_rdata <= (access_data && !access_write) ? table_rdata : 32'd0;
   end
 
+  // The table's clock runs for transform reads and for configuration reads
+  // and writes alike, since the table is loaded while no transform runs.
+  logic table_rd_en;
+  logic table_wr_en;
+  logic table_clk;
+
+  assign table_rd_en = twiddle_rd || (access_grant && !access_write);
+  assign table_wr_en = access_grant && access_write;
+
+  clock_gate u_cg_twiddle (
+    .clk         (clk),
+    .enable      (table_rd_en | table_wr_en | rst),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
+  );
+
   sram_256x32 u_twiddle (
-    .clk   (clk),
-    .rd_en (twiddle_rd || (access_grant && !access_write)),
-    .wr_en (access_grant && access_write),
+    .clk   (table_clk),
+    .rd_en (table_rd_en),
+    .wr_en (table_wr_en),
     .addr  (access_grant ? access_addr : twiddle_addr),
     .wdata (access_wdata),
     .rdata (table_rdata)
@@ -239,7 +287,7 @@ module lane_transform (
   assign cosine = 17'($signed(twiddle_raw[15:0]));
   assign sine   = 17'($signed(twiddle_raw[31:16]));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     twiddle_raw <= table_rdata;
     operand_wc  <= turn_raw ? -sine : cosine;
     operand_ws  <= turn_raw ? cosine : sine;
@@ -250,7 +298,7 @@ module lane_transform (
   logic [31:0] result_bottom;
 
   lane_butterfly u_butterfly (
-    .clk        (clk),
+    .clk        (datapath_clk),
     .top        (operand_top),
     .bottom     (operand_bottom),
     .wc         (operand_wc),
@@ -293,7 +341,7 @@ module lane_transform (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     result_a <= result_a_next;
     result_b <= result_b_next;
   end
@@ -313,7 +361,7 @@ module lane_transform (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (feed_wr_en) begin
       buf_wdata <= feed_wr_data;
     end else begin

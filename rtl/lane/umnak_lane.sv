@@ -86,6 +86,7 @@ module umnak_lane #(
   lane_transform u_transform (
     .clk          (core_clk),
     .rst          (rst),
+    .test_enable  (scan_en),
     .sym_start    (sym_start_q),
     .feed_valid   (feed_valid_q),
     .feed_data    (feed_data_q),
@@ -117,6 +118,7 @@ module umnak_lane #(
   lane_symbol_buffers u_buffers (
     .clk           (core_clk),
     .rst           (rst),
+    .test_enable   (scan_en),
     .sym_start     (sym_start_q),
     .xf_rd_en      (xf_rd_en),
     .xf_wr_en      (xf_wr_en),
@@ -153,6 +155,7 @@ module umnak_lane #(
   lane_interpolator #(.TAPS(TAPS)) u_interpolator (
     .clk          (core_clk),
     .rst          (rst),
+    .test_enable  (scan_en),
     .sym_start    (sym_start_q),
     .entry_valid  (nxt_prm_valid),
     .entry_data   (nxt_prm_data),
@@ -180,13 +183,14 @@ module umnak_lane #(
   logic [31:0] rotated_data;
 
   lane_rotator u_rotator (
-    .clk       (core_clk),
-    .rst       (rst),
-    .in_valid  (sample_valid),
-    .in_data   (sample_data),
-    .in_theta  (sample_theta),
-    .out_valid (rotated_valid),
-    .out_data  (rotated_data)
+    .clk         (core_clk),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .in_valid    (sample_valid),
+    .in_data     (sample_data),
+    .in_theta    (sample_theta),
+    .out_valid   (rotated_valid),
+    .out_data    (rotated_data)
   );
 
   // configuration
@@ -197,6 +201,7 @@ module umnak_lane #(
   lane_config u_config (
     .clk          (core_clk),
     .rst          (rst),
+    .test_enable  (scan_en),
     .cfg_req      (cfg_req_q),
     .cfg_write    (cfg_write_q),
     .cfg_addr     (cfg_addr_q),
@@ -240,9 +245,10 @@ module umnak_lane #(
   end
 
   // Scan chains are stitched into the netlist after placement, so the RTL leaves them open.
+  // The clock gates take scan_en as their test enable, so shift clocks every flop.
   assign scan_out = '0;
 
   logic unused_scan;
-  assign unused_scan = ^{scan_en, scan_mode, scan_in};
+  assign unused_scan = ^{scan_mode, scan_in};
 
 endmodule
