@@ -1,18 +1,26 @@
 diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
 --- a/tb/umnak_tb.sv
 +++ b/tb/umnak_tb.sv
-@@ -25,6 +25,10 @@
+@@ -25,6 +25,18 @@
    localparam int LAG_LIMIT = 12;
    localparam int SETTLED_LAG = 3;
  
 +  // Samples a converter port may still give with the old MUTE setting after
-+  // the write's BVALID (the reference model's MUTE_BOUND)
++  // the write's BVALID, most and fewest, with the FIFO at its start level (the
++  // reference model's MUTE_BOUND and mute_lag_range)
 +  localparam int MUTE_BOUND = 4;
++  localparam int MUTE_FEWEST = 3;
++  localparam int FIFO_WORDS = 8;
++
++  // Converter periods that the drift run holds one clock for. The FIFO then
++  // stands as many words above its start level, and each adds one old sample
++  // to a MUTE switch. A fourth word overflows it at some clock phases.
++  localparam int HELD_WORDS = 3;
 +
    // A converter reset holds the read side for two synchronizer and eight
    // stretch cycles. The flush handshake and the write pointer's synchronizer
    // then take at least six more before the start level is seen.
-@@ -37,6 +41,7 @@
+@@ -53,6 +65,7 @@
    localparam logic [15:0] POSITION = 16'h0018;
    localparam logic [15:0] FIFO = 16'h001C;
    localparam logic [15:0] LANES = 16'h0020;
@@ -20,9 +28,9 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
    localparam logic [15:0] BROADCAST = 16'h9000;
    localparam logic [15:0] LSTATUS = 16'h000;
    localparam logic [15:0] XFORM_LAST = 16'h004;
-@@ -137,6 +142,28 @@
-   int     window_count [8];
-   bit     window_on;
+@@ -164,6 +177,30 @@
+   int     stale_count [8];
+   int     flush_cycles [8];
  
 +  // Beam mute: the setting that each port's samples follow, and the switch
 +  // that the last MUTE write started
@@ -37,6 +45,8 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
 +  int     mute_changes [8] = '{default: 0};
 +  int     mute_boundaries [8] = '{default: 0};
 +  int     mute_most = 0;
++  int     mute_bound [8] = '{default: MUTE_BOUND};
++  int     mute_last [8] = '{default: 0};
 +  int     port_count [8] = '{default: 0};
 +
 +  // Converter valid pattern
@@ -49,7 +59,7 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
    umnak_mod dut (
      .core_clk       (core_clk),
      .axi_clk        (axi_clk),
-@@ -286,6 +313,17 @@
+@@ -313,6 +350,17 @@
        check_sample(n, dac_valid[n], dac_data[n]);
    end
  
@@ -67,7 +77,7 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
    // Messages
  
    task automatic fail(input string text);
-@@ -318,9 +356,13 @@
+@@ -345,9 +393,13 @@
      int low;
      int high;
      int found;
@@ -81,7 +91,7 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
  
      // A converter reset acts through its synchronizer and stretcher, so the
      // port is judged from the fifth falling edge after it is asserted.
-@@ -374,11 +416,12 @@
+@@ -408,11 +460,12 @@
          fail($sformatf("lane %0d: extra sample 0x%08h after all %0d expected", n, data, sample_count[n]));
          return;
        end
@@ -96,7 +106,7 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
          else
            errors++;
        end
-@@ -386,6 +429,10 @@
+@@ -420,6 +473,10 @@
        return;
      end
  
@@ -107,8 +117,8 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
      // Loose mode: samples may be lost but come in order and never twice. A
      // lane cannot run further ahead of an undisturbed one than its FIFO holds.
      reference = sample_index[reference_lane[n]];
-@@ -420,6 +467,136 @@
-     sample_index[n] = found + 1;
+@@ -525,6 +582,138 @@
+     slip_state[n] = SLIP_OFF;
    endtask
  
 +  // Beam mute
@@ -143,6 +153,7 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
 +    mute_now[n] = mute_next[n];
 +    mute_switching[n] = 0;
 +    mute_boundaries[n]++;
++    mute_last[n] = offset;
 +    if (offset > mute_most)
 +      mute_most = offset;
 +    $display("lane %0d: %0s from sample %0d after BVALID", n, mute_now[n] ? "muted" : "unmuted", offset);
@@ -150,7 +161,7 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
 +
 +  // What the port must give for a model sample under the lane's setting. In a
 +  // switch, samples follow the old setting up to the boundary, the first that
-+  // follows only the new one, which is at most MUTE_BOUND samples after
++  // follows only the new one, which is at most mute_bound samples after
 +  // BVALID. A zero model sample fits either, and leaves the boundary open.
 +  task automatic port_value(input int n, input logic [31:0] data, input logic [31:0] model,
 +                            output logic [31:0] want);
@@ -164,13 +175,14 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
 +      return;
 +    new_value = mute_next[n] ? 32'd0 : model;
 +    offset = port_count[n] - 1 - mute_from[n];
-+    if (data === new_value && (data !== old_value || offset >= MUTE_BOUND)) begin
++    if (data === new_value && (data !== old_value || offset >= mute_bound[n])) begin
 +      mute_boundary(n, offset);
 +      want = new_value;
-+    end else if (offset >= MUTE_BOUND) begin
++    end else if (offset >= mute_bound[n]) begin
++      // Counted as a boundary one sample on, so the figures show the miss
 +      fail($sformatf("lane %0d: sample %0d after BVALID is 0x%08h, the model's is 0x%08h, and MUTE has been %0d since",
 +                     n, offset, data, model, mute_next[n]));
-+      mute_boundary(n, offset);
++      mute_boundary(n, offset + 1);
 +      want = data;
 +    end
 +  endtask
@@ -185,10 +197,10 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
 +      offset = port_count[n] - 1 - mute_from[n];
 +      if ((data === 32'd0) == mute_next[n]) begin
 +        mute_boundary(n, offset);
-+      end else if (offset >= MUTE_BOUND) begin
++      end else if (offset >= mute_bound[n]) begin
 +        fail($sformatf("lane %0d: sample %0d after BVALID is 0x%08h, and MUTE has been %0d since",
 +                       n, offset, data, mute_next[n]));
-+        mute_boundary(n, offset);
++        mute_boundary(n, offset + 1);
 +      end
 +    end
 +    muted = mute_now[n];
@@ -244,7 +256,7 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
    task automatic monitors_restart();
      for (int n = 0; n < 8; n++) begin
        sample_index[n] = 0;
-@@ -735,17 +912,64 @@
+@@ -842,17 +1031,64 @@
  
    // Tests
  
@@ -309,7 +321,7 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
      join_none
  
      // Whole periods from symbol start 1 to the last one
-@@ -762,6 +986,14 @@
+@@ -869,6 +1105,14 @@
      check_transform(largest);
      clear_flags();
  
@@ -324,7 +336,98 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
      most = 0.0;
      for (int n = 0; n < 8; n++) begin
        cycles = (window_count[n] == 0) ? 1.0e9 : real'(window_periods * PERIOD_CYCLES) / real'(window_count[n]);
-@@ -785,7 +1017,7 @@
+@@ -882,6 +1126,90 @@
+     $display("FIGURE transform_cycles %0d", largest);
+   endtask
+ 
++  // The lane's converter clock is held for HELD_WORDS whole periods, so it
++  // comes back in its old phase with as many words piled up in its FIFO,
++  // which stay there to the end of the run. The lane then switches 18 times,
++  // 211 cycles apart, so the responses meet every phase of the sample grid.
++  task automatic mute_above_start(input int lane, output bit done);
++    int reference;
++    int lead;
++    int above;
++    int fewest;
++    int most;
++    int deadline;
++    logic [8:0] phases;
++
++    done = 0;
++    reference = reference_lane[lane];
++    wait (run_on);
++    wait_cycle(start_cycle(3) + 200);
++    @(posedge dac_clk[lane]);
++    lead = sample_index[reference] - sample_index[lane];
++
++    @(negedge dac_clk[lane]);
++    dac_stop[lane] = 1;
++    @(negedge dac_clk[lane]);
++    #(real'(HELD_WORDS) * 2.0 * dac_half_ns[lane]);
++    dac_stop[lane] = 0;
++    $display("%0.1f ns: dac_clk%0d held for %0d converter periods", $realtime, lane, HELD_WORDS);
++
++    // Words above the start level, from the lane's lag behind its reference
++    wait_cycles(200);
++    @(posedge dac_clk[lane]);
++    above = sample_index[reference] - sample_index[lane] - lead;
++    $display("lane %0d: FIFO %0d words above its start level, holding %0d or %0d words",
++             lane, above, MUTE_FEWEST + above, MUTE_BOUND + above);
++    if (above != HELD_WORDS)
++      fail($sformatf("lane %0d: FIFO %0d words above its start level after %0d held converter periods",
++                     lane, above, HELD_WORDS));
++    mute_bound[lane] = (MUTE_BOUND + above > FIFO_WORDS) ? FIFO_WORDS : MUTE_BOUND + above;
++
++    fewest = FIFO_WORDS;
++    most = 0;
++    phases = '0;
++    for (int k = 0; k < 18; k++) begin
++      wait_cycle(start_cycle(4) + 500 + 211 * k);
++      write_mute(mute_value ^ (8'h01 << lane));
++      phases[(response_cycle - run_cycle) % 9] = 1'b1;
++      deadline = core_cycle + 1000;
++      while (mute_switching[lane] && core_cycle < deadline)
++        @(negedge core_clk);
++      if (mute_switching[lane]) begin
++        fail($sformatf("lane %0d: no MUTE boundary 1000 cycles after BVALID", lane));
++        continue;
++      end
++      if (mute_last[lane] < fewest)
++        fewest = mute_last[lane];
++      if (mute_last[lane] > most)
++        most = mute_last[lane];
++      if (mute_last[lane] < MUTE_FEWEST + above || mute_last[lane] > mute_bound[lane])
++        fail($sformatf("lane %0d: MUTE boundary %0d samples after BVALID with the FIFO %0d words above its start level, expected %0d to %0d",
++                       lane, mute_last[lane], above, MUTE_FEWEST + above, mute_bound[lane]));
++    end
++    if (phases != 9'h1FF)
++      fail($sformatf("the MUTE responses met the sample grid at phases 0x%03h only", phases));
++    $display("lane %0d: MUTE boundaries %0d to %0d samples after BVALID with the FIFO %0d words above its start level, bound %0d",
++             lane, fewest, most, above, mute_bound[lane]);
++    done = 1;
++  endtask
++
++  task automatic test_drift();
++    int lane;
++    bit mute_done;
++
++    lane = 4;
++    valid_restart();
++    fork
++      mute_above_start(lane, mute_done);
++    join_none
++    play_case();
++
++    if (!mute_done)
++      fail("the MUTE changes above the start level did not finish within the run");
++    check_mute_changes(lane);
++    check_valid_pattern(reference_lane[lane]);
++  endtask
++
+   task automatic test_registers();
+     logic [31:0] value;
+     logic [31:0] read_data;
+@@ -892,7 +1220,7 @@
      logic [15:0] unmapped [12];
      int largest;
  
@@ -333,7 +436,7 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
                   16'h100C, 16'h13FC, 16'h1C00, 16'h8FFC, 16'hA000, 16'hFFFC};
  
      // Identity and scratch
-@@ -929,6 +1161,110 @@
+@@ -1036,6 +1364,110 @@
      u_axil.check(STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS after clearing");
      u_axil.check(FIFO, 32'd0, 32'hFFFF_FFFF, "FIFO after clearing");
      u_axil.check(SCRATCH, 32'hCAFE_F00D, 32'hFFFF_FFFF, "SCRATCH at the end");
@@ -444,7 +547,7 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
    endtask
  
    // Resets in mid-traffic
-@@ -1167,6 +1503,11 @@
+@@ -1274,6 +1706,11 @@
        watch_position();
      join_none
  
@@ -456,7 +559,7 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
      wait_cycle(start_cycle(1) + 2000);
      monitor_mode[lane] = LOOSE;
      monitor_mode[other] = LOOSE;
-@@ -1192,9 +1533,12 @@
+@@ -1299,9 +1736,12 @@
        fail($sformatf("FIFO reads 0x%08h after the fast converter clock, expected 0x%08h", value, 32'h100 << lane));
      u_axil.write(FIFO, value);
      settled[lane] = 1;
@@ -469,3 +572,13 @@ diff -ru a/tb/umnak_tb.sv b/tb/umnak_tb.sv
      check_flags();
      check_transform(largest);
      clear_flags();
+@@ -1529,7 +1969,8 @@
+       power_on();
+       case (test)
+         "workload": test_workload();
+-        "underrun", "header_late", "delay_clamp", "framing", "drift": play_case();
++        "underrun", "header_late", "delay_clamp", "framing": play_case();
++        "drift": test_drift();
+         "registers": test_registers();
+         "reset_core": test_reset_core();
+         "reset_axi": test_reset_axi();
