@@ -189,3 +189,8 @@ fails = "bench:run/test=workload"
 name = "mute_kept_by_core_reset"
 patch = "eco/mute/faults/mute_kept_by_core_reset.patch"
 fails = "bench:run/test=registers"
+
+[[fault]]
+name = "mute_late_high_fifo"
+patch = "eco/mute/faults/mute_late_high_fifo.patch"
+fails = "bench:run/test=drift"
