@@ -288,9 +288,13 @@ estimated about 10 samples, and the design keeps well inside that.
 The bound assumes the FIFO at its start level, where the frequency lock keeps
 it. Each word that phase wander adds above that level adds one old sample,
 and a FIFO holds at most 8 words, so no change reaches the port more than 8
-samples after BVALID. A converter reset or a FIFO flush leaves MUTE alone,
-and the FIFO refills at its start level as usual, with zero words for a
-muted beam.
+samples after BVALID. The bench's ``drift`` run tests this above the start
+level. It holds beam 4's converter clock for three periods, which leaves
+three more words in that FIFO, and switches the beam 18 times. Each switch
+must leave 6 or 7 old samples after BVALID.
+
+A converter reset or a FIFO flush leaves MUTE alone, and the FIFO refills at
+its start level as usual, with zero words for a muted beam.
 
 Lane
 ----

@@ -213,6 +213,41 @@ copy found this before the layout was signed off, the RTL patch gained the
 ``top_axil`` hunk, and the layout its three cells. The sign-off's ``rtl``
 check then passed on the new layout against the new patch.
 
+Boundary above the start level
+------------------------------
+
+The bench's runs had measured MUTE boundaries with every FIFO at its start
+level only (3 and 4 samples after BVALID in ``workload``). The ``drift`` run
+now holds ``dac_clk4`` for three whole periods, which leaves beam 4's FIFO
+three words above its start level, and then switches the beam 18 times. The
+patched copy passed ``signoff run signoff/umnak_mod_mute.toml --only
+lock,design,bench`` with its twelve runs (``drift`` in 4.3 s of its 40 s):
+
+.. code-block:: text
+
+   77329.2 ns: dac_clk4 held for 3 converter periods
+   lane 4: FIFO 3 words above its start level, holding 6 or 7 words
+   lane 4: MUTE boundaries 6 to 7 samples after BVALID with the FIFO 3 words above its start level, bound 7
+   lane 4: dac_valid high in 30688 converter cycles from cycle 6194, 0 gaps, 18 MUTE changes
+
+=====================  ==============  ========================
+Figure                 Start level     Three words above
+=====================  ==============  ========================
+Boundary after BVALID  3 or 4          6 (8 of 18) or 7 (10)
+Bound the bench holds  4               7
+=====================  ==============  ========================
+
+The fifth planted fault, ``mute_late_high_fifo``, delays the setting by one
+word while the FIFO's write side counts six words or more. With the released
+bench all twelve runs passed on it. With the new bench only ``drift`` failed,
+at the 10 switches whose clean boundary is 7, where it gave 8. ``signoff run
+signoff/umnak_mod_mute.toml --only faults`` caught all five faults:
+
+.. code-block:: text
+
+   PASS  faults       5 of 5 items passed, 866 s
+   lane 4: MUTE boundaries 7 to 8 samples after BVALID with the FIFO 3 words above its start level, bound 7
+
 Not checked
 -----------
 
@@ -220,5 +255,8 @@ The equivalence tool of the project (``tools/README.rst``) came back without
 an answer on the whole top with the decode change, as it had never been run
 on the released top either; the sign-off's ``rtl`` and ``equiv`` checks and
 an open-tool proof of the AXI4-Lite slave alone (runs/eco_mute_axil.rst)
-stand for it. The converter port's boundary bound is tested with the FIFO at
-its start level only.
+stand for it. The boundary above the start level was tested by the bench on
+the RTL only (``--only lock,design,bench`` and ``--only faults``), with no
+whole sign-off run since, so gatesim, coverage and mutants have not run the
+new ``drift`` task. It covers three words above the start level on beam 4
+only, because a fourth held word can overflow the FIFO.
