@@ -11,10 +11,10 @@ proc extract_and_count {title} {
   report_tns -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
-  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+  shift_case 1
   puts "shift hold"
   report_worst_slack -min -digits 1
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  shift_case 0
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
   puts "limit violations $limits"
@@ -30,9 +30,9 @@ if {[extract_and_count "routed"]} {
   repair_design
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $eco_hold_margin
-  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+  shift_case 1
   repair_timing -hold -hold_margin $eco_hold_margin
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  shift_case 0
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

@@ -63,3 +63,20 @@ if {[info exists stage_input] && $stage_input in {4_clock 5_route 6_eco final}} 
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
 }
+
+# Shift mode in a repair session
+# OpenSTA passes no clock edge through a clock gate whose test enable is held
+# high, so shift holds the flops' scan enables and the test mode only, and
+# leaves the gates' test enables free. The gates then pass every edge.
+proc shift_case {value} {
+  set scan_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
+    -filter "direction == input && lib_pin_name == SE"]
+  if {$value} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_ports scan_mode]
+    set_case_analysis 1 $scan_pins
+  } else {
+    unset_case_analysis $scan_pins
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  }
+}

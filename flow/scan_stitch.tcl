@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 
 proc clock_source {net} {
-  # Follow the clock back through buffers and inverters to its port.
+  # Follow the clock back through buffers, inverters and clock gates to its port.
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
@@ -14,10 +14,17 @@ proc clock_source {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
       return ""
     }
-    set net [[$driver findITerm A] getNet]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
   }
   return ""
 }

@@ -259,15 +259,21 @@ def check_pin_sides(design, rules, failures):
 
 
 def trace_clock(net, design, drivers):
-    """The port that a clock net comes from, through buffers and inverters."""
+    """The port that a clock net comes from, through buffers, inverters and clock gates."""
     for _ in range(64):
         for instance, pin in design["nets"].get(net, []):
             if instance == "PIN":
                 return pin
         driver = drivers.get(net)
-        if driver is None or not re.match(r"(BUF|INV|HB)", design["components"][driver]["master"]):
+        if driver is None:
             return None
-        net = design["pin_net"].get((driver, "A"))
+        master = design["components"][driver]["master"]
+        if master.startswith("ICG"):
+            net = design["pin_net"].get((driver, "CLK"))
+        elif re.match(r"(BUF|INV|HB)", master):
+            net = design["pin_net"].get((driver, "A"))
+        else:
+            return None
     return None
 
 
@@ -283,7 +289,7 @@ def check_scan(design, settings, failures):
     drivers = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
-            if instance != "PIN" and pin in ("Y", "QN", "Q", "CON", "SN"):
+            if instance != "PIN" and pin in ("Y", "QN", "Q", "CON", "SN", "GCLK"):
                 drivers[net] = instance
 
     flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
