@@ -159,3 +159,6 @@ include scripts/handoff.mk
 include eco/mute/mute.mk
 include eco/mute/views.mk
 include eco/mute/axil.mk
+
+# Lane power and activity before clock gating
+include scripts/lane_power.mk

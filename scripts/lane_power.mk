@@ -1,0 +1,39 @@
+# Lane power by unit and kind, and the lane's register and SRAM activity on the workload
+
+LANE_POWER_RUN ?= $(BUILD)/signoff/umnak_lane
+LANE_POWER_CASES := tests/cases/lane_power_table
+
+.PHONY: lane-power-table test-lane-power-table lane-activity
+
+lane-power-table:
+	python3 scripts/lane_power_table.py --limits signoff/umnak_lane.limits.toml $(LANE_POWER_RUN)
+
+# The bad run's rows fall short of its total, so the table must refuse it.
+test-lane-power-table:
+	@if python3 scripts/lane_power_table.py $(LANE_POWER_CASES)/short_rows > /dev/null; then \
+	  echo "lane_power_table: accepted $(LANE_POWER_CASES)/short_rows"; exit 1; \
+	else \
+	  echo "lane_power_table: refused $(LANE_POWER_CASES)/short_rows as it should"; \
+	fi
+
+# Activity of lane 0 on the workload, with the monitor bound into every lane.
+# The simulator fails this bench in four states before the run starts, so it
+# is built in two states by Verilator, as the sign-off's own runs are. Idle
+# SRAM outputs read as zero, so a register behind a macro counts only the
+# words that a read brings.
+LANE_ACTIVITY := $(BUILD)/activity
+bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+LANE_ACTIVITY_SOURCES := $(MACROS:%=rtl/macros/%.sv) $(LANE_RTL) \
+	$(filter-out $(LANE_RTL),$(call bench_files,designs/umnak_lane.json)) tests/activity/lane_activity.sv
+LANE_ACTIVITY_THREADS := 4
+
+lane-activity:
+	mkdir -p $(LANE_ACTIVITY)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign 0 \
+	  --build-jobs $(LANE_ACTIVITY_THREADS) --Mdir $(LANE_ACTIVITY)/obj --top-module umnak_tb -o bench \
+	  $(LANE_ACTIVITY_SOURCES) > $(LANE_ACTIVITY)/build.log 2>&1
+	$(LANE_ACTIVITY)/obj/bench +verilator+seed+1 +test=workload +period_ns=0.9042 > $(LANE_ACTIVITY)/run.log 2>&1
+	grep -q '^BENCH PASS' $(LANE_ACTIVITY)/run.log
+	python3 scripts/lane_activity_table.py --lane u_lane0 $(LANE_ACTIVITY)/run.log > $(LANE_ACTIVITY)/lane_activity.txt
+	cat $(LANE_ACTIVITY)/lane_activity.txt
