@@ -35,5 +35,6 @@ lane-activity:
 	  $(LANE_ACTIVITY_SOURCES) > $(LANE_ACTIVITY)/build.log 2>&1
 	$(LANE_ACTIVITY)/obj/bench +verilator+seed+1 +test=workload +period_ns=0.9042 > $(LANE_ACTIVITY)/run.log 2>&1
 	grep -q '^BENCH PASS' $(LANE_ACTIVITY)/run.log
-	python3 scripts/lane_activity_table.py --lane u_lane0 $(LANE_ACTIVITY)/run.log > $(LANE_ACTIVITY)/lane_activity.txt
+	python3 scripts/lane_activity_table.py --lane u_lane0 $(if $(wildcard $(LANE_POWER_RUN)/power/instances.tsv),\
+	  --power $(LANE_POWER_RUN)/power/instances.tsv) $(LANE_ACTIVITY)/run.log > $(LANE_ACTIVITY)/lane_activity.txt
 	cat $(LANE_ACTIVITY)/lane_activity.txt
