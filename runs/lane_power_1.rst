@@ -139,13 +139,17 @@ The registers of each group are listed in ``scripts/lane_activity_table.py``,
 and their flop counts come from the power run's table. One flop
 (``rst_n_q``) is in no group.
 
-The bench runs in two states in Verilator, as the sign-off runs it, because
-the simulator failed this bench in four states before the run started (no
-beat taken). The build took 3.4 minutes on 4 jobs and the run 9 s.
-Idle SRAM outputs read as zero (``--x-assign 0``), so a register behind a
-macro counts only the words that a read brings. The sign-off's own run
-gives them random values instead, which makes ``captured`` and
-``twiddle_raw`` toggle in the power run where they do not load here.
+The bench runs in Verilator, as the sign-off runs it, because the simulator
+fails the bench's workload test before the run starts, with or without
+registers started at zero::
+
+  ERROR 229632.4 ns: only 0 of 1698 beats taken before the run
+
+The build took 3.4 minutes on 4 jobs and the run 9 s. Idle SRAM outputs
+read as zero (``--x-assign 0``), so a register behind a macro counts only the
+words that a read brings. The sign-off's own run gives them random values
+instead, which makes ``captured`` and ``twiddle_raw`` toggle in the power run
+where they do not load here.
 
 Decision
 --------

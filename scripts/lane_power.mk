@@ -17,9 +17,9 @@ test-lane-power-table:
 	fi
 
 # Activity of lane 0 on the workload, with the monitor bound into every lane.
-# The simulator fails this bench in four states before the run starts, so it
-# is built in two states by Verilator, as the sign-off's own runs are. Idle
-# SRAM outputs read as zero, so a register behind a macro counts only the
+# The simulator takes no stream beat before the run in this bench's workload
+# test, so the bench is built by Verilator, as the sign-off's own runs are.
+# Idle SRAM outputs read as zero, so a register behind a macro counts only the
 # words that a read brings.
 LANE_ACTIVITY := $(BUILD)/activity
 bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
