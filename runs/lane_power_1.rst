@@ -78,27 +78,37 @@ into every lane of the testbench, runs ``test=workload`` and tabulates lane 0.
 A group counts a cycle when any of its flops takes a new value, and where the
 RTL has a load enable also the cycles in which it is true. An SRAM counts the
 cycles in which it is enabled, split by who addresses it. The whole run has
-254,994 cycles after reset and 20 symbols. The first symbol start comes at
-cycle 55,675, after the twiddle and coefficient tables are loaded, so the
-first column is the run after configuration and the second the whole run
-after reset, which is the window the power run averages over.
+254,994 cycles after reset (the power run's clock made 255,061 edges,
+reset included) and 20 symbols. The first symbol start comes at cycle
+55,675, after the twiddle and coefficient tables are loaded. Each share is
+given over the run from that start (run) and over the whole run after reset
+(all), which is the window the power run averages over.
+
+===========  ======  ======  =========  =========  ============  ======
+SRAM         Window  Access  Feed       Transform  Transform     Other
+                             write      read       write
+===========  ======  ======  =========  =========  ============  ======
+u_buf0       run     40.26   0.77       7.71       7.71          24.08
+u_buf0       all     31.47   0.60       6.02       6.02          18.82
+u_buf1       run     40.33   0.90       8.99       8.99          21.45
+u_buf1       all     31.52   0.70       7.03       7.03          16.76
+u_buf2       run     41.26   0.90       8.99       8.99          22.38
+u_buf2       all     32.25   0.70       7.03       7.03          17.50
+u_twiddle    run     51.37              51.37                    0.00
+u_twiddle    all     40.26              40.16                    0.10
+u_coef       run     31.34                                       31.34
+u_coef       all     24.55                                       24.55
+===========  ======  ======  =========  =========  ============  ======
+
+The last column gives the interpolator's reads for the symbol buffers, the
+configuration's accesses for the twiddle table (reads and writes), and the
+interpolator's reads together with the configuration's 128 writes (0.05% of
+all cycles) for the coefficient table.
 
 ===========================  ======  ========  ========  ========  ========
 Group                        Flops   Loads %   Enable %  Loads %   Enable %
                                      (run)     (run)     (all)     (all)
 ===========================  ======  ========  ========  ========  ========
-buf0 access                          40.26               31.47
-buf0 feed write                      0.77                0.60
-buf0 transform read                  7.71                6.02
-buf0 transform write                 7.71                6.02
-buf0 interpolator read               24.08               18.82
-buf1 access                          40.33               31.52
-buf2 access                          41.26               32.25
-twiddle access                       51.37               40.26
-twiddle transform read               51.37               40.16
-twiddle configuration                0.00                0.10
-coefficient access                   31.34               24.55
-coefficient configuration            0.00                0.05
 transform feed samples       512     2.57      2.57      2.01      2.01
 transform read words         384     38.63     13.14     30.20     10.27
 transform butterfly          748     52.18               40.79
