@@ -165,17 +165,29 @@ def main():
             fail(f"the run adds {fixed_mw:.3f} mW to its rows, the limits' macro_mw give {listed_mw:.3f} mW")
 
     # the run's own groups
-    checks = (
-        ("flops", figures["sequential_power_mw"], ("flops",)),
-        ("clock tree", figures["clock_power_mw"], ("clock tree buffers", "clock gates")),
-        ("SRAMs", figures["macro_power_mw"] - fixed_mw, ("SRAM (Liberty)",)),
-        ("other logic", figures["combinational_power_mw"],
-         ("hold buffers", "repair buffers", "port buffers", "other logic")),
-    )
-    for name, expected_mw, kinds in checks:
-        found_mw = milliwatts(sum(kind_power[kind] for kind in kinds))
-        if abs(found_mw - expected_mw) > TOLERANCE_MW:
-            fail(f"{name} add up to {found_mw:.3f} mW, the run's group to {expected_mw:.3f} mW")
+    # A clock gate may be timed as part of the tree or as a sequential cell,
+    # so it is allowed in either group, all gates alike.
+    def group_misses(gate_group):
+        checks = (
+            ("flops", figures["sequential_power_mw"], ("flops",) + (("clock gates",) if gate_group == "flops" else ())),
+            ("clock tree", figures["clock_power_mw"],
+             ("clock tree buffers",) + (("clock gates",) if gate_group == "clock tree" else ())),
+            ("SRAMs", figures["macro_power_mw"] - fixed_mw, ("SRAM (Liberty)",)),
+            ("other logic", figures["combinational_power_mw"],
+             ("hold buffers", "repair buffers", "port buffers", "other logic")),
+        )
+        misses = []
+        for name, expected_mw, kinds in checks:
+            found_mw = milliwatts(sum(kind_power[kind] for kind in kinds))
+            if abs(found_mw - expected_mw) > TOLERANCE_MW:
+                misses.append(f"{name} add up to {found_mw:.3f} mW, the run's group to {expected_mw:.3f} mW")
+        return misses
+
+    misses = group_misses("clock tree")
+    if misses and kind_count["clock gates"] and not group_misses("flops"):
+        misses = []
+    if misses:
+        fail("; ".join(misses))
 
     print(f"run {arguments.run}")
     print(f"total {figures['power_mw']:.2f} mW = rows {table_mw:.2f} mW + fixed SRAM estimate {fixed_mw:.2f} mW")
