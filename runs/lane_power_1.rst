@@ -165,9 +165,9 @@ Decision
 --------
 
 A gate is enabled from a flop one cycle ahead, drives at least eight flops or
-one SRAM, and is forced on in reset. An enable that drives fewer than eight
-flops stays a data enable (``held_word``, the request and wait flags of
-``u_config``, ``entry_valid``). We price a gate by the clock power that its
+one SRAM, and is forced on in reset. An enable of fewer than eight flops
+stays a data enable (``held_word``, two flops loaded on a coefficient fetch).
+We price a gate by the clock power that its
 flops or SRAM no longer see. A flop's clock pin costs 1.27 uW at TT, which is
 the internal power of the flops in the power run that hardly ever load (the
 parameter port registers 1.26 uW, the buffer roles 1.27 uW, against 1.6 to 1.7
@@ -203,7 +203,8 @@ slot end or a symbol start), the seven pointer step sets (each loaded in one
 step of the nine, 22 to 94 flops each), the sample output registers and the
 two coefficient words (loaded on a fetch). The MACs, the operand registers,
 the table port, the walk and tag registers and the read picks load in most
-cycles and stay on the free-running tree. The port registers are not in the
+cycles and stay on the free-running tree. The port registers and the buffer
+roles (12 flops, loaded at a symbol start, worth 0.015 mW) are not in the
 plan's table and stay there too.
 
 The rotator and output gate as planned saves little. Some sample is always
