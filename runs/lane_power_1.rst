@@ -105,6 +105,16 @@ configuration's accesses for the twiddle table (reads and writes), and the
 interpolator's reads together with the configuration's 128 writes (0.05% of
 all cycles) for the coefficient table.
 
+The whole-run access shares agree within 0.01 points with the time that
+``ce_in`` of each macro is high in the activity of the release 1.1 sign-off
+run, which was taken on the final netlist (toggle rate, then share high)::
+
+  u_buffers.u_buf0.u_macro.ce_in        {6.78325e+07 0.314649}
+  u_buffers.u_buf1.u_macro.ce_in        {6.13024e+07 0.315123}
+  u_buffers.u_buf2.u_macro.ce_in        {6.38433e+07 0.322447}
+  u_transform.u_twiddle.u_macro.ce_in   {3.95444e+06 0.402475}
+  u_interpolator.u_coef.u_macro.ce_in   {5.42868e+08 0.245431}
+
 ===========================  ======  ========  ========  ========  ========
 Group                        Flops   Loads %   Enable %  Loads %   Enable %
                                      (run)     (run)     (all)     (all)
