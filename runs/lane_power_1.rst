@@ -156,9 +156,10 @@ words in every nine-cycle sample slot. The twiddle table is read in 512 of the
 524 steps of each stage. Where the RTL has no load enable, the enable column of
 the transform control and the rotator rows gives the gate's condition
 instead: "feed or transform runs" (the feed writer takes or writes, or a
-stage runs) and "a sample moves" (``valid_pipe`` for a single stage). For a
-group with several enables it gives the largest (``read_a``'s, not
-``captured``'s, ``xform_last``'s for the status, ``cfg_req`` for the ports).
+stage runs) and "a sample moves" (``valid_pipe`` for a single stage). Elsewhere it
+gives the enable of one register of the group: that of ``read_a`` and
+``read_b`` for the read words, of ``xform_last`` for the status, and
+``cfg_req_q`` for the configuration ports.
 The registers of each group are listed in ``scripts/lane_activity_table.py``,
 and their flop counts come from the power run's table. One flop
 (``rst_n_q``) is in no group.
