@@ -184,6 +184,21 @@ patch = "tests/faults/header_skip_first_word_only.patch"
 fails = "bench:run/test=header_late"
 
 [[fault]]
+name = "twiddle_gate_no_config"
+patch = "tests/faults/twiddle_gate_no_config.patch"
+fails = "bench:run/test=loads"
+
+[[fault]]
+name = "buffer_gate_by_role"
+patch = "tests/faults/buffer_gate_by_role.patch"
+fails = "bench:run/test=drift"
+
+[[fault]]
+name = "rotator_gate_late"
+patch = "tests/faults/rotator_gate_late.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
 name = "slot_swap_any_start"
 patch = "tests/faults/slot_swap_any_start.patch"
 fails = "bench:run/test=workload"
