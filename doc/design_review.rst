@@ -238,3 +238,58 @@ change of the top on the released layout.
        final netlist with the patched RTL and with its synthesized netlist.
      - The ``rtl`` and ``equiv`` checks of the ECO's sign-off, with
        ``scan_en`` and ``scan_mode`` held low.
+
+Review of the lane power recovery
+---------------------------------
+
+The findings below concern the plan of release 1.2, which gates the lane's
+clocks. Each is a fault in ordinary operation or at reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 30 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - major
+     - The flops reset synchronously. With every enable low during reset, a
+       gated group gets no edge while the lane is in reset, so after power-up
+       the pointer's committed state, the phase and the transform counts
+       stay unknown. The phase only steps from itself, so every sample is
+       unknown. After a core reset in mid-traffic the same flops keep their
+       old values.
+     - Every enable is ORed with the lane's reset ``rst``, the same register
+       output that resets the gated flops, so the gate is open in exactly the
+       cycles in which they reset (plan, Clock gating).
+     - The planted fault ``gate_without_reset`` (the pointer's commit gate
+       without its reset term) is caught by no run of the locked bench: its
+       simulator starts every register at zero, and ``reset_core`` sees the
+       same pointer state again after the reset. It is a listed miss of the
+       bench. The four-state lane reset check (``make test-lane-reset``)
+       stands for it where it has landed (see the README).
+   * - P2
+     - major
+     - The twiddle table is written by configuration loads while no
+       transform runs. A gate opened only for transform reads leaves every
+       write unclocked, so the first transform multiplies by unknown
+       twiddles, and a reload during play is lost.
+     - The twiddle gate's enable is the table's own request, transform read
+       or configuration read or write alike.
+     - The planted fault ``twiddle_gate_no_config``, caught by the ``loads``
+       run at both levels.
+   * - P3
+     - major
+     - Play switches buffers where the pointer crosses a symbol end, which
+       drifts with the delay and its rate, so a gate enabled by the buffer's
+       role leaves the clock off the buffer being read, and the select passes
+       a stale word.
+     - Each buffer's enable is its own read or write request: the
+       transform's by role, the interpolator's by the buffer its read address
+       falls in (``ip_sel``).
+     - The planted fault ``buffer_gate_by_role``, caught by the ``drift``
+       run at both levels; the ``workload``, ``drift`` and ``delay_clamp``
+       runs on the gated RTL and netlists.

@@ -217,8 +217,25 @@ The limits are 595 ps of insertion delay at SS from the ``core_clk`` port to
 every sink, with the 5% derate and the port's driving cell and counting the
 lane's own tree, and 100 ps of skew over all sinks at SS and FF, the SRAMs
 apart, which may come up to 60 ps early. The lane's own tree was budgeted
-245 ps of the insertion delay. In the lane each memory clock pin has
-a buffer of its own fed from two levels above the nearest leaf buffer.
+245 ps of the insertion delay. In the lane each memory clock pin is driven
+by its clock gate (the three symbol buffers and the twiddle table) or by a
+buffer of its own (the coefficient table), fed from an ungated tree net near
+the pin that keeps the memory inside its early offset class
+(:doc:`skew_schedule`).
+
+From release 1.2 the lane's tree holds 28 clock gates (plan, Clock gating).
+The tree builder takes each gate's clock pin as a node of the tree, builds a
+tree of its own below the gate and balances the gated branches against the
+free-running ones, so the tree is two to three levels deeper than release
+1.1's and its latency about one gate delay longer. The memory gates are the
+kit's ICGx8DC, placed beside the memory's clock pin before the tree is built,
+since at the synthesized ICGx2 a gate drove the memory's 25 fF clock pin with
+160 ps of slew. Each gate's enable has a clock-gating setup check against the
+gate's own clock pin and a hold check, both timed in every mode and corner
+with the registers. Shift repair holds the scan enables of the flops high and
+leaves the gates' test enables free, since the timer passes no edge through a
+gate whose test enable is held high and would leave every gated flop untimed
+in shift.
 
 ==========================================  =========  ==========  ==========
 Figure                                      Limit      SS          FF

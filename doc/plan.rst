@@ -474,6 +474,61 @@ counts as not made, so neither P nor the rotator's phase advances for it.
 Samples whose reads had ended are still output, so the gap before the first
 sample of the new period can be shorter than 9 cycles.
 
+Clock gating
+~~~~~~~~~~~~
+
+From release 1.2 the lane clocks its memories and most of its registers only
+in the cycles they are used. Each gate is a ``clock_gate`` (kit ICG cell: a
+latch open while the clock is low, and an AND) with an enable and a test
+enable. The test enable is ``scan_en``, so shift clocks every flop and the
+scan chains are those of an ungated lane. Every enable is decoded from
+registers that settle in the cycle before the edge it passes, and is ORed with
+the lane's reset ``rst``, because the gated flops reset synchronously and need
+their clock while reset is asserted. A gate drives one SRAM or at least eight
+flops. Registers that load in most cycles (the MACs, their operands, the read
+walk, the pointer's slot counter and the parameter pipeline that follows the
+entry every cycle) stay on the free-running clock.
+
+=========================  ===================================  =================================
+Gate                       Clocks                               Enable
+=========================  ===================================  =================================
+``u_cg_buf0`` to ``2``     one symbol buffer                    that buffer's read or write
+                                                                request: the transform's by role,
+                                                                the interpolator's by the buffer
+                                                                its address falls in (``ip_sel``)
+``u_cg_twiddle``           twiddle table                        transform read, or a configuration
+                                                                read or write of the table
+``u_cg_datapath``          transform read words, operands,      transform running
+                           twiddle pipeline, butterfly,
+                           result words (about 1,800 flops)
+``u_cg_write``             transform write word                 transform running or feed writing
+``u_cg_samples``           feed writer's 4 x 4 samples          a feed word taken
+``u_cg_access``            twiddle access request               a twiddle request from the port
+``u_cg_entry``             the transform buffer's entry         a parameter capture
+``u_cg_walk``,             pointer arithmetic and both          slot steps 1 to 4, and 5 to 7
+``u_cg_check``             candidates' read positions
+``u_cg_commit``            pointer's committed state,           slot end or symbol start
+                           phase and descriptors
+``u_cg_theta``             phase of the finished sample         slot end while playing
+``u_cg_total``,            sum, and finished sample             a sample's last tap, and the
+``u_cg_sample``                                                 cycle after
+``u_cg_answer``            coefficient read-back                a configuration read's data
+``g_stage[s].u_cg``,       each rotator stage                   a sample moving into that stage
+``u_cg_input``                                                  (one cycle in nine)
+``u_cg_output``            rotator output data                  a sample leaving, and the cycle
+                                                                after, when the data returns to
+                                                                zero
+``u_cg_request``           table request registers              a configuration request
+``u_cg_counts``            transform cycle counts               transform done or MAX cleared
+=========================  ===================================  =================================
+
+The gates change no data path. A gated register holds where the ungated one
+loaded a value that nothing read, so every output is that of the ungated lane,
+cycle for cycle. A gated SRAM keeps its last read word on its output where the
+macro model gives X when idle, and the read selects never pick an idle buffer.
+The coefficient table is read in about a third of the cycles and stays
+ungated in this release.
+
 Resets
 ------
 
@@ -550,5 +605,8 @@ hang on region trees built to the same latency, and ``axi_clk`` is built to
 SS from the port to every sink, derate and the port's driving cell counted,
 and skew at most 100 ps at SS and FF apart from the scheduled offsets. The
 only offset class is the SRAM clock pins, up to 60 ps early, listed with the
-paths they serve in :doc:`skew_schedule`. Sizes, pins, power grid, scan and
+paths they serve in :doc:`skew_schedule`. In the lane the clock gates are
+nodes of the tree: the tree builder balances each gated branch against the
+free-running ones, and a memory's gate stands beside the memory's clock pin
+and hangs on an ungated net that keeps the memory inside its offset class. Sizes, pins, power grid, scan and
 the measured figures are derived in :doc:`physical`.

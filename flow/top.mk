@@ -117,10 +117,13 @@ $(TOP_DIR)/final.odb: $(BUILD)/stamps/top-final.sha
 $(TOP_FINAL): $(TOP_DIR)/final.odb
 
 # GDS, merged with the kit's cells and the lane's GDS
+# The lane's abstract goes by its full path: the merge reads LEF paths from
+# the DEF's folder, where it was found until release 1.1 only because it lay
+# beside the top's DEF.
 TOP_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
-	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(TOP_LANE_LEF)
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(abspath $(TOP_LANE_LEF))
 TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(eval $(call stamp,top-gds,$(TOP_DIR)/final.def $(LANE_DIR)/final.gds flow/top_gds.py))
+$(eval $(call stamp,top-gds,$(TOP_DIR)/final.def $(LANE_DIR)/final.gds flow/top_gds.py flow/top.mk))
 $(BUILD)/stamps/top-gds.sha: $(TOP_DIR)/final.def
 
 $(TOP_DIR)/final.gds: $(BUILD)/stamps/top-gds.sha

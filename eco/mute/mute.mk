@@ -78,8 +78,9 @@ $(MUTE_LAYOUT): $(MUTE_DIR)/final.odb
 # GDS, by the top's own merge. The merge read no lane abstract from the
 # relative path (KLayout made a dummy macro), and the lanes of the lower row
 # came out flipped without their shift. The top's merge finds the abstract
-# only because it lies beside the top's DEF, so the ECO gives its full path.
-MUTE_GDS_LEFS = $(filter-out $(TOP_LANE_LEF),$(TOP_GDS_LEFS)) $(abspath $(TOP_LANE_LEF))
+# only because it lay beside the top's DEF, so the ECO gave its full path;
+# since release 1.2 the top's own list does.
+MUTE_GDS_LEFS = $(TOP_GDS_LEFS)
 $(eval $(call stamp,mute-gds,$(MUTE_DIR)/final.def $(LANE_DIR)/final.gds flow/top_gds.py eco/mute/mute.mk))
 $(BUILD)/stamps/mute-gds.sha: $(MUTE_DIR)/final.odb
 
