@@ -54,6 +54,10 @@ place_and_route = $(PNR) -exit $(1)
 # Simulation: $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS)
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
 
+# Four-state run of RTL from X on a set number of threads:
+# $(call simulate_rtl,FILE_LIST,TOP,SEED,THREADS)
+simulate_rtl = $(SIM) sim --threads $(4) --build-threads $(4) -f $(1) --top $(2) --seed $(3)
+
 # Four-state run of a gate-level netlist from X, with the cell models' timing
 # left out: $(call simulate_netlist,FILE_LIST,TOP,SEED,THREADS)
 simulate_netlist = $(SIM) sim -nospecify --threads $(4) --build-threads $(4) -f $(1) --top $(2) --seed $(3)
