@@ -159,3 +159,6 @@ include scripts/handoff.mk
 include eco/mute/mute.mk
 include eco/mute/views.mk
 include eco/mute/axil.mk
+
+# Four-state reset check of the lane
+include tests/unit/lane_reset/lane_reset.mk
