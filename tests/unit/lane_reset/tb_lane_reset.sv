@@ -71,7 +71,7 @@ module tb_lane_reset;
 
   task automatic finish_run();
     if (failures == 0) begin
-      $display("PASS lane_reset: gated groups at their reset values after both resets, outputs known for %0d cycles, %0d samples (%0d nonzero)",
+      $display("PASS lane_reset: gated groups at their reset values after both resets, outputs known to cycle %0d, %0d samples (%0d nonzero)",
                cycle, samples, nonzero_samples);
     end
     $finish;
@@ -239,7 +239,6 @@ module tb_lane_reset;
 
     // The core reset lands mid-slot and away from a symbol start, so only
     // the reset term can open the pointer's commit gate.
-    started = cycle;
     sym_start = 1'b1;
     tick(1);
     sym_start = 1'b0;
