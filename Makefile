@@ -148,6 +148,7 @@ include scripts/parasitics.mk
 # Own sign-off checks
 include scripts/checks.mk
 include scripts/lane_hold.mk
+include tests/unit/lane_reset/lane_reset.mk
 
 # Skew schedule tables
 include scripts/skew.mk
@@ -159,6 +160,3 @@ include scripts/handoff.mk
 include eco/mute/mute.mk
 include eco/mute/views.mk
 include eco/mute/axil.mk
-
-# Four-state reset check of the lane
-include tests/unit/lane_reset/lane_reset.mk
