@@ -148,6 +148,7 @@ include scripts/parasitics.mk
 # Own sign-off checks
 include scripts/checks.mk
 include scripts/lane_hold.mk
+include tests/unit/lane_reset/lane_reset.mk
 
 # Skew schedule tables
 include scripts/skew.mk
