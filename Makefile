@@ -118,7 +118,7 @@ early: early-lane early-top
 # CI runs the bad cases of each, the control outputs after reset on the
 # synthesized netlists and the scan flush of the placed lane.
 test: check-designs design-lane design-top mutants-top place-lane eqcheck-lane early \
-	test-checks check-xstate scan-placed-lane test-lane-power-table
+	test-checks check-xstate scan-placed-lane test-lane-power-table check-lane-reset
 
 check-xstate: $(SYNTH_LANE)/synth.v $(SYNTH_TOP)/synth.v
 

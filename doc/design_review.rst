@@ -269,8 +269,10 @@ clocks. Each is a fault in ordinary operation or at reset.
        without its reset term) is caught by no run of the locked bench: its
        simulator starts every register at zero, and ``reset_core`` sees the
        same pointer state again after the reset. It is a listed miss of the
-       bench. The four-state lane reset check (``make test-lane-reset``)
-       stands for it where it has landed (see the README).
+       bench. The four-state lane reset check (``make check-lane-reset``,
+       with a core reset in play) catches it (``make test-lane-reset``); the
+       bench's ``reset_core`` run and the four-state control output check
+       pass on the gated lane.
    * - P2
      - major
      - The twiddle table is written by configuration loads while no
