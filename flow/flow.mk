@@ -6,7 +6,7 @@ TOP_DIR := $(BUILD)/top
 LANE_LEF := $(LANE_DIR)/umnak_lane.lef
 LANE_VIEW := $(LANE_DIR)/umnak_lane_%CORNER%.lib
 
-.PHONY: place-lane place-top clock-lane clock-top route-lane final-lane skew-lane abstract-lane check-floorplan-lane \
+.PHONY: lane-pins place-lane place-top clock-lane clock-top route-lane final-lane skew-lane abstract-lane check-floorplan-lane \
 	check-floorplan-top test-check-floorplan picture-lane picture-top doc-pictures \
 	picture-lane-routed doc-picture-lane-routed
 
@@ -31,8 +31,8 @@ LANE_INPUTS := $(LANE_SCRIPTS) $(LANE_FUNC_SDC)
 lane_stage = $(lane_env) SDC=constraints/umnak_lane.func.sdc $(2) \
 	$(call place_and_route,-threads $(LANE_THREADS) $(1)) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 
-$(eval $(call stamp,lane-floorplan,$(SYNTH_LANE)/synth.v flow/lane_floorplan.tcl flow/lane_grid.tcl \
-	flow/query.tcl $(LANE_INPUTS)))
+$(eval $(call stamp,lane-floorplan,$(SYNTH_LANE)/synth.v flow/lane_floorplan.tcl flow/lane_pins.tcl \
+	flow/lane_grid.tcl flow/query.tcl $(LANE_INPUTS)))
 $(BUILD)/stamps/lane-floorplan.sha: $(SYNTH_LANE)/synth.v
 $(LANE_DIR)/1_floorplan.odb: $(BUILD)/stamps/lane-floorplan.sha
 	@mkdir -p $(@D)
@@ -56,8 +56,13 @@ $(LANE_DIR)/reports/3_place_%.setup.rpt: $(LANE_DIR)/3_place.odb flow/timing_rep
 
 $(eval $(call stamp,lane-clock,$(LANE_DIR)/3_place.odb flow/lane_clock.tcl $(LANE_INPUTS)))
 $(BUILD)/stamps/lane-clock.sha: $(LANE_DIR)/3_place.odb
-$(LANE_DIR)/4_clock.odb: $(BUILD)/stamps/lane-clock.sha
-	$(call lane_stage,flow/lane_clock.tcl,,$(LANE_DIR)/4_clock.log)
+$(LANE_DIR)/4_tree.odb: $(BUILD)/stamps/lane-clock.sha
+	$(call lane_stage,flow/lane_clock.tcl,,$(LANE_DIR)/4_tree.log)
+
+$(eval $(call stamp,lane-branches,$(LANE_DIR)/4_tree.odb flow/lane_branches.tcl $(LANE_INPUTS)))
+$(BUILD)/stamps/lane-branches.sha: $(LANE_DIR)/4_tree.odb
+$(LANE_DIR)/4_clock.odb: $(BUILD)/stamps/lane-branches.sha
+	$(call lane_stage,flow/lane_branches.tcl,,$(LANE_DIR)/4_clock.log)
 	grep -A4 '^== clock stage' $(LANE_DIR)/4_clock.log
 
 $(LANE_DIR)/reports/4_clock_%.rpt: $(LANE_DIR)/4_clock.odb flow/clock_report.tcl
@@ -102,6 +107,14 @@ $(LANE_DIR)/umnak_lane_%.lib: $(LANE_DIR)/final.odb flow/lane_abstract.tcl
 	$(call lane_stage,flow/lane_abstract.tcl,CORNER=$* TIMING_VIEWS=1,$(LANE_DIR)/abstract_$*.log)
 
 $(LANE_LEF): $(LANE_DIR)/umnak_lane_ss.lib
+
+# Pin places of release 1.0's lane abstract, generated into flow/lane_pins.tcl
+LANE_PIN_REFERENCE := f8c9a60
+lane-pins:
+	git show $(LANE_PIN_REFERENCE):views/umnak_lane/umnak_lane.lef > $(BUILD)/lane_pin_reference.lef
+	python3 scripts/lef_pin_places.py $(BUILD)/lane_pin_reference.lef --macro umnak_lane \
+		--source "release 1.0's lane abstract (commit $(LANE_PIN_REFERENCE), views/umnak_lane/umnak_lane.lef)" \
+		> flow/lane_pins.tcl
 
 check-floorplan-lane: $(LANE_DIR)/3_place.odb test-check-floorplan
 	python3 scripts/check_floorplan.py --level lane --def $(LANE_DIR)/3_place.def \

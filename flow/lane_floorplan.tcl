@@ -61,16 +61,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Pins
-# The clock pin sits at the middle of the inner (south) edge.
-set clock_x [expr {[snap [expr {$die_ux / 2}] $macro_grid] + 0.012}]
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $clock_x 0]
-set_io_pin_constraint -pin_names [ports_matching {feed_* prm_*}] \
-  -region left:[expr {$band_y + $macro_halo}]-[expr {$core_uy - 1}]
-set_io_pin_constraint -pin_names [ports_matching {out_* stat_*}] \
-  -region top:[expr {$column_lx + $macro_halo}]-[expr {$column_ux - $macro_halo}]
-set_io_pin_constraint -pin_names [ports_matching {cfg_* sym_start rst_n scan_*}] \
-  -region bottom:[expr {$die_ux * 0.2}]-[expr {$die_ux * 0.8}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Every pin stands where release 1.0's abstract has it, so that each later
+# lane is pin-compatible with it. In release 1.0 the clock pin was placed at
+# the middle of the inner (south) edge and the others by the pin placer, the
+# feed and parameter pins on the west edge, the output pins on the north edge
+# over the logic column, and the control pins on the south edge.
+source [file dirname [info script]]/lane_pins.tcl
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

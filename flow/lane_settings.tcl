@@ -52,14 +52,17 @@ set scan_en_fanout 16
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set memory_clock_buffer BUFx6f_ASAP7_75t_SL
-set memory_branch_lead 55
-set memory_wire_delay 0.5
+set memory_branch_lead 45
+set branch_wire_delay 0.25
+set branch_reach 40
+set memory_reach 100
+set gate_late_limit 10
 set memory_gate_cell ICGx8DC_ASAP7_75t_SL
 set memory_gate_clearance 1.0
 set clock_wire_rc {-layer M5}
 set clock_latency_budget 245
 set clock_max_skew 30
-set clock_tree_options {-clone_clock_gates}
+set clock_tree_options {}
 
 # Repair behind the tree
 # Hold keeps 8 ps in hand, since flat timing at the top reads a block's hold

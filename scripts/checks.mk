@@ -8,11 +8,11 @@ CHECK_TIMEOUT := 1800
 	check-cell-mix-lane check-cell-mix-top check-utilization check-channels check-ir-drop \
 	check-scan-lane check-scan-top check-xstate \
 	test-flat-timing test-clock-tree test-cell-mix test-utilization test-channels \
-	test-ir-drop test-scan-flush test-xstate
+	test-ir-drop test-scan-flush test-xstate check-lane-lef test-lane-lef
 
 CHECK_TARGETS := check-flat-timing check-clock-tree check-cell-mix-lane check-cell-mix-top \
 	check-utilization check-channels check-ir-drop check-scan-lane check-scan-top check-xstate \
-	check-parasitics-agreement
+	check-parasitics-agreement check-lane-lef
 TEST_TARGETS := test-flat-timing test-clock-tree test-cell-mix test-utilization test-channels \
 	test-ir-drop test-scan-flush test-xstate test-parasitics-agreement
 
@@ -227,3 +227,23 @@ XSTATE_CASE := tests/cases/xcheck/umnak_mod_unreset.v
 
 test-xstate: $(VT_MODELS)
 	@$(call expect_failure,xcheck,$(XSTATE_CASE),^FAIL xcheck s_axil_rvalid,$(call xstate,$(CHECKS_DIR)/test_xstate,$(XSTATE_CASE)))
+
+# Pins and outline of the lane's abstract against release 1.0's
+# The lane of every later release is pin-compatible with release 1.0's. The
+# reference is read from that release's commit, below the checks' folder.
+LANE_LEF_REFERENCE := $(CHECKS_DIR)/lane_lef/release_1_0.lef
+LANE_LEF_COMPARISON := runs/lane_lef.txt
+$(LANE_LEF_REFERENCE):
+	@mkdir -p $(@D)
+	git show $(LANE_PIN_REFERENCE):views/umnak_lane/umnak_lane.lef > $@
+
+check-lane-lef: test-lane-lef $(LANE_LEF)
+	@python3 scripts/lef_compare.py --macro umnak_lane $(LANE_LEF_REFERENCE) $(LANE_LEF) \
+		--report $(CHECKS_DIR)/lane_lef/comparison.txt
+	@{ echo "# Written by make check-lane-lef (scripts/lef_compare.py) from the lane's layout"; \
+		cat $(CHECKS_DIR)/lane_lef/comparison.txt; } > $(LANE_LEF_COMPARISON)
+
+test-lane-lef: $(LANE_LEF_REFERENCE)
+	@sed '0,/RECT /s/RECT \([0-9.]*\)/RECT 0.001/' $(LANE_LEF_REFERENCE) > $(CHECKS_DIR)/lane_lef/moved_pin.lef
+	@$(call expect_failure,lef_compare,a moved pin,^FAIL lef_compare umnak_lane: 1 pins differ,\
+		python3 scripts/lef_compare.py --macro umnak_lane $(LANE_LEF_REFERENCE) $(CHECKS_DIR)/lane_lef/moved_pin.lef)
