@@ -16,8 +16,10 @@ technology.load(f"{platform}/KLayout/asap7.lyt")  # noqa: F821
 options = technology.load_layout_options
 
 # The .lyt names its LEF relative to the DEF's folder, which would drop every
-# via here with only a warning, so the LEFs are given in full.
+# via here with only a warning, so the LEFs are given in full. Only those are
+# read: LEFs that happen to lie beside the DEF are not.
 options.lefdef_config.lef_files = lef_files.split()  # noqa: F821
+options.lefdef_config.read_lef_with_def = False
 
 # Routed top, with every cell but the top and its vias emptied
 layout = pya.Layout()

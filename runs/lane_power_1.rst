@@ -233,6 +233,20 @@ its own would save 0.27 mW more than the transform gate gives it. The
 coefficient table is not in the plan's table, yet its clock is enabled in
 only 24.6% of the cycles, and a gate on it would save 2.25 mW.
 
+As built
+~~~~~~~~
+
+The RTL of release 1.2 follows this decision with four differences, each for
+a reason the table shows. The rotator is gated stage by stage (nine gates on
+``valid_pipe`` and one on the output data), since a single gate saves almost
+nothing. The feed sample register has a gate of its own on ``take``. The
+``pend_*`` copies in ``u_pointer`` load every cycle in the RTL and stay on the
+free-running clock; ``change`` and ``doppler`` go with the pointer's
+committed state. The seven pointer step sets share two gates (steps 1 to 4
+and 5 to 7), and the two coefficient words stay ungated. The coefficient
+table stays ungated too. The 28 gates are listed in the plan's section
+Clock gating, and ``runs/lane_power_2.rst`` gives the measured result.
+
 Expected total
 --------------
 
