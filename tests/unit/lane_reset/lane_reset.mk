@@ -9,12 +9,12 @@ LANE_RESET_FAULT := tests/faults/gate_without_reset.patch
 .PHONY: check-lane-reset test-lane-reset
 
 # The lane's sources with rtl/ replaced by another folder: $(call lane_reset_sources,RTL_DIR)
-lane_reset_sources = $(patsubst rtl/%,$(1)/%,$(wildcard rtl/macros/*.sv) $(LANE_RTL))
+lane_reset_sources = $(patsubst rtl/%,$(1)/%,$(wildcard rtl/macros/*.sv) rtl/common/clock_gate_cell.sv $(LANE_RTL))
 
-# The clock gates run on their latch model, since the kit's cell is no RTL.
+# The clock gates run on the model of the kit's cell.
 # $(call lane_reset,FOLDER,SOURCES)
 lane_reset = mkdir -p $(1) && \
-	printf '%s\n' +define+CLOCK_GATE_MODEL $(abspath $(2) $(LANE_RESET_BENCH)) > $(1)/files.f && \
+	printf '%s\n' $(abspath $(2) $(LANE_RESET_BENCH)) > $(1)/files.f && \
 	{ timeout $(LANE_RESET_TIMEOUT) $(call simulate_rtl,$(1)/files.f,tb_lane_reset,1,$(LANE_RESET_THREADS)) \
 		> $(1)/run.log 2>&1 && status=0 || status=$$?; } && \
 	grep -E '^(PASS|FAIL) lane_reset' $(1)/run.log; \
