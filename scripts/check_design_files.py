@@ -6,6 +6,10 @@ import json
 import pathlib
 import sys
 
+# Simulation models of kit cells, which no design lists: synthesis and the
+# sign-off take the kit's own cell
+CELL_MODELS = {"rtl/common/clock_gate_cell.sv"}
+
 # RTL folders that each top must take whole
 LEVELS = {
     "umnak_lane": ["rtl/lane"],
@@ -27,7 +31,10 @@ def problems(path):
         yield f"{path}: a file is listed twice"
     for folder in LEVELS[top]:
         for source in sorted(pathlib.Path(folder).glob("*.sv")):
-            if str(source) not in files:
+            if str(source) in CELL_MODELS:
+                if str(source) in files:
+                    yield f"{path}: {source} is a cell model and must not be listed"
+            elif str(source) not in files:
                 yield f"{path}: {source} is not listed"
     if files and pathlib.Path(files[-1]).stem != top:
         yield f"{path}: the top's own file should come last"
