@@ -110,6 +110,23 @@ shape and writes ``runs/eco_mute_lef.txt`` (633 pins and the outline
 equal). A chip that has integrated release 1.0's abstract therefore needs no
 new floorplan, only the new GDS, netlist, SPEF and Liberty.
 
+Release 1.2: the gated lane
+---------------------------
+
+Release 1.2 hands over the gated lane (plan, Clock gating) and the top after
+the beam mute ECO, both laid out again: the lane at release 1.0's outline and
+pins, the top from its unchanged scripts on the new lane's views, and the ECO
+by its script on that top. ``make handoff-mute`` writes the package into
+``build/handoff-mute/``, as for release 1.1, and ``make handoff`` writes the
+lane with the rebuilt top without the ECO. The lane's abstract equals release
+1.0's in outline and every pin (``make check-lane-lef``, written to
+``runs/lane_lef.txt``), and so does the top's (``runs/eco_mute_lef.txt``), so
+a chip that has integrated release 1.0 needs no new floorplan. The lane's
+clock tree is about 30 ps later than release 1.1's, which the top's tree
+absorbs (``runs/lane_power_2.rst``); a chip that times the lane alone should
+take its new Liberty, whose clock-to-output and setup arcs carry the later
+tree.
+
 Rebuilding
 ----------
 

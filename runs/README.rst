@@ -51,6 +51,7 @@ Run                Stage             WNS func/shift   TNS func  Hold     Overflo
 `top_signoff_1`_   new mesh, RTL     +36.7 / n/a      0         +19.0    n/a       0      5,968      71.0%
 `top_signoff_2`_   signed off, PASS  +34.9 / +271.7   0         +20.1    n/a       0      5,967      71.0%
 `top_signoff_3`_   framing rule      +24.3 / +229.9   0         +14.2    n/a       0      5,940      71.0%
+`lane_power_2`_    gated, routed     +38.1 / n/a      0         +7.1     n/a       0      4,396      52.5%
 =================  ================  ===============  ========  =======  ========  =====  =========  ===========
 
 Utilization counts cells, taps and macros over the core. At the top the lanes
@@ -72,6 +73,7 @@ row gives flat timing, whose figures the top's own views cannot show.
 .. _top_signoff_1: top_signoff_1.rst
 .. _top_signoff_2: top_signoff_2.rst
 .. _top_signoff_3: top_signoff_3.rst
+.. _lane_power_2: lane_power_2.rst
 
 Other records
 -------------
@@ -93,6 +95,11 @@ Record                     What it holds
 `eco_mute`_                the beam mute ECO on release 1.0's routed top
 `eco_mute_axil`_           the ECO's change of the AXI4-Lite decode, where it
                            enters the released netlist and its proof
+`lane_power_1`_            the lane's power before clock gating, by kind and
+                           unit, the workload activity of each register
+                           group and SRAM, and which groups are gated
+`lane_power_2`_            the gated lane's layout and power against release
+                           1.1's, and the clock runs that decided the tree
 =========================  ==================================================
 
 .. _lane_flat_hold: lane_flat_hold.rst
@@ -103,3 +110,4 @@ Record                     What it holds
 .. _extraction_agreement: extraction_agreement.rst
 .. _eco_mute: eco_mute.rst
 .. _eco_mute_axil: eco_mute_axil.rst
+.. _lane_power_1: lane_power_1.rst

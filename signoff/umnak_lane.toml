@@ -27,12 +27,18 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
-# The lane has no clock gate and no reset bypass, so its test mode drives
-# nothing. The port stays so that every lane is wired alike at the top.
+# The lane's clock gates take scan_en as their test enable, and the lane has
+# no reset bypass, so its test mode drives nothing. The port stays so that
+# every lane is wired alike at the top.
 [[allow]]
 what = "unread_input"
 names = ["scan_mode"]
-reason = "no clock gate or reset bypass in the lane reads the test mode"
+reason = "the clock gates' test enable is scan_en, and no reset bypass in the lane reads the test mode"
+
+# Release 1.2's power goal: release 1.1's 39.3 mW less 16% by clock gating
+[[goal]]
+figure = "power_mw"
+max = 33.0
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -99,6 +99,11 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
+# Release 1.2's power goal with the eight gated lanes (release 1.1: 389.6 mW)
+[[goal]]
+figure = "power_mw"
+max = 340.0
+
 # The top is laid out with a copy of the lane's abstract whose obstructions
 # stop at the lane's outline (flow/top_lane_lef.py).
 [[macro]]

@@ -38,7 +38,7 @@ $(MUTE_VIEWS)/umnak_mod.lef: $(MUTE_FINAL_ODB) $(VIEWS_DIR)/umnak_lane_ss.lib sc
 
 mute-views: $(MUTE_VIEWS)/umnak_mod.lef $(foreach corner,ss tt ff,$(MUTE_VIEWS)/umnak_mod_$(corner).lib)
 
-# Hand-off package of release 1.1: the lane as released and the ECO's top
+# Hand-off package since release 1.1: the lane and the ECO's top
 mute_handoff = $(MAKE) --no-print-directory HANDOFF_DIR=$(MUTE_HANDOFF) HANDOFF_TOP_DIR=$(MUTE_DIR) \
 	TOP_HANDOFF_NETLIST=$(MUTE_NETLIST) TOP_HANDOFF_LEF=$(MUTE_VIEWS)/umnak_mod.lef \
 	TOP_HANDOFF_LIB=$(MUTE_VIEWS)/umnak_mod_%CORNER%.lib TOP_HANDOFF_SPEF=$(MUTE_SPEF) \
