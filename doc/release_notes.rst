@@ -1,6 +1,37 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 4df7de9. It recovers the lane's power by clock gating,
+as a pin-compatible derivative of the lane, and rebuilds the top and the beam
+mute ECO on the new lane.
+
+- The lane has 28 clock gates, on the kit's ICG cell behind the project's
+  ``clock_gate`` wrapper: one for each symbol buffer and for the twiddle
+  table, and 24 on register groups that load in few cycles (plan, Clock
+  gating). Every enable is the group's own load condition or SRAM request,
+  ORed with the lane's reset, and the test enable is ``scan_en``, so shift
+  clocks every flop and the chains are those of release 1.1. The function is
+  unchanged: the locked bench passes all twelve runs, and the TAPS 8 build,
+  on the new RTL and netlists.
+- The lane draws 26.43 mW at TT on the workload against 39.33 mW, and the
+  block with its eight lanes 286.45 mW against 389.61 mW (286.49 mW with the
+  ECO). The SRAM part of the saving (7.87 mW a lane) rests on the kit's
+  abstract SRAM model and is an estimate (runs/lane_power_2.rst).
+- The lane's outline and all 321 pins are release 1.0's
+  (``runs/lane_lef.txt``), and so are the top's. The lane's clock tree is
+  about 30 ps later than release 1.1's; the top's insertion delay is 578.5 ps
+  at SS (limit 595) and its skew 86.5 and 66.5 ps at SS and FF (limit 100),
+  with the top's clock scripts unchanged.
+- The top's GDS merge now reads only the LEFs it is given, the lane's abstract
+  by its full path. The beam mute bound is now also tested with the FIFO
+  three words above its start level (the ``drift`` run of the ECO's bench:
+  6 or 7 samples, bound 7).
+
+The package is ``make handoff-mute`` (Hand-off package, Release 1.2).
+
 Release 1.1
 -----------
 
