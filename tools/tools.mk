@@ -17,9 +17,12 @@ yaml_map = {$(subst :,: ,$(subst $(space),$(comma)$(space),$(strip $(1))))}
 # Synthesis of one level: $(call synthesize,TOP,OUT_DIR,SDC,SOURCES)
 synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1
 
-# Reference for an equivalence check, with the SRAMs as boxes:
+# Reference for an equivalence check, with the SRAMs as boxes. The lane's RTL
+# instantiates the kit's clock gate cell, so the sequential cells' library
+# comes first.
 # $(call reference,TOP,OUT_FILE,SOURCES,REMOVED_PORTS)
-reference = $(SYNTH) ref --top $(1) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+REFERENCE_CELL_LIBS := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+reference = $(SYNTH) ref --top $(1) $(foreach lib,$(REFERENCE_CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	$(foreach port,$(4),--remove-port $(port)) --findings $(2).found --threads $(EQUIV_THREADS) \
 	-o $(2) $(3) > $(2).log 2>&1
 
