@@ -41,15 +41,28 @@ proc tree_sinks {inst} {
   return $pins
 }
 
-# Clock path to the lane's registers, from its timing view: the mean of the
-# rising latest-path table, with the late derate
+# Clock path to the lane's registers, from its timing view: the midpoint of
+# the rising earliest-path and latest-path tables, with the late derate. The
+# latest path alone, as until release 1.1, put the top's registers 31 ps after
+# the lanes' mean once the gated lane's tree spread, and the latest of them
+# 2.4 ps past the insertion limit.
 proc lane_tree_delay {} {
   set file [open [string map [list %CORNER% ss] $::env(LANE_LIB)]]
   set text [read $file]
   close $file
-  regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"\)} $text -> values
-  set values [split $values ,]
-  return [expr {1.05 * [tcl::mathop::+ {*}$values] / [llength $values]}]
+  set sum 0.0
+  set count 0
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"\)}]
+    if {![regexp $pattern $text -> values]} {
+      error "no ${kind}_clock_tree_path table in $::env(LANE_LIB)"
+    }
+    foreach value [split $values ,] {
+      set sum [expr {$sum + $value}]
+      incr count
+    }
+  }
+  return [expr {1.05 * $sum / $count}]
 }
 
 # A branch is padded ahead of its root until its latest sink reaches the
