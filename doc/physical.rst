@@ -206,7 +206,12 @@ the lane the clock wires are priced on M5.
 
 The lane taps are matched to the latest lane clock pin, and the region roots
 and the ``axi_clk`` root to that pin plus the lane's own tree, so that the
-top's registers stand with the lanes' and ``axi_clk`` with ``core_clk``. A
+top's registers stand with the lanes' and ``axi_clk`` with ``core_clk``. The
+lane's own tree is read from its SS timing view, as the midpoint of its
+earliest and latest clock-tree paths with the 5% derate. Until release 1.1 the
+latest path alone was taken; with the gated lane's wider tree that put the
+top's registers 31 ps after the lanes' mean and the insertion delay 2.4 ps
+over its limit (``runs/lane_power_2.rst``). A
 branch is matched with pads at its input, BUFx4f cells in a line 10 um apart,
 so that part of their delay is wire and the branch scales between the corners
 like the trunk. Matching reads the trees from the database in a session of its

@@ -4,7 +4,8 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 is commit 4df7de9. It recovers the lane's power by clock gating,
+Release 1.2 (candidate, not signed off; commit 4df7de9 and the top's clock
+fix after it) recovers the lane's power by clock gating,
 as a pin-compatible derivative of the lane, and rebuilds the top and the beam
 mute ECO on the new lane.
 
@@ -22,9 +23,12 @@ mute ECO on the new lane.
   abstract SRAM model and is an estimate (runs/lane_power_2.rst).
 - The lane's outline and all 321 pins are release 1.0's
   (``runs/lane_lef.txt``), and so are the top's. The lane's clock tree is
-  about 30 ps later than release 1.1's; the top's insertion delay is 578.5 ps
-  at SS (limit 595) and its skew 86.5 and 66.5 ps at SS and FF (limit 100),
-  with the top's clock scripts unchanged.
+  about 30 ps later than release 1.1's. With the top's clock scripts
+  unchanged, the insertion delay came to 597.4 ps at SS against 595, so the
+  top's clock matching now aims its registers at the lanes' mean register
+  rather than their latest; rebuilt so, the top reads 577.0 ps and 49.0 and
+  47.6 ps of skew at SS and FF by the own checks. This candidate is not yet
+  signed off (``runs/release_1_2.rst``).
 - The top's GDS merge now reads only the LEFs it is given, the lane's abstract
   by its full path. The beam mute bound is now also tested with the FIFO
   three words above its start level (the ``drift`` run of the ECO's bench:

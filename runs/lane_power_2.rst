@@ -4,12 +4,12 @@ Lane with clock gates: layout and power
 Release 1.2 lays the lane out again at release 1.0's outline and pins with the
 28 clock gates of the plan's section Clock gating. The top and the beam mute
 ECO are then rebuilt from their unchanged scripts on the new lane's views.
-Figures below come from the build of commit f0391c9's layout scripts (lane
-flow at commit 3344077, no later change to a lane input), judged by the
+Lane figures below come from the build of commit 4df7de9 (lane layout
+scripts of commit 3344077, no later change to a lane input), judged by the
 sign-off's partial runs with ``--record`` (lane: slack, power, size, routing)
 and by ``make check-cell-mix-lane check-utilization check-lane-lef
-check-clock-tree``. The release run of ``runs/release_1_2.rst`` rebuilds the
-same layouts from a clean clone and repeats every figure.
+check-clock-tree``. The release run of ``runs/release_1_2.rst`` rebuilt the
+same lane from a clean clone and read the same figures.
 
 Power
 -----
@@ -115,11 +115,21 @@ come more than 10 ps after the ungated mean found no such gate in the final
 tree, but stays, since the tree builder hung small gates at leaf level in
 run 4.
 
-At the top, with the final lane, ``make check-clock-tree`` reads 578.5 ps of
-insertion delay at SS (limit 595, release 1.1 568.1) and 86.5 and 66.5 ps of
-skew at SS and FF (limit 100, release 1.1 71.3 and 63.6). The top's clock
-scripts are unchanged: its taps are matched to the latest lane clock pin, and
-the lane's later tree moved the insertion delay by 10.4 ps.
+At the top, with the final lane, ``make check-clock-tree`` in the release
+run of commit 4df7de9 read 597.4 ps of insertion delay at SS, 2.4 ps over the
+limit of 595 (release 1.1: 568.1), with 66.2 and 54.0 ps of skew at SS and FF.
+The latest sinks were the top's own registers in the east strip: the lanes'
+registers stood at 532 to 578 ps and the top's at 561 to 598 ps. The top's
+clock script matches its region roots to the latest lane clock pin plus the
+lane's tree from its timing view, and took for that the mean of the view's
+latest-path table (201 ps with derate). With the gated lane's wider tree that
+put the top's registers 31 ps after the lanes' mean. ``flow/top_skew.tcl`` now
+takes the midpoint of the earliest and latest tables (181 ps with derate).
+Rebuilt with that change (commit 72576ec), the top read 577.0 ps of insertion
+delay and 49.0 and 47.6 ps of skew, flat setup +25.0 ps at SS and hold
++8.5 ps at FF (own checks on fresh sign-off parasitics). A check of the first
+gated top had read 578.5 ps, but on the sign-off parasitics of an earlier
+layout, which ``make check-clock-tree`` alone does not renew.
 
 Not checked here
 ----------------

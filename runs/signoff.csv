@@ -15,31 +15,31 @@ umnak_lane,timed_endpoints,22698
 umnak_lane,wire_length_um,171460
 umnak_mod,bench_sample_cycles,9
 umnak_mod,bench_transform_cycles,5515
-umnak_mod,cell_area_um2,5986.4
+umnak_mod,cell_area_um2,5949.85
 umnak_mod,core_area_um2,230774
 umnak_mod,die_area_um2,231930
 umnak_mod,excepted_endpoints,2296
 umnak_mod,exceptions,12
-umnak_mod,hold_slack_ns,0.017879
+umnak_mod,hold_slack_ns,0.021599
 umnak_mod,max_delays_ns,10.8506
 umnak_mod,period_ns,0.9042
-umnak_mod,power_mw,286.453
-umnak_mod,setup_slack_ns,0.012565
+umnak_mod,power_mw,75.0924
+umnak_mod,setup_slack_ns,0.046783
 umnak_mod,synth_cells,21832
 umnak_mod,timed_endpoints,38084
-umnak_mod,wire_length_um,705803
+umnak_mod,wire_length_um,704662
 umnak_mod_mute,bench_sample_cycles,9
 umnak_mod_mute,bench_transform_cycles,5515
-umnak_mod_mute,cell_area_um2,6028.06
+umnak_mod_mute,cell_area_um2,5991.48
 umnak_mod_mute,core_area_um2,230774
 umnak_mod_mute,die_area_um2,231930
 umnak_mod_mute,excepted_endpoints,2296
 umnak_mod_mute,exceptions,12
-umnak_mod_mute,hold_slack_ns,0.01692
+umnak_mod_mute,hold_slack_ns,0.017231
 umnak_mod_mute,max_delays_ns,10.8506
 umnak_mod_mute,period_ns,0.9042
-umnak_mod_mute,power_mw,286.491
-umnak_mod_mute,setup_slack_ns,0.008513
+umnak_mod_mute,power_mw,75.1309
+umnak_mod_mute,setup_slack_ns,0.04574
 umnak_mod_mute,synth_cells,22212
 umnak_mod_mute,timed_endpoints,38180
-umnak_mod_mute,wire_length_um,711980
+umnak_mod_mute,wire_length_um,710807

@@ -22,15 +22,20 @@ after the freeze: a symbol or header dropped for framing now keeps its place
 in the sequence, so one framing error costs only the symbol or slot that it
 hit (`runs/top_signoff_3.rst`).
 
-**Status: Release 1.2, in its release run.** Release 1.2 is commit 4df7de9.
-It gates the lane's clocks (plan, Clock gating; `runs/lane_power_1.rst`,
-`runs/lane_power_2.rst`) as a pin-compatible derivative of the lane, and
-rebuilds the top and the beam mute ECO from their unchanged scripts on the
-new lane. On the layouts of that commit's tree, partial sign-off runs
-recorded 26.43 mW for the lane (release 1.1: 39.33 mW, goal 33.0) and
-286.45 mW for the top with its lanes (389.61 mW, goal 340), and the whole
-lane run on the first gated layout passed every check but the record of
-these figures. The release run from a clean clone is under way.
+**Status: release 1.2 not signed off.** The release candidate 1.2 is
+commit 4df7de9: the lane's clocks are gated (plan, Clock gating;
+`runs/lane_power_1.rst`, `runs/lane_power_2.rst`) as a pin-compatible
+derivative of the lane, and the top and the beam mute ECO are rebuilt from
+their unchanged scripts on the new lane. Its release run from a clean clone
+(`runs/release_1_2.rst`) read SIGNOFF PASS for the lane; the top's and the
+ECO's whole runs failed only in the faults check, whose copies of the project
+filled the disk, and `make checks` found the flat insertion delay at 597.4 ps
+against 595 and the lane's shift-mode hand-off timing up to 2.9 ps off the
+sign-off's. Commit 72576ec changes the top's clock matching for the insertion
+delay (577.0 ps by the own checks, skew 49.0 and 47.6 ps); the whole runs have not been repeated on
+it. Release 1.1 (commit facfdad) remains the signed-off release. The power
+goals are met: lane 26.43 mW against 33.0 (release 1.1: 39.33), block with its
+lanes 286.6 mW against 340 (389.61).
 
 Releases, each rebuilt from its own commit by `make signoff RELEASE=1`:
 
@@ -38,7 +43,7 @@ Releases, each rebuilt from its own commit by `make signoff RELEASE=1`:
 |---|---|---|---|
 | 1.0 | f8c9a60 | lane and top | `runs/release_1_0.rst` |
 | 1.1 | facfdad | release 1.0's lane, and the beam mute ECO on release 1.0's top | `runs/release_1_1.rst` |
-| 1.2 | 4df7de9 | the gated lane, the top and the ECO rebuilt on it | `runs/release_1_2.rst` |
+| 1.2 (candidate, not signed off) | 4df7de9 | the gated lane, the top and the ECO rebuilt on it | `runs/release_1_2.rst` |
 
 An earlier release is rebuilt from its own commit, not from a later one:
 release 1.2 changes the lane's RTL and layout scripts, so its tree no longer
@@ -46,41 +51,39 @@ gives release 1.0's or 1.1's layouts.
 
 ## Targets against results
 
-Figures are from the release run of commit facfdad's tree
-(`runs/release_1_1.rst`), made from a clean clone with
-`make signoff RELEASE=1`. "Sign-off" means its whole runs, and the check
-names are the make targets of `make checks` and `make checks-mute` on the
-same layouts. The top's column is release 1.0's layout, the ECO's column the
-top of release 1.1.
+Figures are from the release run of commit 4df7de9 (`runs/release_1_2.rst`),
+from a clean clone with `make signoff RELEASE=1`, and release 1.1's from its
+own run (`runs/release_1_1.rst`). "Sign-off" means the whole runs; the other
+names are the make targets of `make checks` and `make checks-mute`.
 
-| Target | Limit | Lane | Top (1.0) | Top, ECO (1.1) | Run |
+| Target | Limit | Lane 1.2 (1.1) | Top 1.2 (1.1) | ECO 1.2 (1.1) | Run |
 |---|---|---|---|---|---|
-| Sample interval | 9 cycles | 9 | 9 | 9 | bench workload (12 taps); 9 at 8 taps too |
+| Sample interval | 9 cycles | 9 | 9 | 9 | bench workload (12 taps); 9 at 8 taps (`tb/run_taps8.sh`) |
 | Transform | 9,864 cycles | 5,515 | | | bench workload |
-| Outline | 18,173.1 / 231,930 um2 | 18,173.1 um2 (119.340 x 152.280 um) | 231,929.5 um2 (681.072 x 340.536 um) | same, pins equal | sign-off (goals), check-mute-lef |
-| Setup WNS, SS, func / shift | >= 0 | +26.5 / +2,497 ps | +24.3 / +229.9 ps | +22.8 / +229.9 ps | sign-off |
-| Hold WNS, FF | >= 0 | +7.0 ps | +13.3 ps | +13.1 ps | sign-off |
-| Flat timing, whole hierarchy, setup SS / hold FF | >= 0 | | +20.9 / +7.0 ps | +20.4 / +7.0 ps | check-flat-timing |
-| Core insertion delay | 595 ps | | 568.1 ps (SS) | 569.5 ps (SS) | check-clock-tree |
-| Skew (lane SRAMs apart, listed), SS / FF | 100 ps | 14.7 ps | 71.3 / 63.6 ps | 71.4 / 66.1 ps | sign-off (lane), check-clock-tree |
-| Hold buffers | < 10% of cell area | 1.77% | 7.93% | 7.88% | check-cell-mix |
-| SLVT cells | <= 32% | 9.93% | 8.87% | 8.85% | check-cell-mix |
-| Lane utilization | 52% | 52.07% | | | sign-off |
+| Outline and pins | release 1.0's | equal, 321 pins | equal, 633 pins | equal | check-lane-lef, check-mute-lef |
+| Power, TT workload (goal) | lane 33.0, block 340 mW | 26.43 (39.33) mW | 286.6 (389.61) mW | 286.7 (389.65) mW | sign-off (power, goals) |
+| Setup WNS, SS, func / shift | >= 0 | +38.1 / +2,511 (+26.5 / +2,497) ps | +12.6 (+24.3) ps | +8.5 (+22.8) ps | sign-off |
+| Hold WNS, FF | >= 0 | +7.1 (+7.0) ps | +17.9 (+13.3) ps | +16.9 (+13.1) ps | sign-off |
+| Flat timing, setup SS / hold FF | >= 0 | | +8.9 / +8.5 (+20.9 / +7.0) ps | +4.8 / +8.5 ps | check-flat-timing |
+| Core insertion delay, SS | 595 ps | | **597.4 (568.1) ps, FAIL** | **597.9 ps, FAIL** | check-clock-tree |
+| Skew, SS / FF | 100 ps | 25.8 ps (lane alone) | 66.2 / 54.0 (71.3 / 63.6) ps | 65.5 / 54.0 ps | sign-off (lane), check-clock-tree |
+| Hand-off timing against sign-off | within 1 ps | func 0.00 ps; **shift up to 2.9 ps, FAIL** | 0.00 ps | | check-parasitics-agreement |
+| Hold buffers | < 10% of cell area | 2.96% (1.77%) | 8.26% (7.93%) | 8.21% | check-cell-mix |
+| SLVT cells | <= 32% | 9.80% (9.93%) | 8.43% (8.87%) | 8.38% | check-cell-mix |
+| Lane utilization | 52% | 52.5% (52.07%) | | | sign-off, check-utilization |
 | Channels | <= 12 um | | 12.0 um | 12.0 um | check-channels |
-| IR drop | 1% lane, 2% top, 3% sum | 0.63% | 1.79%; sum 2.24% VDD, 2.23% VSS | same | sign-off, check-ir-drop |
-| Cells | about 26,000 / 15,000 | 27,463 placed (25,016 logic) | 21,832 synthesized | 22,212 synthesized, 411 added | sign-off |
-| ECO: cells added / moved / removed, nets rerouted | 450 / 0 / 0, 1,100 | | | 411 / 0 / 0, 950 | sign-off (frozen, goals) |
-| Coverage lines / branches | 90% | 99.9 / 98.8% | 99.9 / 98.7% | 99.9 / 98.7% | sign-off |
-| Mutants all / control | 85% / 70% | 96.7 / 100% | 96.7 / 95% | 96.7 / 95% | sign-off |
-| Planted faults caught | all | 10 of 10 | 10 of 10 | 4 of 4 (the ECO's own) | sign-off (faults) |
-| Committed views equal rebuilt | 1% / 0.5 ps | 10 of 10 equal | 10 of 10 equal | 10 of 10 equal | sign-off (rebuilt) |
-| Hand-off constraints against own | within 0.1 ps | 0.0000 ps | 0.0000 ps | 0.0000 ps | check-handoff-constraints, check-handoff-mute |
-| Hand-off package slack against sign-off | within 1 ps | 0.00 ps | 0.00 ps | 0.00 ps | check-parasitics-agreement, check-handoff-mute |
+| IR drop | 1% lane, 2% top, 3% sum | 0.67% | sum 1.78% VDD, 1.65% VSS | same | sign-off, check-ir-drop |
+| Cells | about 26,000 / 15,000 | 25,254 synthesized (25,022) | 21,832 synthesized | 22,212 synthesized | sign-off |
+| Coverage lines / branches | 90% | 99.9 / 98.5% | passed | passed | sign-off |
+| Mutants all / control | 85% / 70% | 96.7 / 100% | passed, 2 survivors | passed, 2 survivors | sign-off |
+| Planted faults caught | all | 13 of 13 | **not judged (disk full)** | **not judged (disk full)** | sign-off (faults) |
+| Committed views equal rebuilt | 1% / 0.5 ps | equal | equal | equal | sign-off (rebuilt) |
 | DRC, router violations | 0 | 0 | 0 | 0 | sign-off |
 
 SRAM figures rest on the kit's abstract SRAMs with typical-only Liberty
-(10% derate) and are estimates. The kit has no LVS deck and no antenna rules,
-so LVS traced metal and vias to the cells' pins only.
+(10% derate) and are estimates; so does the SRAM part of the power saving.
+The kit has no LVS deck and no antenna rules, so LVS traced metal and vias to
+the cells' pins only.
 
 ## Beam mute ECO
 
@@ -97,10 +100,31 @@ to rebuild the patches. `make synth-mute` synthesizes the patched RTL, and
 database with `flow/top_mute_eco.tcl` and `flow/top_mute_axil.tcl`, every
 released cell in place. `signoff/umnak_mod_mute.toml` judges it, `make
 checks-mute` runs the own checks on it, and `make handoff-mute` writes the
-release 1.1 package.
+package of the lane and the ECO's top.
 
 ## Open items and known weaknesses
 
+- Release 1.2 is not signed off (`runs/release_1_2.rst`). The top's and the
+  ECO's faults checks did not run to a verdict: their copies of the project
+  filled the disk. The own insertion delay check read 597.4 ps against 595 on
+  commit 4df7de9; commit 72576ec changes the top's clock matching, judged by the
+  own checks of its build only. Both whole top runs and a new release run are
+  needed.
+- The lane's hand-off constraints in shift mode hold `scan_en` at 1 on the
+  port, and OpenSTA passes no clock edge through a clock gate whose test
+  enable is held high, so the package's shift timing leaves out the gated
+  flops (up to 2.9 ps off the sign-off's, against 1 ps). The sign-off times
+  them, and the layout's shift repair holds the flops' scan enables instead
+  (`shift_case` in `flow/load.tcl`). The constraints' fix is open.
+- The lane's surviving mutant (`pointer_drop_hold2`, bit 2 of the pointer's
+  symbol-start candidate inverted on its hold path) was proved equivalent on
+  the ungated pointer; on the gated one the proof ended inconclusive, since
+  the gated registers have no reset. It is equivalent by reasoning (the bit is
+  flipped at the step 6 and 7 edges and read only at the slot end).
+- Calling `make check-clock-tree` alone reads whatever sign-off parasitics
+  lie in the build folder; after a new layout, `make parasitics` (or `make
+  checks`) must come first. A stale SPEF gave 578.5 ps where the release run
+  read 597.4 ps.
 - No run of the locked bench catches a clock gate without its reset term
   (`tests/faults/gate_without_reset.patch`, design review P1): the bench's
   simulator starts every register at zero, which is the reset value, and its
@@ -121,8 +145,8 @@ release 1.1 package.
 - The lane's clock tree is about 30 ps later than release 1.1's (mean
   register 186.3 against 154.3 ps at SS, alone), and its SRAMs come only 7 to
   18 ps early at SS. The memory branches are picked by arrival within 100 um,
-  and their wires run up to 84 um. The top absorbs the later lane with its
-  scripts unchanged, at 578.5 ps of insertion delay against 595.
+  and their wires run up to 84 um. The top's clock matching had to change
+  for it (`runs/lane_power_2.rst`).
 - The lane's pins are placed from release 1.0's abstract
   (`flow/lane_pins.tcl`, generated by `make lane-pins` from commit f8c9a60)
   rather than by the pin placer, which moved 317 of 321 pins on the gated
@@ -171,17 +195,17 @@ release 1.1 package.
 ## Running
 
 The test command is `make test` (CI runs `.ci/run`, which calls it). In a
-clean clone with an empty HOME it ran about 20 minutes in all: 18 minutes up
-to the own checks' bad cases on commit 730e8bf, where it failed on a make
-prerequisite that commit 8448aa7 fixed, and the rest, with the ECO's design,
-bench and model checks, in 2.5 minutes on 8448aa7 (`runs/release_1_1.rst`).
+clean clone with an empty HOME, beside the release run of 1.2, `.ci/run` on
+commit 631b8c4 passed every target up to `eqcheck-lane` in 19.5 minutes and
+failed there on the gated RTL; commit 2e099fa fixed it, and the remaining
+targets passed on it in 10.5 minutes (`runs/release_1_2.rst`, CI).
 `make signoff` rebuilds both levels and the beam mute ECO to GDS, builds the
 hand-off views and runs the whole sign-off of the lane, then of the released
 top and the ECO side by side, then `make checks` and `make checks-mute`;
 `make signoff RELEASE=1` makes the whole runs release runs. `make handoff`
 collects release 1.0's hand-off package (GDS, LEF, Liberty at SS, TT and FF,
 netlists, SPEF and stand-alone constraints of both modes, with a manifest)
-into `build/handoff/`, and `make handoff-mute` release 1.1's, with the ECO's
+into `build/handoff/`, and `make handoff-mute` the package of release 1.1 and later, with the ECO's
 top, into `build/handoff-mute/`. `make views` and `make views-mute` copy their
 text views into `views/`, which every whole run compares with the rebuilt
 ones. The SPEF and Liberty of both packages come from the sign-off's own
