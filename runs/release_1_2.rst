@@ -142,3 +142,14 @@ placed lane is then proved equivalent in 28 s, and the remaining targets
 test-lane-power-table check-lane-reset design-mute model-mute``) passed in
 10.5 minutes on that commit, beside the release run. The first part took
 19.5 minutes, also beside the release run.
+
+Figures of the rebuilt top
+--------------------------
+
+Partial runs with ``--record`` on the top rebuilt at commit 72576ec renewed
+its slack, area and wire figures in ``runs/signoff.csv`` (top setup +46.8 ps,
+hold +21.6 ps; ECO +45.7 and +17.2 ps). Their power check counted the lanes
+by their Liberty only (75.1 mW), since no passing whole lane run stood in the
+build folder at the time, so the power rows keep the figures measured with the
+lanes on commit 4df7de9's top (286.45 and 286.49 mW). The power of the rebuilt
+top with its lanes is not yet measured.

@@ -23,7 +23,7 @@ umnak_mod,exceptions,12
 umnak_mod,hold_slack_ns,0.021599
 umnak_mod,max_delays_ns,10.8506
 umnak_mod,period_ns,0.9042
-umnak_mod,power_mw,75.0924
+umnak_mod,power_mw,286.453
 umnak_mod,setup_slack_ns,0.046783
 umnak_mod,synth_cells,21832
 umnak_mod,timed_endpoints,38084
@@ -38,7 +38,7 @@ umnak_mod_mute,exceptions,12
 umnak_mod_mute,hold_slack_ns,0.017231
 umnak_mod_mute,max_delays_ns,10.8506
 umnak_mod_mute,period_ns,0.9042
-umnak_mod_mute,power_mw,75.1309
+umnak_mod_mute,power_mw,286.491
 umnak_mod_mute,setup_slack_ns,0.04574
 umnak_mod_mute,synth_cells,22212
 umnak_mod_mute,timed_endpoints,38180
