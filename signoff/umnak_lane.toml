@@ -132,6 +132,14 @@ name = "rotator_gate_late"
 patch = "tests/faults/rotator_gate_late.patch"
 fails = "bench:run/test=workload"
 
+# No bench run catches a gate that loses its reset term, since the bench
+# starts every register at its reset value. The four-state reset check does.
+[[fault]]
+name = "gate_without_reset"
+patch = "tests/faults/gate_without_reset.patch"
+command = "make --no-print-directory lane-reset"
+says = "FAIL lane_reset: u_interpolator.u_pointer.pointer is"
+
 [[fault]]
 name = "slot_swap_any_start"
 patch = "tests/faults/slot_swap_any_start.patch"

@@ -6,7 +6,7 @@ LANE_RESET_TIMEOUT := 600
 LANE_RESET_BENCH := tests/unit/lane_reset/tb_lane_reset.sv
 LANE_RESET_FAULT := tests/faults/gate_without_reset.patch
 
-.PHONY: check-lane-reset test-lane-reset
+.PHONY: check-lane-reset test-lane-reset lane-reset
 
 # The lane's sources with rtl/ replaced by another folder: $(call lane_reset_sources,RTL_DIR)
 lane_reset_sources = $(patsubst rtl/%,$(1)/%,$(wildcard rtl/macros/*.sv) rtl/common/clock_gate_cell.sv $(LANE_RTL))
@@ -22,8 +22,14 @@ lane_reset = mkdir -p $(1) && \
 		grep -q '^FAIL lane_reset' $(1)/run.log || { tail -5 $(1)/run.log; echo "FAIL lane_reset: cannot run, see $(1)/run.log"; }; \
 		exit 1; fi
 
+lane_reset_rtl = $(call lane_reset,$(LANE_RESET_DIR)/rtl,$(call lane_reset_sources,rtl))
+
 check-lane-reset: test-lane-reset
-	@$(call lane_reset,$(LANE_RESET_DIR)/rtl,$(call lane_reset_sources,rtl))
+	@$(lane_reset_rtl)
+
+# The check alone, on rtl/ as it stands, for the sign-off's planted fault
+lane-reset:
+	@$(lane_reset_rtl)
 
 # The planted fault goes into a copy of the RTL, as the sign-off's faults do.
 test-lane-reset:
