@@ -13,8 +13,16 @@ set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan shifting
-# Shift mode holds the scan enable and test mode high.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Shift mode holds the test mode and every scan flop's scan enable high, and
+# leaves scan_en free on the port. A clock gate's test enable is scan_en, and
+# the timer passes no clock edge through a gate whose test enable is held high,
+# so a case on the port would leave every gated flop untimed.
+set_case_analysis 1 [get_ports scan_mode]
+set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
+  -filter "direction == input && lib_pin_name == SE"]
+if {[llength $scan_enables] > 0} {
+  set_case_analysis 1 $scan_enables
+}
 
 # Converter ports from the registers
 set converter_from_pin 0

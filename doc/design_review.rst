@@ -270,7 +270,8 @@ clocks. Each is a fault in ordinary operation or at reset.
        simulator starts every register at zero, and ``reset_core`` sees the
        same pointer state again after the reset. It is a listed miss of the
        bench. The four-state lane reset check (``make check-lane-reset``,
-       with a core reset in play) catches it (``make test-lane-reset``); the
+       with a core reset in play) catches it, and the lane's sign-off lists
+       the fault with that check as its command (``make lane-reset``); the
        bench's ``reset_core`` run and the four-state control output check
        pass on the gated lane.
    * - P2
@@ -295,3 +296,52 @@ clocks. Each is a fault in ordinary operation or at reset.
      - The planted fault ``buffer_gate_by_role``, caught by the ``drift``
        run at both levels; the ``workload``, ``drift`` and ``delay_clamp``
        runs on the gated RTL and netlists.
+
+Review of the release 1.2 candidate
+-----------------------------------
+
+The findings below came from the release run of the gated lane, whose
+hand-off package disagreed with the sign-off in shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 30 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - major
+     - The lane's shift constraints held ``scan_en`` at 1 on the port.
+       ``scan_en`` is the test enable of all 28 clock gates, and OpenSTA,
+       which an integrator runs on the package, passes no clock edge through
+       a gate whose test enable is held high. At SS it timed no check on 4,108
+       of the 5,386 scan inputs and on no input of the three symbol buffers
+       and the twiddle table, while the sign-off timed them all. The package's
+       shift slack was 2.9 ps (setup) and 2.1 ps (hold) off the sign-off's.
+     - Shift mode holds ``scan_mode`` and the scan enable pin of every scan
+       flop at 1 and leaves ``scan_en`` free, as the layout's shift repair
+       already did. The gates' test enables then follow a free input, so
+       every gate passes the clock, and their own checks are timed.
+     - ``make check-parasitics-agreement`` counts the untimed scan inputs of
+       each shift session and fails on any. Its bad case
+       (``tests/cases/shift_endpoints``, the old constraints on the lane's
+       package) reads 4,108 of 5,386.
+   * - H1b
+     - minor
+     - ``make check-flat-timing`` times the top's shift mode from the top's
+       constraints, which held ``scan_en`` at 1 on the port too, so it was
+       suspected of leaving the lanes' gated flops out.
+     - None was needed for the flat check: its sessions run in the layout
+       tool's timer, which passes the clock through a gate whose test enable
+       is held high. With the old constraints it timed every one of the
+       50,831 scan inputs, and the new ones give the same slack at both
+       corners. The top has no clock gate of its own, so its package was not
+       affected either. Its constraints hold the scan enable pins like the
+       lane's, so that every timer reads the lanes' gates alike.
+     - The flat shift sessions count the untimed scan inputs and fail on
+       any. Their bad case (``tests/cases/flat_shift``) clocks one flop of
+       each lane from an undefined clock.
+

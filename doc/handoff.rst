@@ -68,6 +68,15 @@ on both levels, so there is one SDC for each mode and corner. One file a mode
 with a register picked for all three corners at once was measured to move the
 lane's setup WNS at FF by 0.11 ps.
 
+Shift mode holds ``scan_mode`` and the scan enable pin of every scan flop at
+1, and leaves the ``scan_en`` port free. The lane's clock gates take
+``scan_en`` as their test enable, and OpenSTA passes no clock edge through a
+gate whose test enable is held high, so a case on the port left 4,108 of the
+lane's 5,386 scan flops and four of its SRAMs untimed in the package while
+the sign-off timed them (design review, H1). With the port free, every gate
+passes the clock, and the checks on the gates' test enables are timed too.
+The shift SDC therefore lists one ``set_case_analysis`` for each scan flop.
+
 Checks
 ------
 
@@ -75,9 +84,11 @@ Checks
 package's SPEF and Liberty with the project's constraints and holds the worst
 setup and hold slack to the figures of the level's last whole sign-off run
 within 1 ps. The tolerance is a tenth of the smallest hold margin signed off,
-so a path that passes it cannot hide a miss. It fails on its bad case in
-``tests/cases/parasitics_agreement``, release 1.0's package figures of the
-top.
+so a path that passes it cannot hide a miss. In shift mode it also counts
+the scan inputs that the package leaves untimed, and fails on any. It fails
+on its bad cases in ``tests/cases/parasitics_agreement``, release 1.0's
+package figures of the top, and in ``tests/cases/shift_endpoints``, the
+lane's package under shift constraints that hold ``scan_en`` on the port.
 
 ``make check-handoff-constraints`` times each level, mode and corner on the
 DEF and the package's SPEF twice, once with the project's SDC and once with

@@ -137,6 +137,13 @@ The block has 48 scan chains, listed in :doc:`interface`. Every chain is
 clocked by one clock. Shift runs at 100 MHz on every clock with ``scan_en``
 and ``scan_mode`` high. In functional mode both must be held low.
 
+To time shift mode, hold ``scan_mode`` and the scan enable pin (``SE``) of
+every scan flop at 1, and leave ``scan_en`` itself free, as the hand-off
+shift constraints do. ``scan_en`` is also the test enable of the lanes' clock
+gates, and OpenSTA passes no clock edge through a gate whose test enable is
+held high. A case on the ``scan_en`` port would leave every flop behind a
+gate untimed, about three quarters of each lane.
+
 Supply bumps
 ------------
 

@@ -56,11 +56,12 @@ flat_session = { env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(3) MODE=$(2) RESULTS=
 	timeout $(CHECK_TIMEOUT) $(call place_and_route,-threads $(CHECK_THREADS) scripts/flat_timing.tcl) \
 	> $(1)/$(2)_$(3).log 2>&1 && status=0 || status=$$?; echo "session exit $$status" >> $(1)/$(2)_$(3).log; }
 
-# A session passes with its three PASS lines, no FAIL line and a clean exit.
-# $(call flat_verdict,FOLDER)
-flat_verdict = status=0; for session in $(FLAT_SESSIONS); do log=$(1)/$$session.log; \
-	grep -E '^(PASS|FAIL) ' $$log || true; \
-	if [ $$(grep -c '^PASS ' $$log) -ne 3 ] || grep -q '^FAIL ' $$log || ! grep -q '^session exit 0$$' $$log; then \
+# A session passes with its PASS lines (three, and a fourth on the scan inputs
+# in shift mode), no FAIL line and a clean exit.
+# $(call flat_verdict,FOLDER[,SESSIONS])
+flat_verdict = status=0; for session in $(or $(2),$(FLAT_SESSIONS)); do log=$(1)/$$session.log; \
+	grep -E '^(PASS|FAIL) ' $$log || true; passes=3; [ $${session%%_*} = shift ] && passes=4; \
+	if [ $$(grep -c '^PASS ' $$log) -ne $$passes ] || grep -q '^FAIL ' $$log || ! grep -q '^session exit 0$$' $$log; then \
 		status=1; grep -q '^FAIL ' $$log || { echo "FAIL flat_timing $$session: cannot run, see $$log"; tail -3 $$log; }; fi; \
 	done
 
@@ -179,14 +180,21 @@ expect_failure = out=$$($(4) 2>&1) && status=0 || status=$$?; \
 	echo "$(1) fails $(2) with '$(3)', as it should"
 
 FLAT_CASE := tests/cases/flat_timing
+FLAT_SHIFT_CASE := tests/cases/flat_shift
+FLAT_SHIFT_CASE_DIR := $(CHECKS_DIR)/test_flat_shift
 FLAT_CASE_DIR := $(CHECKS_DIR)/test_flat_timing
 flat_case = $(MAKE) --no-print-directory -s flat-timing-sessions FLAT_DIR=$(FLAT_CASE_DIR) \
 	FLAT_TOP_NETLIST=$(FLAT_CASE)/top.v FLAT_LANE_NETLIST=$(FLAT_CASE)/lane.v \
 	FLAT_TOP_SPEF=$(FLAT_CASE)/top.spef FLAT_LANE_SPEF=$(FLAT_CASE)/lane.spef FLAT_SDC=$(FLAT_CASE)/case.sdc \
 	&& { $(call flat_verdict,$(FLAT_CASE_DIR)); exit $$status; }
+flat_shift_case = $(MAKE) --no-print-directory -s flat-timing-sessions FLAT_DIR=$(FLAT_SHIFT_CASE_DIR) FLAT_SESSIONS=shift_ss \
+	FLAT_TOP_NETLIST=$(FLAT_SHIFT_CASE)/top.v FLAT_LANE_NETLIST=$(FLAT_SHIFT_CASE)/lane.v \
+	FLAT_TOP_SPEF=$(FLAT_SHIFT_CASE)/top.spef FLAT_LANE_SPEF=$(FLAT_SHIFT_CASE)/lane.spef FLAT_SDC=$(FLAT_SHIFT_CASE)/case.sdc \
+	&& { $(call flat_verdict,$(FLAT_SHIFT_CASE_DIR),shift_ss); exit $$status; }
 
 test-flat-timing:
 	@$(call expect_failure,flat_timing,$(FLAT_CASE),^FAIL flat_timing hold func ff,$(flat_case))
+	@$(call expect_failure,flat_timing,$(FLAT_SHIFT_CASE),^FAIL flat_timing endpoints shift ss: 8 of 16,$(flat_shift_case))
 
 CLOCK_CASE := tests/cases/check_clock_tree
 

@@ -112,6 +112,15 @@ foreach {check side} {setup max hold min} {
     $check $mode $corner $worst $total]
 }
 
+# Shift mode must clock every scan flop
+if {$mode eq "shift"} {
+  source [file dirname [info script]]/shift_endpoints.tcl
+  lassign [untimed_scan_inputs] scan_count untimed
+  verdict [expr {$scan_count > 0 && [llength $untimed] == 0}] [string trim [format \
+    "flat_timing endpoints %s %s: %d of %d scan inputs untimed %s" \
+    $mode $corner [llength $untimed] $scan_count [lrange $untimed 0 2]]]
+}
+
 # Clock arrival at every register and memory clock pin, for the skew check
 if {[info exists ::env(ARRIVALS)]} {
   set clock [get_clocks core_clk]

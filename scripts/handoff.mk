@@ -45,7 +45,7 @@ handoff_layout_umnak_mod = DEF=$(TOP_HANDOFF_DEF) SPEF=$(TOP_HANDOFF_SPEF) \
 handoff_inputs_umnak_lane = $(LANE_HANDOFF_ODB) $(LANE_HANDOFF_DEF) $(subst %CORNER%,$(1),$(LANE_HANDOFF_SPEF))
 handoff_inputs_umnak_mod = $(TOP_HANDOFF_ODB) $(TOP_HANDOFF_DEF) $(subst %CORNER%,$(1),$(TOP_HANDOFF_SPEF)) \
 	$(TOP_HANDOFF_LANE_LEF) $(subst %CORNER%,$(1),$(LANE_HANDOFF_LIB))
-HANDOFF_SCRIPTS := scripts/handoff_load.tcl
+HANDOFF_SCRIPTS := scripts/handoff_load.tcl scripts/shift_endpoints.tcl
 
 # $(call handoff_timer,DESIGN,CORNER,VARIABLES,SCRIPT,LOG)
 handoff_timer = env PLATFORM_DIR=$(PLATFORM_DIR) CORNERS=$(2) $(handoff_layout_$(1)) $(3) \
@@ -175,12 +175,12 @@ define handoff_compare_rule
 $(HANDOFF_COMPARE)/$(1).$(2).$(3).project.log: $(call handoff_inputs_$(1),$(3)) constraints/$(1).$(2).sdc \
 		constraints/$(1).common.sdc $(HANDOFF_SCRIPTS) scripts/handoff_timing.tcl
 	@mkdir -p $$(@D)
-	$$(call handoff_timer,$(1),$(3),SDC=constraints/$(1).$(2).sdc,scripts/handoff_timing.tcl,$$@)
+	$$(call handoff_timer,$(1),$(3),SDC=constraints/$(1).$(2).sdc MODE=$(2),scripts/handoff_timing.tcl,$$@)
 
 $(HANDOFF_COMPARE)/$(1).$(2).$(3).handoff.log: $(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc $(call handoff_inputs_$(1),$(3)) \
 		$(HANDOFF_SCRIPTS) scripts/handoff_timing.tcl
 	@mkdir -p $$(@D)
-	$$(call handoff_timer,$(1),$(3),SDC=$$<,scripts/handoff_timing.tcl,$$@)
+	$$(call handoff_timer,$(1),$(3),SDC=$$< MODE=$(2),scripts/handoff_timing.tcl,$$@)
 endef
 $(foreach design,umnak_lane umnak_mod,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_compare_rule,$(design),$(mode),$(corner))))))
@@ -209,3 +209,14 @@ test-handoff-constraints: $(HANDOFF_DIR)/umnak_lane/umnak_lane.func.ff.sdc $(HAN
 	@$(call handoff_timer,umnak_lane,ff,SDC=$(HANDOFF_CASE_DIR)/umnak_lane.func.ff.sdc,scripts/handoff_timing.tcl,$(HANDOFF_CASE_DIR)/session.log)
 	@$(call expect_failure,handoff_constraints,$(HANDOFF_CASE),^FAIL handoff_constraints umnak_lane func ff,\
 		$(call handoff_compare,--session umnak_lane func ff $(HANDOFF_COMPARE)/umnak_lane.func.ff.project.log $(HANDOFF_CASE_DIR)/session.log))
+
+# Bad case: the lane's package in shift mode with scan_en held on the port,
+# where the timer passes no clock edge through the clock gates
+SHIFT_CASE := tests/cases/shift_endpoints/lane_port_case.sdc
+SHIFT_CASE_LOG := $(HANDOFF_COMPARE)/test/shift_port_case.log
+test-shift-endpoints: $(call handoff_inputs_umnak_lane,ss) $(call agreement_report,umnak_lane)
+	@mkdir -p $(dir $(SHIFT_CASE_LOG))
+	@$(call handoff_timer,umnak_lane,ss,SDC=$(SHIFT_CASE) MODE=shift,scripts/handoff_timing.tcl,$(SHIFT_CASE_LOG))
+	@$(call expect_failure,parasitics_agreement,$(SHIFT_CASE),^FAIL parasitics_agreement umnak_lane shift ss scan inputs,\
+		python3 scripts/parasitics_agreement.py --tolerance $(PARASITICS_TOLERANCE) \
+		--session umnak_lane shift ss $(call agreement_report,umnak_lane) $(SHIFT_CASE_LOG))

@@ -1,5 +1,6 @@
 # Setup and hold of one mode and corner under one set of constraints
 source [file dirname [info script]]/handoff_load.tcl
+source [file dirname [info script]]/shift_endpoints.tcl
 
 constrain $::env(SDC)
 
@@ -26,4 +27,10 @@ proc worst_slack {side ports} {
 foreach side {max min} {
   puts "input slack $side [worst_slack $side [list -from [all_inputs -no_clocks]]]"
   puts "output slack $side [worst_slack $side [list -to [all_outputs]]]"
+}
+
+# Shift mode must clock every scan flop
+if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
+  lassign [untimed_scan_inputs] scan_count untimed
+  puts "untimed scan inputs [llength $untimed] of $scan_count [lrange $untimed 0 2]"
 }

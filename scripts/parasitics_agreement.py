@@ -11,21 +11,25 @@ class CannotRun(Exception):
 
 
 def session_slacks(path):
-    """Worst setup and hold slack in ps from one timing session's log."""
+    """Worst setup and hold slack in ps from one timing session's log, and its untimed scan inputs."""
     found = {}
+    untimed = None
     try:
         with open(path) as stream:
             for line in stream:
                 match = re.match(r"worst slack (max|min) (\S+)$", line.strip())
                 if match:
                     found[match.group(1)] = float(match.group(2))
+                match = re.match(r"untimed scan inputs (\d+) of (\d+)(.*)$", line.strip())
+                if match:
+                    untimed = (int(match.group(1)), int(match.group(2)), match.group(3).strip())
     except OSError as error:
         raise CannotRun(str(error))
     except ValueError:
         raise CannotRun("%s: a worst slack is not a number" % path)
     if set(found) != {"max", "min"}:
         raise CannotRun("%s: no worst setup and hold slack" % path)
-    return found["max"], found["min"]
+    return found["max"], found["min"], untimed
 
 
 def signoff_slacks(path, mode, corner):
@@ -53,12 +57,23 @@ def main():
     failed = False
     for level, mode, corner, report, log in arguments.session:
         try:
-            package = session_slacks(log)
+            setup, hold, untimed = session_slacks(log)
+            package = (setup, hold)
             signoff = signoff_slacks(report, mode, corner)
+            if mode == "shift" and untimed is None:
+                raise CannotRun("%s: no count of untimed scan inputs" % log)
         except CannotRun as error:
             print("FAIL parasitics_agreement %s %s %s: cannot run: %s" % (level, mode, corner, error))
             failed = True
             continue
+
+        # Shift mode times every scan flop, or the slack leaves some out
+        if mode == "shift":
+            count, total, first = untimed
+            verdict = "PASS" if count == 0 and total > 0 else "FAIL"
+            failed |= verdict == "FAIL"
+            print("%s parasitics_agreement %s %s %s scan inputs: %d of %d untimed %s"
+                  % (verdict, level, mode, corner, count, total, first))
         for side, ours, theirs in zip(("setup", "hold"), package, signoff):
             gap = ours - theirs
             verdict = "PASS" if abs(gap) <= arguments.tolerance else "FAIL"
