@@ -66,8 +66,8 @@ agreement_report = $(BUILD)/signoff/$(1)/report.json
 agreement_session = --session $(subst ., ,$(1)) $(call agreement_report,$(word 1,$(subst ., ,$(1)))) \
 	$(HANDOFF_COMPARE)/$(1).project.log
 
-.PHONY: check-parasitics-agreement test-parasitics-agreement
-check-parasitics-agreement: test-parasitics-agreement
+.PHONY: check-parasitics-agreement test-parasitics-agreement test-shift-endpoints
+check-parasitics-agreement: test-parasitics-agreement test-shift-endpoints
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(foreach session,$(AGREEMENT_SESSIONS),$(HANDOFF_COMPARE)/$(session).project.log)
 	@python3 scripts/parasitics_agreement.py --tolerance $(PARASITICS_TOLERANCE) --table $(HANDOFF_COMPARE)/agreement.rst \
 		$(foreach session,$(AGREEMENT_SESSIONS),$(call agreement_session,$(session)))
@@ -77,4 +77,3 @@ test-parasitics-agreement:
 	@$(call expect_failure,parasitics_agreement,$(AGREEMENT_CASE),^FAIL parasitics_agreement umnak_mod func ss setup,\
 		python3 scripts/parasitics_agreement.py --tolerance $(PARASITICS_TOLERANCE) \
 		--session umnak_mod func ss $(AGREEMENT_CASE)/report.json $(AGREEMENT_CASE)/session.log)
-
