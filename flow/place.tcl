@@ -24,7 +24,15 @@ repair_design -case_ports
 # Port buffers
 # Every switching input gets a buffer of its own, so that no port meets logic
 # directly. The scan_en tree is built first, so it hangs below its buffer.
+# buffer_ports skips an input under case analysis, and scan_en switches in
+# shift mode, so its functional case is lifted around it.
+if {$scan_chains > 0} {
+  unset_case_analysis [get_ports scan_en]
+}
 buffer_ports -inputs
+if {$scan_chains > 0} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Slew repair leaves long nets on chains of small buffers, so setup is
 # repaired once here, ahead of the clock tree.

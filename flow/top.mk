@@ -12,10 +12,11 @@ top_stage = $(top_env) LANE_LEF=$(TOP_LANE_LEF) $(1) $(call place_and_route,-thr
 
 # The top takes the synthesized netlist and the lane's views as they stand.
 # They enter the stamps by content only, so that no top target rebuilds the
-# lane or runs synthesis.
+# lane or runs synthesis. Every stage times the lanes by their views, so the
+# views enter every stage's stamp, not only the floorplan's.
 TOP_NETLIST := $(SYNTH_TOP)/synth.v
 TOP_LANE_VIEWS := $(TOP_LANE_LEF) $(LANE_DIR)/umnak_lane_ss.lib $(LANE_DIR)/umnak_lane_ff.lib
-TOP_SETTINGS := flow/load.tcl flow/top_load.tcl flow/top_settings.tcl $(TOP_FUNC_SDC)
+TOP_SETTINGS := flow/load.tcl flow/top_load.tcl flow/top_settings.tcl $(TOP_FUNC_SDC) $(TOP_LANE_VIEWS)
 TOP_FUNC := SDC=constraints/umnak_mod.func.sdc
 
 # Stamps of each stage's inputs
