@@ -11,6 +11,8 @@ export PLATFORM_DIR
 BUILD := build
 .DEFAULT_GOAL := all
 SIGNOFF_CORES := 4
+# The faults checks copy the project and its build once for every fault.
+SIGNOFF_MIN_FREE_GB := 40
 MACROS := fakeram_256x128 fakeram7_256x32 fakeram7_128x64
 MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
@@ -130,6 +132,10 @@ scan-placed-lane: place-lane
 # side by side, each into a log of its own. Every part runs, and the target
 # fails if any of them did.
 signoff: final-lane final-top synth-mute eco-mute handoff-views-mute
+	@free=$$(df -BG --output=avail $(BUILD)/ | tail -1 | tr -dc 0-9); \
+	echo "free disk at the start of the whole runs: $$free GB"; \
+	if [ "$$free" -lt $(SIGNOFF_MIN_FREE_GB) ]; then \
+		echo "FAIL signoff: $$free GB free, and the faults checks need $(SIGNOFF_MIN_FREE_GB) GB"; exit 1; fi
 	status=0; \
 	$(call signoff_run,umnak_lane) || status=1; \
 	$(call signoff_run,umnak_mod) > $(BUILD)/signoff_umnak_mod.log 2>&1 & top=$$!; \
