@@ -16,6 +16,7 @@ MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 include tools/tools.mk
 include tools/mutant_proofs.mk
+include scripts/mutant_miters.mk
 
 .PHONY: all synth synth-lane synth-top test check-designs design-lane design-top \
 	mutants-lane mutants-top eqcheck-lane early early-lane early-top scan-placed-lane signoff FORCE
