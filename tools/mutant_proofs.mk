@@ -8,14 +8,15 @@ PROOF_BUDGET_S ?= 900
 # NAME: TOP RESET PARAMETER=VALUE.. -- SOURCES..
 proof_unit.sequencer_count12 := top_sequencer rst -- rtl/top/top_sequencer.sv
 proof_unit.sequencer_count0 := top_sequencer rst -- rtl/top/top_sequencer.sv
-proof_unit.pointer_drop_hold2 := lane_pointer rst TAPS=12 -- rtl/common/clock_gate_cell.sv rtl/common/clock_gate.sv rtl/lane/lane_pointer.sv
 proof_unit.pointer_drop_offset9 := lane_pointer rst TAPS=12 -- rtl/common/clock_gate_cell.sv rtl/common/clock_gate.sv rtl/lane/lane_pointer.sv
 proof_unit.interpolator_phase_row := lane_interpolator rst TAPS=12 -- \
 	rtl/common/sram_128x64.sv rtl/lane/lane_pointer.sv rtl/lane/lane_interpolator.sv rtl/lane/lane_mac.sv
 
 # Proved equal to the unit, and shown to differ with the unit's inputs free
 # sequencer_count0 is a control: bit 0 of the count changes the period.
-MUTANTS_EQUAL := sequencer_count12 pointer_drop_hold2
+# pointer_drop_hold2 is decided by its miter (scripts/mutant_miters.mk), since
+# on the gated pointer the checker found no relation between the registers.
+MUTANTS_EQUAL := sequencer_count12
 MUTANTS_DIFFER := sequencer_count0 pointer_drop_offset9 interpolator_phase_row
 
 .PHONY: mutant-proofs $(addprefix mutant-proof-,$(MUTANTS_EQUAL) $(MUTANTS_DIFFER))
@@ -33,4 +34,4 @@ $(addprefix mutant-proof-,$(MUTANTS_DIFFER)): mutant-proof-%:
 	echo "$*: differs, trace in $(MUTANT_PROOFS_DIR)/$*/equal.vcd"
 
 mutant-proofs:
-	@$(MAKE) --no-print-directory -k $(addprefix mutant-proof-,$(MUTANTS_EQUAL) $(MUTANTS_DIFFER))
+	@$(MAKE) --no-print-directory -k $(addprefix mutant-proof-,$(MUTANTS_EQUAL) $(MUTANTS_DIFFER)) mutant-miters
