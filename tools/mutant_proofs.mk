@@ -10,7 +10,8 @@ proof_unit.sequencer_count12 := top_sequencer rst -- rtl/top/top_sequencer.sv
 proof_unit.sequencer_count0 := top_sequencer rst -- rtl/top/top_sequencer.sv
 proof_unit.pointer_drop_offset9 := lane_pointer rst TAPS=12 -- rtl/common/clock_gate_cell.sv rtl/common/clock_gate.sv rtl/lane/lane_pointer.sv
 proof_unit.interpolator_phase_row := lane_interpolator rst TAPS=12 -- \
-	rtl/common/sram_128x64.sv rtl/lane/lane_pointer.sv rtl/lane/lane_interpolator.sv rtl/lane/lane_mac.sv
+	rtl/common/sram_128x64.sv rtl/common/clock_gate_cell.sv rtl/common/clock_gate.sv rtl/lane/lane_pointer.sv \
+	rtl/lane/lane_interpolator.sv rtl/lane/lane_mac.sv
 
 # Proved equal to the unit, and shown to differ with the unit's inputs free
 # sequencer_count0 is a control: bit 0 of the count changes the period.
