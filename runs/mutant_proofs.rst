@@ -12,7 +12,9 @@ pass of both means that the mutant acts as the unit for any input sequence,
 which covers every way the rest of the design can drive it. Registers without
 a reset are taken as the checker's default (``unset_registers: fixed``). The
 tool commands are in ``tools/mutants/prove.sh`` and ``make mutant-proofs``
-repeats all of them.
+repeats all of them. The held pointer mutant of the lane is decided by a
+miter with the open formal tools instead, since the checker finds no answer
+for it on the clock gated pointer (below).
 
 Results
 -------
@@ -20,11 +22,11 @@ Results
 =======  ==========================  =====================  ==================  ========  ===========
 Draw     Mutant                      Unit                   Result              Equal     Faithful
 =======  ==========================  =====================  ==================  ========  ===========
-top 11   ``count[12]`` inverted      ``top_sequencer``      proved equivalent   5.6 s     0.5 s
-lane 13  ``pointer_drop[2]`` hold    ``lane_pointer``       proved equivalent   9.7 s     1.1 s
-top 2    lane 5 drop offset bit 9    ``lane_pointer``       shown, now caught   96 s      1.0 s
-top 107  lane 2 ``phase_row``        ``lane_interpolator``  undecided           17 s      5.1 s
-control  ``count[0]`` inverted       ``top_sequencer``      differs             0.7 s     0.6 s
+top 11   ``count[12]`` inverted      ``top_sequencer``      proved equivalent   6.1 s     0.6 s
+lane 13  ``pointer_drop[2]`` hold    ``lane_pointer``       proved by miter     no answer passed
+top 2    lane 5 drop offset bit 9    ``lane_pointer``       shown, now caught   6.2 s     1.2 s
+top 107  lane 2 ``phase_row``        ``lane_interpolator``  undecided           16 s      5.0 s
+control  ``count[0]`` inverted       ``top_sequencer``      differs             0.8 s     0.6 s
 =======  ==========================  =====================  ==================  ========  ===========
 
 "Equal" is the check against the unit as written, which passes for a proof and
@@ -32,9 +34,13 @@ ends with a trace for a difference, and "Faithful" the check of the mutant's
 netlist against its own RTL, which passed in every row. ``lane_pointer`` and
 ``lane_interpolator`` are built with ``TAPS`` 12, as in the lane. The draw
 numbers are those of ``mutants/mutants.csv`` in each level's sign-off folder.
+The held pointer's row is from the release 1.2 run on the gated pointer, where
+the check against the unit ended without an answer at 532 s; its proof is the
+miter's (below). The other rows are from a run of ``make mutant-proofs`` on
+the gated lane, once the phase row's unit read the clock gate.
 
 Times are wall clock on 3 threads, each proof with a budget of 900 s. The whole
-make target took 2 minutes 20 seconds.
+make target, the miters included, took 2 minutes 45 seconds.
 
 Sequencer count
 ~~~~~~~~~~~~~~~
@@ -50,18 +56,105 @@ second.
 Held symbol-start pointer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``pointer_drop`` is loaded at step 5 and read at steps 6 and 8 only. The
-mutant toggles bit 2 in every cycle without a load. Step 6 always follows
-step 5 directly and step 8 three cycles after it, since a symbol start
-returns the count to step 0 and so through step 5 again, and the toggles
-cancel at every read.
+``pointer_drop`` is loaded at step 5. Step 6 reads its bits 21 to 11 and 41 to
+28, step 7 its bits 41 to 22, and the slot end commits all 42 bits to
+``pointer_drop_committed``, which the next symbol start takes as the pointer.
+Bit 2 is therefore read only at the slot end. The mutant toggles bit 2 at
+every edge of the check clock that is not a step 5 load. On the gated pointer
+that clock has an edge in steps 5 to 7, in a reset cycle and in every cycle
+with ``test_enable`` high. A slot end can only follow steps 5, 6 and 7 in
+consecutive cycles, since a symbol start sends the count back to step 0, and
+all three have an edge whatever ``test_enable`` does. So the bit is toggled
+exactly twice between the load and the commit, and the committed value is
+right. Toggles in other cycles (steps 8 and 0 to 4 in test mode, or a reset)
+are overwritten by the next step 5 load before the next slot end.
+
+On the ungated pointer of release 1.0 the checker proved this from reset in
+9.7 s. On the gated pointer it ends without an answer (532 s in the release
+1.2 run). The registers behind the walk, check and theta gates have no reset
+branch, and the checker finds no relation between the two designs' registers.
+A longer reset does not help, because once the first reset edge has cleared
+``step_q`` the open gates load nothing into those registers. The forms of the
+checker's job that we tried, each ending without an answer and without a
+trace, are listed in the Mutants section of the tools page
+(``tools/README.rst``).
+
+The mutant is now proved with a miter of the unit and its mutant
+(``tests/mutants/miter``, ``make mutant-miter-pointer_drop_hold2``). Both
+copies are elaborated from the same sources, the mutant's from a patched copy
+of ``lane_pointer.sv`` renamed ``lane_pointer_mutant``, and see the same
+inputs. The clock gates are kept as in simulation, each the latch and AND gate
+of the cell model, and the clock toggles in every solver step, so a cycle
+takes two steps. Every input, ``rst`` and ``test_enable`` included, is free in
+every step after the first. The miter rests on two assumptions:
+
+- Both copies power up in the same state, which may be any state. Without it
+  the two could not be compared at all, since ``sample_theta`` is an output
+  of a register without a reset and two free power-ups differ there even for
+  the unit against itself. If no input tells the mutant from the unit when
+  both start from the same state, no test can tell them apart from any start.
+- The first cycle is a reset, as in every bench run.
+
+The miter asserts in every step that all outputs match. For the induction it
+also asserts, from the first reset edge on, this relation between the copies.
+It is proved along with the outputs, not assumed.
+
+=================  ===========================================================
+State              Relation
+=================  ===========================================================
+every              all registers and gate latches equal but ``pointer_drop[2]``
+``step_q`` 6 or 8  ``pointer_drop`` equal (after the step 5 load or the second
+                   toggle)
+``step_q`` 7       ``pointer_drop[2]`` inverted (after the step 6 toggle)
+=================  ===========================================================
+
+Induction of depth 6 steps passes, and a cover shows the inverted bit at
+``step_q`` 7 reached (step 15, the seventh cycle after reset), so the mutation
+is live in the model and the assumptions leave room for it. With Yosys 0.69
+(``read_slang``), SBY and Yices, on two jobs::
+
+  [lane_pointer_proof] engine_0.induction: ##   0:00:03  Temporal induction successful.
+  [lane_pointer_proof] summary: successful proof by k-induction.
+  [lane_pointer_proof] DONE (PASS, rc=0)
+  [lane_pointer_reach] summary:   reached cover statement miter_clock.u_miter._witness_.check_559 at lane_pointer_miter.sv:128.5-128.101 step 15
+  [lane_pointer_reach] DONE (PASS, rc=0)
+
+The proof took 4.8 s and the cover 3.0 s, and the make target 8.5 s with
+exit 0.
+
+Two checks show that the miter can fail. The control
+``pointer_drop_flip2`` (``tests/mutants``) toggles the bit at step 6 only, so
+the committed bit is wrong. ``make mutant-miter-pointer_drop_flip2`` runs a
+bounded search of the outputs alone (``abc bmc3``, up to 60 steps), which found
+a difference at step 37 in 118 s, and then the induction, which fails at the
+``step_q`` 8 assertion (exit 4, 8.1 s)::
+
+  [lane_pointer_outputs] summary:   failed assertion miter_clock.u_miter._witness_.check_557 at lane_pointer_miter.sv:102.5-102.39 step 37
+  [lane_pointer_outputs] DONE (FAIL, rc=2)
+  [lane_pointer_proof] DONE (UNKNOWN, rc=4)
+
+In the trace a symbol start takes the committed candidate, whose bit 2 is set
+in the mutant, as the pointer. The rate is chosen so that the next add carries
+out of bit 2, so the next pointers differ in bits 2 to 29 (0x3bb9ffffffe
+against 0x3bba0000002), and the next sample's descriptor differs in
+``desc_lane`` and ``desc_phase``, 18 cycles after the reset. The target
+passes only on this ending. In a run by hand with the unit against itself
+(the mutant's copy left unpatched), the induction fails at the ``step_q`` 7
+assertion, so the relation does follow the mutant's toggles.
+
+The same bounded search on ``pointer_drop_offset9``, in a run by hand, had
+cleared 40 steps (20 cycles) after 612 s and was stopped at 900 s without a
+difference. The difference the checker found there lies 123 cycles deep,
+some 250 steps of the miter, far out of reach of this search, so that
+mutant keeps the checker's trace and is not a control of the miter.
 
 Lane 5's drop offset
 ~~~~~~~~~~~~~~~~~~~~
 
 With free inputs the checker found a difference at ``desc_word`` in 96 s, on a
 trace of about 280 cycles with symbol starts a few cycles apart, which the top
-never sends. In the real design the offset matters only when sample 0 of a
+never sends. On the gated pointer it finds one at ``desc_word[7]`` in 6.2 s,
+on a trace of 123 cycles. In the real design the offset matters only when sample 0 of a
 symbol starts in the next buffer, which needs the pointer 13 samples ahead of
 an undelayed one. Every present entry pulls the pointer back to its target,
 but a beam that gets no entry keeps its last rate and rate change, and with
@@ -126,8 +219,16 @@ The proofs and the expected differences::
 
   make mutant-proofs MUTANT_PROOFS_DIR=build/mutant_proofs
 
-Each mutant has its own target (``make mutant-proof-pointer_drop_hold2``), and
+Each mutant has its own target (``make mutant-proof-sequencer_count12``), and
 its folder holds both job files, the logs and, for a difference, the trace.
+The miters run last, and alone with::
+
+  make mutant-miters MUTANT_MITERS_DIR=build/mutant_miters
+
+``make mutant-miter-pointer_drop_hold2`` proves the held pointer and ``make
+mutant-miter-pointer_drop_flip2`` runs the control. Each folder holds the SBY
+job, the sources as elaborated, each task's log and time and, for the
+control, the trace (``lane_pointer_outputs/engine_0/trace.vcd``).
 
 The drift run on the design, and with the sign-off's own mutant, from the root
 of this tree::
@@ -150,11 +251,18 @@ Open and unchecked
   any state that serves. Neither weakens the claim for a unit whose reset
   reaches every register that an output reads before it is loaded, which holds
   for the sequencer. In ``lane_pointer`` the pipeline registers have no reset,
-  and we rely on the checker's treatment of them.
+  and for the drop offset mutant we rely on the checker's treatment of them.
+  The held pointer's miter states its power-up assumption instead.
+- The miter proves the mutant's RTL against the unit's, with the project's
+  model of the clock gate cell. The mutant's netlist is not checked, since
+  the sign-off's mutant runs simulate the RTL.
+- The sign-off takes no outside proof, so the held pointer mutant still counts
+  as a survivor of the lane's draw there.
 - A second opinion with sby (``abc pdr``) proved the sequencer mutant equal in
   5 minutes and found the control's difference at step 8, but did not finish
   the held pointer mutant in 15 minutes. That run zeroed every register at
-  power-up and is not part of the make target.
+  power-up, had no relation between the copies to start from, and is not part
+  of the make target.
 - eqcheck on 3 threads used 2.8 cores on average over the make target, and
   up to 3.8 in a run where one search took its whole budget.
 - The mutants check of the sign-off has not been rerun with the drift run in

@@ -62,18 +62,17 @@ Its figures::
   cell_area_um2 4395.65, utilisation_pct 52.52, ir_drop_pct 0.670
   lines_percent 99.85, branches_percent 98.47, mutants_percent 96.67, control 100
 
-The one surviving mutant of the lane's draw inverts bit 2 of the pointer's
+The one surviving mutant of the lane's draw toggles bit 2 of the pointer's
 symbol-start candidate on the hold path (``lane_pointer.sv``, the ``step ==
 5`` load). It is the mutant ``pointer_drop_hold2`` of release 1.0's draw, which
-``make mutant-proof-pointer_drop_hold2`` proved equivalent from reset on the
-ungated pointer. On the gated pointer (its unit now also reads the clock gate
-and the cell's model) the proof ended inconclusive after 532 s ("no relation
-between the registers was found; the reset leaves registers unset"), since
-the gated registers have no reset. By reasoning it stays equivalent: the
-check gate opens in steps 5 to 7, the mutant flips the held bit at the step 6
-and step 7 edges, so the bit is right again at the slot end where the
-candidate is committed, and nothing reads bit 2 in step 7. It stays a
-survivor, within the bar, and is listed in the README.
+the equivalence checker proved equivalent from reset on the ungated pointer.
+On the gated pointer (its unit now also reads the clock gate and the cell's
+model) that proof from reset ended without an answer after 532 s, since the
+gated registers have no reset. It is now decided by a miter of the unit and
+its mutant with the gates' latches kept, proved by induction with the open
+formal tools (``make mutant-miter-pointer_drop_hold2``, 9 s, see
+``runs/mutant_proofs.rst``). The sign-off takes no outside proof, so it stays a
+survivor there, within the bar, and is listed in the README.
 
 Top and ECO
 -----------

@@ -117,10 +117,12 @@ package of the lane and the ECO's top.
   them, and the layout's shift repair holds the flops' scan enables instead
   (`shift_case` in `flow/load.tcl`). The constraints' fix is open.
 - The lane's surviving mutant (`pointer_drop_hold2`, bit 2 of the pointer's
-  symbol-start candidate inverted on its hold path) was proved equivalent on
-  the ungated pointer; on the gated one the proof ended inconclusive, since
-  the gated registers have no reset. It is equivalent by reasoning (the bit is
-  flipped at the step 6 and 7 edges and read only at the slot end).
+  symbol-start candidate toggled on its hold path) is proved equivalent to the
+  gated pointer by a miter with induction (`make
+  mutant-miter-pointer_drop_hold2`, `runs/mutant_proofs.rst`). The proof from
+  reset, which passed on the ungated pointer, ends without an answer on the
+  gated one, since the gated registers have no reset. The sign-off takes no
+  outside proof and still counts it as a survivor.
 - Calling `make check-clock-tree` alone reads whatever sign-off parasitics
   lie in the build folder; after a new layout, `make parasitics` (or `make
   checks`) must come first. A stale SPEF gave 578.5 ps where the release run
@@ -215,7 +217,8 @@ within 1 ps. `make check-handoff-constraints` times both levels with the
 hand-off and the project's constraints. `make skew-tables`
 and `make skew-doc` write the skew schedule's tables from the final layouts,
 `make lane-hold` times the lanes' worst hold endpoints flat and alone, and
-`make mutant-proofs` repeats the equivalence proofs of surviving mutants.
+`make mutant-proofs` repeats the equivalence proofs of surviving mutants and
+the miters of the lane pointer's (`make mutant-miters`).
 `make mute-axil-proof` proves the ECO's AXI4-Lite decode change on a top
 layout against `top_axil` with its hunk of the RTL patch.
 `make check-lane-reset` runs the lane's RTL alone in four states from X
