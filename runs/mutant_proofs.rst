@@ -19,15 +19,15 @@ for it on the clock gated pointer (below).
 Results
 -------
 
-=======  ==========================  =====================  ==================  ========  ===========
-Draw     Mutant                      Unit                   Result              Equal     Faithful
-=======  ==========================  =====================  ==================  ========  ===========
-top 11   ``count[12]`` inverted      ``top_sequencer``      proved equivalent   6.1 s     0.6 s
-lane 13  ``pointer_drop[2]`` hold    ``lane_pointer``       proved by miter     no answer passed
-top 2    lane 5 drop offset bit 9    ``lane_pointer``       shown, now caught   6.2 s     1.2 s
-top 107  lane 2 ``phase_row``        ``lane_interpolator``  undecided           16 s      5.0 s
-control  ``count[0]`` inverted       ``top_sequencer``      differs             0.8 s     0.6 s
-=======  ==========================  =====================  ==================  ========  ===========
+=======  ==========================  =====================  ==================  ==========  ===========
+Draw     Mutant                      Unit                   Result              Equal       Faithful
+=======  ==========================  =====================  ==================  ==========  ===========
+top 11   ``count[12]`` inverted      ``top_sequencer``      proved equivalent   6.1 s       0.6 s
+lane 13  ``pointer_drop[2]`` hold    ``lane_pointer``       proved by miter     no answer   passed
+top 2    lane 5 drop offset bit 9    ``lane_pointer``       shown, now caught   6.2 s       1.2 s
+top 107  lane 2 ``phase_row``        ``lane_interpolator``  undecided           16 s        5.0 s
+control  ``count[0]`` inverted       ``top_sequencer``      differs             0.8 s       0.6 s
+=======  ==========================  =====================  ==================  ==========  ===========
 
 "Equal" is the check against the unit as written, which passes for a proof and
 ends with a trace for a difference, and "Faithful" the check of the mutant's
@@ -35,8 +35,8 @@ netlist against its own RTL, which passed in every row. ``lane_pointer`` and
 ``lane_interpolator`` are built with ``TAPS`` 12, as in the lane. The draw
 numbers are those of ``mutants/mutants.csv`` in each level's sign-off folder.
 The held pointer's row is from the release 1.2 run on the gated pointer, where
-the check against the unit ended without an answer at 532 s; its proof is the
-miter's (below). The other rows are from a run of ``make mutant-proofs`` on
+the check against the unit ended without an answer at 532 s (512 s in a
+rerun); its proof is the miter's (below). The other rows are from a run of ``make mutant-proofs`` on
 the gated lane, once the phase row's unit read the clock gate.
 
 Times are wall clock on 3 threads, each proof with a budget of 900 s. The whole
@@ -71,7 +71,7 @@ are overwritten by the next step 5 load before the next slot end.
 
 On the ungated pointer of release 1.0 the checker proved this from reset in
 9.7 s. On the gated pointer it ends without an answer (532 s in the release
-1.2 run). The registers behind the walk, check and theta gates have no reset
+1.2 run, 512 s in a rerun). The registers behind the walk, check and theta gates have no reset
 branch, and the checker finds no relation between the two designs' registers.
 A longer reset does not help, because once the first reset edge has cleared
 ``step_q`` the open gates load nothing into those registers. The forms of the
@@ -85,7 +85,10 @@ copies are elaborated from the same sources, the mutant's from a patched copy
 of ``lane_pointer.sv`` renamed ``lane_pointer_mutant``, and see the same
 inputs. The clock gates are kept as in simulation, each the latch and AND gate
 of the cell model, and the clock toggles in every solver step, so a cycle
-takes two steps. Every input, ``rst`` and ``test_enable`` included, is free in
+takes two steps. When Yosys converts the clocks it replaces each latch and AND
+gate by a flip-flop pattern. In a run by hand on the cell model alone, the
+gated clock then had an edge after exactly those low phases in which the
+enable was high, as with the latch. Every input, ``rst`` and ``test_enable`` included, is free in
 every step after the first. The miter rests on two assumptions:
 
 - Both copies power up in the same state, which may be any state. Without it
