@@ -11,8 +11,9 @@ export PLATFORM_DIR
 BUILD := build
 .DEFAULT_GOAL := all
 SIGNOFF_CORES := 4
-# The faults checks copy the project and its build once for every fault.
-SIGNOFF_MIN_FREE_GB := 40
+# The faults checks copy the project and its build once for every fault, and
+# the top's and the ECO's side by side took up to 47 GB.
+SIGNOFF_MIN_FREE_GB := 60
 MACROS := fakeram_256x128 fakeram7_256x32 fakeram7_128x64
 MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 

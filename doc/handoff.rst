@@ -136,7 +136,10 @@ a chip that has integrated release 1.0 needs no new floorplan. The lane's
 clock tree is about 30 ps later than release 1.1's, which the top's tree
 absorbs (``runs/lane_power_2.rst``); a chip that times the lane alone should
 take its new Liberty, whose clock-to-output and setup arcs carry the later
-tree.
+tree. Release 1.2's shift constraints hold the scan flops' enable pins
+instead of the ``scan_en`` port, so that OpenSTA times the flops behind the
+lane's clock gates (Constraints, above), and the lane's ``scan_en`` port now
+has a buffer of its own.
 
 Rebuilding
 ----------
