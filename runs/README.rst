@@ -30,29 +30,31 @@ unless the page says otherwise. Routed runs give slack on extracted
 parasitics, the overflow of global routing and the router's violation count.
 Other runs give the overflow of the last global placement.
 
-=================  ================  ===============  ========  =======  ========  =====  =========  ===========
-Run                Stage             WNS func/shift   TNS func  Hold     Overflow  DRC    Cell area  Utilization
-=================  ================  ===============  ========  =======  ========  =====  =========  ===========
-`lane_place_1`_    placed            +19.4 / +2523    0         -9.9     0.099     n/a    3,770      54.3%
-`lane_clock_1`_    clock trial       +7.3 / n/a       0         -46.9    0.099     n/a    n/a        54.3%
-`top_place_1`_     placed            +76.3 / +110.8   0         -10.6    0.099     n/a    n/a        69.6%
-`top_clock_1`_     trunk trial       n/a              n/a       n/a      0.099     n/a    n/a        69.6%
-`lane_route_1`_    placed, 12 taps   +21.8 / +2531    0         -10.3    0.10      n/a    n/a        n/a
-`lane_route_1`_    routed, failed    +15.8 / n/a      0         +8.4     0         3      4,324      57.8%
-`lane_route_1`_    routed            +18.6 / n/a      0         +8.1     0         0      4,312      57.5%
-`lane_route_2`_    signed off, FAIL  +28.6 / n/a      0         +6.6     0         0      4,315      52.1%
-`lane_route_2`_    signed off, FAIL  +26.5 / +2497    0         +7.0     0         0      4,317      52.1%
-`lane_route_2`_    signed off, PASS  +26.5 / +2497    0         +7.0     0         0      4,317      52.1%
-`top_clock_2`_     clock trees       n/a              n/a       n/a      n/a       n/a    n/a        n/a
-`top_route_1`_     routed, failed    n/a              n/a       n/a      192       2,292  n/a        n/a
-`top_route_2`_     routed            +48.2 / +165.4   0         +10.7    n/a       0      n/a        n/a
-`top_final_1`_     final, flat       +22.2 / n/a      0         +3.7     n/a       0      n/a        n/a
-`top_signoff_1`_   signed off, FAIL  +30.6 / n/a      0         +14.9    n/a       0      n/a        n/a
-`top_signoff_1`_   new mesh, RTL     +36.7 / n/a      0         +19.0    n/a       0      5,968      71.0%
-`top_signoff_2`_   signed off, PASS  +34.9 / +271.7   0         +20.1    n/a       0      5,967      71.0%
-`top_signoff_3`_   framing rule      +24.3 / +229.9   0         +14.2    n/a       0      5,940      71.0%
-`lane_power_2`_    gated, routed     +38.1 / n/a      0         +7.1     n/a       0      4,396      52.5%
-=================  ================  ===============  ========  =======  ========  =====  =========  ===========
+======================  ================  ===============  ========  =======  ========  =====  =========  ===========
+Run                     Stage             WNS func/shift   TNS func  Hold     Overflow  DRC    Cell area  Utilization
+======================  ================  ===============  ========  =======  ========  =====  =========  ===========
+`lane_place_1`_         placed            +19.4 / +2523    0         -9.9     0.099     n/a    3,770      54.3%
+`lane_clock_1`_         clock trial       +7.3 / n/a       0         -46.9    0.099     n/a    n/a        54.3%
+`top_place_1`_          placed            +76.3 / +110.8   0         -10.6    0.099     n/a    n/a        69.6%
+`top_clock_1`_          trunk trial       n/a              n/a       n/a      0.099     n/a    n/a        69.6%
+`lane_route_1`_         placed, 12 taps   +21.8 / +2531    0         -10.3    0.10      n/a    n/a        n/a
+`lane_route_1`_         routed, failed    +15.8 / n/a      0         +8.4     0         3      4,324      57.8%
+`lane_route_1`_         routed            +18.6 / n/a      0         +8.1     0         0      4,312      57.5%
+`lane_route_2`_         signed off, FAIL  +28.6 / n/a      0         +6.6     0         0      4,315      52.1%
+`lane_route_2`_         signed off, FAIL  +26.5 / +2497    0         +7.0     0         0      4,317      52.1%
+`lane_route_2`_         signed off, PASS  +26.5 / +2497    0         +7.0     0         0      4,317      52.1%
+`top_clock_2`_          clock trees       n/a              n/a       n/a      n/a       n/a    n/a        n/a
+`top_route_1`_          routed, failed    n/a              n/a       n/a      192       2,292  n/a        n/a
+`top_route_2`_          routed            +48.2 / +165.4   0         +10.7    n/a       0      n/a        n/a
+`top_final_1`_          final, flat       +22.2 / n/a      0         +3.7     n/a       0      n/a        n/a
+`top_signoff_1`_        signed off, FAIL  +30.6 / n/a      0         +14.9    n/a       0      n/a        n/a
+`top_signoff_1`_        new mesh, RTL     +36.7 / n/a      0         +19.0    n/a       0      5,968      71.0%
+`top_signoff_2`_        signed off, PASS  +34.9 / +271.7   0         +20.1    n/a       0      5,967      71.0%
+`top_signoff_3`_        framing rule      +24.3 / +229.9   0         +14.2    n/a       0      5,940      71.0%
+`lane_power_2`_         gated, routed     +38.1 / n/a      0         +7.1     n/a       0      4,396      52.5%
+`shift_constraints`_    lane, signed off  +19.4 / +1748    0         +7.0     n/a       0      4,422      52.7%
+`shift_constraints`_    top, signed off   +53.1 / +251.5   0         +21.7    n/a       0      5,967      71.0%
+======================  ================  ===============  ========  =======  ========  =====  =========  ===========
 
 Utilization counts cells, taps and macros over the core. At the top the lanes
 count as macros. Cell area (um2) leaves out taps, fill and macros. Signed-off
@@ -100,6 +102,9 @@ Record                     What it holds
                            group and SRAM, and which groups are gated
 `lane_power_2`_            the gated lane's layout and power against release
                            1.1's, and the clock runs that decided the tree
+`shift_constraints`_       shift mode through the lane's clock gates: the
+                           flops the old constraints left untimed, the fix,
+                           and the lane's ``scan_en`` port buffer
 =========================  ==================================================
 
 .. _lane_flat_hold: lane_flat_hold.rst
@@ -111,3 +116,4 @@ Record                     What it holds
 .. _eco_mute: eco_mute.rst
 .. _eco_mute_axil: eco_mute_axil.rst
 .. _lane_power_1: lane_power_1.rst
+.. _shift_constraints: shift_constraints.rst

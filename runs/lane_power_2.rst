@@ -131,6 +131,31 @@ delay and 49.0 and 47.6 ps of skew, flat setup +25.0 ps at SS and hold
 gated top had read 578.5 ps, but on the sign-off parasitics of an earlier
 layout, which ``make check-clock-tree`` alone does not renew.
 
+Block with its lanes
+--------------------
+
+The top's and the ECO's whole runs on the main build of commit d495d0f
+(the top rebuilt with the clock matching of 72576ec, on the lane with its
+``scan_en`` port buffer of ``runs/shift_constraints.rst``) counted the lanes
+from the lane's passing whole run in the same build. Their power checks read,
+at TT on the workload:
+
+===========================  ================  ================  ===============
+Kind                         Top, 1.2 (mW)     ECO, 1.2 (mW)     Release 1.1
+===========================  ================  ================  ===============
+Lanes and SRAMs              265.07            265.07            367.7
+Clock tree                   6.03              6.04
+Registers                    9.95              9.97
+Other logic                  6.05              6.06
+Total                        287.09            287.13            389.61 (ECO 389.65)
+===========================  ================  ================  ===============
+
+The lanes are counted at their own run's 26.50 mW each (212.0 mW), so the
+top's SRAMs take the remaining 53.1 mW. The total is 26% under release
+1.1's and under the goal of 340 mW, and both rows of ``runs/signoff.csv``
+were recorded by these runs. Release 1.1's split is only known as lanes and
+SRAMs against the rest (``runs/top_signoff_2.rst``).
+
 Not checked here
 ----------------
 
