@@ -28,8 +28,8 @@ Checks
    * - ``check-flat-timing``
      - ``flat_timing.tcl``
      - setup and hold slack of the whole hierarchy, in func and shift at SS
-       and FF
-     - 0 ps or more
+       and FF, and the scan inputs left untimed in shift
+     - 0 ps or more, none untimed
    * - ``check-clock-tree``
      - ``check_clock_tree.py``
      - ``core_clk`` insertion delay at SS, skew at SS and FF with the
@@ -72,7 +72,9 @@ for each of ``u_lane0`` to ``u_lane7`` with ``read_spef -path``. The committed
 SDC of the mode is read as in sign-off, behind a built tree, and every clock is
 propagated. Each mode and corner gets a session of its own, so that no corner's
 values leak into another's. A loaded driver without parasitics fails the
-session, since its figures would then be estimates.
+session, since its figures would then be estimates. A shift session also
+fails on any scan flop whose scan input no check times: such a flop has lost
+its clock, and its slack would be missing from the figures.
 
 The port budgets count from a register near the mean clock arrival, and in
 the flat run that mean takes in the lanes' registers too. A lane's buffer
@@ -174,6 +176,9 @@ Bad cases
    * - ``flat_timing``: a lane stand-in whose capture flop is clocked through
        eight buffers
      - ``FAIL flat_timing hold func ff``
+   * - ``flat_shift``: eight lane stand-ins whose second scan flop runs on a
+       clock that the constraints do not define
+     - ``FAIL flat_timing endpoints shift ss: 8 of 16``
    * - ``check_clock_tree``: one register 612 ps late and an offset of 180 ps
      - ``FAIL clock_tree insertion_delay SS``, ``skew FF`` and ``offsets``
    * - ``check_cell_mix``: hold buffers at 20% of the cell area, a third of
