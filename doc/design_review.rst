@@ -328,7 +328,9 @@ hand-off package disagreed with the sign-off in shift mode.
      - ``make check-parasitics-agreement`` counts the untimed scan inputs of
        each shift session and fails on any. Its bad case
        (``tests/cases/shift_endpoints``, the old constraints on the lane's
-       package) reads 4,108 of 5,386.
+       package) reads 4,108 of 5,386. In the release run of d495d0f the
+       package agreed with the sign-off to 0.00 ps in both modes at every
+       corner, with no scan input untimed (runs/release_1_2.rst).
    * - H1b
      - minor
      - ``make check-flat-timing`` times the top's shift mode from the top's

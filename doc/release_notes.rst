@@ -4,10 +4,9 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 (candidate, not signed off; commit 4df7de9 and the top's clock
-fix after it) recovers the lane's power by clock gating,
-as a pin-compatible derivative of the lane, and rebuilds the top and the beam
-mute ECO on the new lane.
+Release 1.2 (commit d495d0f) recovers the lane's power by clock gating, as a
+pin-compatible derivative of the lane, and rebuilds the top and the beam mute
+ECO on the new lane.
 
 - The lane has 28 clock gates, on the kit's ICG cell behind the project's
   ``clock_gate`` wrapper: one for each symbol buffer and for the twiddle
@@ -17,18 +16,21 @@ mute ECO on the new lane.
   clocks every flop and the chains are those of release 1.1. The function is
   unchanged: the locked bench passes all twelve runs, and the TAPS 8 build,
   on the new RTL and netlists.
-- The lane draws 26.43 mW at TT on the workload against 39.33 mW, and the
-  block with its eight lanes 286.45 mW against 389.61 mW (286.49 mW with the
+- The lane draws 26.50 mW at TT on the workload against 39.33 mW, and the
+  block with its eight lanes 287.09 mW against 389.61 mW (287.13 mW with the
   ECO). The SRAM part of the saving (7.87 mW a lane) rests on the kit's
   abstract SRAM model and is an estimate (runs/lane_power_2.rst).
 - The lane's outline and all 321 pins are release 1.0's
   (``runs/lane_lef.txt``), and so are the top's. The lane's clock tree is
-  about 30 ps later than release 1.1's. With the top's clock scripts
-  unchanged, the insertion delay came to 597.4 ps at SS against 595, so the
-  top's clock matching now aims its registers at the lanes' mean register
-  rather than their latest; rebuilt so, the top reads 577.0 ps and 49.0 and
-  47.6 ps of skew at SS and FF by the own checks. This candidate is not yet
-  signed off (``runs/release_1_2.rst``).
+  about 30 ps later than release 1.1's, so the top's clock matching now aims
+  its registers at the lanes' mean register rather than their latest. The
+  insertion delay is 585.0 ps at SS against 595, and the skew 53.6 and 43.2 ps
+  at SS and FF.
+- Shift mode is constrained by the scan enable pin of every scan flop, not by
+  the ``scan_en`` port, since OpenSTA passes no clock edge through a gate
+  whose test enable is held high (integration notes, Scan;
+  ``runs/shift_constraints.rst``). The hand-off shift SDC holds one case for
+  each scan flop, and the lane's ``scan_en`` port has a buffer of its own.
 - The top's GDS merge now reads only the LEFs it is given, the lane's abstract
   by its full path. The beam mute bound is now also tested with the FIFO
   three words above its start level (the ``drift`` run of the ECO's bench:

@@ -1,154 +1,165 @@
 Release 1.2
 ===========
 
-The release candidate 1.2 is commit 4df7de9. Its release run rebuilt the
-gated lane, the top on it and the beam mute ECO on that top from a clean
-clone. The lane signed off. The top's and the ECO's whole runs failed only in
-their faults check, where the disk ran full while the planted faults were
-copied, and ``make checks`` found the flat insertion delay 2.4 ps over its
-limit and the lane's shift-mode hand-off timing up to 2.9 ps off the
-sign-off's. Release 1.2 is therefore not signed off. Commit 72576ec changes the
-top's clock matching for the insertion delay; its layouts were checked with
-the own checks only, and a new release run is needed.
+Release 1.2 is commit d495d0f. The gated lane, the top on it and the beam mute
+ECO on that top were rebuilt from a clean clone and signed off with the
+release bars, ``make checks`` and ``make checks-mute`` passed on the same
+layouts, and ``make handoff-mute`` wrote the release 1.2 package. The first
+candidate, commit 4df7de9, was not signed off; what its release run found and
+what changed since is at the end.
 
 Clean rebuild
 -------------
 
 The clone was made beside the project's folder, so that the lock check had
 the locked files to compare, with an empty build folder (a link to a new
-folder under /var/cache) and an empty HOME. At commit 4df7de9 it ran::
+folder under /var/cache) and an empty HOME. At commit d495d0f it ran::
 
   make signoff RELEASE=1 SIGNOFF_CORES=7
 
 which synthesized both levels and the patched RTL, laid out the lane and the
 top to GDS, built the ECO on the rebuilt top, and wrote the sign-off
-parasitics, views and hand-off constraints. It then ran the lane's whole run,
-the top's and the ECO's side by side, ``make checks`` and ``make
-checks-mute``, in 2 hours 2 minutes::
+parasitics, views and hand-off constraints, in about 19 minutes. The disk
+had 102 GB free when the clone started and 99 GB when the whole runs did, as
+the target now prints (it stops below 60 GB). It then ran the lane's whole
+run, the top's and the ECO's side by side, ``make checks`` and ``make
+checks-mute``, in 2 hours 4 minutes in all::
 
+  free disk at the start of the whole runs: 99 GB
   SIGNOFF PASS umnak_lane: 31 passed; not applicable: frozen, antenna, levels
-  FAIL  faults       5 of 13 items passed, 288 s
-  SIGNOFF FAIL umnak_mod (not signed off): 31 passed; failed: faults; not applicable: frozen, antenna
-  ERROR faults       0 of 5 items passed, 9 s
-  SIGNOFF FAIL umnak_mod_mute (not signed off): 32 passed; failed: faults; not applicable: antenna
-  make signoff exit 2
+  SIGNOFF PASS umnak_mod: 32 passed; not applicable: frozen, antenna
+  SIGNOFF PASS umnak_mod_mute: 33 passed; not applicable: antenna
+  make signoff exit 0
 
-The eight faults the top's run missed and the ECO's five all ended on the same
-line, for instance::
+Sampled every 20 s, the disk's use peaked 46 GB above the start of the
+whole runs, while the top's and the ECO's faults checks ran side by side.
 
-  fail symbol_framing_unheld: ... fatal error: error writing to /tmp/...: No space left on device
-  error mute_wrong_beam: the project could not be copied: [Errno 28] No space left on device
-
-The faults check copies the project with its build folder for each fault,
-and the two top runs side by side, with older build folders of the project on
-the same disk, filled it (20 GB free at the time). The same faults were
-caught at the lane (13 of 13) in this run, from the same bench. The old
-folders were removed afterwards (95 GB free), but the top runs were not
-repeated in this session.
-
-The DEF of the lane, the top and the ECO and the lane's synthesized netlist
-were byte for byte those of the main build on which ``runs/lane_power_2.rst``
-and the recorded figures were made.
+The DEF of all three layouts and the lane's synthesized netlist were byte for
+byte those of the main build on which ``runs/shift_constraints.rst``, the
+power record and ``runs/signoff.csv`` were made.
 
 Lane
 ----
 
-The lane's run passed 31 checks, among them rebuilt (the committed views
-equal), goals (power_mw 26.43 against 33.0), faults (13 of 13) and record.
-Its figures::
+The lane's run passed every check, among them rebuilt (the committed views
+equal), goals (power 26.50 mW against 33.0), faults (14 of 14, with
+``gate_without_reset`` caught by the four-state reset check) and record::
 
-  power_mw 26.428, setup_slack_ns 0.038138 (func SS), hold_slack_ns 0.007086 (FF)
-  setup_slack_shift_SS_ns 2.510554, clock_latency_ns 0.1714, clock_skew_ns 0.0258
-  cell_area_um2 4395.65, utilisation_pct 52.52, ir_drop_pct 0.670
+  power_mw 26.499, setup_slack_ns 0.019448 (func SS), hold_slack_ns 0.007037 (FF)
+  setup_slack_shift_SS_ns 1.747497, clock_latency_ns 0.1704, clock_skew_ns 0.0319
+  cell_area_um2 4421.59, utilisation_pct 52.66, ir_drop_pct 0.573
   lines_percent 99.85, branches_percent 98.47, mutants_percent 96.67, control 100
 
-The one surviving mutant of the lane's draw toggles bit 2 of the pointer's
-symbol-start candidate on the hold path (``lane_pointer.sv``, the ``step ==
-5`` load). It is the mutant ``pointer_drop_hold2`` of release 1.0's draw, which
-the equivalence checker proved equivalent from reset on the ungated pointer.
-On the gated pointer (its unit now also reads the clock gate and the cell's
-model) that proof from reset ended without an answer after 532 s, since the
-gated registers have no reset. It is now decided by a miter of the unit and
-its mutant with the gates' latches kept, proved by induction with the open
-formal tools (``make mutant-miter-pointer_drop_hold2``, 9 s, see
-``runs/mutant_proofs.rst``). The sign-off takes no outside proof, so it stays a
-survivor there, within the bar, and is listed in the README.
+The one surviving mutant of the lane's draw, ``pointer_drop_hold2``, is proved
+equal to the gated pointer by a miter with induction (``make
+mutant-miter-pointer_drop_hold2``, 9 s, ``runs/mutant_proofs.rst``). The
+equivalence checker's proof from reset, which passed on the ungated pointer,
+ends without an answer on the gated one, since the gated registers have no
+reset. The sign-off takes no outside proof, so it stays a survivor there,
+within the bar.
 
 Top and ECO
 -----------
 
-Apart from the faults, both runs passed every check: lock, rebuilt (views
-equal), levels, record, goals (power 286.6 and 286.7 mW against 340, the
-record's 286.45 and 286.49 within 2%), the ECO's frozen check (4 of 4) and its
-goals (8 of 8), slack (top setup +12.6 ps at SS, hold +17.9 ps at FF; ECO
-+8.5 and +16.9 ps), clocks, drc, lvs, ir, gatesim, coverage and mutants. The
-mutant survivors are those of release 1.1's draw (``u_sequencer.count[12]``,
-proved equivalent, and lane 2's phase row at step 0, undecided).
+Both runs passed every check, the faults (13 of 13 at the top, the ECO's own
+5 of 5) among them. The top read setup +53.1 ps at SS and hold +21.7 ps at FF,
+the ECO +52.5 and +19.9 ps, and both +251.5 ps of shift setup at SS. The
+block draws 287.09 mW with its lanes (the ECO 287.13 mW) against 340, each
+lane counted at its own run's 26.50 mW. The mutant survivors are those of
+release 1.1's draw (``u_sequencer.count[12]``, proved equal, and lane 2's
+phase row at step 0, undecided).
 
 Own checks
 ----------
 
-``make checks`` on the top (release run)::
+Every own check passed, each first failing on its bad cases. From the run::
 
-  PASS flat_timing setup func ss: worst slack +8.9 ps, total 0.0 ps
-  PASS flat_timing hold func ff: worst slack +8.5 ps, total 0.0 ps
-  FAIL clock_tree insertion_delay SS: 597.4 ps at g_out[5].u_out_data.stage[1][12]$_DFF_P_/CLK against 595
-  PASS clock_tree skew SS: 66.2 ps ... against 100
-  PASS clock_tree skew FF: 54.0 ps ... against 100
-  PASS cell_mix hold_buffers top: 6361 buffers, 494.4 of 5986.4 um2, 8.26% against 10%
-  PASS cell_mix slvt top: 3755 of 44557 cells, 8.43% against 32%
-  PASS ir_drop VDD: 1.780% (lane 0.670% + top 1.110%) against 3%
+  PASS flat_timing setup func ss: worst slack +14.1 ps, total 0.0 ps
+  PASS flat_timing hold func ff: worst slack +8.2 ps, total 0.0 ps
+  PASS flat_timing setup shift ss: worst slack +251.5 ps, total 0.0 ps
+  PASS flat_timing hold shift ff: worst slack +8.2 ps, total 0.0 ps
+  PASS flat_timing endpoints shift ss: 0 of 50831 scan inputs untimed
+  PASS clock_tree insertion_delay SS: 585.0 ps at u_lane5/u_rotator.g_stage[7].rotated[7]$_DFF_P_/CLK against 595
+  PASS clock_tree skew SS: 53.6 ps ... against 100
+  PASS clock_tree skew FF: 43.2 ps ... against 100
+  PASS cell_mix hold_buffers lane: 2153 buffers, 177.7 of 4421.6 um2, 4.02% against 10%
+  PASS cell_mix slvt lane: 2978 of 28907 cells, 10.30% against 32%
+  PASS cell_mix hold_buffers top: 5930 buffers, 458.5 of 5967.5 um2, 7.68% against 10%
+  PASS cell_mix slvt top: 4683 of 44142 cells, 10.61% against 32%
+  PASS utilization lane: 52.7% ... against 50 to 53%
+  PASS ir_drop VDD: 1.682% (lane 0.573% + top 1.109%) against 3%
+  PASS parasitics_agreement umnak_lane shift ss scan inputs: 0 of 5386 untimed
+  PASS parasitics_agreement umnak_lane shift ss setup: package 1747.50 ps, sign-off 1747.50 ps, gap +0.00 ps
+  PASS parasitics_agreement umnak_lane shift ss hold: package 22.96 ps, sign-off 22.96 ps, gap +0.00 ps
+  PASS parasitics_agreement umnak_mod shift ss setup: package 251.50 ps, sign-off 251.50 ps, gap +0.00 ps
   PASS lef_compare umnak_lane: outline and 321 pins equal
-  FAIL parasitics_agreement umnak_lane shift ss setup: package 2513.44 ps, sign-off 2510.55 ps, gap +2.88 ps
-  FAIL parasitics_agreement umnak_lane shift ss hold: package 25.17 ps, sign-off 23.08 ps, gap +2.09 ps
 
-and on the ECO (``make checks-mute``) flat setup +4.8 ps at SS, hold +8.5 ps
-at FF, insertion delay 597.9 ps (FAIL), skew 65.5 and 54.0 ps, hold buffers
-8.21%, SLVT 8.38%, IR 1.78% and 1.65%, the top's abstract equal to release
-1.0's (633 pins). Every other own check passed, the scan flush through all
-chains of both levels and the four-state control output check included.
+Every agreement session of both levels, modes and corners read a gap of
+0.00 ps, and the scan flush and the four-state control output check passed.
 
-The insertion delay: the lanes' registers stand at 532 to 578 ps at SS (mean
-553) and the top's at 561 to 598 ps (mean 584). The top's region roots are
-matched to the latest lane clock pin plus the mean of the lane view's latest
-clock-tree table (191 ps with derate 201), which was fine while the lane's
-tree was narrow; the gated lane's registers spread further below that table.
-Commit 72576ec aims them at the midpoint of the earliest and latest tables
-(181 ps with derate), and its build's own checks read 577.0 ps of insertion delay, 49.0 and 47.6 ps of skew at SS and FF, flat setup +25.0 ps and hold +8.5 ps (the ECO on it 578.9 ps, 49.5 and 48.9 ps).
+and from ``make checks-mute`` on the ECO's layout::
 
-The lane's shift-mode hand-off timing: the hand-off and project constraints
-hold ``scan_en`` at 1 on the port, and OpenSTA passes no clock edge through a
-clock gate whose test enable is held high, so the package's shift timing
-leaves the gated flops out, while the sign-off times them. The functional
-mode agrees to 0.01 ps at every corner. The shift constraints need to hold
-the flops' scan enables instead; this is open.
+  PASS flat_timing setup func ss: worst slack +14.1 ps, total 0.0 ps
+  PASS flat_timing hold func ff: worst slack +8.2 ps, total 0.0 ps
+  PASS flat_timing endpoints shift ss: 0 of 50855 scan inputs untimed
+  PASS clock_tree insertion_delay SS: 587.0 ps ... against 595
+  PASS clock_tree skew SS: 54.9 ps ... against 100
+  PASS clock_tree skew FF: 43.8 ps ... against 100
+  PASS cell_mix hold_buffers top: 5939 buffers, 459.2 of 6009.5 um2, 7.64% against 10%
+  PASS cell_mix slvt top: 4694 of 44542 cells, 10.54% against 32%
+  PASS lef_compare umnak_mod: outline and 633 pins equal
+
+``make check-handoff-constraints`` (not part of ``make checks``) passed on
+the main build of the same commit: "PASS handoff_constraints: 12 sessions
+alike within 0.1 ps".
 
 Package
 -------
 
-``make handoff-mute`` was not run for release 1.2, since the release is not
-signed off; the views it would package are committed under ``views/``.
+``make handoff-mute`` in the release clone, after the run, wrote the release
+1.2 package (30 files in ``build/handoff-mute``, listed in its
+``MANIFEST.tsv`` with their size, sha256 and commit d495d0f), for instance::
+
+  umnak_lane/umnak_lane.lef      51317   86ed6014...  d495d0f  abstract-lane  flow/lane_abstract.tcl
+  umnak_lane/umnak_lane_ff.lib   863839  7439bd3a...  d495d0f  signoff-views  scripts/timing_view.tcl
 
 CI
 --
 
-``.ci/run`` in a clean clone of commit 631b8c4 with an empty HOME ran every
-test target up to ``eqcheck-lane``, which failed: the equivalence reference
-did not read the kit's cell library, so the clock gate cell of the lane's RTL
-was unknown. Commit 2e099fa gives the reference the sequential library; the
-placed lane is then proved equivalent in 28 s, and the remaining targets
-(``eqcheck-lane early test-checks check-xstate scan-placed-lane
-test-lane-power-table check-lane-reset design-mute model-mute``) passed in
-10.5 minutes on that commit, beside the release run. The first part took
-19.5 minutes, also beside the release run.
+``.ci/run`` in a clean clone of commit d495d0f with an empty HOME passed in
+1,794 s (``make test took 1794 s``), beside the release run. It was not timed
+alone on this commit; the later commits change documents only.
 
-Figures of the rebuilt top
---------------------------
+First candidate
+---------------
 
-Partial runs with ``--record`` on the top rebuilt at commit 72576ec renewed
-its slack, area and wire figures in ``runs/signoff.csv`` (top setup +46.8 ps,
-hold +21.6 ps; ECO +45.7 and +17.2 ps). Their power check counted the lanes
-by their Liberty only (75.1 mW), since no passing whole lane run stood in the
-build folder at the time, so the power rows keep the figures measured with the
-lanes on commit 4df7de9's top (286.45 and 286.49 mW). The power of the rebuilt
-top with its lanes is not yet measured.
+The first release run, of commit 4df7de9, read::
+
+  SIGNOFF PASS umnak_lane: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF FAIL umnak_mod (not signed off): 31 passed; failed: faults; not applicable: frozen, antenna
+  SIGNOFF FAIL umnak_mod_mute (not signed off): 32 passed; failed: faults; not applicable: antenna
+
+The faults checks of the top and the ECO copy the project with its build for
+each fault, and the two side by side, with older build folders of the project
+on the same disk, filled it (20 GB free at the start). ``make checks`` found
+the flat insertion delay at 597.4 ps against 595, and the lane's shift-mode
+hand-off timing 2.9 ps (setup) and 2.1 ps (hold) off the sign-off's.
+
+- Insertion delay. The lanes' registers stood at 532 to 578 ps and the top's
+  at 561 to 598 ps at SS. The top matched its region roots to the latest lane
+  clock pin plus the mean of the lane view's latest clock-tree table, which
+  put its registers 31 ps after the lanes' mean on the gated lane's wider
+  tree. Commit 72576ec aims them at the midpoint of the earliest and latest
+  tables; the release run reads 585.0 ps.
+- Shift timing. The shift constraints held ``scan_en`` on the port, and
+  OpenSTA then clocked none of the flops behind the lane's gates. The
+  constraints now hold the flops' enable pins, and the lane's ``scan_en``
+  port got the buffer that the new shift timing asked for
+  (``runs/shift_constraints.rst``). The package agrees with the sign-off to
+  0.00 ps in both modes.
+- Disk. The old build folders were removed, and ``make signoff`` now prints
+  the free space and stops below 60 GB. The top's and the ECO's whole runs
+  side by side took up to 47 GB above the start in the main build.
+- The planted fault ``gate_without_reset`` now stands in the lane's fault
+  list, judged by the four-state reset check, and the top's stages now rerun
+  on new lane views.

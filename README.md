@@ -22,20 +22,19 @@ after the freeze: a symbol or header dropped for framing now keeps its place
 in the sequence, so one framing error costs only the symbol or slot that it
 hit (`runs/top_signoff_3.rst`).
 
-**Status: release 1.2 not signed off.** The release candidate 1.2 is
-commit 4df7de9: the lane's clocks are gated (plan, Clock gating;
-`runs/lane_power_1.rst`, `runs/lane_power_2.rst`) as a pin-compatible
-derivative of the lane, and the top and the beam mute ECO are rebuilt from
-their unchanged scripts on the new lane. Its release run from a clean clone
-(`runs/release_1_2.rst`) read SIGNOFF PASS for the lane; the top's and the
-ECO's whole runs failed only in the faults check, whose copies of the project
-filled the disk, and `make checks` found the flat insertion delay at 597.4 ps
-against 595 and the lane's shift-mode hand-off timing up to 2.9 ps off the
-sign-off's. Commit 72576ec changes the top's clock matching for the insertion
-delay (577.0 ps by the own checks, skew 49.0 and 47.6 ps); the whole runs have not been repeated on
-it. Release 1.1 (commit facfdad) remains the signed-off release. The power
-goals are met: lane 26.43 mW against 33.0 (release 1.1: 39.33), block with its
-lanes 286.6 mW against 340 (389.61).
+**Status: release 1.2 signed off (commit d495d0f).** The lane's clocks are
+gated (plan, Clock gating; `runs/lane_power_1.rst`, `runs/lane_power_2.rst`)
+as a pin-compatible derivative of the lane, and the top and the beam mute ECO
+are rebuilt from their scripts on the new lane. Its release run from a clean
+clone (`runs/release_1_2.rst`) read SIGNOFF PASS for the lane, the top and the
+ECO, and every own check passed. Since the first candidate (4df7de9), the
+top's clock matching aims at the lanes' mean register (insertion delay 585.0
+ps against 595), the shift constraints hold every scan flop's enable pin
+instead of the `scan_en` port, so that OpenSTA times the flops behind the
+lane's clock gates (`runs/shift_constraints.rst`), and the lane's `scan_en`
+port has a buffer of its own. The power goals are met: lane 26.50 mW against
+33.0 (release 1.1: 39.33), block with its lanes 287.09 mW against 340
+(389.61).
 
 Releases, each rebuilt from its own commit by `make signoff RELEASE=1`:
 
@@ -43,7 +42,7 @@ Releases, each rebuilt from its own commit by `make signoff RELEASE=1`:
 |---|---|---|---|
 | 1.0 | f8c9a60 | lane and top | `runs/release_1_0.rst` |
 | 1.1 | facfdad | release 1.0's lane, and the beam mute ECO on release 1.0's top | `runs/release_1_1.rst` |
-| 1.2 (candidate, not signed off) | 4df7de9 | the gated lane, the top and the ECO rebuilt on it | `runs/release_1_2.rst` |
+| 1.2 | d495d0f | the gated lane, the top and the ECO rebuilt on it | `runs/release_1_2.rst` |
 
 An earlier release is rebuilt from its own commit, not from a later one:
 release 1.2 changes the lane's RTL and layout scripts, so its tree no longer
@@ -51,7 +50,7 @@ gives release 1.0's or 1.1's layouts.
 
 ## Targets against results
 
-Figures are from the release run of commit 4df7de9 (`runs/release_1_2.rst`),
+Figures are from the release run of commit d495d0f (`runs/release_1_2.rst`),
 from a clean clone with `make signoff RELEASE=1`, and release 1.1's from its
 own run (`runs/release_1_1.rst`). "Sign-off" means the whole runs; the other
 names are the make targets of `make checks` and `make checks-mute`.
@@ -61,22 +60,23 @@ names are the make targets of `make checks` and `make checks-mute`.
 | Sample interval | 9 cycles | 9 | 9 | 9 | bench workload (12 taps); 9 at 8 taps (`tb/run_taps8.sh`) |
 | Transform | 9,864 cycles | 5,515 | | | bench workload |
 | Outline and pins | release 1.0's | equal, 321 pins | equal, 633 pins | equal | check-lane-lef, check-mute-lef |
-| Power, TT workload (goal) | lane 33.0, block 340 mW | 26.43 (39.33) mW | 286.6 (389.61) mW | 286.7 (389.65) mW | sign-off (power, goals) |
-| Setup WNS, SS, func / shift | >= 0 | +38.1 / +2,511 (+26.5 / +2,497) ps | +12.6 (+24.3) ps | +8.5 (+22.8) ps | sign-off |
-| Hold WNS, FF | >= 0 | +7.1 (+7.0) ps | +17.9 (+13.3) ps | +16.9 (+13.1) ps | sign-off |
-| Flat timing, setup SS / hold FF | >= 0 | | +8.9 / +8.5 (+20.9 / +7.0) ps | +4.8 / +8.5 ps | check-flat-timing |
-| Core insertion delay, SS | 595 ps | | **597.4 (568.1) ps, FAIL** | **597.9 ps, FAIL** | check-clock-tree |
-| Skew, SS / FF | 100 ps | 25.8 ps (lane alone) | 66.2 / 54.0 (71.3 / 63.6) ps | 65.5 / 54.0 ps | sign-off (lane), check-clock-tree |
-| Hand-off timing against sign-off | within 1 ps | func 0.00 ps; **shift up to 2.9 ps, FAIL** | 0.00 ps | | check-parasitics-agreement |
-| Hold buffers | < 10% of cell area | 2.96% (1.77%) | 8.26% (7.93%) | 8.21% | check-cell-mix |
-| SLVT cells | <= 32% | 9.80% (9.93%) | 8.43% (8.87%) | 8.38% | check-cell-mix |
-| Lane utilization | 52% | 52.5% (52.07%) | | | sign-off, check-utilization |
+| Power, TT workload (goal) | lane 33.0, block 340 mW | 26.50 (39.33) mW | 287.09 (389.61) mW | 287.13 (389.65) mW | sign-off (power, goals) |
+| Setup WNS, SS, func / shift | >= 0 | +19.4 / +1,747.5 (+26.5 / +2,497) ps | +53.1 / +251.5 (+24.3) ps | +52.5 / +251.5 (+22.8) ps | sign-off |
+| Hold WNS, FF | >= 0 | +7.0 (+7.0) ps | +21.7 (+13.3) ps | +19.9 (+13.1) ps | sign-off |
+| Flat timing, setup SS / hold FF, func | >= 0 | | +14.1 / +8.2 (+20.9 / +7.0) ps | +14.1 / +8.2 ps | check-flat-timing |
+| Flat timing, setup SS / hold FF, shift | >= 0, every scan input timed | | +251.5 / +8.2 ps, 50,831 timed | +251.5 / +8.2 ps, 50,855 timed | check-flat-timing |
+| Core insertion delay, SS | 595 ps | | 585.0 (568.1) ps | 587.0 ps | check-clock-tree |
+| Skew, SS / FF | 100 ps | 31.9 ps (lane alone) | 53.6 / 43.2 (71.3 / 63.6) ps | 54.9 / 43.8 ps | sign-off (lane), check-clock-tree |
+| Hand-off timing against sign-off | within 1 ps | 0.00 ps, both modes, every corner | 0.00 ps | 0.00 ps | check-parasitics-agreement |
+| Hold buffers | < 10% of cell area | 4.02% (1.77%) | 7.68% (7.93%) | 7.64% | check-cell-mix |
+| SLVT cells | <= 32% | 10.30% (9.93%) | 10.61% (8.87%) | 10.54% | check-cell-mix |
+| Lane utilization | 52% | 52.7% (52.07%) | | | sign-off, check-utilization |
 | Channels | <= 12 um | | 12.0 um | 12.0 um | check-channels |
-| IR drop | 1% lane, 2% top, 3% sum | 0.67% | sum 1.78% VDD, 1.65% VSS | same | sign-off, check-ir-drop |
+| IR drop | 1% lane, 2% top, 3% sum | 0.57% | sum 1.68% VDD, 1.65% VSS | same | sign-off, check-ir-drop |
 | Cells | about 26,000 / 15,000 | 25,254 synthesized (25,022) | 21,832 synthesized | 22,212 synthesized | sign-off |
-| Coverage lines / branches | 90% | 99.9 / 98.5% | passed | passed | sign-off |
-| Mutants all / control | 85% / 70% | 96.7 / 100% | passed, 2 survivors | passed, 2 survivors | sign-off |
-| Planted faults caught | all | 13 of 13 | **not judged (disk full)** | **not judged (disk full)** | sign-off (faults) |
+| Coverage lines / branches | 90% | 99.9 / 98.5% | 99.9 / 98.5% | 99.9 / 98.5% | sign-off |
+| Mutants all / control | 85% / 70% | 96.7 / 100% | 96.7 / 95.0%, 2 survivors | 96.7 / 95.0%, 2 survivors | sign-off |
+| Planted faults caught | all | 14 of 14 | 13 of 13 | 5 of 5 | sign-off (faults) |
 | Committed views equal rebuilt | 1% / 0.5 ps | equal | equal | equal | sign-off (rebuilt) |
 | DRC, router violations | 0 | 0 | 0 | 0 | sign-off |
 
@@ -104,18 +104,14 @@ package of the lane and the ECO's top.
 
 ## Open items and known weaknesses
 
-- Release 1.2 is not signed off (`runs/release_1_2.rst`). The top's and the
-  ECO's faults checks did not run to a verdict: their copies of the project
-  filled the disk. The own insertion delay check read 597.4 ps against 595 on
-  commit 4df7de9; commit 72576ec changes the top's clock matching, judged by the
-  own checks of its build only. Both whole top runs and a new release run are
-  needed.
-- The lane's hand-off constraints in shift mode hold `scan_en` at 1 on the
-  port, and OpenSTA passes no clock edge through a clock gate whose test
-  enable is held high, so the package's shift timing leaves out the gated
-  flops (up to 2.9 ps off the sign-off's, against 1 ps). The sign-off times
-  them, and the layout's shift repair holds the flops' scan enables instead
-  (`shift_case` in `flow/load.tcl`). The constraints' fix is open.
+- The shift constraints hold the scan enable pin of every scan flop rather
+  than the `scan_en` port, since OpenSTA passes no clock edge through a clock
+  gate whose test enable is held high (`runs/shift_constraints.rst`). The
+  hand-off shift SDC therefore lists one case for each scan flop (5,386 in
+  the lane's, 7,743 in the top's), and a receiving team must time shift mode
+  from it, or hold the flops' enables likewise, not the port.
+- The lane's `scan_en` buffer changed its placement, and its setup margin at
+  SS fell from +38.1 to +19.4 ps with it; hold at FF stays +7.0 ps.
 - The lane's surviving mutant (`pointer_drop_hold2`, bit 2 of the pointer's
   symbol-start candidate toggled on its hold path) is proved equivalent to the
   gated pointer by a miter with induction (`make
@@ -125,15 +121,16 @@ package of the lane and the ECO's top.
   outside proof and still counts it as a survivor.
 - Calling `make check-clock-tree` alone reads whatever sign-off parasitics
   lie in the build folder; after a new layout, `make parasitics` (or `make
-  checks`) must come first. A stale SPEF gave 578.5 ps where the release run
-  read 597.4 ps.
+  checks`) must come first. A stale SPEF gave 578.5 ps where the first
+  candidate's release run read 597.4 ps.
 - No run of the locked bench catches a clock gate without its reset term
   (`tests/faults/gate_without_reset.patch`, design review P1): the bench's
   simulator starts every register at zero, which is the reset value, and its
   reset_core run sees the same pointer state again after the reset. It is a
-  listed miss of the bench, outside the sign-off's fault list. `make
-  check-lane-reset` (part of `make test`) catches it with a four-state run of
-  the lane and a core reset in play. In four states the power-up reset alone
+  listed miss of the bench. The four-state reset check (`make
+  check-lane-reset`, part of `make test`) catches it with a four-state run of
+  the lane and a core reset in play, and the lane's sign-off judges the fault
+  by that check (`make lane-reset`). In four states the power-up reset alone
   does not show it, since the simulator takes the X on the gated clock in the
   first reset cycle as an edge.
 - The SRAM part of the lane's power saving (7.87 of 12.90 mW) rests on the
@@ -141,9 +138,9 @@ package of the lane and the ECO's top.
   sees; it is an estimate. Without it the lane stands at 34.3 mW, over its
   goal of 33.0. The coefficient table is read in about a quarter of the cycles
   and stays ungated, which leaves about 2 mW unrecovered.
-- The lane's utilization rose from 52.07% to 52.5% instead of falling: the
-  gates, their enables and the hold buffers added 79 um2 of cells, and the
-  gated registers keep their load enables.
+- The lane's utilization rose from 52.07% to 52.7% instead of falling: the
+  gates, their enables, the hold buffers and the `scan_en` buffer added
+  105 um2 of cells, and the gated registers keep their load enables.
 - The lane's clock tree is about 30 ps later than release 1.1's (mean
   register 186.3 against 154.3 ps at SS, alone), and its SRAMs come only 7 to
   18 ps early at SS. The memory branches are picked by arrival within 100 um,
@@ -197,13 +194,14 @@ package of the lane and the ECO's top.
 ## Running
 
 The test command is `make test` (CI runs `.ci/run`, which calls it). In a
-clean clone with an empty HOME, beside the release run of 1.2, `.ci/run` on
-commit 631b8c4 passed every target up to `eqcheck-lane` in 19.5 minutes and
-failed there on the gated RTL; commit 2e099fa fixed it, and the remaining
-targets passed on it in 10.5 minutes (`runs/release_1_2.rst`, CI).
+clean clone of commit d495d0f with an empty HOME, `.ci/run` passed in 1,794 s
+beside the release run of 1.2 (`runs/release_1_2.rst`, CI); it was not timed
+alone.
 `make signoff` rebuilds both levels and the beam mute ECO to GDS, builds the
 hand-off views and runs the whole sign-off of the lane, then of the released
-top and the ECO side by side, then `make checks` and `make checks-mute`;
+top and the ECO side by side, then `make checks` and `make checks-mute`; it
+prints the free disk first and stops below 60 GB, since the faults checks copy
+the project for every fault;
 `make signoff RELEASE=1` makes the whole runs release runs. `make handoff`
 collects release 1.0's hand-off package (GDS, LEF, Liberty at SS, TT and FF,
 netlists, SPEF and stand-alone constraints of both modes, with a manifest)
