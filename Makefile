@@ -12,7 +12,7 @@ BUILD := build
 .DEFAULT_GOAL := all
 SIGNOFF_CORES := 4
 # The faults checks copy the project and its build once for every fault, and
-# the top's and the ECO's side by side took up to 47 GB.
+# the top's and the beam mute ECO's side by side took up to 47 GB in release 1.2.
 SIGNOFF_MIN_FREE_GB := 60
 MACROS := fakeram_256x128 fakeram7_256x32 fakeram7_128x64
 MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
@@ -129,25 +129,18 @@ check-xstate: $(SYNTH_LANE)/synth.v $(SYNTH_TOP)/synth.v
 scan-placed-lane: place-lane
 	$(MAKE) --no-print-directory check-scan-lane LANE_FINAL_NETLIST=$(LANE_PLACED_NETLIST)
 
-# The whole sign-off, outside CI: the lane first, since the top and the beam
-# mute ECO read its views and its run. The released top and the ECO then run
-# side by side, each into a log of its own. Every part runs, and the target
-# fails if any of them did.
-signoff: final-lane final-top synth-mute eco-mute handoff-views-mute
+# The whole sign-off, outside CI: the lane first, since the top reads its
+# views and its run, then the top, then the own checks. Every part runs, and
+# the target fails if any of them did.
+signoff: final-lane final-top handoff-views
 	@free=$$(df -BG --output=avail $(BUILD)/ | tail -1 | tr -dc 0-9); \
 	echo "free disk at the start of the whole runs: $$free GB"; \
 	if [ "$$free" -lt $(SIGNOFF_MIN_FREE_GB) ]; then \
 		echo "FAIL signoff: $$free GB free, and the faults checks need $(SIGNOFF_MIN_FREE_GB) GB"; exit 1; fi
 	status=0; \
 	$(call signoff_run,umnak_lane) || status=1; \
-	$(call signoff_run,umnak_mod) > $(BUILD)/signoff_umnak_mod.log 2>&1 & top=$$!; \
-	$(call signoff_run,umnak_mod_mute) > $(BUILD)/signoff_umnak_mod_mute.log 2>&1 & mute=$$!; \
-	wait $$top || status=1; \
-	grep -E '^(FAIL|ERROR|SIGNOFF)' $(BUILD)/signoff_umnak_mod.log || tail -5 $(BUILD)/signoff_umnak_mod.log; \
-	wait $$mute || status=1; \
-	grep -E '^(FAIL|ERROR|SIGNOFF)' $(BUILD)/signoff_umnak_mod_mute.log || tail -5 $(BUILD)/signoff_umnak_mod_mute.log; \
+	$(call signoff_run,umnak_mod) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory checks-mute || status=1; \
 	exit $$status
 
 # Sign-off parasitics and the timing views made from them
@@ -163,11 +156,6 @@ include scripts/skew.mk
 
 # Hand-off package
 include scripts/handoff.mk
-
-# Beam mute ECO
-include eco/mute/mute.mk
-include eco/mute/views.mk
-include eco/mute/axil.mk
 
 # Lane power and activity before clock gating
 include scripts/lane_power.mk

@@ -6,7 +6,7 @@ TOP_DIR := $(BUILD)/top
 LANE_LEF := $(LANE_DIR)/umnak_lane.lef
 LANE_VIEW := $(LANE_DIR)/umnak_lane_%CORNER%.lib
 
-.PHONY: lane-pins place-lane place-top clock-lane clock-top route-lane final-lane skew-lane abstract-lane check-floorplan-lane \
+.PHONY: lane-pins top-pins place-lane place-top clock-lane clock-top route-lane final-lane skew-lane abstract-lane check-floorplan-lane \
 	check-floorplan-top test-check-floorplan picture-lane picture-top doc-pictures \
 	picture-lane-routed doc-picture-lane-routed
 
@@ -115,6 +115,14 @@ lane-pins:
 	python3 scripts/lef_pin_places.py $(BUILD)/lane_pin_reference.lef --macro umnak_lane \
 		--source "release 1.0's lane abstract (commit $(LANE_PIN_REFERENCE), views/umnak_lane/umnak_lane.lef)" \
 		> flow/lane_pins.tcl
+
+# Pin places of release 1.1's top abstract, generated into flow/top_pins.tcl
+TOP_PIN_REFERENCE := facfdad
+top-pins:
+	git show $(TOP_PIN_REFERENCE):views/umnak_mod_mute/umnak_mod.lef > $(BUILD)/top_pin_reference.lef
+	python3 scripts/lef_pin_places.py $(BUILD)/top_pin_reference.lef --macro umnak_mod \
+		--source "release 1.1's top abstract (commit $(TOP_PIN_REFERENCE), views/umnak_mod_mute/umnak_mod.lef)" \
+		> flow/top_pins.tcl
 
 check-floorplan-lane: $(LANE_DIR)/3_place.odb test-check-floorplan
 	python3 scripts/check_floorplan.py --level lane --def $(LANE_DIR)/3_place.def \

@@ -82,49 +82,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Pins
-# Clocks and resets enter at the south-west corner, ingress and AXI4-Lite on
-# the west edge clear of the slot banks, and each converter's ports on the
-# east edge in lane order from the north.
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location {20.028 0} -force_to_die_boundary
-place_pin -pin_name axi_clk -layer $pin_layer_vertical -location {30.012 0} -force_to_die_boundary
-set_io_pin_constraint -pin_names [ports_matching {core_rst_n axi_rst_n}] -region bottom:5-45
-set slot_top [expr {$center_y + $channel + $slot_h + 2 * $macro_halo}]
-set slot_bottom [expr {$center_y - $channel - $slot_h - 2 * $macro_halo}]
-set_io_pin_constraint -pin_names [ports_matching {s_axis_*}] -region left:$slot_top-[expr {$die_uy - 10}]
-set_io_pin_constraint -pin_names [ports_matching {s_axil_*}] -region left:60-$slot_bottom
-# Each lane's scan ports stand on the outer edge beside that lane, and each
-# converter domain's chain beside its converter's ports.
-set lane_scan {}
-foreach lane [instances_of $lane_master] {
-  regexp $lane_pattern $lane -> number
-  set box [[[ord::get_db_block] findInst $lane] getBBox]
-  set span [ord::dbu_to_microns [$box xMin]]-[ord::dbu_to_microns [$box xMax]]
-  set chains {}
-  for {set chain [expr {4 * $number}]} {$chain < 4 * $number + 4} {incr chain} {
-    lappend chains "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
-  }
-  set edge [expr {$number < 4 ? "top" : "bottom"}]
-  set_io_pin_constraint -pin_names [ports_matching $chains] -region $edge:$span
-  lappend lane_scan {*}[ports_matching $chains]
-}
-set other_scan {}
-foreach name [ports_matching {scan_*}] {
-  if {[lsearch -exact $lane_scan $name] < 0 && ![regexp {^scan_(in|out)\[(4[0-7])\]$} $name]} {
-    lappend other_scan $name
-  }
-}
-set_io_pin_constraint -pin_names $other_scan -region left:5-55
-set segment [expr {$die_uy / 8}]
-for {set lane 0} {$lane < 8} {incr lane} {
-  set top [expr {$die_uy - $lane * $segment}]
-  set middle [expr {[snap [expr {$top - $segment / 2}] $macro_grid] + 0.012}]
-  place_pin -pin_name dac_clk$lane -layer $pin_layer_horizontal -location [list $die_ux $middle] -force_to_die_boundary
-  set chain [expr {40 + $lane}]
-  set converter_ports [list dac_data$lane* dac_valid$lane dac_rst_n$lane "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"]
-  set_io_pin_constraint -pin_names [ports_matching $converter_ports] \
-    -region right:[expr {$top - $segment + 1}]-[expr {$top - 1}]
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Every pin stands where release 1.1's abstract has it, so that each later top
+# is pin-compatible with it. Those places came from release 1.0, whose clocks
+# and resets entered at the south-west corner, ingress and AXI4-Lite on the
+# west edge clear of the slot banks, each lane's scan ports on the outer edge
+# beside that lane, and each converter's ports with its domain's chain on the
+# east edge in lane order from the north. The pin placer moved 297 of 633
+# pins on the top with the beam mute in its RTL.
+source [file dirname [info script]]/top_pins.tcl
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -3,6 +3,7 @@
 import math
 import os
 import random
+import re
 import sys
 
 import numpy as np
@@ -243,9 +244,78 @@ def test_delay_follows_rate():
     assert abs(measured - expected) < 0.03, (measured, expected)
 
 
+def test_mute_port():
+    generator = random.Random(11)
+    samples = [generator.getrandbits(32) | 1 for _ in range(200)]
+    changes = [(20, True), (57, False), (58, True), (130, False)]
+    result = model.mute_port(samples, changes)
+    assert len(result) == len(samples)
+    for index, (sample, port) in enumerate(zip(samples, result)):
+        muted = (20 <= index < 57) or (58 <= index < 130)
+        assert port == (0 if muted else sample), index
+    assert model.mute_port(samples, []) == samples
+    assert model.mute_port(samples, [], muted=True) == [0] * len(samples)
+    assert model.mute_register(0x1234_56A5) == 0xA5
+
+
+def test_mute_bound():
+    fewest, most = model.mute_lag_range()
+    assert (fewest, most) == (3, model.MUTE_BOUND), (fewest, most)
+    assert model.MUTE_BOUND < model.FIFO_WORDS
+
+    # the bench holds the port to the same bound
+    assert bench_constant("MUTE_BOUND") == model.MUTE_BOUND, "bench bound differs from the model's"
+
+    # the start level leaves four words between a write and its read
+    writes, reads = model.fifo_reads(0, 4.5, 16)
+    for time, read in zip(writes, reads):
+        assert 3 * model.SAMPLE_CYCLES < read - time < 4 * model.SAMPLE_CYCLES
+
+
+def bench_constant(name):
+    bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "umnak_tb.sv")
+    with open(bench) as text:
+        match = re.search(r"localparam int %s = (\d+);" % name, text.read())
+    assert match, "bench has no " + name
+    return int(match.group(1))
+
+
+def test_mute_above_start():
+    for above in range(5):
+        fewest, most = model.mute_lag_range(above)
+        assert (fewest, most) == (3 + above, model.mute_bound(above)), (above, fewest, most)
+    assert model.mute_bound(4) == model.FIFO_WORDS
+
+    # three held words never overflow, a fourth does at some phases and a
+    # fifth at every one
+    overflows = []
+    for held in (3, 4):
+        count = 0
+        for write_phase in range(model.SAMPLE_CYCLES):
+            for step in range(model.SAMPLE_CYCLES):
+                try:
+                    model.fifo_reads(write_phase, step + 0.5, 64, held)
+                except model.Unspecified:
+                    count += 1
+        overflows.append(count)
+    assert overflows[0] == 0 and 0 < overflows[1] < model.SAMPLE_CYCLES ** 2, overflows
+    try:
+        model.mute_lag_range(5)
+    except model.Unspecified:
+        pass
+    else:
+        raise AssertionError("no overflow with five held words")
+
+    # the bench's figures for its run above the start level
+    assert bench_constant("MUTE_FEWEST") == model.mute_lag_range()[0]
+    assert bench_constant("FIFO_WORDS") == model.FIFO_WORDS
+    assert 0 < bench_constant("HELD_WORDS") <= 3
+
+
 TESTS = [test_single_bin, test_constant, test_cordic, test_feed_order, test_unit_impulse_filter,
          test_framing_keeps_place,
-         test_missed_symbols, test_delay_follows_rate]
+         test_missed_symbols, test_delay_follows_rate, test_mute_port, test_mute_bound,
+         test_mute_above_start]
 
 
 if __name__ == "__main__":

@@ -569,3 +569,115 @@ def run(beats, periods, taps, twiddle, coefs):
         "accepted": accepted,
         "left": len(beats) - position,
     }
+
+
+# Beam mute (beam mute ECO)
+
+MUTE_ADDRESS = 0x0024
+MUTE_BITS = 0xFF
+
+# Converter port timing behind the bridge, in core cycles. The MUTE register
+# and the bridge's acknowledge change on the same core edge, and the AXI side
+# sees the acknowledge on its next edge, two core cycles later, where BVALID
+# rises. The bit then passes the two stages of u_mute, so the first word
+# written with it is written on the third core edge after the register's.
+MUTE_RESPONSE_CYCLES = 2
+MUTE_STAGE_CYCLES = 3
+SAMPLE_CYCLES = 9
+FIFO_WORDS = 8
+FIFO_START_LEVEL = 2
+FIFO_SYNC_STAGES = 2
+HOLD_AFTER_READS = 4
+
+# Largest number of samples that the port gives with the old setting after
+# BVALID, while the FIFO runs at its start level (mute_lag_range). Each word
+# above that level adds one (mute_bound), and no fill exceeds the FIFO's depth.
+MUTE_BOUND = 4
+
+
+def mute_register(value):
+    """MUTE after a write of value; a core reset clears it."""
+    return value & MUTE_BITS
+
+
+def mute_port(samples, changes, muted=False):
+    """Samples of one converter port under mute changes.
+
+    changes lists (boundary, muted) in order, where boundary is the index of
+    the first sample that follows the new setting. A muted sample is a zero
+    word, and the port gives exactly as many samples as without mute.
+    """
+    result = []
+    position = 0
+    for index, sample in enumerate(samples):
+        while position < len(changes) and changes[position][0] <= index:
+            muted = changes[position][1]
+            position += 1
+        result.append(0 if muted else sample)
+    return result
+
+
+def fifo_reads(write_phase, dac_phase, words, held=0):
+    """Converter edges (in core cycles) that read words 0, 1, ... of the FIFO.
+
+    Words are written on core edges write_phase + 9 k. The converter clock's
+    rising edges come at dac_phase + 9 j, between core edges. The read side
+    sees the write pointer through its two synchronizer stages and starts
+    once it sees the start level. A clock held for held whole periods after
+    the fourth read leaves the FIFO that many words above its start level.
+    """
+    writes = [write_phase + SAMPLE_CYCLES * k for k in range(words)]
+    reads = []
+    edge = dac_phase
+    while len(reads) < words:
+        if len(reads) == HOLD_AFTER_READS:
+            edge += held * SAMPLE_CYCLES
+            held = 0
+        sampled = edge - FIFO_SYNC_STAGES * SAMPLE_CYCLES
+        seen = sum(1 for time in writes if time < sampled)
+        level = seen - len(reads)
+        if (reads and level > 0) or (not reads and level >= FIFO_START_LEVEL):
+            reads.append(edge)
+        elif reads:
+            raise Unspecified("underflow with a steady write side")
+        edge += SAMPLE_CYCLES
+
+    # The write side sees a read two core edges late, and a write that finds
+    # every word taken overflows.
+    for index, time in enumerate(writes):
+        seen = sum(1 for read in reads if read < time - FIFO_SYNC_STAGES)
+        if index - seen >= FIFO_WORDS:
+            raise Unspecified("overflow with a held converter clock")
+    return writes, reads
+
+
+def mute_lag(write_phase, dac_phase, register_edge, words=64, held=0):
+    """Samples at the port after BVALID that still follow the old setting."""
+    writes, reads = fifo_reads(write_phase, dac_phase, words, held)
+    response = register_edge + MUTE_RESPONSE_CYCLES
+    first_new = register_edge + MUTE_STAGE_CYCLES
+    return sum(1 for time, read in zip(writes, reads) if time < first_new and read > response)
+
+
+def mute_bound(above):
+    """Most old samples after BVALID with the FIFO standing above words over
+    its start level."""
+    return min(MUTE_BOUND + above, FIFO_WORDS)
+
+
+def mute_lag_range(held=0):
+    """Fewest and most old samples after BVALID over every phase that the
+    held clock leaves without an overflow."""
+    lags = []
+    for write_phase in range(SAMPLE_CYCLES):
+        for step in range(SAMPLE_CYCLES):
+            dac_phase = step + 0.5
+            try:
+                fifo_reads(write_phase, dac_phase, 64, held)
+            except Unspecified:
+                continue
+            for register_edge in range(200, 200 + 2 * SAMPLE_CYCLES):
+                lags.append(mute_lag(write_phase, dac_phase, register_edge, held=held))
+    if not lags:
+        raise Unspecified("overflow at every phase")
+    return min(lags), max(lags)

@@ -8,11 +8,11 @@ CHECK_TIMEOUT := 1800
 	check-cell-mix-lane check-cell-mix-top check-utilization check-channels check-ir-drop \
 	check-scan-lane check-scan-top check-xstate \
 	test-flat-timing test-clock-tree test-cell-mix test-utilization test-channels \
-	test-ir-drop test-scan-flush test-xstate check-lane-lef test-lane-lef
+	test-ir-drop test-scan-flush test-xstate check-lane-lef test-lane-lef check-top-lef test-top-lef
 
 CHECK_TARGETS := check-flat-timing check-clock-tree check-cell-mix-lane check-cell-mix-top \
 	check-utilization check-channels check-ir-drop check-scan-lane check-scan-top check-xstate \
-	check-parasitics-agreement check-lane-lef
+	check-parasitics-agreement check-lane-lef check-top-lef
 TEST_TARGETS := test-flat-timing test-clock-tree test-cell-mix test-utilization test-channels \
 	test-ir-drop test-scan-flush test-xstate test-parasitics-agreement
 
@@ -255,3 +255,23 @@ test-lane-lef: $(LANE_LEF_REFERENCE)
 	@sed '0,/RECT /s/RECT \([0-9.]*\)/RECT 0.001/' $(LANE_LEF_REFERENCE) > $(CHECKS_DIR)/lane_lef/moved_pin.lef
 	@$(call expect_failure,lef_compare,a moved pin,^FAIL lef_compare umnak_lane: 1 pins differ,\
 		python3 scripts/lef_compare.py --macro umnak_lane $(LANE_LEF_REFERENCE) $(CHECKS_DIR)/lane_lef/moved_pin.lef)
+
+# Pins and outline of the top's abstract against release 1.1's, whose beam
+# mute ECO top every later top keeps
+TOP_LEF_RELEASE := facfdad
+TOP_LEF_REFERENCE := $(CHECKS_DIR)/top_lef/release_1_1.lef
+TOP_LEF_COMPARISON := runs/top_lef.txt
+$(TOP_LEF_REFERENCE):
+	@mkdir -p $(@D)
+	git show $(TOP_LEF_RELEASE):views/umnak_mod_mute/umnak_mod.lef > $@
+
+check-top-lef: test-top-lef $(TOP_DIR)/umnak_mod.lef
+	@python3 scripts/lef_compare.py --macro umnak_mod $(TOP_LEF_REFERENCE) $(TOP_DIR)/umnak_mod.lef \
+		--report $(CHECKS_DIR)/top_lef/comparison.txt
+	@{ echo "# Written by make check-top-lef (scripts/lef_compare.py) from the top's layout"; \
+		cat $(CHECKS_DIR)/top_lef/comparison.txt; } > $(TOP_LEF_COMPARISON)
+
+test-top-lef: $(TOP_LEF_REFERENCE)
+	@sed '0,/RECT /s/RECT \([0-9.]*\)/RECT 0.001/' $(TOP_LEF_REFERENCE) > $(CHECKS_DIR)/top_lef/moved_pin.lef
+	@$(call expect_failure,lef_compare,a moved pin,^FAIL lef_compare umnak_mod: 1 pins differ,\
+		python3 scripts/lef_compare.py --macro umnak_mod $(TOP_LEF_REFERENCE) $(CHECKS_DIR)/top_lef/moved_pin.lef)

@@ -35,10 +35,11 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "the clock gates' test enable is scan_en, and no reset bypass in the lane reads the test mode"
 
-# Release 1.2's power goal: release 1.1's 39.3 mW less 16% by clock gating
+# Release 1.3's power goal, with the coefficient table gated (release 1.2:
+# 26.50 mW)
 [[goal]]
 figure = "power_mw"
-max = 33.0
+max = 25.0
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

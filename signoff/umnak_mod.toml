@@ -67,10 +67,11 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
-# Release 1.2's power goal with the eight gated lanes (release 1.1: 389.6 mW)
+# Release 1.3's power goal, the block with its lanes and the top's clocks
+# gated (release 1.2: 287.1 mW)
 [[goal]]
 figure = "power_mw"
-max = 340.0
+max = 250.0
 
 # The top is laid out with a copy of the lane's abstract whose obstructions
 # stop at the lane's outline (flow/top_lane_lef.py). Its timing views are the
@@ -207,3 +208,29 @@ fails = "bench:run/test=workload"
 name = "slot_swap_any_start"
 patch = "tests/faults/slot_swap_any_start.patch"
 fails = "bench:run/test=workload"
+
+# Beam mute (MUTE at 0x0024), from release 1.1
+[[fault]]
+name = "mute_wrong_beam"
+patch = "tests/faults/mute_wrong_beam.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "mute_drops_valid"
+patch = "tests/faults/mute_drops_valid.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "mute_split_word"
+patch = "tests/faults/mute_split_word.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "mute_kept_by_core_reset"
+patch = "tests/faults/mute_kept_by_core_reset.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name = "mute_late_high_fifo"
+patch = "tests/faults/mute_late_high_fifo.patch"
+fails = "bench:run/test=drift"

@@ -115,7 +115,7 @@ module top_axil (
   assign top_word      = access_addr[7:2];
   assign lane_window   = (access_addr[15:12] >= 4'h1) && (access_addr[15:12] <= 4'h8);
   assign broadcast     = (access_addr[15:12] == 4'h9);
-  assign core_register = top_window && (top_word >= 6'd4) && (top_word <= 6'd8);
+  assign core_register = top_window && (top_word >= 6'd4) && (top_word <= 6'd9);
   assign core_access   = core_register || lane_window || broadcast;
   assign refused       = (access_write && (access_wstrb != 4'hF)) || (!access_write && broadcast);
   assign core_down     = core_rst;

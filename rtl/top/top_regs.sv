@@ -34,7 +34,8 @@ module top_regs (
   input  logic [7:0]  delay_flag,
   input  logic [3:0]  sym_index,
   input  logic [15:0] slot_number,
-  output logic        run
+  output logic        run,
+  output logic [7:0]  mute
 );
 
   localparam logic [9:0] CTRL     = 10'd4;
@@ -42,6 +43,7 @@ module top_regs (
   localparam logic [9:0] POSITION = 10'd6;
   localparam logic [9:0] FIFO     = 10'd7;
   localparam logic [9:0] LANES    = 10'd8;
+  localparam logic [9:0] MUTE     = 10'd9;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -71,6 +73,7 @@ module top_regs (
       POSITION: top_rdata = {slot_number, 12'd0, sym_index};
       FIFO:     top_rdata = {16'd0, fifo};
       LANES:    top_rdata = {16'd0, delay_flag, window_flag};
+      MUTE:     top_rdata = {24'd0, mute};
       default:  top_rdata = '0;
     endcase
   end
@@ -85,11 +88,15 @@ module top_regs (
       status <= '0;
       fifo   <= '0;
       run    <= 1'b0;
+      mute   <= '0;
     end else begin
       status <= (status & ~status_clear) | {header_framing_set, header_late_set, framing_set, underrun_set};
       fifo   <= (fifo & ~fifo_clear) | {underflow_set, overflow_set};
       if (top_write && (op_offset == CTRL)) begin
         run <= op_wdata[0];
+      end
+      if (top_write && (op_offset == MUTE)) begin
+        mute <= op_wdata[7:0];
       end
     end
   end

@@ -122,6 +122,7 @@ module umnak_mod (
 
   // Sequencer
   logic        run;
+  logic [7:0]  mute;
   logic        sym_pulse;
   logic [3:0]  sym_index;
   logic [15:0] slot_number;
@@ -280,7 +281,8 @@ module umnak_mod (
     .delay_flag         (delay_flag),
     .sym_index          (sym_index),
     .slot_number        (slot_number),
-    .run                (run)
+    .run                (run),
+    .mute               (mute)
   );
 
   // West-side registers of the lane-bound symbol start and reset
@@ -756,6 +758,7 @@ module umnak_mod (
     logic        out_valid_q;
     logic [31:0] out_data_q;
     logic [1:0]  flags_q;
+    logic        mute_q;
 
     top_pipe #(.WIDTH(1), .STAGES(2), .RESET(1'b1)) u_out_valid (
       .clk (core_clk),
@@ -778,6 +781,15 @@ module umnak_mod (
       .q   (flags_q)
     );
 
+    // The mute bit travels beside the lane's output pipeline and zeroes
+    // whole words at the FIFO's write side, so valid keeps its pattern.
+    top_pipe #(.WIDTH(1), .STAGES(2), .RESET(1'b1)) u_mute (
+      .clk (core_clk),
+      .rst (core_rst),
+      .d   (mute[n]),
+      .q   (mute_q)
+    );
+
     assign window_flag[n] = flags_q[0];
     assign delay_flag[n]  = flags_q[1];
 
@@ -785,7 +797,7 @@ module umnak_mod (
       .core_clk      (core_clk),
       .core_rst      (core_rst),
       .write_valid   (out_valid_q),
-      .write_data    (out_data_q),
+      .write_data    (out_data_q & ~{32{mute_q}}),
       .overflow_set  (overflow_set[n]),
       .underflow_set (underflow_set[n]),
       .dac_clk       (dac_clk[n]),
