@@ -121,8 +121,13 @@ early: early-lane early-top
 # alone and leaves the lane's own draw to the whole sign-off. Of the own checks
 # CI runs the bad cases of each, the control outputs after reset on the
 # synthesized netlists and the scan flush of the placed lane.
-test: check-designs design-lane design-top mutants-top place-lane eqcheck-lane early \
+test: check-designs model-test design-lane design-top mutants-top place-lane eqcheck-lane early \
 	test-checks check-xstate scan-placed-lane test-lane-power-table check-lane-reset
+
+# Self-checks of the reference model, which the bench compares with
+.PHONY: model-test
+model-test:
+	python3 model/test_model.py
 
 check-xstate: $(SYNTH_LANE)/synth.v $(SYNTH_TOP)/synth.v
 

@@ -111,7 +111,7 @@ checks each of these steps against the model.
 Beam mute
 ---------
 
-The beam mute ECO adds MUTE at 0x0024, one bit per beam, so the payload
+Release 1.1 added MUTE at 0x0024, one bit per beam, so the payload
 controller can silence a beam at its converter without stopping the stream,
 the lane or the other beams. A muted converter keeps receiving exactly the
 ``dac_validN`` pattern it would see unmuted, one word per cycle, but every

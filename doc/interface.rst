@@ -148,7 +148,7 @@ Address       Name      Dom.  Fields
 0x001C        FIFO      core  W1C: 7:0 overflow per lane, 15:8 underflow per lane
 0x0020        LANES     core  RO: 7:0 window flag, 15:8 delay flag, per lane
                               (sticky in the lane, cleared there)
-0x0024        MUTE      core  RW: 7:0 mute per beam, reset 0 (beam mute ECO)
+0x0024        MUTE      core  RW: 7:0 mute per beam, reset 0
 ============  ========  ====  =================================================
 
 POSITION holds the symbol index and slot number of the latest symbol start.
@@ -159,7 +159,7 @@ The ``core`` registers are reached through the bridge. Such an access while
 the core domain is in reset, or one under way when the core reset arrives,
 ends with SLVERR and no effect; a read then returns zero.
 
-MUTE comes with the beam mute ECO. While bit *n* is set, ``dac_dataN``
+MUTE came with release 1.1's beam mute ECO. While bit *n* is set, ``dac_dataN``
 carries a zero word in place of every sample and ``dac_validN`` keeps exactly
 the pattern it has unmuted. The lane, the feed, the stream, the FIFO's fill
 and every flag run as before, so clearing the bit brings back the model's
@@ -223,8 +223,8 @@ use                                   bank only, and wait while it is loaded.
 Transfer offered in the cycle a       Refused: its ready output is already low.
 reset port falls
 MUTE write and a sample of a beam     The sample follows the setting in force
-whose bit it changes (beam mute       when its word is written into the FIFO,
-ECO)                                  whole. Words written up to the core edge
+whose bit it changes                 when its word is written into the FIFO,
+                                      whole. Words written up to the core edge
                                       on which BVALID rises follow the old
                                       setting, later ones the new.
 ====================================  ==========================================

@@ -242,7 +242,8 @@ absorbs phase wander only.
 Beam mute
 ~~~~~~~~~
 
-This part comes with the beam mute ECO. The payload controller can silence
+This part came with release 1.1 as an ECO on the routed top and has been in
+the top's RTL since release 1.3. The payload controller can silence
 any beam at its converter port while the stream, its lane and the other beams
 go on. MUTE (0x0024, bit *n* for beam *n*) is a core-domain register like
 CTRL, cleared by the core reset only. Each bit goes through a two-stage
