@@ -11,6 +11,7 @@ module top_axil (
   input  logic        rst,
   input  logic        rst_n_raw,
   input  logic        core_rst,
+  input  logic        test_enable,
 
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -141,7 +142,6 @@ module top_axil (
       rvalid_q  <= 1'b0;
       have_addr <= 1'b0;
       have_data <= 1'b0;
-      scratch   <= '0;
       resp      <= OKAY;
       rdata     <= '0;
     end else begin
@@ -197,9 +197,6 @@ module top_axil (
             bvalid_q <= access_write;
             rvalid_q <= !access_write;
             state    <= RESPOND;
-            if (access_write && top_window && (top_word == 6'd1)) begin
-              scratch <= access_wdata;
-            end
           end
         end
 
@@ -224,8 +221,17 @@ module top_axil (
     end
   end
 
-  // Captured access
-  always_ff @(posedge clk) begin
+  // Captured access, clocked while a ready output is up
+  logic capture_clk;
+
+  clock_gate u_cg_capture (
+    .clk         (clk),
+    .enable      (awready_q | wready_q | arready_q | rst),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (aw_fire) begin
       access_addr  <= s_axil_awaddr[15:2];
       access_write <= 1'b1;
@@ -267,7 +273,29 @@ module top_axil (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // SCRATCH and the request fields, written from the issue state
+  logic issue_clk;
+  logic scratch_write;
+
+  assign scratch_write = (state == ISSUE) && !refused && !core_access && access_write
+                         && top_window && (top_word == 6'd1);
+
+  clock_gate u_cg_issue (
+    .clk         (clk),
+    .enable      ((state == ISSUE) | rst),
+    .test_enable (test_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    if (rst) begin
+      scratch <= '0;
+    end else if (scratch_write) begin
+      scratch <= access_wdata;
+    end
+  end
+
+  always_ff @(posedge issue_clk) begin
     if (launch) begin
       req_write  <= access_write;
       req_lanes  <= access_lanes;

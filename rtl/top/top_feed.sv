@@ -12,6 +12,7 @@ module top_feed #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         sym_start,
 
   input  logic         bus_strobe,
@@ -55,28 +56,43 @@ module top_feed #(
   logic       read_back;
   logic       word_valid;
   logic       word_back;
+  logic       own_entry;
+  logic       engine_clk;
+
+  // Engine clock
+  // The engine's registers move from the symbol start through the feed burst,
+  // with one more edge that clears the feed register, and when the bus brings
+  // this beam's entry. The valid pipeline stays on the free clock.
+  assign own_entry = bus_strobe && (bus_beam == BEAM);
+
+  clock_gate u_cg_engine (
+    .clk         (clk),
+    .enable      (sym_start | (countdown != 4'd0) | feeding | word_valid | word_back | feed_valid | own_entry | rst),
+    .test_enable (test_enable),
+    .gated_clk   (engine_clk)
+  );
 
   // Parameter entry of this beam from the bus
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (rst) begin
       prm_valid <= 1'b0;
       send      <= 1'b0;
       consume   <= 1'b0;
-    end else if (bus_strobe && (bus_beam == BEAM)) begin
+    end else if (own_entry) begin
       prm_valid <= bus_send;
       send      <= bus_send;
       consume   <= bus_consume;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bus_strobe && (bus_beam == BEAM)) begin
+  always_ff @(posedge engine_clk) begin
+    if (own_entry) begin
       prm_data <= bus_data;
     end
   end
 
   // Feed sequence; origin is the address of bin word 0 of the next symbol
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (rst) begin
       countdown  <= '0;
       feeding    <= 1'b0;
@@ -124,7 +140,7 @@ module top_feed #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     read_addr <= origin + bin_word;
     feed_data <= read_back ? bank_rdata : '0;
   end

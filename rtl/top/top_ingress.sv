@@ -11,6 +11,7 @@ module top_ingress #(
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_n_raw,
+  input  logic         test_enable,
 
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
@@ -139,7 +140,19 @@ module top_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The word registers move only behind a valid symbol word. The skid buffer's
+  // own word registers stay on the free clock, since they take the port's
+  // data in the cycle that tvalid is first seen and no flop knows it sooner.
+  logic word_clk;
+
+  clock_gate u_cg_word (
+    .clk         (clk),
+    .enable      ((head_valid && !head_header) | rst),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     grid_addr <= beam_addr[head_dest];
     grid_data <= head_data;
   end
@@ -148,8 +161,10 @@ module top_ingress #(
   top_slot_ctrl u_slot_ctrl (
     .clk                (clk),
     .rst                (rst),
+    .test_enable        (test_enable),
     .sym_pulse          (sym_pulse),
     .sym_index          (sym_index),
+    .header_valid       (head_valid && head_header),
     .word_fire          (header_fire),
     .word_last          (head_last),
     .word_data          (head_data),

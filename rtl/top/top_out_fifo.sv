@@ -9,6 +9,7 @@
 module top_out_fifo (
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        test_enable,
   input  logic        write_valid,
   input  logic [31:0] write_data,
   output logic        overflow_set,
@@ -106,9 +107,24 @@ module top_out_fifo (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (write_valid && !write_busy && !write_full) begin
-      memory[write_bin[2:0]] <= write_data;
+  // Storage, one clock per word
+  logic [7:0] word_write;
+  logic [7:0] word_clk;
+
+  for (genvar w = 0; w < 8; w++) begin : g_word
+    assign word_write[w] = write_valid && !write_busy && !write_full && (write_bin[2:0] == 3'(w));
+
+    clock_gate u_cg (
+      .clk         (core_clk),
+      .enable      (word_write[w] | core_rst),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk[w])
+    );
+
+    always_ff @(posedge word_clk[w]) begin
+      if (word_write[w]) begin
+        memory[w] <= write_data;
+      end
     end
   end
 

@@ -8,6 +8,7 @@ module top_regs (
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_n_raw,
+  input  logic        test_enable,
 
   input  logic        req_toggle,
   input  logic        req_write,
@@ -18,6 +19,7 @@ module top_regs (
   output logic [31:0] ack_rdata,
 
   output logic [7:0]  cfg_req,
+  output logic        access_busy,
   output logic        cfg_write,
   output logic [9:0]  cfg_addr,
   output logic [31:0] cfg_wdata,
@@ -87,11 +89,27 @@ module top_regs (
     if (rst) begin
       status <= '0;
       fifo   <= '0;
-      run    <= 1'b0;
-      mute   <= '0;
     end else begin
       status <= (status & ~status_clear) | {header_framing_set, header_late_set, framing_set, underrun_set};
       fifo   <= (fifo & ~fifo_clear) | {underflow_set, overflow_set};
+    end
+  end
+
+  // Control registers
+  logic control_clk;
+
+  clock_gate u_cg_control (
+    .clk         (clk),
+    .enable      (top_write | rst),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      run  <= 1'b0;
+      mute <= '0;
+    end else begin
       if (top_write && (op_offset == CTRL)) begin
         run <= op_wdata[0];
       end
@@ -143,15 +161,38 @@ module top_regs (
     end
   end
 
-  // Request fields and response data
-  always_ff @(posedge clk) begin
+  // Request fields, taken as a new request is seen
+  logic request_clk;
+
+  clock_gate u_cg_request (
+    .clk         (clk),
+    .enable      (((state == IDLE) && (req_toggle != seen_toggle)) | rst),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (state == IDLE) begin
       op_write  <= req_write;
       op_lanes  <= req_lanes;
       op_offset <= req_offset;
       op_wdata  <= req_wdata;
     end
+  end
 
+  // Lane bus fields and response data, while an access is under way
+  logic access_clk;
+
+  assign access_busy = (state != IDLE);
+
+  clock_gate u_cg_access (
+    .clk         (clk),
+    .enable      (access_busy | rst),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (state == EXECUTE) begin
       ack_rdata <= (op_lanes == 8'd0) ? top_rdata : 32'd0;
       cfg_write <= op_write;

@@ -10,8 +10,10 @@
 module top_slot_ctrl (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         sym_pulse,
   input  logic [3:0]   sym_index,
+  input  logic         header_valid,
   input  logic         word_fire,
   input  logic         word_last,
   input  logic [127:0] word_data,
@@ -133,7 +135,17 @@ module top_slot_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Header word and bank port clock
+  logic header_clk;
+
+  clock_gate u_cg_header (
+    .clk         (clk),
+    .enable      (header_valid | pair_pending | read_active | rst),
+    .test_enable (test_enable),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     if (word_store) begin
       pair_index <= word_count;
       high_entry <= word_data[127:64];
@@ -169,7 +181,7 @@ module top_slot_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge header_clk) begin
     for (int k = 0; k < 2; k++) begin
       if (read_active && (active == k[0])) begin
         bank_addr[k] <= {read_index, read_beam};
@@ -199,7 +211,19 @@ module top_slot_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The beam and data registers of the read move from the first read to the
+  // last strobe, and one edge more brings the beam back to 0 as the read
+  // counter does.
+  logic read_clk;
+
+  clock_gate u_cg_read (
+    .clk         (clk),
+    .enable      (read_active | read_issue | read_back | prm_strobe | rst),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     issue_beam <= read_beam;
     issue_bank <= active;
     back_beam  <= issue_beam;

@@ -159,6 +159,7 @@ module umnak_mod (
     .clk                (core_clk),
     .rst                (core_rst),
     .rst_n_raw          (core_rst_n),
+    .test_enable        (scan_en),
     .s_axis_tvalid      (s_axis_tvalid),
     .s_axis_tready      (s_axis_tready),
     .s_axis_tdata       (s_axis_tdata),
@@ -186,8 +187,20 @@ module umnak_mod (
     .header_framing_set (header_framing_set)
   );
 
+  // Slot bank clocks
+  logic [1:0] slot_clk;
+
+  for (genvar k = 0; k < 2; k++) begin : g_slot_clock
+    clock_gate u_cg (
+      .clk         (core_clk),
+      .enable      (slot_rd_en[k] | slot_wr_en[k] | core_rst),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[k])
+    );
+  end
+
   sram_128x64 u_slot0 (
-    .clk   (core_clk),
+    .clk   (slot_clk[0]),
     .rd_en (slot_rd_en[0]),
     .wr_en (slot_wr_en[0]),
     .addr  (slot_addr[0]),
@@ -196,7 +209,7 @@ module umnak_mod (
   );
 
   sram_128x64 u_slot1 (
-    .clk   (core_clk),
+    .clk   (slot_clk[1]),
     .rd_en (slot_rd_en[1]),
     .wr_en (slot_wr_en[1]),
     .addr  (slot_addr[1]),
@@ -213,6 +226,7 @@ module umnak_mod (
   logic        ack_toggle;
   logic [31:0] ack_rdata;
   logic [7:0]  cfg_req;
+  logic        access_busy;
   logic        cfg_write;
   logic [9:0]  cfg_addr;
   logic [31:0] cfg_wdata;
@@ -228,6 +242,7 @@ module umnak_mod (
     .rst            (axi_rst),
     .rst_n_raw      (axi_rst_n),
     .core_rst       (core_rst),
+    .test_enable    (scan_en),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
     .s_axil_awaddr  (s_axil_awaddr),
@@ -258,6 +273,7 @@ module umnak_mod (
     .clk                (core_clk),
     .rst                (core_rst),
     .rst_n_raw          (core_rst_n),
+    .test_enable        (scan_en),
     .req_toggle         (req_toggle),
     .req_write          (req_write),
     .req_lanes          (req_lanes),
@@ -266,6 +282,7 @@ module umnak_mod (
     .ack_toggle         (ack_toggle),
     .ack_rdata          (ack_rdata),
     .cfg_req            (cfg_req),
+    .access_busy        (access_busy),
     .cfg_write          (cfg_write),
     .cfg_addr           (cfg_addr),
     .cfg_wdata          (cfg_wdata),
@@ -357,6 +374,8 @@ module umnak_mod (
     logic [63:0]  prm_q;
     logic [1:0]   ack_d;
     logic [31:0]  rdata_d;
+    logic         grid_write_clk;
+    logic         bus_clk;
 
     top_pipe #(.WIDTH(1), .STAGES(1)) u_rst_n (
       .clk (core_clk),
@@ -372,19 +391,37 @@ module umnak_mod (
       .q   (sym_start_q)
     );
 
-    // Grid write broadcast
+    // Grid write broadcast, clocked from ingress's write bits of the column's
+    // two beams and for one edge more to clear them
+    clock_gate u_cg_grid_write (
+      .clk         (core_clk),
+      .enable      (grid_write[c] | grid_write[c+4] | column_write[c][0] | column_write[c][1] | core_rst),
+      .test_enable (scan_en),
+      .gated_clk   (grid_write_clk)
+    );
+
     top_pipe #(.WIDTH(2), .STAGES(1), .RESET(1'b1)) u_grid_write (
-      .clk (core_clk),
+      .clk (grid_write_clk),
       .rst (core_rst),
       .d   ({grid_write[c+4], grid_write[c]}),
       .q   (column_write[c])
     );
 
     top_pipe #(.WIDTH(136), .STAGES(1)) u_grid_data (
-      .clk (core_clk),
+      .clk (grid_write_clk),
       .rst (core_rst),
       .d   ({grid_addr, grid_data}),
       .q   ({column_addr[c], column_data[c]})
+    );
+
+    // Parameter and configuration word registers, clocked while the slot banks
+    // put an entry on the bus or a register access is under way. The strobe,
+    // request and acknowledge bits stay on the free clock.
+    clock_gate u_cg_bus (
+      .clk         (core_clk),
+      .enable      (bus_strobe | access_busy | core_rst),
+      .test_enable (scan_en),
+      .gated_clk   (bus_clk)
     );
 
     // Configuration bus
@@ -396,7 +433,7 @@ module umnak_mod (
     );
 
     top_pipe #(.WIDTH(43), .STAGES(1)) u_cfg_data (
-      .clk (core_clk),
+      .clk (bus_clk),
       .rst (core_rst),
       .d   ({cfg_write, cfg_addr, cfg_wdata}),
       .q   ({cfg_write_q, cfg_addr_q, cfg_wdata_q})
@@ -411,7 +448,7 @@ module umnak_mod (
     );
 
     top_pipe #(.WIDTH(69), .STAGES(1)) u_prm_data (
-      .clk (core_clk),
+      .clk (bus_clk),
       .rst (core_rst),
       .d   ({bus_beam, bus_send, bus_consume, bus_data}),
       .q   ({beam_q, send_q, consume_q, prm_q})
@@ -429,7 +466,7 @@ module umnak_mod (
     );
 
     top_pipe #(.WIDTH(32), .STAGES(1)) u_cfg_rdata (
-      .clk (core_clk),
+      .clk (bus_clk),
       .rst (core_rst),
       .d   (rdata_d),
       .q   (column_rdata[c])
@@ -451,6 +488,7 @@ module umnak_mod (
       ) u_feed (
         .clk         (core_clk),
         .rst         (core_rst),
+        .test_enable (scan_en),
         .sym_start   (sym_start_q),
         .bus_strobe  (strobe_q),
         .bus_beam    (beam_q),
@@ -488,16 +526,36 @@ module umnak_mod (
     .q   (cfg_ack)
   );
 
+  logic read_back_clk;
+
+  clock_gate u_cg_read_back (
+    .clk         (core_clk),
+    .enable      (access_busy | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_back_clk)
+  );
+
   top_pipe #(.WIDTH(32), .STAGES(1)) u_cfg_rdata_west (
-    .clk (core_clk),
+    .clk (read_back_clk),
     .rst (core_rst),
     .d   (cfg_rdata_d),
     .q   (cfg_rdata)
   );
 
-  // Grid banks
+  // Grid banks, each clocked when ingress writes it or its feed engine reads it
+  logic [7:0] grid_clk;
+
+  for (genvar n = 0; n < 8; n++) begin : g_grid_clock
+    clock_gate u_cg (
+      .clk         (core_clk),
+      .enable      (grid_rd_en[n] | grid_wr_en[n] | core_rst),
+      .test_enable (scan_en),
+      .gated_clk   (grid_clk[n])
+    );
+  end
+
   sram_256x128 u_grid0 (
-    .clk   (core_clk),
+    .clk   (grid_clk[0]),
     .rd_en (grid_rd_en[0]),
     .wr_en (grid_wr_en[0]),
     .addr  (grid_bank_addr[0]),
@@ -506,7 +564,7 @@ module umnak_mod (
   );
 
   sram_256x128 u_grid1 (
-    .clk   (core_clk),
+    .clk   (grid_clk[1]),
     .rd_en (grid_rd_en[1]),
     .wr_en (grid_wr_en[1]),
     .addr  (grid_bank_addr[1]),
@@ -515,7 +573,7 @@ module umnak_mod (
   );
 
   sram_256x128 u_grid2 (
-    .clk   (core_clk),
+    .clk   (grid_clk[2]),
     .rd_en (grid_rd_en[2]),
     .wr_en (grid_wr_en[2]),
     .addr  (grid_bank_addr[2]),
@@ -524,7 +582,7 @@ module umnak_mod (
   );
 
   sram_256x128 u_grid3 (
-    .clk   (core_clk),
+    .clk   (grid_clk[3]),
     .rd_en (grid_rd_en[3]),
     .wr_en (grid_wr_en[3]),
     .addr  (grid_bank_addr[3]),
@@ -533,7 +591,7 @@ module umnak_mod (
   );
 
   sram_256x128 u_grid4 (
-    .clk   (core_clk),
+    .clk   (grid_clk[4]),
     .rd_en (grid_rd_en[4]),
     .wr_en (grid_wr_en[4]),
     .addr  (grid_bank_addr[4]),
@@ -542,7 +600,7 @@ module umnak_mod (
   );
 
   sram_256x128 u_grid5 (
-    .clk   (core_clk),
+    .clk   (grid_clk[5]),
     .rd_en (grid_rd_en[5]),
     .wr_en (grid_wr_en[5]),
     .addr  (grid_bank_addr[5]),
@@ -551,7 +609,7 @@ module umnak_mod (
   );
 
   sram_256x128 u_grid6 (
-    .clk   (core_clk),
+    .clk   (grid_clk[6]),
     .rd_en (grid_rd_en[6]),
     .wr_en (grid_wr_en[6]),
     .addr  (grid_bank_addr[6]),
@@ -560,7 +618,7 @@ module umnak_mod (
   );
 
   sram_256x128 u_grid7 (
-    .clk   (core_clk),
+    .clk   (grid_clk[7]),
     .rd_en (grid_rd_en[7]),
     .wr_en (grid_wr_en[7]),
     .addr  (grid_bank_addr[7]),
@@ -755,22 +813,55 @@ module umnak_mod (
 
   // Lane outputs toward the east strip and the west region
   for (genvar n = 0; n < 8; n++) begin : g_out
+    logic        out_valid_near;
     logic        out_valid_q;
+    logic [31:0] out_data_near;
     logic [31:0] out_data_q;
     logic [1:0]  flags_q;
     logic        mute_q;
+    logic        near_clk;
+    logic        far_clk;
 
-    top_pipe #(.WIDTH(1), .STAGES(2), .RESET(1'b1)) u_out_valid (
+    top_pipe #(.WIDTH(1), .STAGES(1), .RESET(1'b1)) u_out_valid_near (
       .clk (core_clk),
       .rst (core_rst),
       .d   (lane_out_valid[n]),
+      .q   (out_valid_near)
+    );
+
+    top_pipe #(.WIDTH(1), .STAGES(1), .RESET(1'b1)) u_out_valid (
+      .clk (core_clk),
+      .rst (core_rst),
+      .d   (out_valid_near),
       .q   (out_valid_q)
     );
 
-    top_pipe #(.WIDTH(32), .STAGES(2)) u_out_data (
-      .clk (core_clk),
+    // Each data stage is clocked when its valid bit comes in
+    clock_gate u_cg_out_near (
+      .clk         (core_clk),
+      .enable      (lane_out_valid[n] | core_rst),
+      .test_enable (scan_en),
+      .gated_clk   (near_clk)
+    );
+
+    clock_gate u_cg_out_far (
+      .clk         (core_clk),
+      .enable      (out_valid_near | core_rst),
+      .test_enable (scan_en),
+      .gated_clk   (far_clk)
+    );
+
+    top_pipe #(.WIDTH(32), .STAGES(1)) u_out_data_near (
+      .clk (near_clk),
       .rst (core_rst),
       .d   (lane_out_data[n]),
+      .q   (out_data_near)
+    );
+
+    top_pipe #(.WIDTH(32), .STAGES(1)) u_out_data (
+      .clk (far_clk),
+      .rst (core_rst),
+      .d   (out_data_near),
       .q   (out_data_q)
     );
 
@@ -796,6 +887,7 @@ module umnak_mod (
     top_out_fifo u_fifo (
       .core_clk      (core_clk),
       .core_rst      (core_rst),
+      .test_enable   (scan_en),
       .write_valid   (out_valid_q),
       .write_data    (out_data_q & ~{32{mute_q}}),
       .overflow_set  (overflow_set[n]),
