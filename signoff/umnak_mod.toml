@@ -234,3 +234,24 @@ fails = "bench:run/test=registers"
 name = "mute_late_high_fifo"
 patch = "tests/faults/mute_late_high_fifo.patch"
 fails = "bench:run/test=drift"
+
+# Clock gates of the top (release 1.3)
+[[fault]]
+name = "control_gate_no_reset"
+patch = "tests/faults/control_gate_no_reset.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name = "grid_write_gate_no_south"
+patch = "tests/faults/grid_write_gate_no_south.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "fifo_word_gate_wrong_word"
+patch = "tests/faults/fifo_word_gate_wrong_word.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "slot_gate_no_header_write"
+patch = "tests/faults/slot_gate_no_header_write.patch"
+fails = "bench:run/test=workload"
