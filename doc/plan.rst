@@ -529,6 +529,76 @@ macro model gives X when idle, and the read selects never pick an idle buffer.
 The coefficient table is read in about a third of the cycles and stays
 ungated in this release.
 
+From release 1.3 the top gates its clocks by the same rules, with
+``scan_en`` as the test enable and each enable ORed with the reset of its
+own domain (``core_rst`` or, in the AXI4-Lite slave, ``axi_rst``). Every
+enable comes from registers that settle a cycle ahead of the gated edge. A
+group that loads a value and must later return to its idle value (a write
+bit, the feed register, the slot read's beam) keeps its gate open for the
+edge after its last load.
+
+======================================  ======================================  ======================================
+Gate                                    Clocks                                  Enable
+======================================  ======================================  ======================================
+``g_grid_clock[n].u_cg``                grid bank ``u_gridN``                   its feed engine's read or its column's
+                                                                                write bit for the bank
+``g_slot_clock[k].u_cg``                slot bank ``u_slotK``                   a header entry written or a parameter
+                                                                                entry read in the bank
+``g_out[n].u_fifo.g_word[w].u_cg``      FIFO word *w* (32 flops)                the write side writes word *w*
+``g_out[n].u_cg_out_near``,             output pipeline data, one stage each    the stage's valid bit coming in
+``u_cg_out_far``                        (32 flops each)
+``g_column[c].g_row[r].u_feed.``        feed engine: parameter entry,           symbol start through the feed burst
+``u_cg_engine``                         sequence, read address and feed word    and one edge after, or the bus
+                                        (224 flops)                             bringing this beam's entry
+``g_column[c].u_cg_bus``                column's parameter word, configuration  a parameter strobe from the slot banks,
+                                        fields and read-back (144 flops)        or a register access under way
+``g_column[c].u_cg_grid_write``         column's grid-write bits, address and   ingress's write bits of the column's
+                                        word (138 flops)                        two beams, and the edge after a write
+``u_cg_read_back``                      read-back register of the west region   a register access under way
+                                        (32 flops)
+``u_ingress.u_cg_word``                 grid write address and word behind the  a symbol word at the head
+                                        head word (136 flops)
+``u_ingress.u_slot_ctrl.u_cg_header``   header word's second entry, slot bank   a header word at the head, its second
+                                        address and write data (148 flops)      entry pending, or a parameter read
+``u_ingress.u_slot_ctrl.u_cg_read``     parameter read's beam and bank          a parameter read through its last
+                                        pipeline and entry (75 flops)           strobe
+``u_regs.u_cg_control``                 ``run`` and ``mute`` (9 flops)          a write of CTRL or MUTE
+``u_regs.u_cg_request``                 request fields (51 flops)               a new request seen
+``u_regs.u_cg_access``                  lane bus fields and response data       a register access under way
+                                        (75 flops)
+``u_axil.u_cg_capture``                 captured address, data and strobes      an AXI4-Lite ready output up
+                                        (51 flops)
+``u_axil.u_cg_issue``                   SCRATCH and request fields (83 flops)   the slave in its issue state
+======================================  ======================================  ======================================
+
+That makes 115 gates: 8 grid banks, 2 slot banks, 64 FIFO words, 16 output
+stages, 8 feed engines, 4 times 2 column groups and 9 more. In the
+synthesized top they clock all 10 SRAMs and 6,140 of the 7,767 flops. Note
+that the feed engine and its column's buses take separate gates, because the
+column's buses serve both lanes and take the entry a stage before the engine
+does.
+
+Some registers stay on the free-running clock. The skid buffer's word
+registers take ``s_axis_tdata`` in the cycle that ``s_axis_tvalid`` is first
+seen, and no register knows that a cycle ahead. An enable from the port
+itself would put the gate's early clock on the top's worst setup path. The
+single-bit control registers (the lanes' ``rst_n`` pipeline, ``sym_start``,
+the strobe, request and acknowledge bits and every valid bit) stay free,
+because a closed gate on them would hold the lanes in reset or lose a request.
+The mute bits travel on the free clock beside the gated output pipeline, so
+each sample still meets the mute value of its own cycle and the boundary rule
+of the MUTE register holds as before. The converter registers and the FIFOs'
+read sides move on every converter clock and stay free, as do the sequencer,
+the beam and slot state and the sticky status flags.
+
+As in the lane, the gates change no output. A gated register holds where the
+ungated one loaded a value that nothing read, and a gated bank keeps its last
+read word where the macro model gives X. A lane drives its read data only
+with its acknowledge and zero otherwise, and the read-back registers are
+clocked until the access ends, two cycles after the last acknowledge reaches
+the west region. Each column's register is then back at zero before another
+column's read data is ORed with it.
+
 Resets
 ------
 
