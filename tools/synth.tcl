@@ -56,7 +56,11 @@ flow_source $platform/setRC.tcl
 # Registers
 # Sign-off's RTL check pairs registers by name, so none is dropped, joined or
 # stored inverted, even where it is constant or equal to another from reset.
-set_thread_count 4
+set threads 4
+if {[info exists ::env(SYNTH_THREADS)]} {
+  set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

@@ -7,6 +7,7 @@ SIM := poppy
 EQUIV := eqcheck
 
 EQUIV_THREADS := 4
+SYNTH_THREADS ?= 4
 
 empty :=
 space := $(empty) $(empty)
@@ -15,7 +16,7 @@ yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(it
 yaml_map = {$(subst :,: ,$(subst $(space),$(comma)$(space),$(strip $(1))))}
 
 # Synthesis of one level: $(call synthesize,TOP,OUT_DIR,SDC,SOURCES)
-synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1
+synthesize = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1
 
 # Reference for an equivalence check, with the SRAMs as boxes. The lane's RTL
 # instantiates the kit's clock gate cell, so the sequential cells' library
