@@ -62,12 +62,39 @@ proc region_of {x} {
 }
 set bank_column_width [expr {$lane_west(1) - $lane_east(0)}]
 
+# SRAM clock gates
+# Each SRAM's gate drives its 25 fF clock pin alone, so it takes the kit's
+# strongest gate and stands beside the pin in the bank column.
+set clock_port [$block findBTerm $core_clock]
+set clock_net [$clock_port getNet]
+set memory_gates 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[$load getInst] isBlock] && [$load isInputSignal]} {
+      $inst swapMaster [[ord::get_db] findMaster $memory_gate_cell]
+      lassign [$load getAvgXY] found x y
+      set box [[$load getInst] getBBox]
+      set clearance [ord::microns_to_dbu $memory_gate_clearance]
+      if {$x < ([$box xMin] + [$box xMax]) / 2} {
+        set gate_x [expr {[$box xMin] - $clearance - [[$inst getMaster] getWidth]}]
+      } else {
+        set gate_x [expr {[$box xMax] + $clearance}]
+      }
+      $inst setLocation $gate_x [expr {$y - [[$inst getMaster] getHeight] / 2}]
+      incr memory_gates
+      break
+    }
+  }
+}
+
 # Sinks of core_clk
 # Lane clock pins hang on their column's tap. Every other sink goes to the
 # tree of its region: the west region, a bank column with its channel stretch,
-# or the east strip.
-set clock_port [$block findBTerm $core_clock]
-set clock_net [$clock_port getNet]
+# or the east strip. Clock gates go to a gate root of their region.
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq $lane_master} {
@@ -76,6 +103,9 @@ foreach iterm [$clock_net getITerms] {
     lappend tap_sinks($column) $iterm
     lappend lane_pins($column) [$inst getName]/$core_clock
     lassign [pin_xy $iterm] tap_x($column)
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lassign [pin_xy $iterm] x y
+    lappend gate_sinks([region_of $x]) $iterm
   } else {
     lassign [pin_xy $iterm] x y
     lappend region_sinks([region_of $x]) $iterm
@@ -126,20 +156,43 @@ foreach column $columns {
 }
 
 # Region roots, each at the middle of its region on the center channel
+proc root_x {region} {
+  if {$region eq "west"} {
+    return [expr {$::west_region / 2}]
+  } elseif {$region eq "east"} {
+    return $::east_x
+  }
+  return [expr {$::lane_west($region) - $::bank_column_width / 2}]
+}
+
 set tree_nets {}
 foreach region [array names region_sinks] {
-  if {$region eq "west"} {
-    set root_x [expr {$west_region / 2}]
-  } elseif {$region eq "east"} {
-    set root_x $east_x
-  } else {
-    set root_x [expr {$lane_west($region) - $bank_column_width / 2}]
-  }
-  set region_net($region) [add_buffer region_$region $clock_root_buffer $root_x $center_y $stop_net($region)]
+  set region_net($region) [add_buffer region_$region $clock_root_buffer [root_x $region] $center_y $stop_net($region)]
   foreach iterm $region_sinks($region) {
     $iterm connect $region_net($region)
   }
   lappend tree_nets [$region_net($region) getName]
+}
+
+# Gate roots
+# The gates of a region hang on a root of their own, fed from the trunk stop
+# before the region's own and standing at that stop, so that the trunk sees
+# one more buffer input and no long wire. A gated branch costs more than the
+# region's free tree at the top, so a gate on a free net would come late
+# wherever it hung. Each gate is padded to its target in the matching stage.
+set previous west
+foreach stop [concat $columns east] {
+  set feed($stop) $previous
+  set previous $stop
+}
+set feed(west) west
+foreach region [array names gate_sinks] {
+  set net [add_buffer gates_$region $clock_root_buffer [expr {$stop_x($feed($region)) + $gate_root_offset}] \
+    $center_y $stop_net($feed($region))]
+  foreach iterm $gate_sinks($region) {
+    $iterm connect $net
+  }
+  lappend tree_nets [$net getName]
 }
 
 # axi_clk gets a root buffer at its port, so that it can be padded ahead of
@@ -152,15 +205,39 @@ foreach iterm $axi_sinks {
 }
 set axi_box [[lindex [$axi_port getBPins] 0] getBBox]
 set axi_root_net [add_buffer axi_root $clock_root_buffer [ord::dbu_to_microns [$axi_box xMin]] 1.0 $axi_net]
+set axi_gates {}
 foreach iterm $axi_sinks {
-  $iterm connect $axi_root_net
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend axi_gates $iterm
+  } else {
+    $iterm connect $axi_root_net
+  }
 }
 lappend tree_nets [$axi_root_net getName]
+if {[llength $axi_gates] > 0} {
+  set net [add_buffer gates_axi $clock_root_buffer [expr {[ord::dbu_to_microns [$axi_box xMin]] + $gate_root_offset}] \
+    1.0 $axi_net]
+  foreach iterm $axi_gates {
+    $iterm connect $net
+  }
+  lappend tree_nets [$net getName]
+}
 
 # Converter clocks from their east-edge ports
 for {set lane 0} {$lane < 8} {incr lane} {
   lappend tree_nets [[[$block findBTerm dac_clk$lane] getNet] getName]
 }
+
+# Gated nets
+# A gate's output gets a tree only if it is listed.
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    incr gate_count
+  }
+}
+puts "clock gates: $gate_count, $memory_gates of them on SRAMs"
 
 # The trunk runs on the top layers, at twice the width and spacing.
 create_ndr -name $trunk_rule -width [list [join $trunk_layers :] *2] -spacing [list [join $trunk_layers :] *2]

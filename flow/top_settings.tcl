@@ -98,6 +98,14 @@ set tree_max_skew 25
 set pad_step 10.0
 set pad_guess 25.0
 
+# Gated branches
+set memory_gate_cell ICGx8DC_ASAP7_75t_SL
+set memory_gate_clearance 1.0
+set gate_root_offset 4.0
+set gate_pad_step 2.0
+set gate_margin 5
+set branch_wire_delay 0.25
+
 # Repair and routing
 # Hold keeps 15 ps in hand before routing and 20 ps on extracted routes. Flat
 # timing read the input ports' hold 14 ps worse than the ECO's own view, as
