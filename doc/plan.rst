@@ -498,6 +498,9 @@ Gate                       Clocks                               Enable
                                                                 its address falls in (``ip_sel``)
 ``u_cg_twiddle``           twiddle table                        transform read, or a configuration
                                                                 read or write of the table
+``u_cg_coef``              coefficient table                    interpolator's coefficient fetch,
+                                                                or a configuration read or write
+                                                                of the table (release 1.3)
 ``u_cg_datapath``          transform read words, operands,      transform running
                            twiddle pipeline, butterfly,
                            result words (about 1,800 flops)
@@ -526,8 +529,9 @@ The gates change no data path. A gated register holds where the ungated one
 loaded a value that nothing read, so every output is that of the ungated lane,
 cycle for cycle. A gated SRAM keeps its last read word on its output where the
 macro model gives X when idle, and the read selects never pick an idle buffer.
-The coefficient table is read in about a third of the cycles and stays
-ungated in this release.
+The coefficient table got its gate in release 1.3. At 12 taps the interpolator
+fetches a new coefficient word in 3 of the 9 cycles of a sample, and the
+configuration port's accesses take free cycles between those fetches.
 
 Resets
 ------

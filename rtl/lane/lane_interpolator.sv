@@ -217,6 +217,7 @@ module lane_interpolator #(
   logic        config_pending;
   logic        config_read;
   logic        config_data;
+  logic        fetch_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -237,8 +238,20 @@ module lane_interpolator #(
     table_wdata  <= coef_wdata;
   end
 
+  // The table's clock runs for the interpolator's fetches and for the
+  // configuration port's reads and writes (config_read is high for both),
+  // since the coefficients are loaded before play starts.
+  logic table_clk;
+
+  clock_gate u_cg_coef (
+    .clk         (clk),
+    .enable      (fetch_read | config_read | rst),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
+  );
+
   sram_128x64 u_coef (
-    .clk   (clk),
+    .clk   (table_clk),
     .rd_en (table_rd_en),
     .wr_en (table_wr_en),
     .addr  (table_addr_q),
@@ -286,7 +299,6 @@ module lane_interpolator #(
   tag_t tag_read;
   tag_t tag_data;
   tag_t tag_select;
-  logic fetch_read;
   logic fetch_data;
   logic sel_read;
   logic unfinished_data;
