@@ -43,7 +43,7 @@ $(BUILD)/stamps/lane-scan.sha: $(LANE_DIR)/1_floorplan.odb
 $(LANE_DIR)/2_scan.odb: $(BUILD)/stamps/lane-scan.sha
 	$(call lane_stage,flow/scan_swap.tcl,,$(LANE_DIR)/2_scan.log)
 
-$(eval $(call stamp,lane-place,$(LANE_DIR)/2_scan.odb flow/place.tcl flow/scan_stitch.tcl $(LANE_INPUTS)))
+$(eval $(call stamp,lane-place,$(LANE_DIR)/2_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(LANE_INPUTS)))
 $(BUILD)/stamps/lane-place.sha: $(LANE_DIR)/2_scan.odb
 $(LANE_DIR)/3_place.odb: $(BUILD)/stamps/lane-place.sha
 	$(call lane_stage,flow/place.tcl,,$(LANE_DIR)/3_place.log)

@@ -42,6 +42,18 @@ set place_input 2_scan
 set place_density 0.62
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
 
+# Spare cells
+# West end of each cluster (um): the west strip, the logic column between the
+# facing buffers, then three rows across the south band.
+set spare_prefix spare
+set spare_places {
+  {10 75} {10 95} {10 115} {10 135}
+  {66 80} {86 80} {66 110} {86 110} {66 140} {86 140}
+  {14 10} {36 10} {58 10} {80 10} {102 10}
+  {20 35} {44 35} {68 35} {90 35}
+  {30 58} {60 58}
+}
+
 # Scan
 set scan_chains 4
 set scan_clock core_clk

@@ -12,6 +12,9 @@ if {$scan_chains > 0} {
   global_placement -incremental -timing_driven -density $place_density
 }
 
+# Spare cells
+source [file dirname [info script]]/spares.tcl
+
 # Repair
 # scan_en reaches every flop, so it is given a fanout limit of its own and
 # repair_design builds its buffer tree.

@@ -23,7 +23,7 @@ TOP_FUNC := SDC=constraints/umnak_mod.func.sdc
 $(eval $(call stamp,top-floorplan,$(TOP_NETLIST) $(TOP_LANE_VIEWS) flow/top_floorplan.tcl \
 	flow/top_grid.tcl flow/query.tcl $(TOP_SETTINGS)))
 $(eval $(call stamp,top-scan,$(TOP_DIR)/1_floorplan.odb flow/scan_swap.tcl $(TOP_SETTINGS)))
-$(eval $(call stamp,top-place,$(TOP_DIR)/2_scan.odb flow/top_place.tcl flow/top_scan.tcl $(TOP_SETTINGS)))
+$(eval $(call stamp,top-place,$(TOP_DIR)/2_scan.odb flow/top_place.tcl flow/top_scan.tcl flow/spares.tcl $(TOP_SETTINGS)))
 
 $(BUILD)/stamps/top-floorplan.sha: $(TOP_LANE_LEF) $(TOP_NETLIST) $(LANE_DIR)/umnak_lane_ss.lib $(LANE_DIR)/umnak_lane_ff.lib
 $(BUILD)/stamps/top-scan.sha: $(TOP_DIR)/1_floorplan.def

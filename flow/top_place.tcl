@@ -15,6 +15,9 @@ global_placement -timing_driven -density $place_density
 source [file dirname [info script]]/top_scan.tcl
 global_placement -incremental -timing_driven -density $place_density
 
+# Spare cells
+source [file dirname [info script]]/spares.tcl
+
 # Repair
 estimate_parasitics -placement
 set_max_fanout $scan_en_fanout [get_ports {scan_en scan_mode}]

@@ -62,6 +62,21 @@ set place_density 0.55
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
 set scan_chains 0
 
+# Spare cells
+# West end of each cluster (um): the west region clear of the slot banks and
+# the trunk, each bank column beside its two banks and between them, both
+# ends of the three channels, and the east strip beside each lane's FIFO.
+set spare_prefix spare
+set spare_places {
+  {22 40} {22 100} {22 240} {22 300}
+  {70 50} {57 130} {57 210} {70 290}
+  {223 50} {210 130} {210 210} {223 290}
+  {376 50} {363 130} {363 210} {376 290}
+  {529 50} {516 130} {516 210} {529 290}
+  {55 6} {55 170} {55 334} {650 6} {650 170} {650 334}
+  {668 25} {668 60} {668 100} {668 140} {668 200} {668 240} {668 280} {668 315}
+}
+
 # Clock trunk
 set scan_clock core_clk
 set clock_wire_rc {-layers {M6 M7}}

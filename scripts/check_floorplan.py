@@ -293,8 +293,11 @@ def check_scan(design, settings, failures):
                 drivers[net] = instance
 
     flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
+    # Spare flops are plain flops on purpose and stay out of the chains.
+    spare = settings.get("spare_prefix")
     plain = [name for name, component in components.items()
-             if re.match(r"(DFF|DHL|DLL)", component["master"])]
+             if re.match(r"(DFF|DHL|DLL)", component["master"])
+             and not (spare and name.startswith(spare + "_"))]
     failures.check(not plain, "scan", "%d flops are not scan flops, such as %s" % (len(plain), plain[:3]))
     failures.check(flops, "scan", "the design holds no scan flops")
 

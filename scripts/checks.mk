@@ -8,13 +8,14 @@ CHECK_TIMEOUT := 1800
 	check-cell-mix-lane check-cell-mix-top check-utilization check-channels check-ir-drop \
 	check-scan-lane check-scan-top check-xstate \
 	test-flat-timing test-clock-tree test-cell-mix test-utilization test-channels \
-	test-ir-drop test-scan-flush test-xstate check-lane-lef test-lane-lef check-top-lef test-top-lef
+	test-ir-drop test-scan-flush test-xstate check-lane-lef test-lane-lef check-top-lef test-top-lef \
+	check-spares-lane check-spares-top test-spare-cells
 
 CHECK_TARGETS := check-flat-timing check-clock-tree check-cell-mix-lane check-cell-mix-top \
 	check-utilization check-channels check-ir-drop check-scan-lane check-scan-top check-xstate \
-	check-parasitics-agreement check-lane-lef check-top-lef
+	check-parasitics-agreement check-lane-lef check-top-lef check-spares-lane check-spares-top
 TEST_TARGETS := test-flat-timing test-clock-tree test-cell-mix test-utilization test-channels \
-	test-ir-drop test-scan-flush test-xstate test-parasitics-agreement
+	test-ir-drop test-scan-flush test-xstate test-parasitics-agreement test-spare-cells
 
 # Every check runs, and the target fails if any of them did. Each check first
 # runs its bad cases at the end of this file.
@@ -112,6 +113,19 @@ channels = out=$$(python3 scripts/check_floorplan.py --level top --def $(1) --se
 
 check-channels: test-channels
 	@$(call channels,$(TOP_FINAL_DEF),$(LANE_LEF))
+
+# Spare cells of each level, tabled from its final DEF
+# Every spare input must sit on its cluster's tie and every output stay open,
+# and the spare gates must reach 0.5% of the level's placed cells.
+spare_table = python3 scripts/spare_table.py --level $(1) --def $(2) --min-share 0.5 $(3)
+
+check-spares-lane: test-spare-cells
+	@$(call spare_table,lane,$(LANE_FINAL_DEF),--table runs/spare_cells_lane.tsv \
+		--generator "make check-spares-lane (scripts/spare_table.py)")
+
+check-spares-top: test-spare-cells
+	@$(call spare_table,top,$(TOP_FINAL_DEF),--table runs/spare_cells_top.tsv \
+		--generator "make check-spares-top (scripts/spare_table.py)")
 
 # IR drop of the two levels added, each from its own sign-off run
 check-ir-drop: test-ir-drop
@@ -218,6 +232,11 @@ CHANNEL_CASE := tests/cases/check_channels
 
 test-channels:
 	@$(call expect_failure,channels,$(CHANNEL_CASE),^FAIL channels:,$(call channels,$(CHANNEL_CASE)/wide_center_channel.def,$(CHANNEL_CASE)/umnak_lane.lef))
+
+SPARE_CASE := tests/cases/spare_cells/logic_on_spare.def
+
+test-spare-cells:
+	@$(call expect_failure,spare_cells,$(SPARE_CASE),^FAIL spare_cells inputs,$(call spare_table,case,$(SPARE_CASE)))
 
 IR_CASE := tests/cases/check_ir_drop
 ir_drop = python3 scripts/check_ir_drop.py --lane $(1)/lane.json --top $(1)/top.json --limit 3
