@@ -298,6 +298,50 @@ runs between two flops. ``scan_en`` and ``scan_mode`` are left free during the
 top's repairs, with their own paths false, so that shift paths are repaired
 for hold along with the functional ones, and repair buffers both nets.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix can be made in the metal
+layers alone. A cluster holds one NAND2x1, NOR2x1, AOI21x1, XOR2x1 and AO22x1,
+two INVx1 and a DFFHQNx1, with a TIELO and a TIEHI beside them. The kit has no
+two-input mux, so the AO22 with one of the inverters on its select stands in
+for one. Every input is tied. The flop's clock and data, the NOR2, the XOR2
+and the inverters go to the TIELO, and the NAND2, AOI21 and AO22 to the
+TIEHI, so that neither tie drives more than nine inputs. The outputs are left
+open.
+
+``flow/spares.tcl`` inserts the clusters once the scan chains are stitched and
+placed again, before repair and legalization, at the places that each level's
+settings list (``spare_places``, the west end of each cluster in um). It stops
+if a place lies outside the core or inside a macro's halo. Legalization then
+moves each cell to a free site nearby.
+
+=====  ========  ==================================================  ===========  ======
+Level  Clusters  Places                                              Spare gates  Share
+=====  ========  ==================================================  ===========  ======
+Lane   21        west strip (4), logic column (6), south band (11)   168          0.58%
+Top    34        west region (4), bank columns (16), channel ends    272          0.61%
+                 (6), east strip beside the FIFOs (8)
+=====  ========  ==================================================  ===========  ======
+
+The share counts the spare gates, ties apart, against the level's placed cells
+without fill, decap, taps and macros, and must be at least 0.5%.
+
+The gates are dont_touch, so repair neither sizes nor removes them. The flop
+is left free, because the tree builder stops at a dont_touch flop, and repair
+may change its Vt. It is a plain DFFHQN, never a scan flop. The scan swap runs
+before placement and the chain scripts take SDFH flops only, so the spare
+flops stay out of the chains and out of the shift checks, which count every
+scan flop's input. A fix that puts a spare flop to use leaves it outside the
+chains, and its run record must say so. The floorplan check accepts plain
+flops whose names begin with ``spare_``.
+
+``make check-spares-lane`` and ``make check-spares-top`` write
+``runs/spare_cells_lane.tsv`` and ``runs/spare_cells_top.tsv`` from the final
+DEF, one row per spare cell with its kind, cell and place. They fail if a
+spare input is open or on anything but its cluster's ties, if a spare output
+drives a net, if a spare is a scan flop, or if the share is under 0.5%.
+
 Top routing
 -----------
 

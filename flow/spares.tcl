@@ -83,7 +83,7 @@ foreach place $spare_places {
     set inst [odb::dbInst_create $block $master ${name}_$kind]
     set net [expr {$kind in {nand2 aoi21 ao22} ? $high : $low}]
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
         [$inst findITerm [$mterm getName]] connect $net
       }
     }

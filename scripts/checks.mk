@@ -117,7 +117,7 @@ check-channels: test-channels
 # Spare cells of each level, tabled from its final DEF
 # Every spare input must sit on its cluster's tie and every output stay open,
 # and the spare gates must reach 0.5% of the level's placed cells.
-spare_table = python3 scripts/spare_table.py --level $(1) --def $(2) --min-share 0.5 $(3)
+spare_table = python3 scripts/spare_table.py --level $(1) --def $(2) $(LANE_LEFS) --min-share 0.5 $(3)
 
 check-spares-lane: test-spare-cells
 	@$(call spare_table,lane,$(LANE_FINAL_DEF),--table runs/spare_cells_lane.tsv \
@@ -236,7 +236,9 @@ test-channels:
 SPARE_CASE := tests/cases/spare_cells/logic_on_spare.def
 
 test-spare-cells:
-	@$(call expect_failure,spare_cells,$(SPARE_CASE),^FAIL spare_cells inputs,$(call spare_table,case,$(SPARE_CASE)))
+	@$(call expect_failure,spare_cells,$(SPARE_CASE),^FAIL spare_cells inputs: spare_00_nand2/B is on n1,$(call spare_table,case,$(SPARE_CASE)))
+	@$(call expect_failure,spare_cells,$(SPARE_CASE),^FAIL spare_cells inputs: spare_00_flop/CLK is open,$(call spare_table,case,$(SPARE_CASE)))
+	@$(call expect_failure,spare_cells,$(SPARE_CASE),^FAIL spare_cells outputs,$(call spare_table,case,$(SPARE_CASE)))
 
 IR_CASE := tests/cases/check_ir_drop
 ir_drop = python3 scripts/check_ir_drop.py --lane $(1)/lane.json --top $(1)/top.json --limit 3

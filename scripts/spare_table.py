@@ -52,10 +52,23 @@ def read_def(path):
     return units, components, connections
 
 
+def read_inputs(paths):
+    inputs = {}
+    for path in paths:
+        with open(path) as stream:
+            text = stream.read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.M | re.S):
+            inputs[match.group(1)] = {
+                pin.group(1) for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1", match.group(2), re.S)
+                if re.search(r"DIRECTION\s+INPUT", pin.group(2)) and not re.search(r"USE\s+(POWER|GROUND)", pin.group(2))}
+    return inputs
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="cell LEF, for the input pins")
     parser.add_argument("--prefix", default="spare")
     parser.add_argument("--min-share", type=float, default=0.5, help="spare gates in %% of placed cells")
     parser.add_argument("--table", help="TSV to write")
@@ -64,6 +77,7 @@ def main():
 
     try:
         units, components, connections = read_def(arguments.def_file)
+        inputs = read_inputs(arguments.lef)
     except (OSError, ValueError, AttributeError) as error:
         print("FAIL spare_cells %s: cannot run: %s" % (arguments.level, error))
         return 2
@@ -94,8 +108,12 @@ def main():
             elif name in gates and net not in tie_nets:
                 failures.append(("inputs", "%s/%s is on %s, not on a spare tie" % (name, pin, net)))
     for name in gates:
-        if not pins.get(name):
-            failures.append(("inputs", "%s has no tied input" % name))
+        master = components[name]["master"]
+        if master not in inputs:
+            failures.append(("inputs", "%s is in no LEF given" % master))
+            continue
+        for pin in sorted(inputs[master] - set(pins.get(name, {}))):
+            failures.append(("inputs", "%s/%s is open" % (name, pin)))
     share = 100.0 * len(gates) / len(placed) if placed else 0.0
     if share < arguments.min_share:
         failures.append(("share", "%d spare gates are %.2f%% of %d placed cells, under %.2f%%"

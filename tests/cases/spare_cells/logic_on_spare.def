@@ -13,7 +13,7 @@ COMPONENTS 5 ;
     - u_load INVx1_ASAP7_75t_L + PLACED ( 6480 5400 ) N ;
 END COMPONENTS
 NETS 3 ;
-    - spare_00_tie_low ( spare_00_tielo L ) ( spare_00_nand2 A ) ( spare_00_flop CLK ) ( spare_00_flop D ) ;
+    - spare_00_tie_low ( spare_00_tielo L ) ( spare_00_nand2 A ) ( spare_00_flop D ) ;
     - n1 ( u_logic Y ) ( spare_00_nand2 B ) ;
     - n2 ( spare_00_nand2 Y ) ( u_load A ) ;
 END NETS
