@@ -54,7 +54,7 @@ $(LANE_DIR)/reports/3_place_%.setup.rpt: $(LANE_DIR)/3_place.odb flow/timing_rep
 	$(call lane_stage,flow/timing_report.tcl,STAGE=3_place MODE=$* SDC=constraints/umnak_lane.$*.sdc,$(LANE_DIR)/3_place_$*.log)
 	grep -A4 '^== ' $(LANE_DIR)/3_place_$*.log
 
-$(eval $(call stamp,lane-clock,$(LANE_DIR)/3_place.odb flow/lane_clock.tcl $(LANE_INPUTS)))
+$(eval $(call stamp,lane-clock,$(LANE_DIR)/3_place.odb flow/lane_clock.tcl flow/scan_restitch.tcl $(LANE_INPUTS)))
 $(BUILD)/stamps/lane-clock.sha: $(LANE_DIR)/3_place.odb
 $(LANE_DIR)/4_tree.odb: $(BUILD)/stamps/lane-clock.sha
 	$(call lane_stage,flow/lane_clock.tcl,,$(LANE_DIR)/4_tree.log)

@@ -47,6 +47,8 @@ foreach iterm [$clock_net getITerms] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew {*}$clock_tree_options
 
+source [file dirname [info script]]/scan_restitch.tcl
+
 # The memories and their gates stay off the tree here. The next stage hangs
 # them on it, reading the tree in a session of its own, since the session that
 # builds a tree prices its new nets about 30 ps lower than every later one.

@@ -56,7 +56,7 @@ placed-top: $(TOP_DIR)/3_placed.odb
 $(eval $(call stamp,top-clock,$(TOP_DIR)/3_placed.odb flow/top_cts.tcl flow/query.tcl $(TOP_SETTINGS)))
 $(BUILD)/stamps/top-clock.sha: $(TOP_DIR)/3_placed.odb
 
-$(eval $(call stamp,top-skew,$(TOP_DIR)/4_clocked.odb flow/top_skew.tcl $(TOP_SETTINGS)))
+$(eval $(call stamp,top-skew,$(TOP_DIR)/4_clocked.odb flow/top_skew.tcl flow/scan_restitch.tcl $(TOP_SETTINGS)))
 $(BUILD)/stamps/top-skew.sha: $(TOP_DIR)/4_clocked.odb
 
 $(TOP_DIR)/4_clocked.odb: $(BUILD)/stamps/top-clock.sha

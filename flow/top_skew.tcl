@@ -186,5 +186,7 @@ foreach name $branches {
 }
 puts [format "lane tree %.1f ps" $lane_delay]
 
+source [file dirname [info script]]/scan_restitch.tcl
+
 write_db $build/4_matched.odb
 write_def $build/4_matched.def
