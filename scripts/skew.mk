@@ -59,3 +59,17 @@ test-skew-tables:
 .PHONY: skew-sessions-case
 skew-sessions-case:
 	@$(call skew_run,$(BUILD)/test_skew_tables)
+
+# Hold buffers by class against a baseline's sessions, each level's share to
+# fall below the baseline's and the top's scan input class to half of its own
+HOLD_BASELINE ?= $(BUILD)/skew-rel12
+HOLD_CASE := tests/cases/hold_classes
+
+.PHONY: hold-classes test-hold-classes
+hold-classes: test-hold-classes
+	@python3 scripts/hold_classes.py --before $(HOLD_BASELINE) --after $(SKEW_DIR) --table $(SKEW_DIR)/hold_classes.rst
+
+# Bad input: the top's scan input class falls by less than half.
+test-hold-classes:
+	@$(call expect_failure,hold_classes,$(HOLD_CASE),^FAIL hold_classes top scan,\
+		python3 scripts/hold_classes.py --before $(HOLD_CASE)/before --after $(HOLD_CASE)/after)
