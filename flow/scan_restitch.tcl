@@ -1,6 +1,5 @@
 # Scan chains stitched again by clock leaf, once the tree is built
 
-set block [ord::get_db_block]
 
 proc restitch_fail {text} {
   puts "error: scan restitch: $text"
@@ -124,7 +123,7 @@ proc centroid {flops} {
   set sum_x 0
   set sum_y 0
   foreach flop $flops {
-    lassign $::place($flop) x y
+    lassign $::restitch_place($flop) x y
     incr sum_x $x
     incr sum_y $y
   }
@@ -137,10 +136,10 @@ proc chain_cost {chain} {
   set changes 0
   set wire 0
   foreach a [lrange $chain 0 end-1] b [lrange $chain 1 end] {
-    if {$::leaf($a) ne $::leaf($b)} {
+    if {$::restitch_leaf($a) ne $::restitch_leaf($b)} {
       incr changes
     }
-    incr wire [hop $::place($a) $::place($b)]
+    incr wire [hop $::restitch_place($a) $::restitch_place($b)]
   }
   return [list $changes [ord::dbu_to_microns $wire]]
 }
@@ -149,7 +148,7 @@ proc chain_cost {chain} {
 # child comes next, measured from the last flop taken, so that a leaf's flops
 # stay together and sibling leaves follow one another.
 proc walk {node at} {
-  upvar #0 tree_children children tree_flops flops
+  upvar #0 restitch_children children restitch_flops flops
   set order {}
   set pending {}
   foreach child [dict get $children $node] {
@@ -157,7 +156,7 @@ proc walk {node at} {
   }
   if {[dict exists $flops leaf:$node]} {
     foreach flop [dict get $flops leaf:$node] {
-      lappend pending [list flop $flop $::place($flop)]
+      lappend pending [list flop $flop $::restitch_place($flop)]
     }
   }
   while {[llength $pending] > 0} {
@@ -176,191 +175,200 @@ proc walk {node at} {
     set pending [lreplace $pending $best $best]
     if {$kind eq "flop"} {
       lappend order $name
-      set at $::place($name)
+      set at $::restitch_place($name)
     } else {
       set part [walk $name $at]
       lappend order {*}$part
-      set at $::place([lindex $part end])
+      set at $::restitch_place([lindex $part end])
     }
   }
   return $order
 }
 
-# Chains as stitched at placement
-set chains [dict create]
-foreach bterm [$block getBTerms] {
-  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
-    set chain [trace_chain $index]
-    if {[llength $chain] > 0} {
-      dict set chains $index $chain
-    }
-  }
-}
-if {[dict size $chains] == 0} {
-  restitch_fail "no chain starts at a scan_in port"
-}
+# The stitch runs inside a proc, so that none of its names meets a variable
+# of the stage that sources it.
+proc restitch_chains {} {
+  global restitch_place restitch_leaf restitch_children restitch_flops
+  set block [ord::get_db_block]
 
-# Chains by clock
-# The first and last flop of every chain stay, and with them the ports'
-# wiring and each chain's length. Only the flops between them move, and only
-# among chains of the same clock.
-set domains [dict create]
-dict for {index chain} $chains {
-  set roots {}
-  foreach flop $chain {
-    lassign [clock_path $flop] root path
-    set place($flop) [flop_xy $flop]
-    set leaf($flop) [lindex $path end]
-    set tree_path($flop) $path
-    lappend roots $root
-  }
-  if {[llength $chain] < 2} {
-    restitch_fail "chain $index holds [llength $chain] flop"
-  }
-  set roots [lsort -unique $roots]
-  if {[llength $roots] != 1} {
-    restitch_fail "chain $index mixes clocks [join $roots {, }]"
-  }
-  dict lappend domains [lindex $roots 0] $index
-}
-
-set old_nets {}
-set total_old 0
-set total_new 0
-dict for {clock indices} $domains {
-  set indices [lsort -integer $indices]
-
-  # Clock tree of the moving flops
-  set tree_children [dict create $clock {}]
-  set tree_flops [dict create]
-  set inner {}
-  foreach index $indices {
-    lappend inner {*}[lrange [dict get $chains $index] 1 end-1]
-  }
-  foreach flop $inner {
-    set parent $clock
-    foreach node $tree_path($flop) {
-      if {![dict exists $tree_children $node]} {
-        dict set tree_children $node {}
-        dict lappend tree_children $parent $node
-      }
-      dict lappend tree_flops $node $flop
-      set parent $node
-    }
-    dict lappend tree_flops leaf:$parent $flop
-  }
-
-  # Lengths within one flop of each other. At the top the chains' last flops
-  # were taken from other chains' stripes, which left chain 32 eight short.
-  set total [expr {[llength $inner] + 2 * [llength $indices]}]
-  set position 0
-  foreach index $indices {
-    set length [expr {$total / [llength $indices] + ($position < $total % [llength $indices])}]
-    dict set inner_length $index [expr {$length - 2}]
-    incr position
-  }
-
-  # One walk over the domain, cut into the chains' inner lengths. The pieces
-  # go to the chains in the order that keeps the hops from each chain's first
-  # flop and to its last flop shortest.
-  set start [lindex [dict get $chains [lindex $indices 0]] 0]
-  set walked [walk $clock $place($start)]
-  if {[llength $walked] != [llength $inner]} {
-    restitch_fail "the walk of $clock took [llength $walked] of [llength $inner] flops"
-  }
-  set best_order $indices
-  set best_cost ""
-  set permutations [list [list]]
-  foreach index $indices {
-    set next {}
-    foreach partial $permutations {
-      for {set at 0} {$at <= [llength $partial]} {incr at} {
-        lappend next [linsert $partial $at $index]
+  # Chains as stitched at placement
+  set chains [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+      set chain [trace_chain $index]
+      if {[llength $chain] > 0} {
+        dict set chains $index $chain
       }
     }
-    set permutations $next
-    if {[llength $permutations] > 5040} {
-      set permutations [list $indices]
-      break
-    }
   }
-  foreach permutation $permutations {
-    set cost 0
+  if {[dict size $chains] == 0} {
+    restitch_fail "no chain starts at a scan_in port"
+  }
+
+  # Chains by clock
+  # The first and last flop of every chain stay, and with them the ports'
+  # wiring and each chain's length. Only the flops between them move, and only
+  # among chains of the same clock.
+  set domains [dict create]
+  dict for {index chain} $chains {
+    set roots {}
+    foreach flop $chain {
+      lassign [clock_path $flop] root path
+      set restitch_place($flop) [flop_xy $flop]
+      set restitch_leaf($flop) [lindex $path end]
+      set tree_path($flop) $path
+      lappend roots $root
+    }
+    if {[llength $chain] < 2} {
+      restitch_fail "chain $index holds [llength $chain] flop"
+    }
+    set roots [lsort -unique $roots]
+    if {[llength $roots] != 1} {
+      restitch_fail "chain $index mixes clocks [join $roots {, }]"
+    }
+    dict lappend domains [lindex $roots 0] $index
+  }
+
+  set old_nets {}
+  set total_old 0
+  set total_new 0
+  dict for {clock indices} $domains {
+    set indices [lsort -integer $indices]
+
+    # Clock tree of the moving flops
+    set restitch_children [dict create $clock {}]
+    set restitch_flops [dict create]
+    set inner {}
+    foreach index $indices {
+      lappend inner {*}[lrange [dict get $chains $index] 1 end-1]
+    }
+    foreach flop $inner {
+      set parent $clock
+      foreach node $tree_path($flop) {
+        if {![dict exists $restitch_children $node]} {
+          dict set restitch_children $node {}
+          dict lappend restitch_children $parent $node
+        }
+        dict lappend restitch_flops $node $flop
+        set parent $node
+      }
+      dict lappend restitch_flops leaf:$parent $flop
+    }
+
+    # Lengths within one flop of each other. At the top the chains' last flops
+    # were taken from other chains' stripes, which left chain 32 eight short.
+    set total [expr {[llength $inner] + 2 * [llength $indices]}]
+    set position 0
+    foreach index $indices {
+      set length [expr {$total / [llength $indices] + ($position < $total % [llength $indices])}]
+      dict set inner_length $index [expr {$length - 2}]
+      incr position
+    }
+
+    # One walk over the domain, cut into the chains' inner lengths. The pieces
+    # go to the chains in the order that keeps the hops from each chain's first
+    # flop and to its last flop shortest.
+    set start [lindex [dict get $chains [lindex $indices 0]] 0]
+    set walked [walk $clock $restitch_place($start)]
+    if {[llength $walked] != [llength $inner]} {
+      restitch_fail "the walk of $clock took [llength $walked] of [llength $inner] flops"
+    }
+    set best_order $indices
+    set best_cost ""
+    set permutations [list [list]]
+    foreach index $indices {
+      set next {}
+      foreach partial $permutations {
+        for {set at 0} {$at <= [llength $partial]} {incr at} {
+          lappend next [linsert $partial $at $index]
+        }
+      }
+      set permutations $next
+      if {[llength $permutations] > 5040} {
+        set permutations [list $indices]
+        break
+      }
+    }
+    foreach permutation $permutations {
+      set cost 0
+      set offset 0
+      foreach index $permutation {
+        set chain [dict get $chains $index]
+        set length [dict get $inner_length $index]
+        if {$length > 0} {
+          set cost [expr {$cost + [hop $restitch_place([lindex $chain 0]) $restitch_place([lindex $walked $offset])] \
+            + [hop $restitch_place([lindex $walked [expr {$offset + $length - 1}]]) $restitch_place([lindex $chain end])]}]
+        }
+        incr offset $length
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best_order $permutation
+      }
+    }
+
     set offset 0
-    foreach index $permutation {
+    foreach index $best_order {
       set chain [dict get $chains $index]
       set length [dict get $inner_length $index]
-      if {$length > 0} {
-        set cost [expr {$cost + [hop $place([lindex $chain 0]) $place([lindex $walked $offset])] \
-          + [hop $place([lindex $walked [expr {$offset + $length - 1}]]) $place([lindex $chain end])]}]
-      }
+      set new_chain [concat [lrange $chain 0 0] [lrange $walked $offset [expr {$offset + $length - 1}]] \
+        [lrange $chain end end]]
       incr offset $length
-    }
-    if {$best_cost eq "" || $cost < $best_cost} {
-      set best_cost $cost
-      set best_order $permutation
+      lassign [chain_cost $chain] old_changes old_wire
+      lassign [chain_cost $new_chain] new_changes new_wire
+      dict set new_chains $index $new_chain
+
+      # Stitch
+      foreach previous [lrange $new_chain 0 end-1] flop [lrange $new_chain 1 end] {
+        set pin [$flop findITerm SI]
+        lappend old_nets [[$pin getNet] getName]
+        $pin disconnect
+        $pin connect [[$previous findITerm QN] getNet]
+      }
+      incr total_old $old_changes
+      incr total_new $new_changes
+      puts [format "scan restitch chain %d on %s: %d flops, %d leaf changes (was %d), %.0f um of hops (was %.0f)" \
+        $index $clock [llength $new_chain] $new_changes $old_changes $new_wire $old_wire]
     }
   }
 
-  set offset 0
-  foreach index $best_order {
-    set chain [dict get $chains $index]
-    set length [dict get $inner_length $index]
-    set new_chain [concat [lrange $chain 0 0] [lrange $walked $offset [expr {$offset + $length - 1}]] \
-      [lrange $chain end end]]
-    incr offset $length
-    lassign [chain_cost $chain] old_changes old_wire
-    lassign [chain_cost $new_chain] new_changes new_wire
-    dict set new_chains $index $new_chain
+  puts "scan restitch: $total_new leaf changes in [dict size $new_chains] chains, $total_old before"
 
-    # Stitch
-    foreach previous [lrange $new_chain 0 end-1] flop [lrange $new_chain 1 end] {
-      set pin [$flop findITerm SI]
-      lappend old_nets [[$pin getNet] getName]
-      $pin disconnect
-      $pin connect [[$previous findITerm QN] getNet]
+  # Buffers and inverters of the old hops that now drive nothing
+  set removed 0
+  set pending [lsort -unique $old_nets]
+  while {[llength $pending] > 0} {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
     }
-    incr total_old $old_changes
-    incr total_new $new_changes
-    puts [format "scan restitch chain %d on %s: %d flops, %d leaf changes (was %d), %.0f um of hops (was %.0f)" \
-      $index $clock [llength $new_chain] $new_changes $old_changes $new_wire $old_wire]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver ne "" && [is_repeater $driver]} {
+      lappend pending [[[$driver findITerm A] getNet] getName]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "scan restitch: $removed repeaters of the old hops removed"
+
+  # The new chains must trace from their ports as stitched.
+  dict for {index chain} $new_chains {
+    set traced [trace_chain $index]
+    if {$traced ne $chain} {
+      restitch_fail "chain $index traces to [llength $traced] flops, not the [llength $chain] stitched"
+    }
   }
 }
 
-puts "scan restitch: $total_new leaf changes in [dict size $new_chains] chains, $total_old before"
-
-# Buffers and inverters of the old hops that now drive nothing
-set removed 0
-set pending [lsort -unique $old_nets]
-while {[llength $pending] > 0} {
-  set net [$block findNet [lindex $pending 0]]
-  set pending [lrange $pending 1 end]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads > 0} {
-    continue
-  }
-  set driver [net_driver $net]
-  if {$driver ne "" && [is_repeater $driver]} {
-    lappend pending [[[$driver findITerm A] getNet] getName]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    incr removed
-  }
-}
-puts "scan restitch: $removed repeaters of the old hops removed"
-
-# The new chains must trace from their ports as stitched.
-dict for {index chain} $new_chains {
-  set traced [trace_chain $index]
-  if {$traced ne $chain} {
-    restitch_fail "chain $index traces to [llength $traced] flops, not the [llength $chain] stitched"
-  }
-}
+restitch_chains
