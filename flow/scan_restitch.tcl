@@ -146,8 +146,9 @@ proc chain_cost {chain} {
 
 # Depth-first walk of the clock tree below a node. At each node the nearest
 # child comes next, measured from the last flop taken, so that a leaf's flops
-# stay together and sibling leaves follow one another.
-proc walk {node at} {
+# stay together and sibling leaves follow one another. A fast launcher hops
+# instead to the flop of its leaf that lies nearest the long hop away.
+proc walk {node last} {
   upvar #0 restitch_children children restitch_flops flops
   set order {}
   set pending {}
@@ -160,14 +161,22 @@ proc walk {node at} {
     }
   }
   while {[llength $pending] > 0} {
+    set fast [info exists ::restitch_fast($last)]
     set best 0
-    set best_hop ""
+    set best_score ""
     set index 0
     foreach item $pending {
-      set distance [hop $at [lindex $item 2]]
-      if {$best_hop eq "" || $distance < $best_hop} {
+      set score [hop $::restitch_place($last) [lindex $item 2]]
+      if {$fast} {
+        if {[lindex $item 0] eq "flop"} {
+          set score [expr {abs($score - $::restitch_long_hop)}]
+        } else {
+          set score [expr {$score + 1e12}]
+        }
+      }
+      if {$best_score eq "" || $score < $best_score} {
         set best $index
-        set best_hop $distance
+        set best_score $score
       }
       incr index
     }
@@ -175,21 +184,28 @@ proc walk {node at} {
     set pending [lreplace $pending $best $best]
     if {$kind eq "flop"} {
       lappend order $name
-      set at $::restitch_place($name)
+      set last $name
     } else {
-      set part [walk $name $at]
+      set part [walk $name $last]
       lappend order {*}$part
-      set at $::restitch_place([lindex $part end])
+      set last [lindex $part end]
     }
   }
   return $order
 }
 
+proc clock_to_output {flop} {
+  set name [string map {\[ \\[ \] \\]} [$flop getName]]
+  return [expr {[get_property [get_pins $name/QN] arrival_max_fall] - [get_property [get_pins $name/CLK] arrival_max_rise]}]
+}
+
 # The stitch runs inside a proc, so that none of its names meets a variable
 # of the stage that sources it.
 proc restitch_chains {} {
-  global restitch_place restitch_leaf restitch_children restitch_flops
+  global restitch_place restitch_leaf restitch_children restitch_flops restitch_fast restitch_long_hop
   set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 
   # Chains as stitched at placement
   set chains [dict create]
@@ -255,6 +271,25 @@ proc restitch_chains {} {
       dict lappend restitch_flops leaf:$parent $flop
     }
 
+    # Fast launchers
+    # A flop with a short clock-to-output delay leaves little hold slack at
+    # the next scan input, and at the top the 20 ps hold margin on extracted
+    # routes buffered most such hops even between flops of one leaf. The
+    # quarter of flops with the shortest delay at SS therefore hop about 6 um
+    # within their leaf, which adds about 3 ps of wire, rather than to the
+    # nearest flop.
+    array unset restitch_fast
+    set restitch_long_hop [ord::microns_to_dbu 6.0]
+    set delays [lsort -real -index 1 [lmap flop $inner {list $flop [clock_to_output $flop]}]]
+    set fast_count [expr {[llength $delays] / 4}]
+    foreach entry [lrange $delays 0 [expr {$fast_count - 1}]] {
+      set restitch_fast([lindex $entry 0]) 1
+    }
+    if {$fast_count > 0} {
+      puts [format "scan restitch %s: %d fast launchers, clock to output up to %.1f ps at SS" \
+        $clock $fast_count [lindex $delays [expr {$fast_count - 1}] 1]]
+    }
+
     # Lengths within one flop of each other. At the top the chains' last flops
     # were taken from other chains' stripes, which left chain 32 eight short.
     set total [expr {[llength $inner] + 2 * [llength $indices]}]
@@ -269,7 +304,7 @@ proc restitch_chains {} {
     # go to the chains in the order that keeps the hops from each chain's first
     # flop and to its last flop shortest.
     set start [lindex [dict get $chains [lindex $indices 0]] 0]
-    set walked [walk $clock $restitch_place($start)]
+    set walked [walk $clock $start]
     if {[llength $walked] != [llength $inner]} {
       restitch_fail "the walk of $clock took [llength $walked] of [llength $inner] flops"
     }
