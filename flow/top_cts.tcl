@@ -162,8 +162,11 @@ for {set lane 0} {$lane < 8} {incr lane} {
   lappend tree_nets [[[$block findBTerm dac_clk$lane] getNet] getName]
 }
 
-# The trunk runs on the top layers, at twice the width and spacing.
-create_ndr -name $trunk_rule -width [list [join $trunk_layers :] *2] -spacing [list [join $trunk_layers :] *2]
+# The trunk runs on the top layers at twice the spacing and at 0.16 um, the
+# first width above double that M6 and M7 allow. Their width table lists
+# 0.032, 0.16, 0.288 and up, and the router drew a 0.064 um rule at the
+# default width.
+create_ndr -name $trunk_rule -width [list [join $trunk_layers :] 0.16] -spacing [list [join $trunk_layers :] *2]
 foreach net $trunk_nets {
   assign_ndr -ndr $trunk_rule -net [$net getName]
 }
