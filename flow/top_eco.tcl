@@ -38,6 +38,11 @@ if {[extract_and_count "routed"]} {
   check_placement -verbose
   global_route -end_incremental
   detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+  # A route that the router leaves open after its rounds is routed again from
+  # where it stopped, up to twice.
+  for {set pass 1} {$pass <= 2 && [file size $reports/7_eco_drc.rpt] > 0} {incr pass} {
+    detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+  }
   filler_placement $fill_masters
   global_connect
   check_placement -verbose
