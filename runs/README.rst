@@ -54,6 +54,7 @@ Run                     Stage             WNS func/shift   TNS func  Hold     Ov
 `lane_power_2`_         gated, routed     +38.1 / n/a      0         +7.1     n/a       0      4,396      52.5%
 `shift_constraints`_    lane, signed off  +19.4 / +1748    0         +7.0     n/a       0      4,422      52.7%
 `shift_constraints`_    top, signed off   +53.1 / +251.5   0         +21.7    n/a       0      5,967      71.0%
+`lane_power_3`_         29 gates, routed  +21.3 / +1661    0         +7.5     n/a       0      4,355      52.3%
 ======================  ================  ===============  ========  =======  ========  =====  =========  ===========
 
 Utilization counts cells, taps and macros over the core. At the top the lanes
@@ -76,6 +77,7 @@ row gives flat timing, whose figures the top's own views cannot show.
 .. _top_signoff_2: top_signoff_2.rst
 .. _top_signoff_3: top_signoff_3.rst
 .. _lane_power_2: lane_power_2.rst
+.. _lane_power_3: lane_power_3.rst
 
 Other records
 -------------
@@ -105,6 +107,9 @@ Record                     What it holds
 `shift_constraints`_       shift mode through the lane's clock gates: the
                            flops the old constraints left untimed, the fix,
                            and the lane's ``scan_en`` port buffer
+`lane_power_3`_            the coefficient table's clock gate, the lane laid
+                           out again with it, and its power and layout
+                           figures against release 1.2's
 =========================  ==================================================
 
 .. _lane_flat_hold: lane_flat_hold.rst
