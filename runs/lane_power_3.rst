@@ -6,7 +6,7 @@ free-running clock, where it drew 3.14 mW from its Liberty, charged on every
 clock edge. Release 1.3 gives it the lane's 29th clock gate, ``u_cg_coef``.
 The gate opens in the cycle before the table is accessed, either by an
 interpolator fetch (``fetch_read``) or by a configuration read or write
-(``config_read``, high for both). Both enables are flops, and the gate is
+(``config_read``, high for both). Both terms come from flops, and the gate is
 forced on while ``rst`` is asserted, as every other gate of the lane is. At
 12 taps the interpolator fetches a new word in 3 of the 9 cycles of a
 sample, so the table is now clocked in about a quarter of all cycles.
@@ -22,9 +22,10 @@ Figures
 -------
 
 Release 1.2's figures are those of its signed-off lane, from the records
-Release 1.2 and Shift-mode constraints through the clock gates. The new figures come from this branch's
-build at commit e28247c (RTL) with the layout of ``make final-lane
-LANE_THREADS=4``, judged by the sign-off's partial runs::
+Release 1.2 and Shift-mode constraints through the clock gates. The new
+figures come from this branch's build at commit e28247c (RTL) with the layout
+of ``make final-lane LANE_THREADS=4``, judged by the sign-off's partial
+runs::
 
   signoff run -j 4 signoff/umnak_lane.toml --only slack,electrical,clocks,placement,macros,grid,routing,antenna --out build/partial/lane-pr
   signoff run -j 4 signoff/umnak_lane.toml --only power,ir --out build/partial/lane-power
@@ -96,10 +97,27 @@ coefficient back wrong. Without it ``make design-lane SIGNOFF_CORES=4`` passes
 lock, design, the 15 bench runs and coverage (99.85% of lines and 98.47% of
 branches), in 8 minutes.
 
+Top's clock tree
+----------------
+
+``make views`` rebuilt the top in the same build on the new lane's views,
+with the top's RTL and scripts of this branch (the beam mute in the RTL, no
+top gates yet), and the lane's views were committed from it. ``make
+check-clock-tree`` on that top reads::
+
+  PASS clock_tree insertion_delay SS: 563.9 ps at g_column[1].u_cfg_data.stage[0][15]$_DFF_P_/CLK against 595
+  PASS clock_tree skew SS: 51.8 ps from u_lane1/u_interpolator.u_pointer.pend_target[20]$_DFF_P_/CLK to g_column[1].u_cfg_data.stage[0][15]$_DFF_P_/CLK against 100
+  PASS clock_tree skew FF: 45.9 ps from u_lane0/u_rotator.g_stage[4].g_angle.g_next.remaining[4]$_DFF_P_/CLK to g_column[1].g_row[0].u_feed.feed_data[64]$_SDFF_PP0_/CLK against 100
+
+Release 1.2 read 585.0 ps, at a lane register. The latest sink is now one of
+the top's own, so the lane no longer sets the top's insertion delay. The top's
+own changes of release 1.3 will move this figure again, and it was measured
+here only to show that the new lane leaves room.
+
 Not run
 -------
 
 The lane's whole sign-off run was not made, so the ``rebuilt``, ``levels``
-and ``record`` items are unjudged here. The top was not rebuilt on the new
-lane, so the top's insertion delay (release 1.2: 585.0 ps against 595) is not
-measured with it.
+and ``record`` items are unjudged here, and so are the own checks that read
+that run's report. The top built for the views was not signed off, and its
+views are not committed from this build.
