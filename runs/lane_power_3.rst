@@ -95,7 +95,10 @@ twiddle table's fault. The faults check caught all 15 of the lane's faults
 Under the fault every run of the bench fails, and ``registers`` reads a
 coefficient back wrong. Without it ``make design-lane SIGNOFF_CORES=4`` passes
 lock, design, the 15 bench runs and coverage (99.85% of lines and 98.47% of
-branches), in 8 minutes.
+branches), in 8 minutes. The lane's mutants (``--only mutants``, 14 minutes
+at ``-j 4``) read as in release 1.2: 29 of 30 caught (96.67%) and 20 of 20 in
+control logic. The survivor is the pointer mutant on ``pointer_drop`` in
+``lane_pointer``, which the record Mutant proofs covers.
 
 Top's clock tree
 ----------------
