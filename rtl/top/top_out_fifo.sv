@@ -9,7 +9,6 @@
 module top_out_fifo (
   input  logic        core_clk,
   input  logic        core_rst,
-  input  logic        test_enable,
   input  logic        write_valid,
   input  logic [31:0] write_data,
   output logic        overflow_set,
@@ -18,7 +17,9 @@ module top_out_fifo (
   input  logic        dac_clk,
   input  logic        dac_rst,
   output logic [31:0] dac_data,
-  output logic        dac_valid
+  output logic        dac_valid,
+
+  input  logic        test_enable
 );
 
   logic [31:0] memory [8];

@@ -85,31 +85,28 @@ module top_regs (
   assign status_clear = (top_write && (op_offset == STATUS)) ? op_wdata[17:0] : '0;
   assign fifo_clear   = (top_write && (op_offset == FIFO)) ? op_wdata[15:0] : '0;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      status <= '0;
-      fifo   <= '0;
-    end else begin
-      status <= (status & ~status_clear) | {header_framing_set, header_late_set, framing_set, underrun_set};
-      fifo   <= (fifo & ~fifo_clear) | {underflow_set, overflow_set};
-    end
-  end
-
-  // Control registers
+  // Status and control registers, clocked by a register write or a flag
+  logic flag_set;
   logic control_clk;
+
+  assign flag_set = |{header_framing_set, header_late_set, framing_set, underrun_set, underflow_set, overflow_set};
 
   clock_gate u_cg_control (
     .clk         (clk),
-    .enable      (top_write | rst),
+    .enable      (top_write | flag_set | rst),
     .test_enable (test_enable),
     .gated_clk   (control_clk)
   );
 
   always_ff @(posedge control_clk) begin
     if (rst) begin
-      run  <= 1'b0;
-      mute <= '0;
+      status <= '0;
+      fifo   <= '0;
+      run    <= 1'b0;
+      mute   <= '0;
     end else begin
+      status <= (status & ~status_clear) | {header_framing_set, header_late_set, framing_set, underrun_set};
+      fifo   <= (fifo & ~fifo_clear) | {underflow_set, overflow_set};
       if (top_write && (op_offset == CTRL)) begin
         run <= op_wdata[0];
       end

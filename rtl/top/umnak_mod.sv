@@ -873,7 +873,9 @@ module umnak_mod (
     );
 
     // The mute bit travels beside the lane's output pipeline and zeroes
-    // whole words at the FIFO's write side, so valid keeps its pattern.
+    // whole words at the FIFO's write side, so valid keeps its pattern. It
+    // stays on the free clock, so a MUTE write reaches the samples on the
+    // same edge as in the ungated top.
     top_pipe #(.WIDTH(1), .STAGES(2), .RESET(1'b1)) u_mute (
       .clk (core_clk),
       .rst (core_rst),
@@ -887,7 +889,6 @@ module umnak_mod (
     top_out_fifo u_fifo (
       .core_clk      (core_clk),
       .core_rst      (core_rst),
-      .test_enable   (scan_en),
       .write_valid   (out_valid_q),
       .write_data    (out_data_q & ~{32{mute_q}}),
       .overflow_set  (overflow_set[n]),
@@ -895,7 +896,8 @@ module umnak_mod (
       .dac_clk       (dac_clk[n]),
       .dac_rst       (dac_rst[n]),
       .dac_data      (dac_data[n]),
-      .dac_valid     (dac_valid[n])
+      .dac_valid     (dac_valid[n]),
+      .test_enable   (scan_en)
     );
   end
 
