@@ -562,7 +562,8 @@ Gate                                    Clocks                                  
                                         address and write data (148 flops)      entry pending, or a parameter read
 ``u_ingress.u_slot_ctrl.u_cg_read``     parameter read's beam and bank          a parameter read through its last
                                         pipeline and entry (75 flops)           strobe
-``u_regs.u_cg_control``                 ``run`` and ``mute`` (9 flops)          a write of CTRL or MUTE
+``u_regs.u_cg_control``                 STATUS, FIFO, ``run`` and ``mute``      a top register write, or a status flag
+                                        (43 flops)                              set
 ``u_regs.u_cg_request``                 request fields (51 flops)               a new request seen
 ``u_regs.u_cg_access``                  lane bus fields and response data       a register access under way
                                         (75 flops)
@@ -588,8 +589,8 @@ because a closed gate on them would hold the lanes in reset or lose a request.
 The mute bits travel on the free clock beside the gated output pipeline, so
 each sample still meets the mute value of its own cycle and the boundary rule
 of the MUTE register holds as before. The converter registers and the FIFOs'
-read sides move on every converter clock and stay free, as do the sequencer,
-the beam and slot state and the sticky status flags.
+read sides move on every converter clock and stay free, as do the sequencer
+and the beam and slot state.
 
 As in the lane, the gates change no output. A gated register holds where the
 ungated one loaded a value that nothing read, and a gated bank keeps its last
