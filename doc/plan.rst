@@ -574,7 +574,7 @@ Gate                                    Clocks                                  
 
 That makes 115 gates: 8 grid banks, 2 slot banks, 64 FIFO words, 16 output
 stages, 8 feed engines, 4 times 2 column groups and 9 more. In the
-synthesized top they clock all 10 SRAMs and 6,140 of the 7,767 flops. Note
+synthesized top they clock all 10 SRAMs and 6,174 of the 7,767 flops. Note
 that the feed engine and its column's buses take separate gates, because the
 column's buses serve both lanes and take the entry a stage before the engine
 does.
