@@ -195,6 +195,11 @@ patch = "tests/faults/twiddle_gate_no_config.patch"
 fails = "bench:run/test=loads"
 
 [[fault]]
+name = "coef_gate_no_config"
+patch = "tests/faults/coef_gate_no_config.patch"
+fails = "bench:run/test=loads"
+
+[[fault]]
 name = "buffer_gate_by_role"
 patch = "tests/faults/buffer_gate_by_role.patch"
 fails = "bench:run/test=drift"
