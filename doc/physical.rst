@@ -199,8 +199,9 @@ which the tree builder grows under a root buffer fed from the nearest stop:
 the west region with the slot banks, each bank column with its grid banks and
 its stretch of channel, and the east strip. ``axi_clk`` gets a tree of its own
 from its port, and so does each ``dac_clkN`` from the east edge. The trunk
-nets are routed on M6 and M7 at twice the width and spacing and are priced
-on those layers. Clock buffers at both levels are SLVT (BUFx12f, BUFx8,
+nets are routed on M6 and M7 at 0.16 um, the first width above double that
+the kit allows there, and at twice the spacing, and are priced on those
+layers. Clock buffers at both levels are SLVT (BUFx12f, BUFx8,
 BUFx6f and BUFx4f in the tree builder's list), while the flops stay LVT. In
 the lane the clock wires are priced on M5.
 
@@ -262,9 +263,12 @@ routed top with the lanes as netlists. All of them read the sign-off's
 parasitics (tree of commit a78ca37). Release 1.0's documents gave 539.6 ps of
 insertion and 62.9 and 43.6 ps of skew, read on the layout tool's own
 extraction, which prices the M6 and M7 trunk lighter
-(runs/extraction_agreement.rst). The trunk nets carry the double-width rule,
-but the router drew every segment of theirs at the default width (TAPER in the
-DEF, 0.032 um in the GDS), so the insertion delay was met without it. As history: the first trunk
+(runs/extraction_agreement.rst). The trunk nets carried a double-width rule
+then, but the router drew every segment of theirs at the default width (TAPER
+in the DEF, 0.032 um in the GDS), so the insertion delay was met without it.
+With the rule at 0.16 um the trunk is drawn at it, and the top rebuilt on
+release 1.2's lane reads 579.7 ps against 585.0 (runs/clock_trunk.rst). As
+history: the first trunk
 trial took 400 ps to the lane clock pins, priced at the plain width on average
 layers, and the clock trial of the lane gave 180.1 ps of largest latency at
 SS.

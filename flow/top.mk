@@ -3,7 +3,7 @@
 TOP_THREADS ?= 4
 
 .PHONY: floorplan-top scan-top placed-top clocked-top repaired-top routed-top final-top signoff-top \
-	views-top timing-top picture-routed-top doc-picture-top-routed
+	views-top timing-top picture-routed-top doc-picture-top-routed trunk-rule-case
 
 # One top stage: $(call top_stage,VARIABLES,SCRIPT,LOG)
 TOP_LANE_LEF := $(TOP_DIR)/umnak_lane.lef
@@ -155,3 +155,17 @@ picture-routed-top: $(TOP_DIR)/final.odb
 
 doc-picture-top-routed: $(TOP_DIR)/final.odb
 	$(call picture_of,top,1.5,doc/top_routed.png,$(TOP_DIR)/final.def)
+
+# Trunk rule on a small case, at double width and at the next width that M6
+# and M7 allow, with the count of M6 and M7 wires drawn as TAPER and at the rule
+TRUNK_CASE := tests/cases/trunk_rule
+TRUNK_CASE_WIDTHS := 0.064 0.16
+trunk_wires = sed -n '/^ *- root_clk /,/;$$/p' $(2) | grep -cE ' M[67] $(1)\( [0-9]+ [0-9]+ \) \(' || true
+trunk-rule-case:
+	@for width in $(TRUNK_CASE_WIDTHS); do \
+		out=$(BUILD)/trunk_rule/$$width; mkdir -p $$out; \
+		OUT_DIR=$$out RULE_WIDTH=$$width $(call place_and_route,-threads 1 $(TRUNK_CASE)/trunk_rule.tcl) \
+			> $$out/route.log 2>&1 || { tail -20 $$out/route.log; exit 1; }; \
+		echo "width $$width um: $$($(call trunk_wires,TAPER ,$$out/trunk_rule.def)) M6/M7 wires as TAPER," \
+			"$$($(call trunk_wires,,$$out/trunk_rule.def)) at the rule"; \
+	done

@@ -54,13 +54,15 @@ Run                     Stage             WNS func/shift   TNS func  Hold     Ov
 `lane_power_2`_         gated, routed     +38.1 / n/a      0         +7.1     n/a       0      4,396      52.5%
 `shift_constraints`_    lane, signed off  +19.4 / +1748    0         +7.0     n/a       0      4,422      52.7%
 `shift_constraints`_    top, signed off   +53.1 / +251.5   0         +21.7    n/a       0      5,967      71.0%
+`clock_trunk`_          trunk at 0.16 um  +12.7 / +267.0   0         +20.6    n/a       0      n/a        n/a
 ======================  ================  ===============  ========  =======  ========  =====  =========  ===========
 
 Utilization counts cells, taps and macros over the core. At the top the lanes
 count as macros. Cell area (um2) leaves out taps, fill and macros. Signed-off
 rows give sign-off's own slack. The lane's fourth and fifth whole runs, on
 the same layout rebuilt from the committed files, passed. The ``top_final_1``
-row gives flat timing, whose figures the top's own views cannot show.
+row gives flat timing, whose figures the top's own views cannot show, and
+the ``clock_trunk`` row the package's sessions on the sign-off parasitics.
 
 .. _lane_place_1: lane_place_1.rst
 .. _lane_clock_1: lane_clock_1.rst
@@ -76,6 +78,7 @@ row gives flat timing, whose figures the top's own views cannot show.
 .. _top_signoff_2: top_signoff_2.rst
 .. _top_signoff_3: top_signoff_3.rst
 .. _lane_power_2: lane_power_2.rst
+.. _clock_trunk: clock_trunk.rst
 
 Other records
 -------------

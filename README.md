@@ -107,9 +107,9 @@ package of the lane and the ECO's top.
 - The shift constraints hold the scan enable pin of every scan flop rather
   than the `scan_en` port, since OpenSTA passes no clock edge through a clock
   gate whose test enable is held high (`runs/shift_constraints.rst`). The
-  hand-off shift SDC therefore lists one case for each scan flop (5,386 in
-  the lane's, 7,743 in the top's), and a receiving team must time shift mode
-  from it, or hold the flops' enables likewise, not the port.
+  hand-off shift SDC holds them by one query on the scan flops' `SE` pins,
+  and a receiving team must time shift mode from it, or hold the flops'
+  enables likewise, not the port.
 - The lane's `scan_en` buffer changed its placement, and its setup margin at
   SS fell from +38.1 to +19.4 ps with it; hold at FF stays +7.0 ps.
 - The lane's surviving mutant (`pointer_drop_hold2`, bit 2 of the pointer's
@@ -172,9 +172,13 @@ package of the lane and the ECO's top.
   the lower layers heavier and the top's M6 and M7 trunk lighter than the
   sign-off does (`runs/extraction_agreement.rst`). Everything outside the
   layout stages reads the sign-off's extraction.
-- The top's clock trunk nets carry a double-width rule, but the router drew
-  them at the default width (every segment TAPER in the DEF). Insertion delay
-  and skew are met as drawn.
+- The top's clock trunk is drawn at 0.16 um on M6 and M7, not at double
+  width: the kit's width table for those layers has no 0.064 um, and the
+  router drew such a rule at the default width (every segment TAPER in the
+  DEF). `make trunk-rule-case` shows both widths on one net
+  (`tests/cases/trunk_rule`, `runs/clock_trunk.rst`). The tap matching still
+  prices the trunk at the plain width, so the lanes of columns 0 and 1 reach
+  their clock pins about 20 ps after those of column 3.
 - SRAM timing, power and IR rest on typical-only abstract views. The kit has
   no LVS deck and no antenna rules. The SS and FF SPEF files are equal, since
   the kit has one set of extraction rules.
