@@ -15,8 +15,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Scan shifting
 # Shift mode holds the test mode and every scan flop's scan enable high, and
 # leaves scan_en free on the port. A clock gate's test enable is scan_en, and
-# the timer passes no clock edge through a gate whose test enable is held high,
-# so a case on the port would leave every gated flop untimed.
+# OpenSTA passes no clock edge through a gate whose test enable is held high,
+# so a case on the port would leave every gated flop untimed there.
 set_case_analysis 1 [get_ports scan_mode]
 set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
   -filter "direction == input && lib_pin_name == SE"]

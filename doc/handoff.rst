@@ -75,7 +75,17 @@ gate whose test enable is held high, so a case on the port left 4,108 of the
 lane's 5,386 scan flops and four of its SRAMs untimed in the package while
 the sign-off timed them (design review, H1). With the port free, every gate
 passes the clock, and the checks on the gates' test enables are timed too.
-The shift SDC therefore lists one ``set_case_analysis`` for each scan flop.
+The shift SDC holds these pins with one ``set_case_analysis`` on a query of
+standard SDC, the ``SE`` pins (by library pin name) of every cell whose
+library cell is an ``SDF`` flop::
+
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+
+The timer writes the applied case back one pin a line, so the writer puts
+the query in their place only where the query finds exactly the pins that
+those lines hold in the same session, and stops otherwise. ``make
+test-handoff-scan-enables`` shows it stopping on a list with one pin left
+out (``tests/cases/handoff_constraints/scan_enable_missing.txt``).
 
 Checks
 ------

@@ -6,7 +6,7 @@ HANDOFF_MODES := func shift
 HANDOFF_JOBS := 3
 HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 
-.PHONY: handoff handoff-views views check-handoff-constraints test-handoff-constraints
+.PHONY: handoff handoff-views views check-handoff-constraints test-handoff-constraints test-handoff-scan-enables
 
 # Final layouts the package is taken from. Pointed at another build folder,
 # the files are taken as they stand and no stage of this tree runs. The SPEF
@@ -62,7 +62,8 @@ $(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $(call handoff_inputs_$(1),$(3)) constra
 		constraints/$(1).common.sdc $(HANDOFF_SCRIPTS) scripts/handoff_sdc.tcl scripts/handoff_sdc.py
 	@mkdir -p $(HANDOFF_DIR)/work $$(@D)
 	$$(call handoff_timer,$(1),$(3),SDC=constraints/$(1).$(2).sdc APPLIED=$(HANDOFF_DIR)/work/$(1).$(2).$(3).sdc,scripts/handoff_sdc.tcl,$(HANDOFF_DIR)/work/$(1).$(2).$(3).log)
-	python3 scripts/handoff_sdc.py --design $(1) --mode $(2) --corner $(3) $(HANDOFF_DIR)/work/$(1).$(2).$(3).sdc $$@
+	python3 scripts/handoff_sdc.py --design $(1) --mode $(2) --corner $(3) \
+		--scan-enables $(HANDOFF_DIR)/work/$(1).$(2).$(3).sdc.scan_enables $(HANDOFF_DIR)/work/$(1).$(2).$(3).sdc $$@
 endef
 $(foreach design,umnak_lane umnak_mod,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_sdc_rule,$(design),$(mode),$(corner))))))
@@ -189,7 +190,7 @@ $(foreach design,umnak_lane umnak_mod,$(foreach mode,$(HANDOFF_MODES),$(foreach 
 handoff_compare = python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) $(1)
 handoff_session = --session $(subst ., ,$(1)) $(HANDOFF_COMPARE)/$(1).project.log $(HANDOFF_COMPARE)/$(1).handoff.log
 
-check-handoff-constraints: test-handoff-constraints
+check-handoff-constraints: test-handoff-constraints test-handoff-scan-enables
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) \
 		$(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_COMPARE)/$(session).project.log $(HANDOFF_COMPARE)/$(session).handoff.log)
 	@$(call handoff_compare,--table $(HANDOFF_COMPARE)/table.rst $(foreach session,$(HANDOFF_SESSIONS),$(call handoff_session,$(session))))
@@ -209,6 +210,18 @@ test-handoff-constraints: $(HANDOFF_DIR)/umnak_lane/umnak_lane.func.ff.sdc $(HAN
 	@$(call handoff_timer,umnak_lane,ff,SDC=$(HANDOFF_CASE_DIR)/umnak_lane.func.ff.sdc,scripts/handoff_timing.tcl,$(HANDOFF_CASE_DIR)/session.log)
 	@$(call expect_failure,handoff_constraints,$(HANDOFF_CASE),^FAIL handoff_constraints umnak_lane func ff,\
 		$(call handoff_compare,--session umnak_lane func ff $(HANDOFF_COMPARE)/umnak_lane.func.ff.project.log $(HANDOFF_CASE_DIR)/session.log))
+
+# Bad case: the lane's shift SS scan enables with one pin missing from those
+# that the query finds must stop the writer.
+SCAN_ENABLE_CASE := tests/cases/handoff_constraints/scan_enable_missing.txt
+test-handoff-scan-enables: $(HANDOFF_DIR)/umnak_lane/umnak_lane.shift.ss.sdc
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	@grep -vxF "$$(sed -n 's/^pin: //p' $(SCAN_ENABLE_CASE))" $(HANDOFF_DIR)/work/umnak_lane.shift.ss.sdc.scan_enables \
+		> $(HANDOFF_CASE_DIR)/scan_enables
+	@$(call expect_failure,handoff_sdc,$(SCAN_ENABLE_CASE),^FAIL handoff_sdc umnak_lane shift ss,\
+		python3 scripts/handoff_sdc.py --design umnak_lane --mode shift --corner ss \
+		--scan-enables $(HANDOFF_CASE_DIR)/scan_enables $(HANDOFF_DIR)/work/umnak_lane.shift.ss.sdc \
+		$(HANDOFF_CASE_DIR)/umnak_lane.shift.ss.sdc)
 
 # Bad case: the lane's package in shift mode with scan_en held on the port,
 # where the timer passes no clock edge through the clock gates

@@ -9,6 +9,8 @@ parser.add_argument("--design", required=True)
 parser.add_argument("--mode", required=True)
 parser.add_argument("--corner", required=True)
 parser.add_argument("--reference", metavar="CLOCK=PIN", help="moves one clock's budgets to another register")
+parser.add_argument("--scan-enables", metavar="FILE",
+                    help="query of the scan flops' enables, then the pins that it finds, one a line")
 parser.add_argument("applied")
 parser.add_argument("out")
 args = parser.parse_args()
@@ -60,6 +62,33 @@ if args.reference:
     text, count = re.subn(pattern, lambda found: found.group(1) + pin + found.group(2), text)
     if not count:
         fail(f"{clock} has no reference pin to move")
+
+# Scan enables
+# Shift mode holds every scan flop's enable, which the timer writes one pin a
+# line. These lines become one case on the query, where the query finds
+# exactly the pins that they hold.
+if args.scan_enables:
+    with open(args.scan_enables) as handle:
+        query, *found = handle.read().splitlines()
+    found = set(found)
+    case = re.compile(r"^set_case_analysis 1 \[get_pins \{(\S+)\}\]$")
+    held = set()
+    kept = []
+    place = None
+    for line in text.split("\n"):
+        matched = case.match(line)
+        if matched and matched.group(1).endswith("/SE"):
+            held.add(matched.group(1))
+            if place is None:
+                place = len(kept)
+            continue
+        kept.append(line)
+    if held:
+        if held != found:
+            fail(f"{len(held)} scan enables are held and the query finds {len(found)}, "
+                 f"{len(held - found)} held outside the query and {len(found - held)} found but not held")
+        kept[place:place] = [f"set_case_analysis 1 [{query}]"]
+        text = "\n".join(kept)
 
 # One reference register per clock
 references = {}
