@@ -129,6 +129,11 @@ passed every group that finished::
 
 The kit has no antenna rules. The ``drc`` group splits the top into 483
 windows, and at two jobs it would have run for about four hours, so it was
-stopped after 30 windows, and the run wrote no report. Those 30 windows showed
-no width or spacing class of M6 or M7, but the DRC of the wide trunk is not
-signed off. The lane, the power and IR groups and the faults were not run.
+stopped after 30 windows, and the run wrote no report. Twenty of those 30
+windows lie on the center channel and hold about 240 um of the trunk's east
+run. They showed no width or spacing class of M6 or M7, and the via classes
+on those layers (``V5.M6.AUX.2``, ``V6.M7.AUX.2``) come no more often in the
+trunk's band than elsewhere. The DRC of the wide trunk is still unchecked by
+the sign-off. A second partial run gave the slack that the agreement check
+compares with (``--only slack``, setup +12.65 ps and hold +20.55 ps). The
+power and IR groups and the faults were not run.

@@ -91,6 +91,53 @@ The rebuilt check alone passed 10 of 10 items at each level
 (``signoff run signoff/umnak_lane.toml --only rebuilt --out build/partial/rebuilt-lane``,
 and likewise for the top).
 
+Scan enables by query
+---------------------
+
+Since shift mode holds every scan flop's enable pin, the timer wrote the
+shift files back with one ``set_case_analysis`` a flop. The generator now puts
+one query of standard SDC in their place::
+
+    set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+
+and only where, in the same session, the query finds exactly the pins that
+the written cases hold. With one pin left out of the query's list it stops
+(``make test-handoff-scan-enables``)::
+
+    FAIL handoff_sdc umnak_lane shift ss: 5386 scan enables are held and the query finds 5385, 1 held outside the query and 0 found but not held
+
+==========  =================  =================
+Level       Shift SDC before   Shift SDC after
+==========  =================  =================
+umnak_lane  6,371 lines        986 lines
+umnak_mod   9,773 lines        2,031 lines
+==========  =================  =================
+
+``make check-handoff-constraints`` passed with the new files on the top laid
+out with the trunk at 0.16 um (runs/clock_trunk.rst) and release 1.2's lane,
+every session with a gap of 0.0000 ps::
+
+    PASS handoff_constraints: 12 sessions alike within 0.1 ps
+
+==========  =====  ======  =========  =========  ========  ========  ===========
+Level       Mode   Corner  setup WNS  setup TNS  hold WNS  hold TNS  Largest gap
+==========  =====  ======  =========  =========  ========  ========  ===========
+umnak_lane  shift  SS      +1747.50   +0.00      +22.96    +0.00     0.0000
+umnak_lane  shift  TT      +2051.53   +0.00      +13.97    +0.00     0.0000
+umnak_lane  shift  FF      +2215.26   +0.00      +7.04     +0.00     0.0000
+umnak_mod   shift  SS      +266.99    +0.00      +47.91    +0.00     0.0000
+umnak_mod   shift  TT      +329.44    +0.00      +33.26    +0.00     0.0000
+umnak_mod   shift  FF      +364.73    +0.00      +20.55    +0.00     0.0000
+==========  =====  ======  =========  =========  ========  ========  ===========
+
+``make check-parasitics-agreement`` passed on the same package, against
+partial sign-off runs of the slack group of each level (``--only slack``),
+since this build has no whole run. Every gap is 0.00 ps, and no scan input
+is untimed::
+
+    PASS parasitics_agreement umnak_mod shift ss scan inputs: 0 of 7767 untimed
+    PASS parasitics_agreement umnak_mod shift ss setup: package 266.99 ps, sign-off 266.99 ps, gap -0.00 ps
+
 Not checked
 -----------
 
