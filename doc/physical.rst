@@ -266,9 +266,9 @@ extraction, which prices the M6 and M7 trunk lighter
 (runs/extraction_agreement.rst). The trunk nets carried a double-width rule
 then, but the router drew every segment of theirs at the default width (TAPER
 in the DEF, 0.032 um in the GDS), so the insertion delay was met without it.
-With the rule at 0.16 um the trunk is drawn at it, and the top rebuilt on
-release 1.2's lane reads 579.7 ps against 585.0 (runs/clock_trunk.rst). As
-history: the first trunk
+With the rule at 0.16 um the trunk is drawn at it, and the top with the beam
+mute in its RTL reads 579.7 ps, against 592.6 ps with the rule at double
+width (runs/clock_trunk.rst). As history: the first trunk
 trial took 400 ps to the lane clock pins, priced at the plain width on average
 layers, and the clock trial of the lane gave 180.1 ps of largest latency at
 SS.

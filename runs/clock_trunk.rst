@@ -11,8 +11,8 @@ rebuilt top, with the lane as released.
 Cause
 -----
 
-The rule survived every stage. The final DEF of release 1.2 still lists it
-with 0.064 um on M6 and M7, and each of the 15 nets names it, but every M6 and
+The rule survived every stage. The final DEF of release 1.2 lists it with
+0.064 um on M6 and M7, and each of the 15 nets names it, but every M6 and
 M7 segment of those nets is TAPER, so it is drawn at 0.032 um::
 
   - trunk_north1_clk ( trunk_north1 Y ) ( trunk_north2 A ) + USE CLOCK + NONDEFAULTRULE trunk_double
@@ -20,8 +20,9 @@ M7 segment of those nets is TAPER, so it is drawn at 0.032 um::
       NEW M6 TAPER ( 40044 170384 ) ( 40080 * )
 
 The layer and clock settings were not at fault. The trunk nets are routed on
-M6 and M7 as ``set_routing_layers -clock`` asks, and nothing between the clock
-stage and the final stage changes their rule. The kit is the cause: the
+M6 and M7 as ``set_routing_layers -clock`` asks, and the DEF of every stage
+from the clock stage to the final one has the rule on all 15 nets, so neither
+the database round trips nor placement and repair drop it. The kit is the cause: the
 technology LEF gives M6 and M7 a table of legal widths (0.032, 0.16, 0.288,
 0.416 and 0.544 um), and 0.064 um is not in it. The router keeps the layer's
 own width wherever a rule's width is not legal, and tells so only in a warning
@@ -42,9 +43,8 @@ and keeps twice the layers' spacing (``flow/top_cts.tcl``). The kit's spacing
 table asks 0.072 um beside any wire wider than 0.033 um, which is above the
 rule's 0.064. A true double width cannot be drawn in this kit.
 
-The top was rebuilt from the clock stage with ``make final-top TOP_THREADS=2``
-on the released lane. Its route ended with no violation, and the final DEF
-now has every M6 and M7 wire of the trunk at the rule::
+The top's route ended with no violation, and the final DEF now has every M6
+and M7 wire of the trunk at the rule::
 
   - trunk_north1_clk ( trunk_north1 Y ) ( trunk_north2 A ) + USE CLOCK + NONDEFAULTRULE trunk_double
       NEW M7 ( 40080 85840 ) ( * 170256 )
@@ -52,66 +52,57 @@ now has every M6 and M7 wire of the trunk at the rule::
 Results
 -------
 
-The insertion delay and skew come from ``make check-clock-tree`` after ``make
+Both layouts are of this tree (the top with the beam mute in its RTL, on
+release 1.2's lane), built from the clock stage with ``make final-top
+TOP_THREADS=2``, once with the rule at 0.064 um and once at 0.16 um. The
+insertion delay and skew come from ``make check-clock-tree`` after ``make
 parasitics``. The trunk's own delay is the SS rise arrival, on the sign-off
 parasitics, at the input of each column's tap branch (its first pad, or the
 tap where it has none), read in a session of the hand-off loader with the
-functional constraints. Release 1.2's figures are read the same way from its
-build.
+functional constraints. Release 1.2 read 585.0 ps of insertion delay and
+53.6 and 43.2 ps of skew.
 
-==================================  ===============  ===============
-Figure                              Release 1.2      Trunk at 0.16 um
-==================================  ===============  ===============
-Trunk wire on M6 / M7 at the rule   0 / 0 um         868.6 / 229.8 um
-Trunk wire on M6 / M7 as TAPER      968.0 / 220.4 um 0 / 0 um
-Trunk, port to column 0 branch      138.3 ps         133.3 ps
-Trunk, port to column 1 branch      209.2 ps         201.7 ps
-Trunk, port to column 2 branch      280.0 ps         270.6 ps
-Trunk, port to column 3 tap         343.1 ps         332.8 ps
-Lane clock pins, SS                 364.1 to 380.2   353.6 to 374.9
-Insertion delay, SS (limit 595)     585.0 ps         579.7 ps
-Skew, SS / FF (limit 100)           53.6 / 43.2 ps   58.8 / 37.3 ps
-Router violations                   0                0
-==================================  ===============  ===============
+==================================  ================  ================
+Figure                              Rule at 0.064 um  Rule at 0.16 um
+==================================  ================  ================
+Trunk wire on M6 / M7 at the rule   0 / 0 um          868.6 / 229.8 um
+Trunk wire on M6 / M7 as TAPER      968.2 / 236.0 um  0 / 0 um
+Trunk, port to column 0 branch      138.8 ps          133.3 ps
+Trunk, port to column 1 branch      213.9 ps          201.7 ps
+Trunk, port to column 2 branch      283.3 ps          270.6 ps
+Trunk, port to column 3 tap         346.8 ps          332.8 ps
+Lane clock pins, SS                 367.8 to 387.8    353.6 to 374.9
+Insertion delay, SS (limit 595)     592.6 ps          579.7 ps
+Skew, SS / FF (limit 100)           57.5 / 47.3 ps    58.8 / 37.3 ps
+Setup WNS func, SS                  +23.47 ps         +12.65 ps
+Router violations                   0                 0
+==================================  ================  ================
 
-From the check::
+From the check, at 0.064 um and at 0.16 um::
 
+  PASS clock_tree insertion_delay SS: 592.6 ps at u_lane5/u_rotator.g_stage[7].rotated[7]$_DFF_P_/CLK against 595
   PASS clock_tree insertion_delay SS: 579.7 ps at u_lane5/u_rotator.g_stage[7].rotated[7]$_DFF_P_/CLK against 595
-  PASS clock_tree skew SS: 58.8 ps from u_lane3/u_rotator.valid_pipe[3]$_SDFF_PP0_/CLK to u_lane5/u_rotator.g_stage[7].rotated[7]$_DFF_P_/CLK against 100
-  PASS clock_tree skew FF: 37.3 ps from u_slot0.u_macro/clk to u_lane5/u_rotator.g_stage[7].rotated[7]$_DFF_P_/CLK against 100
 
-The wide trunk takes 10.3 ps off the way to the farthest column, but the
-insertion delay falls by only 5.3 ps. The matching stage pads the nearer taps
-on placement estimates, and those price the trunk at the plain width, so the
-tap branches of columns 0 and 1 kept the ten and seven pads that they had in
-release 1.2. The lanes of columns 0 and 1 now reach their clock pins 20 to 21
-ps after those of column 3, against 14 to 16 ps before, which is also why the
-skew at SS rose. Matching the taps on the routed trunk would give back most
-of that.
+The wide trunk takes 14.0 ps off the way to the farthest column and 12.9 ps
+off the insertion delay, which leaves 15.3 ps against the limit instead of
+2.4. The matching stage pads the nearer taps on placement estimates, and
+those price the trunk at the plain width, so the tap branches of columns 0
+and 1 keep ten and seven pads with either rule. The lanes of columns 0 and 1
+reach their clock pins about 20 ps after those of column 3 with either rule.
+Matching the taps on the routed trunk would give back most of that.
 
-The top's functional setup at SS lost margin with the new route. On the
-sign-off parasitics (the project sessions of ``make
-check-handoff-constraints``) the worst setup slack fell from +53.1 to +12.7
-ps, and at the flow's global route, before repair, from -14.6 to -69.0 ps.
-The worst path now runs from ``s_axis_tvalid`` into the skid buffer, whose
-flop hangs on the west region's tree 71 ps ahead of the reference register,
-through five hold buffers (159 ps)::
+The functional setup at SS lost 10.8 ps. On both layouts the worst path runs
+from the ingress ports into the skid buffer. At 0.16 um it starts at
+``s_axis_tvalid``, its flop hangs on the west region's tree 71 ps ahead of
+the reference register, and it passes five hold buffers (159 ps)::
 
   Startpoint: s_axis_tvalid (input port clocked by core_clk)
   Endpoint: u_ingress.u_skid.skid_data[98]$_DFFE_PP_
                               12.7   slack (MET)
 
-We did not find out why the hold repair put them there on this route and
-not on release 1.2's. Shift setup at SS rose from +251.5 to +267.0 ps, and
-hold at FF reads +20.6 ps against +21.7.
-
-==========================  ===========  ================
-Top, package sessions       Release 1.2  Trunk at 0.16 um
-==========================  ===========  ================
-Setup WNS func, SS          +53.12 ps    +12.65 ps
-Setup WNS shift, SS         +251.50 ps   +266.99 ps
-Hold WNS func, FF           +21.72 ps    +20.55 ps
-==========================  ===========  ================
+We did not find out why hold repair put them there on one route and not the
+other. The setup is still met, and the package and the sign-off agree on it
+(``runs/handoff_constraints.rst``).
 
 Sign-off and what was not checked
 ---------------------------------
