@@ -87,9 +87,10 @@ The wide trunk takes 14.0 ps off the way to the farthest column and 12.9 ps
 off the insertion delay, which leaves 15.3 ps against the limit instead of
 2.4. The matching stage pads the nearer taps on placement estimates, and
 those price the trunk at the plain width, so the tap branches of columns 0
-and 1 keep ten and seven pads with either rule. The lanes of columns 0 and 1
-reach their clock pins about 20 ps after those of column 3 with either rule.
-Matching the taps on the routed trunk would give back most of that.
+and 1 keep ten and seven pads. At 0.16 um the lanes of columns 0 and 1 reach
+their clock pins 20 to 21 ps after those of column 3, against 8 and 20 ps at
+0.064 um. Matching the taps on the routed trunk would give back most of
+that.
 
 The functional setup at SS lost 10.8 ps. On both layouts the worst path runs
 from the ingress ports into the skid buffer. At 0.16 um it starts at
@@ -100,8 +101,8 @@ the reference register, and it passes five hold buffers (159 ps)::
   Endpoint: u_ingress.u_skid.skid_data[98]$_DFFE_PP_
                               12.7   slack (MET)
 
-We did not find out why hold repair put them there on one route and not the
-other. The setup is still met, and the package and the sign-off agree on it
+We did not find out what moved the repair on this path. The setup is still
+met, and the package and the sign-off agree on it
 (``runs/handoff_constraints.rst``).
 
 Sign-off and what was not checked
