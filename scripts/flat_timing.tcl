@@ -78,10 +78,15 @@ foreach line $lines {
     continue
   }
   set ports [get_ports -quiet $name]
+  set pins [get_pins -quiet $name]
   if {[llength $ports] > 0} {
     set net [get_nets -quiet -of_objects $ports]
   } else {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    set net [get_nets -quiet -of_objects $pins]
+  }
+  # A spare cell's output is a pin on no net at all, with nothing to load it.
+  if {[llength $net] == 0 && [llength $pins] > 0} {
+    continue
   }
   if {[llength $net] == 0} {
     verdict 0 "flat_timing $mode $corner: driver $name from the annotation report was not found"
