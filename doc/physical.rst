@@ -298,6 +298,32 @@ runs between two flops. ``scan_en`` and ``scan_mode`` are left free during the
 top's repairs, with their own paths false, so that shift paths are repaired
 for hold along with the functional ones, and repair buffers both nets.
 
+Chains stitched by location join flops on different clock branches, and every
+such hop is a hold path across the skew between them. So once the tree is
+built, each level stitches its chains again by clock leaf
+(``flow/scan_restitch.tcl``, at the end of the lane's tree stage and of the
+top's matching stage), before hold is repaired. The first and last flop of
+every chain stay where placement put them, and with them the ports and their
+buffers. The flops in between are pooled by clock and taken in one walk down
+that clock's tree, in which the nearest branch or flop comes next at every
+node. A leaf buffer's flops then follow one another, and sibling leaves follow
+each other. The walk is cut into the chains' lengths, at most one flop apart,
+and each piece goes to the chain whose first and last flops lie nearest its
+ends.
+
+Between flops of one leaf the skew is a picosecond or two, and what is left
+of a scan hop's hold slack is the launching flop's clock-to-output delay. At
+the top, where hold keeps 20 ps in hand on extracted routes, the quarter of
+flops with the shortest delay (up to about 96 ps at SS, mostly LVT flops and
+flops with one load besides the chain) still needed a buffer on most of their
+hops. These flops hop about 6 um within their leaf instead of to the nearest
+flop, and the wire adds about 3 ps. In the first build with the new chains the
+changes of leaf along the chains fell from 2,607 to 163 in the lane and from
+2,485 to 378 at the top. The top's core chains, which the placement stitch
+had left up to eight flops apart, came out at 1,009 and 1,010 flops. The
+hold buffers on scan inputs fell from 1,117 to 14 in the lane and from 3,159
+to 1,199 at the top (runs/hold_buffers_1_3.rst).
+
 Top routing
 -----------
 

@@ -105,6 +105,9 @@ Record                     What it holds
 `shift_constraints`_       shift mode through the lane's clock gates: the
                            flops the old constraints left untimed, the fix,
                            and the lane's ``scan_en`` port buffer
+`hold_buffers_1_3`_        release 1.2's hold buffers by class, and both
+                           levels with their chains stitched again by clock
+                           leaf
 =========================  ==================================================
 
 .. _lane_flat_hold: lane_flat_hold.rst
@@ -117,3 +120,4 @@ Record                     What it holds
 .. _eco_mute_axil: eco_mute_axil.rst
 .. _lane_power_1: lane_power_1.rst
 .. _shift_constraints: shift_constraints.rst
+.. _hold_buffers_1_3: hold_buffers_1_3.rst
