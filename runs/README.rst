@@ -113,6 +113,9 @@ Record                     What it holds
 `lane_power_3`_            the coefficient table's clock gate, the lane laid
                            out again with it, and its power and layout
                            figures against release 1.2's
+`hold_buffers_1_3`_        release 1.2's hold buffers by class, and both
+                           levels with their chains stitched again by clock
+                           leaf
 =========================  ==================================================
 
 .. _lane_flat_hold: lane_flat_hold.rst
@@ -125,3 +128,4 @@ Record                     What it holds
 .. _eco_mute_axil: eco_mute_axil.rst
 .. _lane_power_1: lane_power_1.rst
 .. _shift_constraints: shift_constraints.rst
+.. _hold_buffers_1_3: hold_buffers_1_3.rst
