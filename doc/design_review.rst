@@ -347,3 +347,115 @@ hand-off package disagreed with the sign-off in shift mode.
        any. Their bad case (``tests/cases/flat_shift``) clocks one flop of
        each lane from an undefined clock.
 
+
+Review of the block respin (release 1.3)
+----------------------------------------
+
+The findings below concern the plan of release 1.3, which folds the beam mute
+into the top's RTL, gates the top's clocks, gates the lane's coefficient
+table, adds spare cells and stitches the scan chains again by clock leaf.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 30 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - major
+     - A column's channel registers carry ingress's grid writes
+       (``u_grid_write``, ``u_grid_data``) as well as the feed. Gated only for
+       feed bursts, parameter moves and configuration, they miss nearly all
+       of the beats of a symbol, so no bank is written, or one is written
+       every cycle with a stale word. The same group holds the lanes'
+       ``rst_n`` pipeline, which has no reset: with forcing ending one stage
+       before the core reset falls, ``rst_n`` stays low and the lanes stay in
+       reset.
+     - Each column's grid-write pipeline has its own gate, enabled by
+       ingress's registered write bits for the column's two beams one stage
+       ahead. Single-bit control flops (``rst_n``, ``sym_start``, strobes,
+       requests and acknowledges) stay on the free clock, and the feed
+       engine's enable starts at the symbol-start pulse.
+     - The planted fault ``grid_write_gate_no_south`` (the south beam's
+       write bit dropped from each column's grid-write enable), caught by the
+       ``workload`` run; the ``workload`` and ``reset_core`` runs and the
+       four-state control output check on the gated top.
+   * - Q2
+     - major
+     - The skid buffer's word registers take ``s_axis_tdata`` at the edge
+       that ends the cycle in which ``s_axis_tvalid`` is seen, which no flop
+       knows a cycle ahead. Enabled from a flop, the first beat after an idle
+       cycle is lost. Enabled from the port, a gate's early clock lands on
+       the top's worst setup path.
+     - The skid buffer's word registers stay free. Only the registers behind
+       the head word are gated, from the head-valid and beam-store flops.
+     - The ``workload``, ``framing`` and ``header_late`` runs on the gated
+       top; setup at SS on the ingress paths in the top's sign-off.
+   * - Q3
+     - major
+     - With release 1.1's mute bench the planted fault
+       ``mute_late_high_fifo``, caught only by release 1.2's test of the
+       bound above the FIFO's start level, would go uncaught.
+     - The locked bench is the mute bench of release 1.2, and the RTL patch
+       folded into the top is release 1.1's.
+     - The top's faults check, with all five mute faults listed.
+   * - Q4
+     - minor
+     - Spare scan flops with ``SI`` tied and outside the chains have no
+       arrival at ``SI``, so the package's and the flat shift checks, which
+       count every scan flop's input, fail, and the top's chain script stops
+       on a scan flop without a clock.
+     - Spare flops are of a non-scan kind (DFFHQN), tied on their clock and
+       data pins, and never meet the chain scripts.
+     - The shift endpoint counts of the package and flat sessions, the scan
+       flush of every chain and ``make check-spares-lane`` and
+       ``check-spares-top`` (which fail on a spare scan flop) on the layouts
+       with spares.
+   * - Q5
+     - minor
+     - The goal on the scan input hold-buffer class had no release 1.2
+       baseline: the class table quoted in the plan was release 1.0's.
+     - The skew tables were run on release 1.2's own layouts before any
+       change, and ``make hold-classes`` holds each level's share below that
+       baseline and the top's scan input class to half of it.
+     - runs/hold_buffers_1_3.rst (baseline and new tables) and its bad case
+       ``tests/cases/hold_classes``.
+
+Review of release 1.2
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 30 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - I1
+     - minor
+     - The README's and this document set's pictures were of release 1.0's
+       layouts, and too small to read the macros and channels.
+     - Both levels' placed and routed pictures are drawn again from the
+       respin's layouts, with the clock gates and spare clusters marked, and
+       each caption names the target and commit that drew it.
+     - The pictures in doc/physical.rst.
+   * - I2
+     - minor
+     - The hand-off shift SDC listed one ``set_case_analysis`` for each scan
+       flop (5,386 lines in the lane's, 7,743 in the top's).
+     - The hand-off SDC holds the scan enable pins with one query, as the
+       project's constraints do, and the constraints' comment names OpenSTA
+       as the timer whose behaviour it describes.
+     - ``make check-parasitics-agreement`` and ``make
+       check-handoff-constraints`` (0.00 ps in both modes at every corner);
+       the bad case ``test-handoff-scan-enables`` (runs/handoff_constraints.rst).
+   * - I3
+     - minor
+     - CI was timed beside the release run only.
+     - CI is timed alone on the final commit.
+     - README, Running.

@@ -21,6 +21,9 @@ for a copy of release 1.2's build folder::
     SKEW_LANE_NETLIST=$REL12/lane/umnak_lane.v SKEW_TOP_NETLIST=$REL12/top/umnak_mod.v \
     SKEW_LANE_SPEF=$REL12/parasitics/umnak_lane.spef SKEW_TOP_SPEF=$REL12/parasitics/umnak_mod.spef
 
+Its two SS session reports are committed in ``runs/hold_baseline_1_2`` and are
+the default baseline of ``make hold-classes``.
+
 It gives 2,153 hold buffers in the lane (4.02% of its 4,421.6 um2 of cells)
 and 5,930 at the top (7.68% of 5,967.5 um2), the figures of the release's
 cell mix check. More than half of the top's, 3,159 buffers or 3.95% of its

@@ -13,9 +13,11 @@ CHECK_TIMEOUT := 1800
 
 CHECK_TARGETS := check-flat-timing check-clock-tree check-cell-mix-lane check-cell-mix-top \
 	check-utilization check-channels check-ir-drop check-scan-lane check-scan-top check-xstate \
-	check-parasitics-agreement check-lane-lef check-top-lef check-spares-lane check-spares-top
+	check-parasitics-agreement check-lane-lef check-top-lef check-spares-lane check-spares-top \
+	hold-classes
 TEST_TARGETS := test-flat-timing test-clock-tree test-cell-mix test-utilization test-channels \
-	test-ir-drop test-scan-flush test-xstate test-parasitics-agreement test-spare-cells
+	test-ir-drop test-scan-flush test-xstate test-parasitics-agreement test-spare-cells \
+	test-hold-classes
 
 # Every check runs, and the target fails if any of them did. Each check first
 # runs its bad cases at the end of this file.

@@ -62,11 +62,11 @@ skew-sessions-case:
 
 # Hold buffers by class against a baseline's sessions, each level's share to
 # fall below the baseline's and the top's scan input class to half of its own
-HOLD_BASELINE ?= $(BUILD)/skew-rel12
+HOLD_BASELINE ?= runs/hold_baseline_1_2
 HOLD_CASE := tests/cases/hold_classes
 
 .PHONY: hold-classes test-hold-classes
-hold-classes: test-hold-classes
+hold-classes: test-hold-classes skew-tables
 	@python3 scripts/hold_classes.py --before $(HOLD_BASELINE) --after $(SKEW_DIR) --table $(SKEW_DIR)/hold_classes.rst
 
 # Bad input: the top's scan input class falls by less than half.
