@@ -224,12 +224,12 @@ every sink, with the 5% derate and the port's driving cell and counting the
 lane's own tree, and 100 ps of skew over all sinks at SS and FF, the SRAMs
 apart, which may come up to 60 ps early. The lane's own tree was budgeted
 245 ps of the insertion delay. In the lane each memory clock pin is driven
-by its clock gate (the three symbol buffers and the twiddle table) or by a
-buffer of its own (the coefficient table), fed from an ungated tree net near
-the pin that keeps the memory inside its early offset class
-(:doc:`skew_schedule`).
+by its clock gate, fed from an ungated tree net near the pin that keeps the
+memory inside its early offset class (:doc:`skew_schedule`). Until release
+1.3 the coefficient table had a buffer of its own in place of a gate.
 
-From release 1.2 the lane's tree holds 28 clock gates (plan, Clock gating).
+From release 1.2 the lane's tree holds 28 clock gates, and from release 1.3
+29 (plan, Clock gating).
 The tree builder takes each gate's clock pin as a node of the tree, builds a
 tree of its own below the gate and balances the gated branches against the
 free-running ones, so the tree is two to three levels deeper than release

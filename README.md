@@ -22,19 +22,16 @@ after the freeze: a symbol or header dropped for framing now keeps its place
 in the sequence, so one framing error costs only the symbol or slot that it
 hit (`runs/top_signoff_3.rst`).
 
-**Status: release 1.2 signed off (commit d495d0f).** The lane's clocks are
-gated (plan, Clock gating; `runs/lane_power_1.rst`, `runs/lane_power_2.rst`)
-as a pin-compatible derivative of the lane, and the top and the beam mute ECO
-are rebuilt from their scripts on the new lane. Its release run from a clean
-clone (`runs/release_1_2.rst`) read SIGNOFF PASS for the lane, the top and the
-ECO, and every own check passed. Since the first candidate (4df7de9), the
-top's clock matching aims at the lanes' mean register (insertion delay 585.0
-ps against 595), the shift constraints hold every scan flop's enable pin
-instead of the `scan_en` port, so that OpenSTA times the flops behind the
-lane's clock gates (`runs/shift_constraints.rst`), and the lane's `scan_en`
-port has a buffer of its own. The power goals are met: lane 26.50 mW against
-33.0 (release 1.1: 39.33), block with its lanes 287.09 mW against 340
-(389.61).
+**Status: release 1.3 candidate; release 1.2 (commit d495d0f) stays the
+signed-off release.** Release 1.3 respins the block (plan, After release 1.2).
+The beam mute is in the top's RTL, model and bench, and the ECO's flow has
+left the tree. The top gates its clocks with 115 gates (6,174 of 7,767 flops
+and all ten SRAMs), the lane gates its coefficient table (its 29th gate),
+both levels carry spare cells, the scan chains are stitched again by clock
+leaf after the tree, and the top's clock trunk is drawn at its rule. The whole
+runs of the candidate read SIGNOFF PASS for the lane and the top
+(`runs/respin_1_3.rst`). The release run from a clean clone has not been made
+yet, so release 1.3 is not signed off.
 
 Releases, each rebuilt from its own commit by `make signoff RELEASE=1`:
 
@@ -44,9 +41,12 @@ Releases, each rebuilt from its own commit by `make signoff RELEASE=1`:
 | 1.1 | facfdad | release 1.0's lane, and the beam mute ECO on release 1.0's top | `runs/release_1_1.rst` |
 | 1.2 | d495d0f | the gated lane, the top and the ECO rebuilt on it | `runs/release_1_2.rst` |
 
-An earlier release is rebuilt from its own commit, not from a later one:
-release 1.2 changes the lane's RTL and layout scripts, so its tree no longer
-gives release 1.0's or 1.1's layouts.
+An earlier release is rebuilt from its own commit, not from a later one.
+Release 1.2 changed the lane's RTL and layout scripts, and release 1.3 the
+top's RTL and both levels' scripts and removed the ECO's flow
+(`eco/mute/`, `signoff/umnak_mod_mute.toml`), so this tree gives neither
+release 1.1's nor 1.2's layouts, and `make handoff-mute` exists only in
+those commits.
 
 ## Targets against results
 
@@ -85,33 +85,59 @@ SRAM figures rest on the kit's abstract SRAMs with typical-only Liberty
 The kit has no LVS deck and no antenna rules, so LVS traced metal and vias to
 the cells' pins only.
 
-## Beam mute ECO
+## Beam mute
 
 MUTE (0x0024, one bit per beam) zeroes a beam's converter samples while
 `dac_validN` keeps its pattern; a change takes effect at one sample boundary,
 at most 4 samples after the write's response (`doc/plan.rst`, Beam mute;
-`doc/interface.rst`; `doc/integration.rst`). The released RTL, bench and
-model stay as they are: `eco/mute/` holds the patches, `make mute-src`
-writes the patched copy under `build/eco/mute/src`, `make design-mute` runs
-its design and bench checks and `make model-mute` the patched model's
-self-checks (both part of `make test`), and `eco/mute/README.rst` tells how
-to rebuild the patches. `make synth-mute` synthesizes the patched RTL, and
-`make eco-mute` builds the ECO's layout from the released top's routed
-database with `flow/top_mute_eco.tcl` and `flow/top_mute_axil.tcl`, every
-released cell in place. `signoff/umnak_mod_mute.toml` judges it, `make
-checks-mute` runs the own checks on it, and `make handoff-mute` writes the
-package of the lane and the ECO's top.
+`doc/interface.rst`; `doc/integration.rst`). It came with release 1.1 as an
+ECO on release 1.0's routed top (`runs/eco_mute.rst`) and is part of the
+top's RTL, model and bench since release 1.3, with release 1.1's function.
+Its five planted faults are in the top's list, and the top's pins and outline
+equal release 1.1's (`make check-top-lef`, `runs/top_lef.txt`).
 
 ## Open items and known weaknesses
 
+- Release 1.3 has no release run yet. The figures below come from the whole
+  runs on the integration build, and CI has not yet been timed alone on the
+  final commit.
+- The SRAM part of every power saving rests on the kit's abstract SRAM model,
+  which charges the clock pin on every edge it sees, and is an estimate. The
+  goals are met only on that model: without the SRAM part of release 1.3's
+  savings the lane stands at 26.40 mW (goal 25.0) and the block at «BLOCK_NO_SRAM» mW
+  (goal 250); `runs/respin_1_3.rst` gives both.
 - The shift constraints hold the scan enable pin of every scan flop rather
   than the `scan_en` port, since OpenSTA passes no clock edge through a clock
   gate whose test enable is held high (`runs/shift_constraints.rst`). The
   hand-off shift SDC holds them by one query on the scan flops' `SE` pins,
   and a receiving team must time shift mode from it, or hold the flops'
   enables likewise, not the port.
-- The lane's `scan_en` buffer changed its placement, and its setup margin at
-  SS fell from +38.1 to +19.4 ps with it; hold at FF stays +7.0 ps.
+- The top's clock trunk is drawn at 0.16 um on M6 and M7, five times the
+  default width, not at double width: the kit's width table for those layers
+  has no 0.064 um, and the router drew such a rule at the default width
+  (every segment TAPER in the DEF). `make trunk-rule-case` shows both widths
+  on one net (`tests/cases/trunk_rule`, `runs/clock_trunk.rst`). The tap
+  matching still prices the trunk at the plain width, so the lanes of
+  columns 0 and 1 reach their clock pins about 20 ps after those of column 3.
+- The top's scan chains are stitched again by clock leaf with two fixed
+  values taken from one build (the quarter of flops with the shortest
+  clock-to-output delay hop about 6 um within their leaf,
+  `flow/scan_restitch.tcl`). The restitch stops on its own consistency
+  checks, but it has no committed bad case.
+- The spare clusters stand at fixed places of the frozen outline
+  (`spare_places` in each level's settings), and repair may change a spare
+  flop's Vt. The floorplan check passes plain flops named `spare_*`; that
+  exception has no committed bad case.
+- Some of the top's gate enables are wide ORs from distant flops
+  (`access_busy`, `bus_strobe`), and each FIFO's storage is written from eight
+  always blocks, one for each word clock, which the simulator's lint reports
+  as a multiple driver of `memory` (the sign-off's design check passes it).
+  The column read-back is correct only because a lane drives its read data
+  to zero whenever it is not acknowledging, which nothing at the top checks.
+- The top's ECO stage runs the detailed router again, up to twice, where it
+  leaves violations after its rounds. On the respin's first top it left 6
+  shorts and a corner spacing beside the center channel, none after the
+  second call.
 - The lane's surviving mutant (`pointer_drop_hold2`, bit 2 of the pointer's
   symbol-start candidate toggled on its hold path) is proved equivalent to the
   gated pointer by a miter with induction (`make
@@ -119,43 +145,36 @@ package of the lane and the ECO's top.
   reset, which passed on the ungated pointer, ends without an answer on the
   gated one, since the gated registers have no reset. The sign-off takes no
   outside proof and still counts it as a survivor.
-- Calling `make check-clock-tree` alone reads whatever sign-off parasitics
-  lie in the build folder; after a new layout, `make parasitics` (or `make
-  checks`) must come first. A stale SPEF gave 578.5 ps where the first
-  candidate's release run read 597.4 ps.
-- No run of the locked bench catches a clock gate without its reset term
-  (`tests/faults/gate_without_reset.patch`, design review P1): the bench's
-  simulator starts every register at zero, which is the reset value, and its
-  reset_core run sees the same pointer state again after the reset. It is a
-  listed miss of the bench. The four-state reset check (`make
-  check-lane-reset`, part of `make test`) catches it with a four-state run of
-  the lane and a core reset in play, and the lane's sign-off judges the fault
-  by that check (`make lane-reset`). In four states the power-up reset alone
-  does not show it, since the simulator takes the X on the gated clock in the
-  first reset cycle as an edge.
-- The SRAM part of the lane's power saving (7.87 of 12.90 mW) rests on the
-  kit's abstract SRAM model, which charges the clock pin on every edge it
-  sees; it is an estimate. Without it the lane stands at 34.3 mW, over its
-  goal of 33.0. The coefficient table is read in about a quarter of the cycles
-  and stays ungated, which leaves about 2 mW unrecovered.
-- The lane's utilization rose from 52.07% to 52.7% instead of falling: the
-  gates, their enables, the hold buffers and the `scan_en` buffer added
-  105 um2 of cells, and the gated registers keep their load enables.
-- The lane's clock tree is about 30 ps later than release 1.1's (mean
-  register 186.3 against 154.3 ps at SS, alone), and its SRAMs come only 7 to
-  18 ps early at SS. The memory branches are picked by arrival within 100 um,
-  and their wires run up to 84 um. The top's clock matching had to change
-  for it (`runs/lane_power_2.rst`).
-- The lane's pins are placed from release 1.0's abstract
-  (`flow/lane_pins.tcl`, generated by `make lane-pins` from commit f8c9a60)
-  rather than by the pin placer, which moved 317 of 321 pins on the gated
-  netlist. `make check-lane-lef` reads the reference from that commit, so it
-  needs the repository's history.
 - Lane 2's phase row at step 0, a surviving mutant of the top's draw in
   release 1.1, is undecided: a proof from reset needs the symbol buffers, the
   transform and the feed, far beyond a unit proof. The two other survivors of
   that draw are proved equivalent from reset on their own units
   (`runs/mutant_proofs.rst`).
+- No run of the locked bench catches a clock gate without its reset term
+  in the lane (`tests/faults/gate_without_reset.patch`, design review P1):
+  the bench's simulator starts every register at zero, which is the reset
+  value, and its reset_core run sees the same pointer state again after the
+  reset. It is a listed miss of the bench. The four-state reset check (`make
+  check-lane-reset`, part of `make test`) catches it with a four-state run of
+  the lane and a core reset in play, and the lane's sign-off judges the fault
+  by that check (`make lane-reset`). At the top the same fault on the control
+  gate (`control_gate_no_reset`) is caught by the bench's registers run.
+- `tests/unit/top/run.sh`, an early directed test of the top over a stand-in
+  lane, is not part of `make test`. Run on release 1.2's commit (d495d0f)
+  and on this tree it fails the same way (a read of 0x0014 gives 0x10e0
+  where it expects 0x10f0), so its expectation has been stale since before
+  release 1.2. It is kept as a listed miss.
+- Calling `make check-clock-tree` alone reads whatever sign-off parasitics
+  lie in the build folder; after a new layout, `make parasitics` (or `make
+  checks`) must come first. A stale SPEF gave 578.5 ps where the first
+  candidate's release run read 597.4 ps.
+- The lane's pins are placed from release 1.0's abstract
+  (`flow/lane_pins.tcl`, generated by `make lane-pins` from commit f8c9a60)
+  and the top's from release 1.1's (`flow/top_pins.tcl`, `make top-pins`
+  from commit facfdad), since the pin placer moved 317 of 321 pins on the
+  gated lane and 297 of 633 on the top with the mute in its RTL. `make
+  check-lane-lef` and `make check-top-lef` read their references from those
+  commits, so they need the repository's history.
 - The raw reset gating of the handshake flops is listed as a crossing of
   scheme `other` in `signoff/umnak_mod.toml`. The crossings check takes it on
   its reason and does not verify it. The bench does: without the gating of
@@ -172,26 +191,12 @@ package of the lane and the ECO's top.
   the lower layers heavier and the top's M6 and M7 trunk lighter than the
   sign-off does (`runs/extraction_agreement.rst`). Everything outside the
   layout stages reads the sign-off's extraction.
-- The top's clock trunk is drawn at 0.16 um on M6 and M7, not at double
-  width: the kit's width table for those layers has no 0.064 um, and the
-  router drew such a rule at the default width (every segment TAPER in the
-  DEF). `make trunk-rule-case` shows both widths on one net
-  (`tests/cases/trunk_rule`, `runs/clock_trunk.rst`). The tap matching still
-  prices the trunk at the plain width, so the lanes of columns 0 and 1 reach
-  their clock pins about 20 ps after those of column 3.
 - SRAM timing, power and IR rest on typical-only abstract views. The kit has
   no LVS deck and no antenna rules. The SS and FF SPEF files are equal, since
   the kit has one set of extraction rules.
-- The beam mute bound is tested at the FIFO's start level and, in the ECO
-  bench's `drift` run, three words above it (6 or 7 samples measured, bound
-  7); a fill of 8 words is derived by the model, not measured. The project's
-  equivalence tool gave no answer on the whole top with the ECO, as on the
-  released top; the sign-off's `rtl` and `equiv` checks and an open-tool proof
-  of the AXI4-Lite slave (`runs/eco_mute_axil.rst`) stand for it.
-- Release 1.0's and 1.1's top GDS merge found the lane's abstract only because
-  it lay beside the top's DEF. Release 1.2's merge reads only the LEFs it is
-  given; the earlier releases keep their rule, since each is rebuilt from its
-  own commit.
+- The beam mute bound is tested at the FIFO's start level and, in the bench's
+  `drift` run, three words above it (6 or 7 samples measured, bound 7); a
+  fill of 8 words is derived by the model, not measured.
 - The layout tool's databases can't be read by the installed OpenROAD
   (schema 0.139 against 0.129), so the hand-off and timing scripts read DEF.
 
@@ -199,41 +204,45 @@ package of the lane and the ECO's top.
 
 The test command is `make test` (CI runs `.ci/run`, which calls it). In a
 clean clone of commit d495d0f with an empty HOME, `.ci/run` passed in 1,794 s
-beside the release run of 1.2 (`runs/release_1_2.rst`, CI); it was not timed
-alone.
-`make signoff` rebuilds both levels and the beam mute ECO to GDS, builds the
-hand-off views and runs the whole sign-off of the lane, then of the released
-top and the ECO side by side, then `make checks` and `make checks-mute`; it
+beside the release run of 1.2; on this tree it has «CI_RESULT».
+`make signoff` rebuilds both levels to GDS, builds the hand-off views and
+runs the whole sign-off of the lane, then of the top, then `make checks`; it
 prints the free disk first and stops below 60 GB, since the faults checks copy
-the project for every fault;
-`make signoff RELEASE=1` makes the whole runs release runs. `make handoff`
-collects release 1.0's hand-off package (GDS, LEF, Liberty at SS, TT and FF,
-netlists, SPEF and stand-alone constraints of both modes, with a manifest)
-into `build/handoff/`, and `make handoff-mute` the package of release 1.1 and later, with the ECO's
-top, into `build/handoff-mute/`. `make views` and `make views-mute` copy their
-text views into `views/`, which every whole run compares with the rebuilt
-ones. The SPEF and Liberty of both packages come from the sign-off's own
-extraction of the final DEF (`make parasitics signoff-views`), and
-`make check-parasitics-agreement` holds the package's slack to the sign-off's
-within 1 ps. `make check-handoff-constraints` times both levels with the
-hand-off and the project's constraints. `make skew-tables`
+the project for every fault. `make signoff RELEASE=1` makes the whole runs
+release runs. `make handoff` collects the hand-off package (GDS, LEF,
+Liberty at SS, TT and FF, netlists, SPEF and stand-alone constraints of both
+modes, with a manifest) into `build/handoff/`. `make views` copies its text
+views into `views/`, which every whole run compares with the rebuilt ones.
+The SPEF and Liberty of the package come from the sign-off's own extraction
+of the final DEF (`make parasitics signoff-views`), and `make
+check-parasitics-agreement` holds the package's slack to the sign-off's within
+1 ps. `make check-handoff-constraints` times both levels with the hand-off and
+the project's constraints.
+
+`make checks` runs every own check on the final layouts: flat timing of both
+levels together in both modes, the clock tree's insertion delay and skew,
+the cell mix (hold buffers and SLVT), utilization, channels, IR drop, the
+scan flush through every chain, the four-state control outputs, the package's
+agreement, both abstracts against their releases (`check-lane-lef`,
+`check-top-lef`), the spare tables (`check-spares-lane`,
+`check-spares-top`, which write `runs/spare_cells_*.tsv`) and the hold
+buffers by class against release 1.2's (`hold-classes`). `make skew-tables`
 and `make skew-doc` write the skew schedule's tables from the final layouts,
 `make lane-hold` times the lanes' worst hold endpoints flat and alone, and
 `make mutant-proofs` repeats the equivalence proofs of surviving mutants and
-the miters of the lane pointer's (`make mutant-miters`).
-`make mute-axil-proof` proves the ECO's AXI4-Lite decode change on a top
-layout against `top_axil` with its hunk of the RTL patch.
-`make check-lane-reset` runs the lane's RTL alone in four states from X
-through a power-up reset and a core reset in play, after `make
-test-lane-reset` has seen it fail on the planted fault `gate_without_reset`
-(about a second). `make lane-power-table` prints a sign-off run's lane power
-by kind and unit (`LANE_POWER_RUN`, default `build/signoff/umnak_lane`), and
-`make lane-activity` writes lane 0's register and SRAM activity on the
-workload to `build/activity/lane_activity.txt` (about 3.5 minutes).
-`make check-lane-lef` compares the lane's abstract with release 1.0's
-(part of `make checks`), and `make lane-pins` regenerates the lane's pin
-places from it. `tb/run_taps8.sh` runs the workload with the lane at 8 taps.
-Tools needed: the `signoff` command, Verilator, OpenROAD, KLayout, Python 3,
-and the synthesis, layout, simulation and equivalence tools listed with their
-versions and steps in `tools/README.rst`. `build/` should be a link to a
-folder under /var/cache.
+the miters of the lane pointer's (`make mutant-miters`). `make
+check-lane-reset` runs the lane's RTL alone in four states from X through a
+power-up reset and a core reset in play, after `make test-lane-reset` has
+seen it fail on the planted fault `gate_without_reset` (about a second).
+`make lane-power-table` prints a sign-off run's lane power by kind and unit
+(`LANE_POWER_RUN`, default `build/signoff/umnak_lane`), and `make
+lane-activity` writes lane 0's register and SRAM activity on the workload to
+`build/activity/lane_activity.txt` (about 3.5 minutes). `make lane-pins` and
+`make top-pins` regenerate the pin places from the reference abstracts, `make
+trunk-rule-case` runs the trunk rule's small case, `make doc-pictures` and
+its routed counterparts draw the pictures in `doc/`, and `make model-test`
+runs the reference model's self-checks. `tb/run_taps8.sh` runs the workload
+with the lane at 8 taps. Tools needed: the `signoff` command, Verilator,
+OpenROAD, KLayout, Python 3, and the synthesis, layout, simulation and
+equivalence tools listed with their versions and steps in `tools/README.rst`.
+`build/` should be a link to a folder under /var/cache.
