@@ -125,7 +125,7 @@ reason = "Gray read pointer, the read side's flush handshake and its underflow f
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_out*.u_fifo.memory"]
+from = ["g_out*.u_fifo.g_word*.word"]
 reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
 
 # Hand-off views, committed under views/ and rebuilt by make handoff-views

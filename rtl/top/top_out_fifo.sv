@@ -122,11 +122,18 @@ module top_out_fifo (
       .gated_clk   (word_clk[w])
     );
 
+    // Each word is a register of its own: an array written under eight
+    // clocks reads as one memory with eight write clocks, which a memory
+    // mapper can't take.
+    logic [31:0] word;
+
     always_ff @(posedge word_clk[w]) begin
       if (word_write[w]) begin
-        memory[w] <= write_data;
+        word <= write_data;
       end
     end
+
+    assign memory[w] = word;
   end
 
   // The edge register loads the flag level during reset, so an underflow
