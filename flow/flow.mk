@@ -195,28 +195,45 @@ test-check-floorplan:
 		echo "check_floorplan fails $$case on $$item, as it should"; \
 	done
 
-# Pictures, drawn by OpenROAD from the placed DEF:
-# $(call picture,LEVEL,MICRONS_PER_PIXEL,FILE)
-picture = $(call picture_of,$(1),$(2),$(3),$(BUILD)/$(1)/3_place.def)
-picture_of = env QT_QPA_PLATFORM=offscreen LEVEL=$(1) LANE_LEF=$(LANE_LEF) PICTURE_DEF=$(4) \
-	PICTURE=$(3) PICTURE_RESOLUTION=$(2) openroad -exit -no_init flow/picture.tcl \
-	> $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+# Pictures, drawn by OpenROAD over the die from a DEF, then marked with the
+# clock gates (magenta) and the spare clusters (white frames). Any DEF can be
+# drawn by naming it, e.g. LANE_ROUTED_DEF=other/lane/final.def, and
+# PICTURE_COMMIT names the commit the layout came from.
+LANE_PLACED_DEF ?= $(LANE_DIR)/3_place.def
+LANE_ROUTED_DEF ?= $(LANE_DIR)/final.def
+TOP_PLACED_DEF ?= $(TOP_DIR)/3_placed.def
+TOP_ROUTED_DEF ?= $(TOP_DIR)/final.def
+PICTURE_LANE_LEF ?= $(TOP_DIR)/umnak_lane.lef
+PICTURE_COMMIT ?= $(shell git rev-parse --short HEAD)
 
-picture-lane: $(LANE_DIR)/3_place.odb
-	$(call picture,lane,0.1,$(LANE_DIR)/3_place.png)
+# $(call picture,LEVEL,MICRONS_PER_PIXEL,SHRINK,DEF,PNG)
+# Cells under about a pixel are not drawn at all, so the top is drawn at twice
+# the scale and shrunk, which shows its cells as grey.
+picture_raw = $(BUILD)/$(1)/$(notdir $(5:.png=))
+picture = mkdir -p $(BUILD)/$(1) && env QT_QPA_PLATFORM=offscreen LEVEL=$(1) LANE_LEF=$(PICTURE_LANE_LEF) \
+	PICTURE_DEF=$(4) PICTURE_RESOLUTION=$(2) PICTURE=$(picture_raw).ppm PICTURE_MARKS=$(picture_raw).marks \
+	openroad -threads 1 -exit -no_init flow/picture.tcl > $(picture_raw).log 2>&1 \
+	|| { tail -20 $(picture_raw).log; exit 1; }; \
+	python3 flow/picture_marks.py $(picture_raw).ppm $(picture_raw).marks $(5).new --shrink $(3) \
+	--text "Source=make $@ at commit $(PICTURE_COMMIT)" && mv $(5).new $(5)
 
-picture-top: $(TOP_DIR)/3_place.odb
-	$(call picture,top,0.5,$(TOP_DIR)/3_place.png)
+# Large pictures to read, in the build folder
+picture-lane: $(LANE_PLACED_DEF)
+	$(call picture,lane,0.1,1,$(LANE_PLACED_DEF),$(LANE_DIR)/placed_large.png)
 
-picture-lane-routed: $(LANE_DIR)/final.odb
-	$(call picture_of,lane,0.1,$(LANE_DIR)/final.png,$(LANE_DIR)/final.def)
+picture-lane-routed: $(LANE_ROUTED_DEF)
+	$(call picture,lane,0.1,1,$(LANE_ROUTED_DEF),$(LANE_DIR)/routed_large.png)
 
-# The small pictures in doc/physical.rst
-doc-pictures: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
-	$(call picture,lane,0.3,doc/lane_placed.png)
-	$(call picture,top,1.0,doc/top_placed.png)
+picture-top: $(TOP_PLACED_DEF)
+	$(call picture,top,0.1,2,$(TOP_PLACED_DEF),$(TOP_DIR)/placed_large.png)
 
-doc-picture-lane-routed: $(LANE_DIR)/final.odb
-	$(call picture_of,lane,0.45,doc/lane_routed.png,$(LANE_DIR)/final.def)
+# Pictures in doc/physical.rst, the lane about 1,000 pixels high and the top
+# about 1,700 wide
+doc-pictures: $(LANE_PLACED_DEF) $(TOP_PLACED_DEF)
+	$(call picture,lane,0.15,1,$(LANE_PLACED_DEF),doc/lane_placed.png)
+	$(call picture,top,0.2,2,$(TOP_PLACED_DEF),doc/top_placed.png)
+
+doc-picture-lane-routed: $(LANE_ROUTED_DEF)
+	$(call picture,lane,0.15,1,$(LANE_ROUTED_DEF),doc/lane_routed.png)
 
 -include flow/top.mk

@@ -149,9 +149,11 @@ SIGNOFF_TOP_CORES ?= 8
 signoff-top: final-top
 	signoff run -j $(SIGNOFF_TOP_CORES) signoff/umnak_mod.toml
 
-# Pictures of the routed top: a large one to read and the small one in doc/physical.rst
-picture-routed-top: $(TOP_DIR)/final.odb
-	$(call picture_of,top,0.25,$(TOP_DIR)/final.png,$(TOP_DIR)/final.def)
+# Pictures of the routed top: a large one to read and the one in doc/physical.rst
+$(TOP_DIR)/3_placed.def: $(TOP_DIR)/3_placed.odb
 
-doc-picture-top-routed: $(TOP_DIR)/final.odb
-	$(call picture_of,top,1.5,doc/top_routed.png,$(TOP_DIR)/final.def)
+picture-routed-top: $(TOP_ROUTED_DEF)
+	$(call picture,top,0.1,2,$(TOP_ROUTED_DEF),$(TOP_DIR)/routed_large.png)
+
+doc-picture-top-routed: $(TOP_ROUTED_DEF)
+	$(call picture,top,0.2,2,$(TOP_ROUTED_DEF),doc/top_routed.png)
