@@ -12,6 +12,9 @@ Doppler rotator. Each lane delivers a sample every 9 core cycles
 
 ![Routed top](doc/top_routed.png)
 
+*The routed top, with clock gates in magenta and spare clusters in white frames
+(`make doc-picture-top-routed` at commit 342199c).*
+
 The specification is `doc/plan.rst` with `doc/interface.rst`,
 `doc/physical.rst`, `doc/skew_schedule.rst`, `doc/integration.rst`,
 `doc/handoff.rst`, `doc/checks.rst` and `doc/design_review.rst`, and the
