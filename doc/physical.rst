@@ -20,19 +20,19 @@ whole sign-off. Each stage of either level reruns when the content of its
 inputs changes. The tools that run each step are listed in
 ``tools/README.rst``.
 
-The pictures on this page are drawn over exactly the die from a DEF, by
+The pictures on this page are drawn over exactly the die from a DEF by
 ``make doc-pictures`` (the placed lane and top), ``make doc-picture-lane-routed``
 and ``make doc-picture-top-routed``. Each clock gate (an ICG cell) is marked by
 a magenta square and each spare cluster by a white frame. The DEFs are make
 variables (``LANE_PLACED_DEF``, ``LANE_ROUTED_DEF``, ``TOP_PLACED_DEF`` and
 ``TOP_ROUTED_DEF``, with ``PICTURE_LANE_LEF`` for the top), so a layout in
 another build folder can be drawn where it lies. ``PICTURE_COMMIT`` names the
-commit the layout was built from, and each PNG carries the target and that
-commit in a text chunk. Cells smaller than a pixel are not drawn at all, so
-the top is drawn at 0.2 um per pixel and averaged down to 0.4 um, where its
-cells show as grey. ``make picture-lane``, ``make picture-lane-routed``,
-``make picture-top`` and ``make picture-routed-top`` draw larger ones into the
-build folder.
+commit that the layout was built from, and each PNG carries the target and
+that commit in a text chunk. Cells smaller than a pixel are not drawn at all,
+so the top is drawn at 0.2 um per pixel and averaged down to 0.4 um, where
+its cells show as grey. ``make picture-lane``, ``make picture-lane-routed``,
+``make picture-top`` and ``make picture-routed-top`` draw larger pictures
+into the build folder.
 
 Lane floorplan
 --------------
@@ -40,8 +40,9 @@ Lane floorplan
 .. figure:: lane_routed.png
    :width: 60%
 
-   The routed lane, 0.15 um per pixel. Drawn by ``make doc-picture-lane-routed``
-   at commit 342199c.
+   The routed lane at 0.15 um per pixel, with clock gates in magenta and
+   spare clusters in white frames. Drawn by ``make doc-picture-lane-routed`` at
+   commit 342199c.
 
 The lane holds three symbol buffers (``fakeram_256x128``, 16.72 x 84 um), the
 twiddle table (``fakeram7_256x32``, 8.36 x 42 um) and the coefficient table
@@ -117,7 +118,8 @@ Top floorplan
 .. figure:: top_routed.png
    :width: 100%
 
-   The routed top, 0.4 um per pixel, with the fill cells in grey. Drawn by
+   The routed top at 0.4 um per pixel, with clock gates in magenta, spare
+   clusters in white frames and the fill cells in grey. Drawn by
    ``make doc-picture-top-routed`` at commit 342199c.
 
 The lanes stand in two rows of four, lanes 0 to 3 in the north row and 4 to 7
@@ -345,21 +347,6 @@ Top    34        west region (4), bank columns (16), channel ends    272        
 The share counts the spare gates, ties apart, against the level's placed cells
 without fill, decap, taps and macros, and must be at least 0.5%.
 
-The placed pictures show the clusters where legalization left them, with the
-clock gates as placed before the tree is built.
-
-.. figure:: lane_placed.png
-   :width: 60%
-
-   The placed lane, 0.15 um per pixel. Drawn by ``make doc-pictures`` at
-   commit 342199c.
-
-.. figure:: top_placed.png
-   :width: 100%
-
-   The placed top, 0.4 um per pixel. Drawn by ``make doc-pictures`` at commit
-   342199c.
-
 The gates are dont_touch, so repair neither sizes nor removes them. The flop
 is left free, because the tree builder stops at a dont_touch flop, and repair
 may change its Vt. It is a plain DFFHQN, never a scan flop. The scan swap runs
@@ -374,6 +361,22 @@ flops whose names begin with ``spare_``.
 DEF, one row per spare cell with its kind, cell and place. They fail if a
 spare input is open or on anything but its cluster's ties, if a spare output
 drives a net, if a spare is a scan flop, or if the share is under 0.5%.
+
+The placed pictures show the clusters where legalization left them, with the
+clock gates as placed before the tree is built.
+
+.. figure:: lane_placed.png
+   :width: 60%
+
+   The placed lane at 0.15 um per pixel, with clock gates in magenta and
+   spare clusters in white frames. Drawn by ``make doc-pictures`` at commit
+   342199c.
+
+.. figure:: top_placed.png
+   :width: 100%
+
+   The placed top at 0.4 um per pixel, with clock gates in magenta and spare
+   clusters in white frames. Drawn by ``make doc-pictures`` at commit 342199c.
 
 Top routing
 -----------
