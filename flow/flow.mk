@@ -215,7 +215,7 @@ picture = mkdir -p $(BUILD)/$(1) && env QT_QPA_PLATFORM=offscreen LEVEL=$(1) LAN
 	openroad -threads 1 -exit -no_init flow/picture.tcl > $(picture_raw).log 2>&1 \
 	|| { tail -20 $(picture_raw).log; exit 1; }; \
 	python3 flow/picture_marks.py $(picture_raw).ppm $(picture_raw).marks $(5).new --shrink $(3) \
-	--text "Source=make $@ at commit $(PICTURE_COMMIT)" && mv $(5).new $(5)
+	--text "Comment=drawn by make $@ at commit $(PICTURE_COMMIT)" && mv $(5).new $(5)
 
 # Large pictures to read, in the build folder
 picture-lane: $(LANE_PLACED_DEF)
