@@ -42,7 +42,7 @@ Lane floorplan
 
    The routed lane at 0.15 um per pixel, with clock gates in magenta and
    spare clusters in white frames. Drawn by ``make doc-picture-lane-routed`` at
-   commit 0dbfbef.
+   commit afb96a5.
 
 The lane holds three symbol buffers (``fakeram_256x128``, 16.72 x 84 um), the
 twiddle table (``fakeram7_256x32``, 8.36 x 42 um) and the coefficient table
@@ -120,7 +120,7 @@ Top floorplan
 
    The routed top at 0.4 um per pixel, with clock gates in magenta, spare
    clusters in white frames and the fill cells in grey. Drawn by
-   ``make doc-picture-top-routed`` at commit 0dbfbef.
+   ``make doc-picture-top-routed`` at commit afb96a5.
 
 The lanes stand in two rows of four, lanes 0 to 3 in the north row and 4 to 7
 in the south row, west to east. The south lanes are mirrored (MX), so that
@@ -400,13 +400,13 @@ clock gates as placed before the tree is built.
 
    The placed lane at 0.15 um per pixel, with clock gates in magenta and
    spare clusters in white frames. Drawn by ``make doc-pictures`` at commit
-   0dbfbef.
+   afb96a5.
 
 .. figure:: top_placed.png
    :width: 100%
 
    The placed top at 0.4 um per pixel, with clock gates in magenta and spare
-   clusters in white frames. Drawn by ``make doc-pictures`` at commit 0dbfbef.
+   clusters in white frames. Drawn by ``make doc-pictures`` at commit afb96a5.
 
 Top routing
 -----------

@@ -13,7 +13,7 @@ Doppler rotator. Each lane delivers a sample every 9 core cycles
 ![Routed top](doc/top_routed.png)
 
 *The routed top, with clock gates in magenta and spare clusters in white frames
-(`make doc-picture-top-routed` at commit 0dbfbef).*
+(`make doc-picture-top-routed` at commit afb96a5).*
 
 The specification is `doc/plan.rst` with `doc/interface.rst`,
 `doc/physical.rst`, `doc/skew_schedule.rst`, `doc/integration.rst`,
