@@ -38,3 +38,27 @@ lane-activity:
 	python3 scripts/lane_activity_table.py --lane u_lane0 $(if $(wildcard $(LANE_POWER_RUN)/power/instances.tsv),\
 	  --power $(LANE_POWER_RUN)/power/instances.tsv) $(LANE_ACTIVITY)/run.log > $(LANE_ACTIVITY)/lane_activity.txt
 	cat $(LANE_ACTIVITY)/lane_activity.txt
+
+# Block power with its lanes, each lane at its own run's power
+BLOCK_POWER_RUN ?= $(BUILD)/signoff/umnak_mod
+BLOCK_POWER_BASELINE ?=
+BLOCK_POWER_BASELINE_LANE ?= $(dir $(BLOCK_POWER_BASELINE))umnak_lane
+BLOCK_POWER_CASES := tests/cases/block_power_table
+BLOCK_POWER_TABLE := python3 scripts/block_power_table.py --limits signoff/umnak_mod.limits.toml
+
+.PHONY: block-power-table test-block-power-table
+
+block-power-table:
+	$(BLOCK_POWER_TABLE) --lane-run $(LANE_POWER_RUN) $(if $(BLOCK_POWER_BASELINE),\
+	  --baseline $(BLOCK_POWER_BASELINE) --baseline-lane-run $(BLOCK_POWER_BASELINE_LANE)) $(BLOCK_POWER_RUN)
+
+# The good run must pass; the bad one's rows fall 0.2 mW short of its report.
+test-block-power-table:
+	$(BLOCK_POWER_TABLE) --lane-run $(BLOCK_POWER_CASES)/lane $(BLOCK_POWER_CASES)/good > /dev/null
+	@status=0; output=$$($(BLOCK_POWER_TABLE) --lane-run $(BLOCK_POWER_CASES)/lane $(BLOCK_POWER_CASES)/short_rows) \
+	  || status=$$?; echo "$$output"; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -q '^FAIL'; then \
+	  echo "block_power_table: refused $(BLOCK_POWER_CASES)/short_rows as it should"; \
+	else \
+	  echo "block_power_table: accepted $(BLOCK_POWER_CASES)/short_rows"; exit 1; \
+	fi
