@@ -34,10 +34,10 @@ UNITS = (
     ("slot banks", ("u_slot", "g_slot_clock")),
     ("ingress", ("u_ingress",)),
     ("output paths", ("g_out",)),
-    ("feed and columns", ("g_column", "u_sym_start_west", "u_rst_n_west", "u_cfg_ack_west",
+    ("feeds and columns", ("g_column", "u_sym_start_west", "u_rst_n_west", "u_cfg_ack_west",
                           "u_cfg_rdata_west", "u_cg_read_back")),
     ("AXI and registers", ("u_axil", "u_regs")),
-    ("sequencer, resets", ("u_sequencer", "u_core_reset", "u_axi_reset", "g_dac_reset")),
+    ("sequencer and resets", ("u_sequencer", "u_core_reset", "u_axi_reset", "g_dac_reset")),
 )
 PORTS = "ports"
 UNATTRIBUTED = "unattributed"
@@ -259,7 +259,8 @@ def main():
         print(f"{kind:22} {block['kind_count'][kind]:7d} {value:8.2f}{compare(value, reference)}")
     total_mw = sum(block["kind_power"].values())
     reference = sum(baseline["kind_power"].values()) if baseline else None
-    print(f"{'total':22} {sum(block['kind_count'].values()):7d} {total_mw:8.2f}{compare(total_mw, reference)}")
+    cells = sum(block["kind_count"].values()) - block["kind_count"]["top SRAMs (fixed)"]
+    print(f"{'total':22} {cells:7d} {total_mw:8.2f}{compare(total_mw, reference)}")
     print()
 
     print("top SRAMs                      cell                 Liberty mW  fixed mW" + (" baseline mW" if baseline else ""))

@@ -42,7 +42,7 @@ lane-activity:
 # Block power with its lanes, each lane at its own run's power
 BLOCK_POWER_RUN ?= $(BUILD)/signoff/umnak_mod
 BLOCK_POWER_BASELINE ?=
-BLOCK_POWER_BASELINE_LANE ?= $(dir $(BLOCK_POWER_BASELINE))umnak_lane
+BLOCK_POWER_BASELINE_LANE ?= $(dir $(patsubst %/,%,$(BLOCK_POWER_BASELINE)))umnak_lane
 BLOCK_POWER_CASES := tests/cases/block_power_table
 BLOCK_POWER_TABLE := python3 scripts/block_power_table.py --limits signoff/umnak_mod.limits.toml
 
