@@ -35,7 +35,7 @@ UNITS = (
     ("ingress", ("u_ingress",)),
     ("output paths", ("g_out",)),
     ("feeds and columns", ("g_column", "u_sym_start_west", "u_rst_n_west", "u_cfg_ack_west",
-                          "u_cfg_rdata_west", "u_cg_read_back")),
+                           "u_cfg_rdata_west", "u_cg_read_back")),
     ("AXI and registers", ("u_axil", "u_regs")),
     ("sequencer and resets", ("u_sequencer", "u_core_reset", "u_axi_reset", "g_dac_reset")),
 )
