@@ -42,6 +42,11 @@ UNITS = (
 PORTS = "ports"
 UNATTRIBUTED = "unattributed"
 
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
+NETLIST_INSTANCE = re.compile(r"^ *(\S+) +(\\\S+|\S+) +\((.*?)\);", re.MULTILINE | re.DOTALL)
+NETLIST_PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+NETLIST_NET = re.compile(r"\\\S+|[^\s{},]+")
+
 
 def fail(message):
     print(f"FAIL block_power_table: {message}")
@@ -79,6 +84,49 @@ def unit_of(instance):
     return UNATTRIBUTED
 
 
+def read_netlist(path):
+    """Output nets of each standard cell, and the instances that load each net."""
+    outputs = {}
+    loads = collections.defaultdict(list)
+    for match in NETLIST_INSTANCE.finditer(path.read_text()):
+        cell, instance, pins = match.groups()
+        if cell in ("module", "wire", "input", "output", "inout", "assign"):
+            continue
+        instance = instance.lstrip("\\")
+        driven = []
+        for pin, nets in NETLIST_PIN.findall(pins):
+            names = [net.lstrip("\\") for net in NETLIST_NET.findall(nets)]
+            if STANDARD_CELL.search(cell) and pin in OUTPUT_PINS:
+                driven += names
+            else:
+                for net in names:
+                    loads[net].append(instance)
+        outputs[instance] = driven
+    if not outputs:
+        fail(f"{path}: no instances")
+    return outputs, loads
+
+
+def attribute(units, kinds, netlist):
+    """Give an unattributed cell the unit that most of its loads belong to, repeated up the logic cones."""
+    outputs, loads = netlist
+    pending = [instance for instance, unit in units.items()
+               if unit == UNATTRIBUTED and kinds[instance] not in ("clock tree buffers", "lanes")]
+    while pending:
+        left = []
+        for instance in pending:
+            votes = collections.Counter(
+                units[load] for net in outputs.get(instance, ()) for load in loads.get(net, ())
+                if units.get(load, UNATTRIBUTED) not in (UNATTRIBUTED, "lanes"))
+            if votes:
+                units[instance] = max(sorted(votes), key=votes.get)
+            else:
+                left.append(instance)
+        if len(left) == len(pending):
+            break
+        pending = left
+
+
 def checked_rows(run):
     rows = lane_table.read_rows(run / "power" / "instances.tsv")
     figures = lane_table.read_figures(run / "report.json")
@@ -108,21 +156,36 @@ def read_block(run, lane_run, limits, lane_cell):
     lane = read_lane(lane_run)
     estimates = lane_table.read_macro_estimates(limits)
 
+    cells = []
+    for instance, cell, values in rows:
+        total_mw = milliwatts(values[3])
+        if PHYSICAL.match(instance) and total_mw == 0.0:
+            continue
+        cells.append((instance, cell, total_mw))
+    kinds = {instance: "lanes" if cell == lane_cell else kind_of(instance, cell) for instance, cell, _ in cells}
+    units = {instance: unit_of(instance) for instance, _, _ in cells}
+
+    # Synthesized cells carry no hierarchy in their names, so when the run has
+    # its netlist we follow each one to the loads it drives.
+    netlist_path = run / "layout" / "final.v"
+    if netlist_path.is_file():
+        attribute(units, kinds, read_netlist(netlist_path))
+    else:
+        netlist_path = None
+
     kind_power = collections.defaultdict(float)
     kind_count = collections.Counter()
     unit_power = collections.defaultdict(lambda: collections.defaultdict(float))
     unit_count = collections.Counter()
     srams = {}
     lanes = []
-    for instance, cell, values in rows:
-        total_mw = milliwatts(values[3])
-        if PHYSICAL.match(instance) and total_mw == 0.0:
-            continue
-        unit = unit_of(instance)
+    for instance, cell, total_mw in cells:
+        kind = kinds[instance]
+        unit = units[instance]
         unit_count[unit] += 1
 
         # lanes at their own run's power
-        if cell == lane_cell:
+        if kind == "lanes":
             if total_mw != 0.0:
                 fail(f"{run}: lane {instance} has {total_mw:.3f} mW of its own in the rows")
             lanes.append(instance)
@@ -131,7 +194,6 @@ def read_block(run, lane_run, limits, lane_cell):
             unit_power[unit]["lanes"] += lane["power_mw"]
             continue
 
-        kind = kind_of(instance, cell)
         kind_power[kind] += total_mw
         kind_count[kind] += 1
         unit_power[unit][kind] += total_mw
@@ -190,6 +252,7 @@ def read_block(run, lane_run, limits, lane_cell):
         "kind_count": kind_count,
         "unit_power": unit_power,
         "unit_count": unit_count,
+        "netlist": netlist_path,
     }
 
 
@@ -249,6 +312,10 @@ def main():
           f"{sum(lane['srams'].values()):.2f} mW) + fixed SRAM estimate {lane['fixed_mw']:.2f} mW")
     if baseline:
         print(f"baseline {baseline['run']}, lanes from {baseline['lane']['run']}")
+    if block["netlist"]:
+        print(f"synthesized cells go to the unit of their loads in {block['netlist']}")
+    else:
+        print("note: the run has no layout/final.v, so synthesized cells stay unattributed")
     print()
 
     heading = "   baseline   change" if baseline else ""
