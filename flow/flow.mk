@@ -95,7 +95,11 @@ LANE_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
 LANE_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # Rules below name final.odb rather than the files written beside it, which
 # make would take as unchanged within the same call.
-$(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb flow/lane_gds.py
+# The GDS and the views follow the layout's and their scripts' content, since
+# a fresh checkout dates every script after a build folder's layouts.
+$(eval $(call stamp,lane-gds,$(LANE_DIR)/final.def flow/lane_gds.py))
+$(BUILD)/stamps/lane-gds.sha: $(LANE_DIR)/final.odb
+$(LANE_DIR)/final.gds: $(BUILD)/stamps/lane-gds.sha
 	klayout -zz -r flow/lane_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(LANE_DIR)/final.def -rd top_cell=umnak_lane \
 		-rd lef_files="$(LANE_GDS_LEFS)" -rd gds_files="$(LANE_CELL_GDS)" -rd out_file=$@ \
 		> $(LANE_DIR)/gds.log 2>&1 || { tail -20 $(LANE_DIR)/gds.log; exit 1; }
@@ -103,7 +107,9 @@ $(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb flow/lane_gds.py
 
 # Views for the top, one corner a session, from the constraints without the
 # board's driving cell.
-$(LANE_DIR)/umnak_lane_%.lib: $(LANE_DIR)/final.odb flow/lane_abstract.tcl
+$(eval $(call stamp,lane-views,$(LANE_DIR)/final.def flow/lane_abstract.tcl $(LANE_INPUTS)))
+$(BUILD)/stamps/lane-views.sha: $(LANE_DIR)/final.odb
+$(LANE_DIR)/umnak_lane_%.lib: $(BUILD)/stamps/lane-views.sha
 	$(call lane_stage,flow/lane_abstract.tcl,CORNER=$* TIMING_VIEWS=1,$(LANE_DIR)/abstract_$*.log)
 
 $(LANE_LEF): $(LANE_DIR)/umnak_lane_ss.lib

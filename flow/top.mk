@@ -136,7 +136,9 @@ $(TOP_DIR)/final.gds: $(BUILD)/stamps/top-gds.sha
 
 # Views of the top, one corner a session, from the constraints without the
 # board's driving cell
-$(TOP_DIR)/umnak_mod_%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/umnak_mod_%.spef flow/top_views.tcl
+$(eval $(call stamp,top-views,$(TOP_DIR)/final.def flow/top_views.tcl $(TOP_SETTINGS)))
+$(BUILD)/stamps/top-views.sha: $(TOP_DIR)/final.odb
+$(TOP_DIR)/umnak_mod_%.lib: $(BUILD)/stamps/top-views.sha
 	$(call top_stage,$(TOP_FUNC) CORNER=$* TIMING_VIEWS=1,flow/top_views.tcl,$(TOP_DIR)/views_$*.log)
 $(TOP_DIR)/umnak_mod.lef: $(TOP_DIR)/umnak_mod_ss.lib
 
