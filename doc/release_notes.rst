@@ -1,6 +1,40 @@
 Release notes
 =============
 
+Release 1.3 (candidate)
+-----------------------
+
+Release 1.3 respins the block: it takes up release 1.1's ECO into the RTL and
+the work that release 1.2 deferred. It has not had its release run yet, so
+release 1.2 stays the signed-off release; the whole runs of the candidate are
+in runs/respin_1_3.rst.
+
+- The beam mute is part of the top's RTL, model and bench, with release
+  1.1's function and release 1.2's bench, and its five planted faults are in
+  the top's list. The ECO's flow, configuration, views and package have left
+  the tree; releases 1.1 and 1.2 are rebuilt from their own commits.
+- The top gates its clocks with 115 gates on the lane's ``clock_gate``
+  wrapper (plan, Clock gating at the top): grid and slot banks, output FIFO
+  words and pipelines, feed engines and column pipelines, the column
+  grid-write pipelines, the ingress registers behind the head word and the
+  configuration registers. 6,174 of the 7,767 flops and all ten SRAMs are
+  gated. The skid buffer's words and the single-bit control flops stay free
+  (design review Q1, Q2). Four planted faults cover the reviewed risks.
+- The lane's coefficient table has the lane's 29th gate, open for the
+  interpolator's reads and configuration access, with its planted fault
+  ``coef_gate_no_config``. The lane keeps release 1.0's outline and 321 pins.
+- Both levels carry spare cells, about 0.6% of their placed cells, in
+  clusters with non-scan spare flops (plan, Spare cells; design review Q4),
+  listed in ``runs/spare_cells_lane.tsv`` and ``runs/spare_cells_top.tsv``.
+- The scan chains are stitched again by clock leaf after the tree at both
+  levels, before hold repair. Hold buffers fell against release 1.2's own
+  class table (runs/hold_buffers_1_3.rst; design review Q5).
+- The top's clock trunk is drawn at 0.16 um on M6 and M7 with double
+  spacing, since the kit allows no 0.064 um there (runs/clock_trunk.rst).
+- The top's pins are placed from release 1.1's abstract, and ``make
+  check-top-lef`` holds them with the outline (633 pins). The hand-off shift
+  SDC holds the scan enable pins by one query (design review I2).
+
 Release 1.2
 -----------
 

@@ -116,6 +116,8 @@ Record                     What it holds
 `hold_buffers_1_3`_        release 1.2's hold buffers by class, and both
                            levels with their chains stitched again by clock
                            leaf
+`respin_1_3`_              the release 1.3 candidate's whole runs, own
+                           checks and power against release 1.2
 =========================  ==================================================
 
 .. _lane_flat_hold: lane_flat_hold.rst
@@ -129,3 +131,4 @@ Record                     What it holds
 .. _lane_power_1: lane_power_1.rst
 .. _shift_constraints: shift_constraints.rst
 .. _hold_buffers_1_3: hold_buffers_1_3.rst
+.. _respin_1_3: respin_1_3.rst

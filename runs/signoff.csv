@@ -1,18 +1,18 @@
 name,figure,value
 umnak_lane,bench_sample_cycles,9
 umnak_lane,bench_transform_cycles,5515
-umnak_lane,cell_area_um2,4421.59
+umnak_lane,cell_area_um2,4346.98
 umnak_lane,core_area_um2,17880.9
 umnak_lane,die_area_um2,18173.1
 umnak_lane,excepted_endpoints,0
 umnak_lane,exceptions,3
-umnak_lane,hold_slack_ns,0.007037
+umnak_lane,hold_slack_ns,0.00514
 umnak_lane,period_ns,0.9042
-umnak_lane,power_mw,26.4987
-umnak_lane,setup_slack_ns,0.019448
-umnak_lane,synth_cells,25254
-umnak_lane,timed_endpoints,22782
-umnak_lane,wire_length_um,172630
+umnak_lane,power_mw,24.1357
+umnak_lane,setup_slack_ns,0.022341
+umnak_lane,synth_cells,25189
+umnak_lane,timed_endpoints,22785
+umnak_lane,wire_length_um,175291
 umnak_mod,bench_sample_cycles,9
 umnak_mod,bench_transform_cycles,5515
 umnak_mod,cell_area_um2,5967.49

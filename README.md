@@ -31,9 +31,11 @@ The beam mute is in the top's RTL, model and bench, and the ECO's flow has
 left the tree. The top gates its clocks with 115 gates (6,174 of 7,767 flops
 and all ten SRAMs), the lane gates its coefficient table (its 29th gate),
 both levels carry spare cells, the scan chains are stitched again by clock
-leaf after the tree, and the top's clock trunk is drawn at its rule. The whole
-runs of the candidate read SIGNOFF PASS for the lane and the top
-(`runs/respin_1_3.rst`). The release run from a clean clone has not been made
+leaf after the tree, and the top's clock trunk is drawn at its rule. The
+lane's whole run of the candidate read SIGNOFF PASS, and the top's passed
+every check but `levels`, which needs a lane run made after the top's last
+RTL change, and every own check passed (`runs/respin_1_3.rst`). Neither
+the new whole runs nor the release run from a clean clone have been made
 yet, so release 1.3 is not signed off.
 
 Releases, each rebuilt from its own commit by `make signoff RELEASE=1`:
@@ -53,35 +55,38 @@ those commits.
 
 ## Targets against results
 
-Figures are from the release run of commit d495d0f (`runs/release_1_2.rst`),
-from a clean clone with `make signoff RELEASE=1`, and release 1.1's from its
-own run (`runs/release_1_1.rst`). "Sign-off" means the whole runs; the other
-names are the make targets of `make checks` and `make checks-mute`.
+Figures of release 1.3 are from the candidate's whole runs and `make checks`
+on one build (`runs/respin_1_3.rst`: the lane of commit 3929713, the top of
+afb96a5), release 1.2's in parentheses from its release run
+(`runs/release_1_2.rst`). "Sign-off" means the whole runs; the other names
+are make targets of `make checks`.
 
-| Target | Limit | Lane 1.2 (1.1) | Top 1.2 (1.1) | ECO 1.2 (1.1) | Run |
-|---|---|---|---|---|---|
-| Sample interval | 9 cycles | 9 | 9 | 9 | bench workload (12 taps); 9 at 8 taps (`tb/run_taps8.sh`) |
-| Transform | 9,864 cycles | 5,515 | | | bench workload |
-| Outline and pins | release 1.0's | equal, 321 pins | equal, 633 pins | equal | check-lane-lef, check-mute-lef |
-| Power, TT workload (goal) | lane 33.0, block 340 mW | 26.50 (39.33) mW | 287.09 (389.61) mW | 287.13 (389.65) mW | sign-off (power, goals) |
-| Setup WNS, SS, func / shift | >= 0 | +19.4 / +1,747.5 (+26.5 / +2,497) ps | +53.1 / +251.5 (+24.3) ps | +52.5 / +251.5 (+22.8) ps | sign-off |
-| Hold WNS, FF | >= 0 | +7.0 (+7.0) ps | +21.7 (+13.3) ps | +19.9 (+13.1) ps | sign-off |
-| Flat timing, setup SS / hold FF, func | >= 0 | | +14.1 / +8.2 (+20.9 / +7.0) ps | +14.1 / +8.2 ps | check-flat-timing |
-| Flat timing, setup SS / hold FF, shift | >= 0, every scan input timed | | +251.5 / +8.2 ps, 50,831 timed | +251.5 / +8.2 ps, 50,855 timed | check-flat-timing |
-| Core insertion delay, SS | 595 ps | | 585.0 (568.1) ps | 587.0 ps | check-clock-tree |
-| Skew, SS / FF | 100 ps | 31.9 ps (lane alone) | 53.6 / 43.2 (71.3 / 63.6) ps | 54.9 / 43.8 ps | sign-off (lane), check-clock-tree |
-| Hand-off timing against sign-off | within 1 ps | 0.00 ps, both modes, every corner | 0.00 ps | 0.00 ps | check-parasitics-agreement |
-| Hold buffers | < 10% of cell area | 4.02% (1.77%) | 7.68% (7.93%) | 7.64% | check-cell-mix |
-| SLVT cells | <= 32% | 10.30% (9.93%) | 10.61% (8.87%) | 10.54% | check-cell-mix |
-| Lane utilization | 52% | 52.7% (52.07%) | | | sign-off, check-utilization |
-| Channels | <= 12 um | | 12.0 um | 12.0 um | check-channels |
-| IR drop | 1% lane, 2% top, 3% sum | 0.57% | sum 1.68% VDD, 1.65% VSS | same | sign-off, check-ir-drop |
-| Cells | about 26,000 / 15,000 | 25,254 synthesized (25,022) | 21,832 synthesized | 22,212 synthesized | sign-off |
-| Coverage lines / branches | 90% | 99.9 / 98.5% | 99.9 / 98.5% | 99.9 / 98.5% | sign-off |
-| Mutants all / control | 85% / 70% | 96.7 / 100% | 96.7 / 95.0%, 2 survivors | 96.7 / 95.0%, 2 survivors | sign-off |
-| Planted faults caught | all | 14 of 14 | 13 of 13 | 5 of 5 | sign-off (faults) |
-| Committed views equal rebuilt | 1% / 0.5 ps | equal | equal | equal | sign-off (rebuilt) |
-| DRC, router violations | 0 | 0 | 0 | 0 | sign-off |
+| Target | Limit | Lane 1.3 (1.2) | Top 1.3 (1.2) | Run |
+|---|---|---|---|---|
+| Sample interval | 9 cycles | 9 | 9 | bench workload (12 taps); 9 at 8 taps (`tb/run_taps8.sh`) |
+| Transform | 9,864 cycles | 5,515 | | bench workload |
+| Outline and pins | release 1.0's lane, release 1.1's top | equal, 321 pins | equal, 633 pins | check-lane-lef, check-top-lef |
+| Power, TT workload (goal) | lane 25.0, block 250 mW | 24.14 (26.50) mW | 225.9 (287.09) mW, estimate | sign-off (power, goals); block = top 32.79 + 8 lanes |
+| Setup WNS, SS, func / shift | >= 0 | +22.3 / +1,687.8 (+19.4 / +1,747.5) ps | +21.9 / +264.8 (+53.1 / +251.5) ps | sign-off |
+| Hold WNS, FF | >= 0 | +5.1 (+7.0) ps | +21.3 (+21.7) ps | sign-off |
+| Flat timing, setup SS / hold FF, func | >= 0 | | +7.8 / +7.4 (+14.1 / +8.2) ps | check-flat-timing |
+| Flat timing, setup SS / hold FF, shift | >= 0, every scan input timed | | +264.9 / +7.4 ps, 50,855 timed | check-flat-timing |
+| Core insertion delay, SS | 595 ps | | 566.8 (585.0) ps | check-clock-tree |
+| Skew, SS / FF | 100 ps | 24.7 (31.9) ps, lane alone | 40.0 / 52.9 (53.6 / 43.2) ps | sign-off (lane), check-clock-tree |
+| Hand-off timing against sign-off | within 1 ps | 0.00 ps, both modes, every corner | 0.00 ps | check-parasitics-agreement |
+| Hold buffers (goal: below 1.2) | < 10% of cell area | 1.75% (4.02%) | 7.15% (7.68%), scan inputs 1.32% (3.95%) | check-cell-mix, hold-classes |
+| SLVT cells | <= 32% | 10.03% (10.30%) | 11.37% (10.61%) | check-cell-mix |
+| Spare gates | >= 0.5% of placed cells | 0.61% | 0.60% | check-spares-lane, check-spares-top |
+| Lane utilization | 52% | 52.2% (52.7%) | | sign-off, check-utilization |
+| Channels | <= 12 um | | 12.0 um | check-channels |
+| IR drop | 1% lane, 2% top, 3% sum | 0.28% (0.57%) | sum 0.79% VDD, 0.80% VSS | sign-off, check-ir-drop |
+| Cells | about 26,000 / 15,000 | 25,189 synthesized | 22,427 synthesized | sign-off |
+| Coverage lines / branches | 90% | 99.9 / 98.5% | 99.9 / 98.5% | sign-off |
+| Mutants all / control | 85% / 70% | 96.7 / 100% | 93.3 / 95.0%, 3 survivors | sign-off |
+| Planted faults caught | all | 15 of 15 | 23 of 23 | sign-off (faults) |
+| Levels (lane run covers the top's inputs) | PASS | | fails until the lane's whole run is made again | sign-off (levels) |
+| Committed views equal rebuilt | 1% / 0.5 ps | equal | equal | sign-off (rebuilt) |
+| DRC, router violations | 0 | 0 | 0 | sign-off |
 
 SRAM figures rest on the kit's abstract SRAMs with typical-only Liberty
 (10% derate) and are estimates; so does the SRAM part of the power saving.
@@ -101,13 +106,22 @@ equal release 1.1's (`make check-top-lef`, `runs/top_lef.txt`).
 
 ## Open items and known weaknesses
 
-- Release 1.3 has no release run yet. The figures below come from the whole
-  runs on the integration build, and CI has not yet been timed alone on the
-  final commit.
+- Release 1.3 has no release run yet. The top's whole run on afb96a5 passed
+  every check but `levels`: the lane's whole run was made before afb96a5
+  changed the FIFO's RTL, which the lane's run covers too, since the lane's
+  bench is the top's. Without `levels` the power check counted the top
+  alone (32.79 mW), so the block's 225.9 mW adds the lanes by hand, and the
+  top's rows of `runs/signoff.csv` are still release 1.2's. The lane's and
+  the top's whole runs must be made again, then the release run
+  (`runs/respin_1_3.rst`).
+- The top's mutant draw of the gated RTL leaves three survivors: the slot
+  control's read gate with `prm_strobe` inverted in its enable, bit 12 of the
+  sequencer's count inverted, and lane 2's phase row (below). The first two
+  are new and have no better test or proof yet.
 - The SRAM part of every power saving rests on the kit's abstract SRAM model,
   which charges the clock pin on every edge it sees, and is an estimate. The
   goals are met only on that model: without the SRAM part of release 1.3's
-  savings the lane stands at 26.40 mW (goal 25.0) and the block at «BLOCK_NO_SRAM» mW
+  savings the lane stands at 26.40 mW (goal 25.0) and the block at 273.0 mW
   (goal 250); `runs/respin_1_3.rst` gives both.
 - The shift constraints hold the scan enable pin of every scan flop rather
   than the `scan_en` port, since OpenSTA passes no clock edge through a clock
