@@ -215,6 +215,54 @@ a sequential depth of two periods (about 20,000 cycles) and five SRAMs of
 state, which is far beyond the 15-minute budget of a unit proof. The mutant
 stays a survivor and is listed as undecided.
 
+Slot control's read gate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's draw of the gated RTL left a survivor in ``top_slot_ctrl``: the
+enable of ``u_cg_read`` with ``prm_strobe`` inverted
+(``tests/mutants/slot_read_gate_strobe.patch``). A symbol start sets
+``read_active`` at edge *p*, and on the design the read clock has edges
+*p* + 1 to *p* + 11, the last one after the eighth strobe, which brings
+``prm_beam`` back to 0. On the mutant the clock runs at every edge while the
+sequence is idle, and loses edge *p* + 11, where only ``prm_strobe`` holds the
+enable. The edges *p* + 1 to *p* + 10 are kept by the other terms, so every
+strobe comes with the same beam and entry as on the design, and the free
+clock brings the beam registers to 0 one edge late, when no strobe is seen.
+The sign-off's bench checks only what the strobe qualifies, so it passes the
+mutant, and the lost power saving of the 75 flops shows in no bench check.
+
+The new directed test ``tests/unit/slot_ctrl`` runs ``top_slot_ctrl`` with
+two slot banks from the SRAM model behind their own gates, as in the top. It
+loads two headers (one while a symbol is read), plays eleven symbol starts
+over three slots, the last one missed, and checks at every edge:
+
+- each strobe's beam, entry, ``prm_send`` and ``prm_consume`` against the
+  header in the active bank, and no strobe outside the eight of a read,
+- a read clock edge in reset and at *p* + 1 to *p* + 11 only, with
+  ``test_enable`` low,
+- ``read_beam``, ``issue_beam``, ``back_beam`` and ``prm_beam`` at 0 from
+  *p* + 11 until the next read.
+
+``make unit-slot-ctrl`` runs it on ``rtl/``, and ``make unit-slot-ctrl-mutant``
+on a patched copy, passing only if the test fails there at the read clock.
+Both are part of ``make test``. On this tree (Verilator 5.046, the build on two
+jobs) they gave::
+
+  $ make unit-slot-ctrl
+  88 strobes, 125 read clock edges, 0 while idle, 0 missing, beam registers not at 0 in 0 cycles
+  UNIT PASS
+
+  $ make unit-slot-ctrl-mutant
+  unit-slot-ctrl fails tests/mutants/slot_read_gate_strobe.patch with 'read clock edge while the read sequence is idle', as it should
+  88 strobes, 499 read clock edges, 384 while idle, 11 missing, beam registers not at 0 in 11 cycles
+
+They took 7.8 s and 8.3 s, nearly all of it the Verilator build. The mutant
+thus fails all three clock checks while its strobes pass. In a run by hand
+with the read address off by one symbol (``read_index ^ 1``) the test failed
+every one of its 88 strobes on the entry, so the data check can fail too.
+The sign-off's mutants check has not been rerun, so this mutant still counts
+as a survivor of the top's draw there.
+
 Repeating the runs
 ------------------
 
@@ -244,6 +292,10 @@ The mutant bench predates the drift run, so it plays the case through
 ``+test=underrun``, which runs any case named by ``+case``. Without
 ``+signoff_mutant`` the same command passes. ``+test=drift`` on a bench built
 from this tree runs the same case and passes.
+
+The slot control's read gate test, on the design and on the mutant::
+
+  make unit-slot-ctrl unit-slot-ctrl-mutant
 
 Open and unchecked
 ------------------
