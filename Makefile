@@ -122,7 +122,8 @@ early: early-lane early-top
 # CI runs the bad cases of each, the control outputs after reset on the
 # synthesized netlists and the scan flush of the placed lane.
 test: check-designs model-test design-lane design-top mutants-top place-lane eqcheck-lane early \
-	test-checks check-xstate scan-placed-lane test-lane-power-table test-block-power-table check-lane-reset
+	test-checks check-xstate scan-placed-lane test-lane-power-table test-block-power-table check-lane-reset \
+	unit-top-bad unit-top
 
 # Self-checks of the reference model, which the bench compares with
 .PHONY: model-test
@@ -155,6 +156,7 @@ include scripts/parasitics.mk
 include scripts/checks.mk
 include scripts/lane_hold.mk
 include tests/unit/lane_reset/lane_reset.mk
+include tests/unit/top/unit_top.mk
 
 # Skew schedule tables
 include scripts/skew.mk

@@ -43,15 +43,27 @@ module tb_top;
 
   int           errors = 0;
 
-  always #(CORE_HALF) core_clk = !core_clk;
-  always #(2 * CORE_HALF) axi_clk = !axi_clk;
+  // axi_clk rises with every other rising edge of core_clk
+  initial begin
+    forever begin
+      #(CORE_HALF);
+      core_clk = 1'b1;
+      axi_clk  = !axi_clk;
+      #(CORE_HALF);
+      core_clk = 1'b0;
+    end
+  end
   int dac_half [8] = '{default: DAC_HALF};
   logic [7:0] dac_run = '1;
 
+  // Each converter clock has its own phase against core_clk
   for (genvar n = 0; n < 8; n++) begin : g_dac_clk
-    always begin
-      #(dac_half[n]);
-      if (dac_run[n]) dac_clk[n] = !dac_clk[n];
+    initial begin
+      #(113 + 1009 * n);
+      forever begin
+        #(dac_half[n]);
+        if (dac_run[n]) dac_clk[n] = !dac_clk[n];
+      end
     end
   end
 
@@ -78,7 +90,7 @@ module tb_top;
 
   task automatic fail(input string text);
     errors++;
-    $display("FAIL %0t: %s", $time, text);
+    if (errors <= 40) $display("FAIL %0t: %s", $time, text);
   endtask
 
   // AXI4-Lite accesses. Inputs change 1 ps after an edge, and a handshake is
@@ -251,23 +263,149 @@ module tb_top;
     end
   end
 
-  // Converter outputs: consecutive counter values within a run of valid
-  // samples, and zero without valid
-  int dac_samples [8];
-  for (genvar n = 0; n < 8; n++) begin : g_dac_check
-    logic [31:0] previous = '0;
-    logic        was_valid = 1'b0;
-    always @(posedge dac_clk[n]) begin
-      was_valid <= dac_valid[n];
-      if (dac_valid[n]) begin
-        if (was_valid && dac_data[n] != previous + 32'd1) begin
-          fail($sformatf("converter %0d gave %0d after %0d", n, dac_data[n], previous));
-        end
-        previous <= dac_data[n];
-        dac_samples[n]++;
-      end else if (dac_data[n] !== 32'd0) begin
-        fail($sformatf("converter %0d data %h without valid", n, dac_data[n]));
+  // Lane samples in flight. Each lane's samples are unique over the test, so
+  // a converter sample must be found among its own lane's, in order. Losses
+  // are allowed only while loose[n] is set (a FIFO flush or a core reset).
+  logic [31:0] lane_words [8][$];
+  bit          loose [8];
+  int          dac_samples [8];
+  int          port_count [8];
+
+  for (genvar n = 0; n < 8; n++) begin : g_lane_out
+    always @(posedge core_clk) begin
+      logic        valid;
+      logic [31:0] data;
+      case (n)
+        0: begin valid = dut.u_lane0.out_valid; data = dut.u_lane0.out_data; end
+        1: begin valid = dut.u_lane1.out_valid; data = dut.u_lane1.out_data; end
+        2: begin valid = dut.u_lane2.out_valid; data = dut.u_lane2.out_data; end
+        3: begin valid = dut.u_lane3.out_valid; data = dut.u_lane3.out_data; end
+        4: begin valid = dut.u_lane4.out_valid; data = dut.u_lane4.out_data; end
+        5: begin valid = dut.u_lane5.out_valid; data = dut.u_lane5.out_data; end
+        6: begin valid = dut.u_lane6.out_valid; data = dut.u_lane6.out_data; end
+        default: begin valid = dut.u_lane7.out_valid; data = dut.u_lane7.out_data; end
+      endcase
+      if (valid) begin
+        lane_words[n].push_back(data);
       end
+    end
+  end
+
+  // Beam mute: the setting each port follows, and the switch that the last
+  // MUTE write started. After BVALID a port gives 3 or 4 samples with the old
+  // setting at the FIFO's start level, and one more for each word that the
+  // FIFO stands above it (plan, Beam mute).
+  localparam int MUTE_FEWEST = 3;
+  localparam int MUTE_BOUND  = 4;
+
+  int         fifo_above [8];
+
+  logic [7:0] mute_value = '0;
+  logic [7:0] mute_request = '0;
+  bit         mute_write_open = 0;
+  bit         mute_now [8];
+  bit         mute_next [8];
+  bit         mute_switching [8];
+  int         mute_from [8];
+  int         mute_boundaries = 0;
+  int         mute_fewest = 99;
+  int         mute_most = -1;
+  int         mute_switches = 0;
+  logic [7:0] mute_patterns [10] = '{8'h12, 8'h00, 8'h09, 8'h00, 8'h48, 8'hC8, 8'h00, 8'hA5, 8'h5A, 8'h00};
+
+  always @(posedge bvalid) begin
+    if (mute_write_open) begin
+      mute_write_open = 0;
+      for (int n = 0; n < 8; n++) begin
+        if (mute_request[n] != mute_value[n]) begin
+          if (mute_switching[n]) fail($sformatf("converter %0d: MUTE changed again before the last change", n));
+          mute_switching[n] = 1;
+          mute_next[n]      = mute_request[n];
+          // A sample loaded before BVALID and not yet checked counts before it
+          mute_from[n] = port_count[n] + ((dac_clk[n] && dac_valid[n]) ? 1 : 0);
+        end
+      end
+      mute_value = mute_request;
+    end
+  end
+
+  // Whether sample port_count[n] follows a muted setting
+  task automatic follow_mute(input int n, input logic [31:0] data, output bit muted);
+    int offset;
+    bit fits_new;
+    muted = mute_now[n];
+    if (!mute_switching[n]) return;
+    offset   = port_count[n] - 1 - mute_from[n];
+    fits_new = mute_next[n] ? (data === 32'd0) : (data !== 32'd0);
+    if (fits_new || offset >= MUTE_BOUND + fifo_above[n]) begin
+      if (!fits_new || offset < MUTE_FEWEST + fifo_above[n]) begin
+        fail($sformatf("converter %0d: MUTE %0d reached the port at sample %0d after BVALID, expected %0d to %0d",
+                       n, mute_next[n], offset, MUTE_FEWEST + fifo_above[n], MUTE_BOUND + fifo_above[n]));
+      end
+      mute_boundaries++;
+      if (offset < mute_fewest) mute_fewest = offset;
+      if (offset > mute_most) mute_most = offset;
+      mute_now[n]       = mute_next[n];
+      mute_switching[n] = 0;
+    end
+    muted = mute_now[n];
+  endtask
+
+  task automatic write_mute(input logic [7:0] value);
+    mute_switches  += $countones(value ^ mute_value);
+    mute_request    = value;
+    mute_write_open = 1;
+    expect_write(16'h0024, {24'hFF_FFFF, value}, 4'hF, 2'b00);
+    if (mute_write_open) begin
+      mute_write_open = 0;
+      fail($sformatf("no BVALID for the MUTE write of %h", value));
+    end
+  endtask
+
+  // Converter ports, judged on the falling edge of their clocks
+  task automatic check_port(input int n, input logic valid, input logic [31:0] data);
+    int found;
+    bit muted;
+    if (!valid) begin
+      if (data !== 32'd0) fail($sformatf("converter %0d data %h without valid", n, data));
+      return;
+    end
+    dac_samples[n]++;
+    port_count[n]++;
+
+    // A muted word stands for the lane's next sample
+    follow_mute(n, data, muted);
+    if (muted) begin
+      if (data !== 32'd0) fail($sformatf("converter %0d gave %h while muted", n, data));
+      if (lane_words[n].size() == 0) begin
+        fail($sformatf("converter %0d gave a muted sample ahead of its lane", n));
+      end else begin
+        void'(lane_words[n].pop_front());
+      end
+      return;
+    end
+
+    found = -1;
+    for (int i = 0; i < lane_words[n].size(); i++) begin
+      if (lane_words[n][i] === data) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("converter %0d gave %h, not the next sample of lane %0d (%0d waiting, first %h)",
+                     n, data, n, lane_words[n].size(), lane_words[n].size() > 0 ? lane_words[n][0] : 32'hx));
+      return;
+    end
+    if (found > 0 && !loose[n]) begin
+      fail($sformatf("converter %0d lost %0d samples before %h", n, found, data));
+    end
+    repeat (found + 1) void'(lane_words[n].pop_front());
+  endtask
+
+  for (genvar n = 0; n < 8; n++) begin : g_dac_check
+    always @(negedge dac_clk[n]) begin
+      check_port(n, dac_valid[n], dac_data[n]);
     end
   end
 
@@ -301,9 +439,15 @@ module tb_top;
     expect_read(16'h9000, 32'h0, 2'b10);
     expect_read(16'h0200, 32'h0, 2'b00);
     expect_write(16'h9008, 32'h0000_0400, 4'hF, 2'b00);
-    expect_read(16'h3010, 32'h0000_0404, 2'b00);
-    expect_read(16'h0020, 32'h0000_00FF, 2'b00);
+    expect_read(16'h3010, 32'h0002_0404, 2'b00);
+    expect_read(16'h8000, 32'h0007_0400, 2'b00);
+    expect_read(16'h0020, 32'h0000_CCAA, 2'b00);
     expect_read(16'h0014, 32'h0, 2'b00);
+    expect_read(16'h0024, 32'h0, 2'b00);
+    expect_write(16'h0024, 32'hFFFF_FF5A, 4'hF, 2'b00);
+    expect_read(16'h0024, 32'h0000_005A, 2'b00);
+    expect_write(16'h0024, 32'h0, 4'hF, 2'b00);
+    expect_read(16'h0024, 32'h0, 2'b00);
 
     $display("%0t: Header of slot 0", $time);
     // Header of slot 0 and one symbol per beam, then run
@@ -318,7 +462,9 @@ module tb_top;
     expect_write(16'h0010, 32'h1, 4'hF, 2'b00);
 
     $display("%0t: Symbol 1 for beams", $time);
-    // Symbol 1 for beams 0 to 3 only, one with a framing error on beam 4
+    // Symbol 1 for beams 0 to 3 only, and one with a framing error on beam 4.
+    // The broken symbol keeps its place, so beam 4 is fed zeros without an
+    // underrun, and beams 5 to 7 underrun.
     send_symbol(4, 1, 100);
     for (int b = 0; b < 4; b++) begin
       send_symbol(b, 1, 198);
@@ -329,20 +475,52 @@ module tb_top;
       expect_entry[n]  = (n < 4) ? 8 + n : -1;
     end
     wait (feeds_seen == 16);
-    expect_read(16'h0014, 32'h0000_10F0, 2'b00);
+
+    // No beam has a symbol from symbol 2 on
+    for (int n = 0; n < 8; n++) begin
+      expect_symbol[n] = -1;
+      expect_entry[n]  = -1;
+    end
+    expect_read(16'h0014, 32'h0000_10E0, 2'b00);
     expect_read(16'h0018, 32'h0000_0001, 2'b00);
-    expect_write(16'h0014, 32'h0000_00F0, 4'hF, 2'b00);
+    expect_write(16'h0014, 32'h0000_10E0, 4'hF, 2'b00);
+    expect_read(16'h0014, 32'h0, 2'b00);
 
     $display("%0t: Samples reach", $time);
-    // Samples reach the converters; then stop converter 2 to overflow it
+    // Samples reach the converters
     repeat (3000) @(posedge core_clk);
     for (int n = 0; n < 8; n++) begin
       if (dac_samples[n] < 200) fail($sformatf("converter %0d gave %0d samples", n, dac_samples[n]));
     end
     expect_read(16'h001C, 32'h0, 2'b00);
 
-    // Converter 2 stops for 20 cycles and overflows, converter 3 runs fast
-    // and underflows; both refill and play again
+    // Beam mute switches. Each write lands 2 core cycles later in the lanes'
+    // 9-cycle sample period than the one before, so nine of them meet every
+    // phase of the FIFO writes.
+    $display("%0t: Beam mute", $time);
+    for (int n = 0; n < 8; n++) begin
+      dac_samples[n] = 0;
+    end
+    for (int k = 0; k < 10; k++) begin
+      write_mute(mute_patterns[k]);
+      repeat (201) axi_edge();
+      for (int n = 0; n < 8; n++) begin
+        if (mute_switching[n]) fail($sformatf("converter %0d never followed MUTE %h", n, mute_patterns[k]));
+      end
+    end
+    for (int n = 0; n < 8; n++) begin
+      if (dac_samples[n] < 440) fail($sformatf("converter %0d gave %0d samples over the mute switches", n, dac_samples[n]));
+    end
+    expect_read(16'h001C, 32'h0, 2'b00);
+
+    // Converter 2 stops low for 20 periods and overflows, converter 3 runs
+    // fast and underflows, and both refill and play again. Converter 3 is
+    // muted and stays muted through its flush.
+    write_mute(8'h08);
+    repeat (100) axi_edge();
+    loose[2] = 1;
+    loose[3] = 1;
+    @(negedge dac_clk[2]);
     dac_run[2] = 1'b0;
     dac_half[3] = 3600;
     repeat (20 * 9) @(posedge core_clk);
@@ -353,17 +531,55 @@ module tb_top;
     repeat (40 * 9) @(posedge core_clk);
     expect_read(16'h001C, 32'h0000_0804, 2'b00);
     if (dac_samples[2] < 20 || dac_samples[3] < 20) fail("converters 2 and 3 did not recover");
+    loose[2] = 0;
     expect_write(16'h001C, 32'h0000_0804, 4'hF, 2'b00);
     expect_read(16'h001C, 32'h0, 2'b00);
 
+    // Both FIFOs are back at their start level, so a switch reaches either
+    // port within the bound. Converter 3's zero words carried no place in
+    // its lane's sequence, so it stays loose through its next underflow.
+    write_mute(8'h04);
+    repeat (200) axi_edge();
+
+    // A second underflow raises its flag again
+    dac_half[3] = 3600;
+    repeat (20 * 9) @(posedge core_clk);
+    dac_half[3] = DAC_HALF;
+    repeat (40 * 9) @(posedge core_clk);
+    loose[3] = 0;
+    expect_read(16'h001C, 32'h0000_0800, 2'b00);
+    expect_write(16'h001C, 32'h0000_0800, 4'hF, 2'b00);
+
+    // Converter 4 holds its clock low for three more periods, so its FIFO
+    // stands three words above the start level, and each switch then leaves
+    // three more old samples. The switches meet every phase as above.
+    $display("%0t: Beam mute with a fuller FIFO", $time);
+    @(negedge dac_clk[4]);
+    dac_run[4] = 1'b0;
+    #(7 * DAC_HALF - 10);
+    dac_run[4] = 1'b1;
+    fifo_above[4] = 3;
+    repeat (20) axi_edge();
+    for (int k = 0; k < 10; k++) begin
+      write_mute((k % 2 == 0) ? 8'h14 : 8'h04);
+      repeat (201) axi_edge();
+      if (mute_switching[4]) fail("converter 4 never followed MUTE");
+    end
+    expect_read(16'h001C, 32'h0, 2'b00);
+
     $display("%0t: A core reset mid-run", $time);
-    // A core reset mid-run: SLVERR for a core access, then everything restarts
+    // A core reset mid-run: SLVERR for a core access, then everything
+    // restarts with MUTE cleared
+    for (int n = 0; n < 8; n++) begin
+      loose[n] = 1;
+    end
     core_rst_n <= 1'b0;
     expect_read(16'h0010, 32'h0, 2'b10);
     expect_read(16'h0004, 32'h1234_5678, 2'b00);
     core_rst_n <= 1'b1;
     repeat (20) @(posedge core_clk);
     expect_read(16'h0010, 32'h0, 2'b00);
+    expect_read(16'h0024, 32'h0, 2'b00);
 
     // Slot 0 without its header: every beam is fed zeros with its parameters
     // missing, and its complete symbol still leaves the bank
@@ -376,12 +592,30 @@ module tb_top;
       expect_entry[n]  = -1;
     end
     feeds_seen = 0;
+
+    // Every lane has been still since the reset, so nothing is in flight
+    for (int n = 0; n < 8; n++) begin
+      if (dac_valid[n]) fail($sformatf("converter %0d still valid long after the core reset", n));
+      lane_words[n].delete();
+      loose[n]       = 0;
+      mute_now[n]    = 0;
+      dac_samples[n] = 0;
+      fifo_above[n]  = 0;
+    end
+    mute_value = '0;
     expect_write(16'h0010, 32'h1, 4'hF, 2'b00);
     for (int b = 0; b < 8; b++) begin
       send_symbol(b, 3, 198);
     end
     wait (feeds_seen == 16);
     expect_read(16'h0014, 32'h0001_0000, 2'b00);
+    for (int n = 0; n < 8; n++) begin
+      if (dac_samples[n] < 100) fail($sformatf("converter %0d gave %0d samples after the restart", n, dac_samples[n]));
+    end
+
+    // MUTE is kept through an axi reset
+    write_mute(8'h81);
+    repeat (100) axi_edge();
 
     // An axi reset during a lane read: the next access waits for it and
     // completes normally
@@ -406,7 +640,19 @@ module tb_top;
     axi_rst_n = 1'b1;
     repeat (12) axi_edge();
     expect_read(16'h0004, 32'h0, 2'b00);
-    expect_read(16'h4008, 32'h0000_0002, 2'b00);
+    expect_read(16'h4008, 32'h0003_0002, 2'b00);
+    expect_read(16'h0024, 32'h0000_0081, 2'b00);
+    for (int n = 0; n < 8; n++) begin
+      dac_samples[n] = 0;
+    end
+    repeat (40 * 9) @(posedge core_clk);
+    for (int n = 0; n < 8; n++) begin
+      if (dac_samples[n] < 30) fail($sformatf("converter %0d gave %0d samples after the axi reset", n, dac_samples[n]));
+    end
+
+    $display("MUTE: %0d switches reached the ports, %0d expected, from %0d to %0d samples after BVALID",
+             mute_boundaries, mute_switches, mute_fewest, mute_most);
+    if (mute_boundaries != mute_switches) fail("a MUTE switch never reached its port");
 
     if (errors == 0) begin
       $display("UNIT PASS");

@@ -1,6 +1,6 @@
-// Lane stand-in for the top's unit test: acknowledges configuration accesses and plays a counter
+// Lane stand-in for the top's unit test: answers configuration accesses and plays numbered samples
 module umnak_lane #(
-  parameter int TAPS = 8
+  parameter int TAPS = 12
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
@@ -28,6 +28,24 @@ module umnak_lane #(
   output logic [3:0]   scan_out
 );
 
+  // The top sets no parameter on its lanes, so the stand-in takes its number
+  // from its instance name (u_laneN).
+  int number = 0;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 6 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_lane") begin
+        number = int'(path.getc(i + 6)) - int'("0");
+      end
+    end
+  end
+
+  // Sample count, kept through resets so that every sample of a lane is
+  // unique over the whole test
+  logic [23:0] count = '0;
+
   logic [3:0]  phase;
   logic        playing;
   logic [31:0] last_write;
@@ -43,7 +61,7 @@ module umnak_lane #(
       out_data   <= '0;
     end else begin
       cfg_ack   <= cfg_req;
-      cfg_rdata <= (cfg_req && !cfg_write) ? (last_write | {22'd0, cfg_addr}) : 32'd0;
+      cfg_rdata <= (cfg_req && !cfg_write) ? (last_write | {8'd0, 8'(number), 6'd0, cfg_addr}) : 32'd0;
       if (cfg_req && cfg_write) begin
         last_write <= cfg_wdata;
       end
@@ -56,13 +74,15 @@ module umnak_lane #(
         phase <= (phase == 4'd8) ? 4'd0 : phase + 4'd1;
         if (phase == 4'd8) begin
           out_valid <= 1'b1;
-          out_data  <= out_data + 32'd1;
+          out_data  <= {4'hA, 4'(number), count};
+          count     <= count + 24'd1;
         end
       end
     end
   end
 
-  assign stat_flags = {1'b0, TAPS == 8};
+  // Window flag on odd lanes, delay flag on lanes 2, 3, 6 and 7
+  assign stat_flags = {number[1], number[0]};
   assign scan_out   = scan_in ^ {4{scan_en & scan_mode}};
 
 endmodule

@@ -176,11 +176,13 @@ equal release 1.1's (`make check-top-lef`, `runs/top_lef.txt`).
   the lane and a core reset in play, and the lane's sign-off judges the fault
   by that check (`make lane-reset`). At the top the same fault on the control
   gate (`control_gate_no_reset`) is caught by the bench's registers run.
-- `tests/unit/top/run.sh`, an early directed test of the top over a stand-in
-  lane, is not part of `make test`. Run on release 1.2's commit (d495d0f)
-  and on this tree it fails the same way (a read of 0x0014 gives 0x10e0
-  where it expects 0x10f0), so its expectation has been stale since before
-  release 1.2. It is kept as a listed miss.
+- The top's directed test (`make unit-top`) runs over a stand-in lane that
+  plays numbered samples, so it says nothing of the lane's arithmetic or of
+  the real lane's output timing, and its converter clocks keep fixed phases
+  against `core_clk`. Of 14 planted faults of the top's list tried on it, it
+  misses `header_framing_unheld` and `slot_swap_any_start`, since it sends
+  one good header and misses one slot whole. The bench's `framing` and
+  `workload` runs catch them.
 - Calling `make check-clock-tree` alone reads whatever sign-off parasitics
   lie in the build folder; after a new layout, `make parasitics` (or `make
   checks`) must come first. A stale SPEF gave 578.5 ps where the first
@@ -251,6 +253,13 @@ the miters of the lane pointer's (`make mutant-miters`). `make
 check-lane-reset` runs the lane's RTL alone in four states from X through a
 power-up reset and a core reset in play, after `make test-lane-reset` has
 seen it fail on the planted fault `gate_without_reset` (about a second).
+`make unit-top` runs the directed test of the top over a stand-in lane
+(`tests/unit/top/`): registers, a slot header and symbols through the
+ingress to every lane's feed, each converter sample against its own lane's,
+the beam mute's boundary at every phase, FIFO overflow and underflow, and
+core and AXI resets. `make unit-top-bad` first sees it fail on a copy of the
+RTL with the two low bytes of every sample swapped on their way into the
+FIFO. Each takes about 20 s, and both are in `make test`.
 `make lane-power-table` prints a sign-off run's lane power by kind and unit
 (`LANE_POWER_RUN`, default `build/signoff/umnak_lane`), and `make
 lane-activity` writes lane 0's register and SRAM activity on the workload to
