@@ -123,7 +123,7 @@ early: early-lane early-top
 # synthesized netlists and the scan flush of the placed lane.
 test: check-designs model-test design-lane design-top mutants-top place-lane eqcheck-lane early \
 	test-checks check-xstate scan-placed-lane test-lane-power-table test-block-power-table check-lane-reset \
-	unit-slot-ctrl unit-slot-ctrl-mutant
+	unit-slot-ctrl unit-slot-ctrl-mutant unit-top-bad unit-top
 
 # Self-checks of the reference model, which the bench compares with
 .PHONY: model-test
@@ -157,6 +157,7 @@ include scripts/checks.mk
 include scripts/lane_hold.mk
 include tests/unit/lane_reset/lane_reset.mk
 include tests/unit/slot_ctrl/slot_ctrl.mk
+include tests/unit/top/unit_top.mk
 
 # Skew schedule tables
 include scripts/skew.mk
