@@ -53,6 +53,12 @@ any bit but bit 0, which is why the control mutant inverts bit 0: it changes
 the period, and the checker finds the difference at ``sym_index`` in under a
 second.
 
+The draw of the gated top (release 1.3) left the same mutant alive. The
+sequencer has not changed since it was first proved, and the proof was made
+again on the current RTL (``make mutant-proof-sequencer_count12``, 8.9 s in
+all): both the check against the unit and the faithful check read
+EQUIVALENT, exit 0.
+
 Held symbol-start pointer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

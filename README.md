@@ -114,10 +114,16 @@ equal release 1.1's (`make check-top-lef`, `runs/top_lef.txt`).
   top's rows of `runs/signoff.csv` are still release 1.2's. The lane's and
   the top's whole runs must be made again, then the release run
   (`runs/respin_1_3.rst`).
-- The top's mutant draw of the gated RTL leaves three survivors: the slot
-  control's read gate with `prm_strobe` inverted in its enable, bit 12 of the
-  sequencer's count inverted, and lane 2's phase row (below). The first two
-  are new and have no better test or proof yet.
+- The top's mutant draw of the gated RTL leaves three survivors, which the
+  sign-off still counts. The slot control's read gate with `prm_strobe`
+  inverted in its enable passes the bench, which reads parameters only on
+  their strobes: the directed test of the slot control (`make
+  unit-slot-ctrl`, in `make test`) catches it by the read clock's edges
+  while the read sequence is idle and the beam registers left nonzero
+  (`make unit-slot-ctrl-mutant`, `runs/mutant_proofs.rst`). Bit 12 of the
+  sequencer's count inverted is release 1.1's `sequencer_count12`, proved
+  equivalent from reset on the current RTL again (`make
+  mutant-proof-sequencer_count12`, 9 s). Lane 2's phase row is below.
 - The SRAM part of every power saving rests on the kit's abstract SRAM model,
   which charges the clock pin on every edge it sees, and is an estimate. The
   goals are met only on that model: without the SRAM part of release 1.3's
@@ -249,7 +255,10 @@ buffers by class against release 1.2's (`hold-classes`). `make skew-tables`
 and `make skew-doc` write the skew schedule's tables from the final layouts,
 `make lane-hold` times the lanes' worst hold endpoints flat and alone, and
 `make mutant-proofs` repeats the equivalence proofs of surviving mutants and
-the miters of the lane pointer's (`make mutant-miters`). `make
+the miters of the lane pointer's (`make mutant-miters`), and `make
+unit-slot-ctrl` runs the slot control's parameter reads and read clock gate
+alone, after `make unit-slot-ctrl-mutant` has seen it fail on the surviving
+read gate mutant (about 8 s each). `make
 check-lane-reset` runs the lane's RTL alone in four states from X through a
 power-up reset and a core reset in play, after `make test-lane-reset` has
 seen it fail on the planted fault `gate_without_reset` (about a second).
