@@ -15,31 +15,16 @@ umnak_lane,timed_endpoints,22785
 umnak_lane,wire_length_um,175291
 umnak_mod,bench_sample_cycles,9
 umnak_mod,bench_transform_cycles,5515
-umnak_mod,cell_area_um2,5967.49
+umnak_mod,cell_area_um2,6194.39
 umnak_mod,core_area_um2,230774
 umnak_mod,die_area_um2,231930
 umnak_mod,excepted_endpoints,2296
 umnak_mod,exceptions,13
-umnak_mod,hold_slack_ns,0.021724
+umnak_mod,hold_slack_ns,0.021324
 umnak_mod,max_delays_ns,10.8506
 umnak_mod,period_ns,0.9042
-umnak_mod,power_mw,287.094
-umnak_mod,setup_slack_ns,0.053123
-umnak_mod,synth_cells,21832
-umnak_mod,timed_endpoints,38084
-umnak_mod,wire_length_um,705545
-umnak_mod_mute,bench_sample_cycles,9
-umnak_mod_mute,bench_transform_cycles,5515
-umnak_mod_mute,cell_area_um2,6009.5
-umnak_mod_mute,core_area_um2,230774
-umnak_mod_mute,die_area_um2,231930
-umnak_mod_mute,excepted_endpoints,2296
-umnak_mod_mute,exceptions,13
-umnak_mod_mute,hold_slack_ns,0.019903
-umnak_mod_mute,max_delays_ns,10.8506
-umnak_mod_mute,period_ns,0.9042
-umnak_mod_mute,power_mw,287.134
-umnak_mod_mute,setup_slack_ns,0.052518
-umnak_mod_mute,synth_cells,22212
-umnak_mod_mute,timed_endpoints,38180
-umnak_mod_mute,wire_length_um,712108
+umnak_mod,power_mw,225.875
+umnak_mod,setup_slack_ns,0.021928
+umnak_mod,synth_cells,22427
+umnak_mod,timed_endpoints,38525
+umnak_mod,wire_length_um,728575
