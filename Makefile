@@ -90,23 +90,23 @@ eqcheck-lane: $(LANE_PLACED_NETLIST) $(SYNTH_LANE)/synth.v
 signoff_run = signoff run -j $(SIGNOFF_CORES) signoff/$(1).toml $(if $(filter 1,$(RELEASE)),--release)
 # Partial runs keep their own folders, since a run empties its folder first.
 partial_run = signoff run -j $(or $(3),$(SIGNOFF_CORES)) signoff/$(1).toml --out $(BUILD)/partial/$(2)
-# Mutant runs are independent simulations and take more cores.
-MUTANT_CORES := 12
+# Bench, coverage and mutant runs are independent simulations and take more cores.
+SIMULATION_CORES := 12
 
 check-designs:
 	python3 scripts/check_design_files.py designs/umnak_lane.json designs/umnak_mod.json
 
 design-lane:
-	$(call partial_run,umnak_lane,design-lane) --only lock,design,bench,coverage
+	$(call partial_run,umnak_lane,design-lane,$(SIMULATION_CORES)) --only lock,design,bench,coverage
 
 design-top:
-	$(call partial_run,umnak_mod,design-top) --only lock,design,bench,coverage
+	$(call partial_run,umnak_mod,design-top,$(SIMULATION_CORES)) --only lock,design,bench,coverage
 
 mutants-lane:
-	$(call partial_run,umnak_lane,mutants-lane,$(MUTANT_CORES)) --only mutants
+	$(call partial_run,umnak_lane,mutants-lane,$(SIMULATION_CORES)) --only mutants
 
 mutants-top:
-	$(call partial_run,umnak_mod,mutants-top,$(MUTANT_CORES)) --only mutants
+	$(call partial_run,umnak_mod,mutants-top,$(SIMULATION_CORES)) --only mutants
 
 early-lane: place-lane
 	$(call partial_run,umnak_lane,early-lane) --early $(BUILD)/lane/3_place.def
