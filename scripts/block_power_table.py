@@ -12,7 +12,9 @@ from lane_power_table import PHYSICAL, STANDARD_CELL, milliwatts
 
 TOLERANCE_MW = 0.1
 
-TOP_CLOCK_TREE = re.compile(r"^(clkbuf_|trunk_|tap\d|region_|axi_root)")
+# Gated branches start at the gate roots (gates_*) and the pads after a gate
+# (gateN_padN), which the sign-off counts in the clock network too.
+TOP_CLOCK_TREE = re.compile(r"^(clkbuf_|trunk_|tap\d|region_|axi_root|gates_|gate\d+_pad)")
 REPAIR = ("rebuffer", "split", "wire", "max_cap", "max_length", "load_slew")
 
 KINDS = (
