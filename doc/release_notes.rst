@@ -1,13 +1,12 @@
 Release notes
 =============
 
-Release 1.3 (candidate)
------------------------
+Release 1.3
+-----------
 
-Release 1.3 respins the block: it takes up release 1.1's ECO into the RTL and
-the work that release 1.2 deferred. It has not had its release run yet, so
-release 1.2 stays the signed-off release; the whole runs of the candidate are
-in runs/respin_1_3.rst.
+Release 1.3 (commit 2b14543) respins the block: it takes up release 1.1's ECO
+into the RTL and the work that release 1.2 deferred. Its release run is in
+runs/release_1_3.rst.
 
 - The beam mute is part of the top's RTL, model and bench, with release
   1.1's function and release 1.2's bench, and its five planted faults are in
@@ -34,6 +33,15 @@ in runs/respin_1_3.rst.
 - The top's pins are placed from release 1.1's abstract, and ``make
   check-top-lef`` holds them with the outline (633 pins). The hand-off shift
   SDC holds the scan enable pins by one query (design review I2).
+- The lane draws 24.14 mW at TT on the workload against 26.50 mW, and the
+  block with its eight lanes 225.87 mW against 287.09 mW, within the goals of
+  25.0 and 250 mW. The SRAM part of the saving rests on the kit's abstract
+  SRAM model; without it the lane stands at 26.40 mW and the block at
+  273.0 mW.
+- Directed tests of the slot control's parameter reads and read clock gate
+  (``make unit-slot-ctrl``) and of the top over a stand-in lane (``make
+  unit-top``, brought up to the current top) are part of ``make test``, each
+  with a bad case.
 
 Release 1.2
 -----------

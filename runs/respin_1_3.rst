@@ -3,8 +3,9 @@ Release 1.3 candidate: whole runs
 
 The respin's lane and top were built from their scripts in one build folder
 and judged by whole sign-off runs and ``make checks``. This is a candidate
-record, not a release run: the release run from a clean clone is still to be
-made.
+record, not a release run. The release run is in ``runs/release_1_3.rst``; it
+gave the same layouts and slacks, and counts the block's power and the top's
+IR drop with the lanes, which this record's top run could not.
 
 Builds and runs
 ---------------

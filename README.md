@@ -25,18 +25,15 @@ after the freeze: a symbol or header dropped for framing now keeps its place
 in the sequence, so one framing error costs only the symbol or slot that it
 hit (`runs/top_signoff_3.rst`).
 
-**Status: release 1.3 candidate; release 1.2 (commit d495d0f) stays the
-signed-off release.** Release 1.3 respins the block (plan, After release 1.2).
-The beam mute is in the top's RTL, model and bench, and the ECO's flow has
-left the tree. The top gates its clocks with 115 gates (6,174 of 7,767 flops
-and all ten SRAMs), the lane gates its coefficient table (its 29th gate),
-both levels carry spare cells, the scan chains are stitched again by clock
-leaf after the tree, and the top's clock trunk is drawn at its rule. The
-lane's whole run of the candidate read SIGNOFF PASS, and the top's passed
-every check but `levels`, which needs a lane run made after the top's last
-RTL change, and every own check passed (`runs/respin_1_3.rst`). Neither
-the new whole runs nor the release run from a clean clone have been made
-yet, so release 1.3 is not signed off.
+**Status: release 1.3 (commit 2b14543) is signed off.** It respins the block
+(plan, After release 1.2). The beam mute is in the top's RTL, model and
+bench, and the ECO's flow has left the tree. The top gates its clocks with
+115 gates (6,174 of 7,767 flops and all ten SRAMs), the lane gates its
+coefficient table (its 29th gate), both levels carry spare cells, the scan
+chains are stitched again by clock leaf after the tree, and the top's clock
+trunk is drawn at its rule. From a clean clone, `make signoff RELEASE=1` read
+SIGNOFF PASS for the lane and the top, and every own check passed
+(`runs/release_1_3.rst`). The figures below are from that run.
 
 Releases, each rebuilt from its own commit by `make signoff RELEASE=1`:
 
@@ -45,6 +42,7 @@ Releases, each rebuilt from its own commit by `make signoff RELEASE=1`:
 | 1.0 | f8c9a60 | lane and top | `runs/release_1_0.rst` |
 | 1.1 | facfdad | release 1.0's lane, and the beam mute ECO on release 1.0's top | `runs/release_1_1.rst` |
 | 1.2 | d495d0f | the gated lane, the top and the ECO rebuilt on it | `runs/release_1_2.rst` |
+| 1.3 | 2b14543 | the respin: mute in the RTL, top clock gating, spares, chains by clock leaf | `runs/release_1_3.rst` |
 
 An earlier release is rebuilt from its own commit, not from a later one.
 Release 1.2 changed the lane's RTL and layout scripts, and release 1.3 the
@@ -55,9 +53,8 @@ those commits.
 
 ## Targets against results
 
-Figures of release 1.3 are from the candidate's whole runs and `make checks`
-on one build (`runs/respin_1_3.rst`: the lane of commit 3929713, the top of
-afb96a5), release 1.2's in parentheses from its release run
+Figures of release 1.3 are from its release run (`runs/release_1_3.rst`,
+commit 2b14543), release 1.2's in parentheses from its own
 (`runs/release_1_2.rst`). "Sign-off" means the whole runs; the other names
 are make targets of `make checks`.
 
@@ -66,8 +63,8 @@ are make targets of `make checks`.
 | Sample interval | 9 cycles | 9 | 9 | bench workload (12 taps); 9 at 8 taps (`tb/run_taps8.sh`) |
 | Transform | 9,864 cycles | 5,515 | | bench workload |
 | Outline and pins | release 1.0's lane, release 1.1's top | equal, 321 pins | equal, 633 pins | check-lane-lef, check-top-lef |
-| Power, TT workload (goal) | lane 25.0, block 250 mW | 24.14 (26.50) mW | 225.9 (287.09) mW, estimate | sign-off (power, goals); block = top 32.79 + 8 lanes |
-| Setup WNS, SS, func / shift | >= 0 | +22.3 / +1,687.8 (+19.4 / +1,747.5) ps | +21.9 / +264.8 (+53.1 / +251.5) ps | sign-off |
+| Power, TT workload (goal) | lane 25.0, block 250 mW | 24.14 (26.50) mW | 225.87 (287.09) mW | sign-off (power, goals), each lane at its own run's figure |
+| Setup WNS, SS, func / shift | >= 0 | +22.3 / +1,687.8 (+19.4 / +1,747.5) ps | +21.9 / +264.9 (+53.1 / +251.5) ps | sign-off |
 | Hold WNS, FF | >= 0 | +5.1 (+7.0) ps | +21.3 (+21.7) ps | sign-off |
 | Flat timing, setup SS / hold FF, func | >= 0 | | +7.8 / +7.4 (+14.1 / +8.2) ps | check-flat-timing |
 | Flat timing, setup SS / hold FF, shift | >= 0, every scan input timed | | +264.9 / +7.4 ps, 50,855 timed | check-flat-timing |
@@ -79,12 +76,12 @@ are make targets of `make checks`.
 | Spare gates | >= 0.5% of placed cells | 0.61% | 0.60% | check-spares-lane, check-spares-top |
 | Lane utilization | 52% | 52.2% (52.7%) | | sign-off, check-utilization |
 | Channels | <= 12 um | | 12.0 um | check-channels |
-| IR drop | 1% lane, 2% top, 3% sum | 0.28% (0.57%) | sum 0.79% VDD, 0.80% VSS | sign-off, check-ir-drop |
+| IR drop | 1% lane, 2% top, 3% sum | 0.28% (0.57%) | sum 1.26% VDD, 1.36% VSS (1.68 / 1.65%) | sign-off, check-ir-drop |
 | Cells | about 26,000 / 15,000 | 25,189 synthesized | 22,427 synthesized | sign-off |
 | Coverage lines / branches | 90% | 99.9 / 98.5% | 99.9 / 98.5% | sign-off |
 | Mutants all / control | 85% / 70% | 96.7 / 100% | 93.3 / 95.0%, 3 survivors | sign-off |
 | Planted faults caught | all | 15 of 15 | 23 of 23 | sign-off (faults) |
-| Levels (lane run covers the top's inputs) | PASS | | fails until the lane's whole run is made again | sign-off (levels) |
+| Levels (lane run covers the top's inputs) | PASS | | PASS | sign-off (levels) |
 | Committed views equal rebuilt | 1% / 0.5 ps | equal | equal | sign-off (rebuilt) |
 | DRC, router violations | 0 | 0 | 0 | sign-off |
 
@@ -106,14 +103,6 @@ equal release 1.1's (`make check-top-lef`, `runs/top_lef.txt`).
 
 ## Open items and known weaknesses
 
-- Release 1.3 has no release run yet. The top's whole run on afb96a5 passed
-  every check but `levels`: the lane's whole run was made before afb96a5
-  changed the FIFO's RTL, which the lane's run covers too, since the lane's
-  bench is the top's. Without `levels` the power check counted the top
-  alone (32.79 mW), so the block's 225.9 mW adds the lanes by hand, and the
-  top's rows of `runs/signoff.csv` are still release 1.2's. The lane's and
-  the top's whole runs must be made again, then the release run
-  (`runs/respin_1_3.rst`).
 - The top's mutant draw of the gated RTL leaves three survivors, which the
   sign-off still counts. The slot control's read gate with `prm_strobe`
   inverted in its enable passes the bench, which reads parameters only on
@@ -228,8 +217,9 @@ equal release 1.1's (`make check-top-lef`, `runs/top_lef.txt`).
 ## Running
 
 The test command is `make test` (CI runs `.ci/run`, which calls it). In a
-clean clone of commit d495d0f with an empty HOME, `.ci/run` passed in 1,794 s
-beside the release run of 1.2; on this tree it has «CI_RESULT».
+clean clone of commit 56e75ab with an empty HOME, `.ci/run` passed in 1,879 s
+beside other runs; it is timed alone on the final tree
+(`runs/release_1_3.rst`, CI).
 `make signoff` rebuilds both levels to GDS, builds the hand-off views and
 runs the whole sign-off of the lane, then of the top, then `make checks`; it
 prints the free disk first and stops below 60 GB, since the faults checks copy
