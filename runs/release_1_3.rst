@@ -138,11 +138,48 @@ four-state control output check passed. The top's IR drop is higher than the
 candidate's (0.51% VDD) because the top's power now counts the lanes, whose
 current the top's grid carries.
 
+Hold buffers by class
+---------------------
+
+``make hold-classes`` (part of ``make checks``) wrote this table in the
+release clone, against release 1.2's baseline (``runs/hold_baseline_1_2``);
+shares are of each level's cell area, lanes and memories apart:
+
+=====  ==============  ==============  =================  ================  =============  ================  ===============
+Level  Class           Buffers before  Area before (um2)  Share before (%)  Buffers after  Area after (um2)  Share after (%)
+=====  ==============  ==============  =================  ================  =============  ================  ===============
+Lane   Flop data pins  552             51.1               1.15              590            55.4              1.27
+Lane   Scan inputs     1,117           85.8               1.94              13             1.1               0.03
+Lane   Memory inputs   186             14.9               0.34              80             5.9               0.14
+Lane   Output ports    0               0.0                0.00              0              0.0               0.00
+Lane   Others          298             25.9               0.59              155            13.4              0.31
+Lane   All             2,153           177.7              4.02              838            75.9              1.75
+Top    Flop data pins  2,001           159.6              2.67              2,685          214.4             3.46
+Top    Scan inputs     3,159           235.9              3.95              1,101          81.8              1.32
+Top    Memory inputs   306             24.6               0.41              761            62.5              1.01
+Top    Lane inputs     0               0.0                0.00              202            16.1              0.26
+Top    Output ports    0               0.0                0.00              0              0.0               0.00
+Top    Others          464             38.5               0.65              805            68.0              1.10
+Top    All             5,930           458.5              7.68              5,554          442.8             7.15
+=====  ==============  ==============  =================  ================  =============  ================  ===============
+
+The chains by clock leaf take the scan input class from 1,117 to 13 buffers
+in the lane and from 3,159 to 1,101 at the top. The top's other classes
+grew by 1,482 buffers. The top now gates its clocks, so its SRAMs and
+register groups hang on branches of their own behind the gates, and we take
+the growth to come from hold paths between those branches. That was not
+traced path by path.
+
 Power
 -----
 
 The sign-off counts the block with its lanes, each at its own run's
-24.14 mW. ``make block-power-table`` splits the top's run by kind:
+24.14 mW. ``make block-power-table`` splits the top's run by kind. At the
+release commit it refused the run: it put the gated branches' root and pad
+buffers (1.77 mW) under other logic, where the sign-off's clock group has
+them, and its cross-check against the run's groups failed. With that fixed
+(commit 1a7d794) it read the release clone's runs as below, top other logic
+being hold, repair and port buffers and the rest of the logic:
 
 ===========================  ============  ============
 Part                         1.3 (mW)      1.2 (mW)
