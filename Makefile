@@ -121,7 +121,16 @@ early: early-lane early-top
 # alone and leaves the lane's own draw to the whole sign-off. Of the own checks
 # CI runs the bad cases of each, the control outputs after reset on the
 # synthesized netlists and the scan flush of the placed lane.
-test: check-designs model-test design-lane design-top mutants-top place-lane eqcheck-lane early \
+# The simulation runs and the rest go side by side, since the mutant run ends
+# in single-threaded proofs of its survivors.
+.PHONY: test test-simulation test-flow
+test:
+	$(MAKE) --no-print-directory -j2 test-simulation test-flow
+
+test-simulation:
+	$(MAKE) --no-print-directory -j1 design-lane design-top mutants-top
+
+test-flow: check-designs model-test place-lane eqcheck-lane early \
 	test-checks check-xstate scan-placed-lane test-lane-power-table test-block-power-table check-lane-reset \
 	unit-slot-ctrl unit-slot-ctrl-mutant unit-top-bad unit-top
 
