@@ -457,5 +457,7 @@ Review of release 1.2
    * - I3
      - minor
      - CI was timed beside the release run only.
-     - CI is timed alone on the final commit.
-     - README, Running.
+     - CI is timed alone. Run in sequence, ``make test`` took 1,517 s alone;
+       it now runs the simulation runs beside the rest, and took 1,141 s
+       alone on commit 5fdd943.
+     - runs/release_1_3.rst, CI; README, Running.

@@ -117,7 +117,12 @@ equal release 1.1's (`make check-top-lef`, `runs/top_lef.txt`).
   which charges the clock pin on every edge it sees, and is an estimate. The
   goals are met only on that model: without the SRAM part of release 1.3's
   savings the lane stands at 26.40 mW (goal 25.0) and the block at 273.0 mW
-  (goal 250); `runs/respin_1_3.rst` gives both.
+  (goal 250); `runs/release_1_3.rst` gives both.
+- The chains by clock leaf took the scan input hold buffers from 3,159 to
+  1,101 at the top, but its other hold buffer classes grew by 1,482 (flop
+  data pins, memory and lane inputs), which we take to come from hold paths
+  between the gated branches. It was not traced path by path
+  (`runs/release_1_3.rst`, Hold buffers by class).
 - The shift constraints hold the scan enable pin of every scan flop rather
   than the `scan_en` port, since OpenSTA passes no clock edge through a clock
   gate whose test enable is held high (`runs/shift_constraints.rst`). The
@@ -216,10 +221,12 @@ equal release 1.1's (`make check-top-lef`, `runs/top_lef.txt`).
 
 ## Running
 
-The test command is `make test` (CI runs `.ci/run`, which calls it). In a
-clean clone of commit 56e75ab with an empty HOME, `.ci/run` passed in 1,879 s
-beside other runs; it is timed alone on the final tree
-(`runs/release_1_3.rst`, CI).
+The test command is `make test` (CI runs `.ci/run`, which calls it). It
+runs the bench, coverage and mutant runs beside the flow, the unit tests and
+the own checks' bad cases. In a clean clone of commit 5fdd943 with an empty
+HOME and nothing else running, `.ci/run` passed in 1,141 s (`make test took
+1141 s`); the later commits change documents only (`runs/release_1_3.rst`,
+CI).
 `make signoff` rebuilds both levels to GDS, builds the hand-off views and
 runs the whole sign-off of the lane, then of the top, then `make checks`; it
 prints the free disk first and stops below 60 GB, since the faults checks copy
