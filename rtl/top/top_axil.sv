@@ -9,7 +9,8 @@
 module top_axil (
   input  logic        clk,
   input  logic        rst,
-  input  logic        rst_n_raw,
+  input  logic        sync_n,
+  input  logic        open,
   input  logic        core_rst,
   input  logic        test_enable,
 
@@ -63,7 +64,6 @@ module top_axil (
   logic        arready_q;
   logic        bvalid_q;
   logic        rvalid_q;
-  logic        port_up;
   logic        aw_fire;
   logic        w_fire;
   logic        ar_fire;
@@ -71,6 +71,8 @@ module top_axil (
   logic        r_fire;
   logic        have_addr;
   logic        have_data;
+  logic [1:0]  age;
+  logic        issue_now;
 
   logic        access_write;
   logic [15:2] access_addr;
@@ -93,22 +95,31 @@ module top_axil (
   logic [31:0] local_rdata;
   logic        launch;
 
-  // Handshake outputs drop with the raw reset port
-  assign port_up        = rst_n_raw && !rst;
-  assign s_axil_awready = awready_q && port_up;
-  assign s_axil_wready  = wready_q && port_up;
-  assign s_axil_arready = arready_q && port_up;
-  assign s_axil_bvalid  = bvalid_q && port_up;
-  assign s_axil_rvalid  = rvalid_q && port_up;
+  // Handshake outputs drop with the raw reset port (open). The registers see
+  // the handshakes without that gate, so a fall of axi_rst_n asynchronous to
+  // clk reaches none of them: an access is captured whole or not at all, and
+  // the issue state decides whether the port really took it.
+  assign s_axil_awready = awready_q && open;
+  assign s_axil_wready  = wready_q && open;
+  assign s_axil_arready = arready_q && open;
+  assign s_axil_bvalid  = bvalid_q && open;
+  assign s_axil_rvalid  = rvalid_q && open;
   assign s_axil_bresp   = resp;
   assign s_axil_rresp   = resp;
   assign s_axil_rdata   = rdata;
 
-  assign aw_fire = s_axil_awvalid && s_axil_awready;
-  assign w_fire  = s_axil_wvalid && s_axil_wready;
-  assign ar_fire = s_axil_arvalid && s_axil_arready;
-  assign b_fire  = s_axil_bvalid && s_axil_bready;
-  assign r_fire  = s_axil_rvalid && s_axil_rready;
+  assign aw_fire = s_axil_awvalid && awready_q;
+  assign w_fire  = s_axil_wvalid && wready_q;
+  assign ar_fire = s_axil_arvalid && arready_q;
+  assign b_fire  = bvalid_q && s_axil_bready;
+  assign r_fire  = rvalid_q && s_axil_rready;
+
+  // An access is issued two edges after its capture edge, once sync_n shows
+  // the port's level one edge after the capture: axi_rst_n stays low for at
+  // least two cycles, so a fall before the capture edge, which closed the
+  // port, shows there and the access is dropped; the reset then clears the
+  // slave. An access taken within a cycle before the fall may be dropped too.
+  assign issue_now = (state == ISSUE) && age[1] && sync_n;
 
   // Address decode. Address bits 1:0 are ignored because every register is a
   // whole word.
@@ -142,6 +153,7 @@ module top_axil (
       rvalid_q  <= 1'b0;
       have_addr <= 1'b0;
       have_data <= 1'b0;
+      age       <= '0;
       resp      <= OKAY;
       rdata     <= '0;
     end else begin
@@ -170,6 +182,7 @@ module top_axil (
           end
           if ((have_addr || aw_fire) && (have_data || w_fire)) begin
             state <= ISSUE;
+            age   <= '0;
           end
         end
 
@@ -177,26 +190,30 @@ module top_axil (
           if (ar_fire) begin
             arready_q <= 1'b0;
             state     <= ISSUE;
+            age       <= '0;
           end
         end
 
         ISSUE: begin
-          if (refused || (core_access && core_down)) begin
-            resp     <= SLVERR;
-            rdata    <= '0;
-            bvalid_q <= access_write;
-            rvalid_q <= !access_write;
-            state    <= RESPOND;
-          end else if (core_access) begin
-            if (!pending) begin
-              state <= WAIT_CORE;
+          age <= {age[0], 1'b1};
+          if (issue_now) begin
+            if (refused || (core_access && core_down)) begin
+              resp     <= SLVERR;
+              rdata    <= '0;
+              bvalid_q <= access_write;
+              rvalid_q <= !access_write;
+              state    <= RESPOND;
+            end else if (core_access) begin
+              if (!pending) begin
+                state <= WAIT_CORE;
+              end
+            end else begin
+              resp     <= OKAY;
+              rdata    <= local_rdata;
+              bvalid_q <= access_write;
+              rvalid_q <= !access_write;
+              state    <= RESPOND;
             end
-          end else begin
-            resp     <= OKAY;
-            rdata    <= local_rdata;
-            bvalid_q <= access_write;
-            rvalid_q <= !access_write;
-            state    <= RESPOND;
           end
         end
 
@@ -261,7 +278,7 @@ module top_axil (
   // so a core access that is under way still completes and no new one starts
   // before it has. It is cleared only while the core domain is held in reset
   // as well.
-  assign launch = (state == ISSUE) && !refused && core_access && !core_down && !pending;
+  assign launch = issue_now && !refused && core_access && !core_down && !pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -277,7 +294,7 @@ module top_axil (
   logic issue_clk;
   logic scratch_write;
 
-  assign scratch_write = (state == ISSUE) && !refused && !core_access && access_write
+  assign scratch_write = issue_now && !refused && !core_access && access_write
                          && top_window && (top_word == 6'd1);
 
   clock_gate u_cg_issue (

@@ -2,7 +2,10 @@
 //
 // At each symbol start the engine sends its lane 256 feed words on
 // consecutive cycles, in 64 groups of four bin words (g, g + 64, g + 128,
-// g + 192). Bin word q is grid word q + 99 modulo 256 from the symbol's first
+// g + 192). A symbol start ends a feed that is still under way; the cut
+// symbol counts as fed. Two starts are at least 14 cycles apart (the
+// sequencer's lead), so the parameter entry of a start has always arrived
+// before a later start comes. Bin word q is grid word q + 99 modulo 256 from the symbol's first
 // word, and bin words 99 to 156 are sent as zero without a bank read. The
 // engine also owns the grid bank port, where ingress writes never meet its
 // reads because the ingress holds the beam's words during the feed.
@@ -98,10 +101,16 @@ module top_feed #(
       feeding    <= 1'b0;
       word_index <= '0;
       origin     <= GRID_OFFSET;
+    end else if (sym_start) begin
+      // A start ends a feed under way. Its symbol counts as fed: the bank
+      // released it at the start that began the feed.
+      countdown <= 4'(START_DELAY);
+      feeding   <= 1'b0;
+      if (feeding && consume) begin
+        origin <= origin + SYMBOL_SIZE;
+      end
     end else begin
-      if (sym_start) begin
-        countdown <= 4'(START_DELAY);
-      end else if (countdown != 4'd0) begin
+      if (countdown != 4'd0) begin
         countdown <= countdown - 4'd1;
       end
 
@@ -123,9 +132,10 @@ module top_feed #(
   assign bin_word = {word_index[1:0], word_index[7:2]};
   assign zero_bin = (bin_word >= FIRST_ZERO) && (bin_word <= LAST_ZERO);
 
-  // Bank read, then the feed register
+  // Bank read, then the feed register. A start also empties this pipeline,
+  // so no word of a cut feed reaches the lane after its sym_start.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || sym_start) begin
       read_en    <= 1'b0;
       read_back  <= 1'b0;
       word_valid <= 1'b0;

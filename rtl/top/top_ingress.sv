@@ -10,7 +10,7 @@ module top_ingress #(
 ) (
   input  logic         clk,
   input  logic         rst,
-  input  logic         rst_n_raw,
+  input  logic         open,
   input  logic         test_enable,
 
   input  logic         s_axis_tvalid,
@@ -73,7 +73,7 @@ module top_ingress #(
   ) u_skid (
     .clk       (clk),
     .rst       (rst),
-    .rst_n_raw (rst_n_raw),
+    .open      (open),
     .in_valid  (s_axis_tvalid),
     .in_ready  (s_axis_tready),
     .in_data   ({s_axis_tlast, s_axis_tuser, s_axis_tdest, s_axis_tdata}),

@@ -5,7 +5,9 @@
 // reset of either side flushes both pointers through a four-phase handshake:
 // a side raises its flush request and holds it until the other side has
 // acknowledged, and both sides stay flushed until request and acknowledge
-// are low again.
+// are low again. A side zeroes its Gray pointer only from the edge after its
+// flush request or the other side's is up, in a reset as in a flush, so the
+// other side sees the request before the pointer's step.
 module top_out_fifo (
   input  logic        core_clk,
   input  logic        core_rst,
@@ -82,11 +84,13 @@ module top_out_fifo (
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      write_bin    <= '0;
-      write_gray   <= '0;
       write_flush  <= 1'b1;
       write_ack    <= 1'b0;
       overflow_set <= 1'b0;
+      if (write_busy) begin
+        write_bin  <= '0;
+        write_gray <= '0;
+      end
     end else begin
       write_ack    <= read_flush_w;
       overflow_set <= 1'b0;
@@ -162,8 +166,10 @@ module top_out_fifo (
 
   always_ff @(posedge dac_clk) begin
     if (dac_rst) begin
-      read_bin   <= '0;
-      read_gray  <= '0;
+      if (read_busy) begin
+        read_bin  <= '0;
+        read_gray <= '0;
+      end
       read_flush <= 1'b1;
       read_ack   <= 1'b0;
       read_under <= 1'b0;

@@ -7,7 +7,7 @@
 module top_regs (
   input  logic        clk,
   input  logic        rst,
-  input  logic        rst_n_raw,
+  input  logic        sync_n,
   input  logic        test_enable,
 
   input  logic        req_toggle,
@@ -117,7 +117,8 @@ module top_regs (
   end
 
   // Request handling. A reset takes over the current toggle, which drops a
-  // request that was under way.
+  // request that was under way, and no request starts once the reset port's
+  // synchronizer (sync_n) shows it low.
   always_ff @(posedge clk) begin
     if (rst) begin
       state       <= IDLE;
@@ -130,7 +131,7 @@ module top_regs (
 
       case (state)
         IDLE: begin
-          if ((req_toggle != seen_toggle) && rst_n_raw) begin
+          if ((req_toggle != seen_toggle) && sync_n) begin
             seen_toggle <= req_toggle;
             state       <= EXECUTE;
           end

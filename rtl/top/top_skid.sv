@@ -4,7 +4,7 @@ module top_skid #(
 ) (
   input  logic             clk,
   input  logic             rst,
-  input  logic             rst_n_raw,
+  input  logic             open,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -18,9 +18,12 @@ module top_skid #(
   logic             in_fire;
   logic             out_load;
 
-  // Ready falls in the cycle the reset port falls, ahead of the synchronizer.
-  assign in_ready = !skid_valid && rst_n_raw && !rst;
-  assign in_fire  = in_valid && in_ready;
+  // The ready output falls with the raw reset port (open), ahead of the
+  // synchronizer. The registers see the handshake without that gate, so a
+  // fall asynchronous to clk reaches none of them; a word they take after the
+  // port has closed is cleared by the reset two edges later.
+  assign in_ready = !skid_valid && open;
+  assign in_fire  = in_valid && !skid_valid && !rst;
   assign out_load = !out_valid || out_ready;
 
   always_ff @(posedge clk) begin

@@ -96,28 +96,41 @@ module umnak_mod (
   assign dac_data7  = dac_data[7];
   assign dac_valid7 = dac_valid[7];
 
-  // Domain resets
+  // Domain resets. The raw core and AXI reset ports reach only their
+  // synchronizers and, through open, the gates of the handshake outputs.
   logic core_rst;
+  logic core_sync_n;
+  logic core_open;
   logic axi_rst;
+  logic axi_sync_n;
+  logic axi_open;
 
   reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_n_raw (core_rst_n),
-    .rst       (core_rst)
+    .rst       (core_rst),
+    .sync_n    (core_sync_n),
+    .open      (core_open)
   );
 
   reset_sync u_axi_reset (
     .clk       (axi_clk),
     .rst_n_raw (axi_rst_n),
-    .rst       (axi_rst)
+    .rst       (axi_rst),
+    .sync_n    (axi_sync_n),
+    .open      (axi_open)
   );
 
   for (genvar n = 0; n < 8; n++) begin : g_dac_reset
+    // verilator lint_off PINCONNECTEMPTY
     reset_sync u_dac_reset (
       .clk       (dac_clk[n]),
       .rst_n_raw (dac_rst_n[n]),
-      .rst       (dac_rst[n])
+      .rst       (dac_rst[n]),
+      .sync_n    (),
+      .open      ()
     );
+    // verilator lint_on PINCONNECTEMPTY
   end
 
   // Sequencer
@@ -158,7 +171,7 @@ module umnak_mod (
   top_ingress u_ingress (
     .clk                (core_clk),
     .rst                (core_rst),
-    .rst_n_raw          (core_rst_n),
+    .open               (core_open),
     .test_enable        (scan_en),
     .s_axis_tvalid      (s_axis_tvalid),
     .s_axis_tready      (s_axis_tready),
@@ -240,7 +253,8 @@ module umnak_mod (
   top_axil u_axil (
     .clk            (axi_clk),
     .rst            (axi_rst),
-    .rst_n_raw      (axi_rst_n),
+    .sync_n         (axi_sync_n),
+    .open           (axi_open),
     .core_rst       (core_rst),
     .test_enable    (scan_en),
     .s_axil_awvalid (s_axil_awvalid),
@@ -272,7 +286,7 @@ module umnak_mod (
   top_regs u_regs (
     .clk                (core_clk),
     .rst                (core_rst),
-    .rst_n_raw          (core_rst_n),
+    .sync_n             (core_sync_n),
     .test_enable        (scan_en),
     .req_toggle         (req_toggle),
     .req_write          (req_write),
