@@ -81,7 +81,9 @@ foreach n {0 1 2 3 4 5 6 7} {
   set_output_delay {*}$dac_outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# scan_en and scan_mode are held by case analysis in both modes.
+# Functional mode holds scan_en and scan_mode by case analysis. Shift mode
+# holds scan_mode and the scan flops' enable pins, so scan_en is timed from
+# this delay to the clock gates' test enables.
 set_input_delay {*}$core_outside -max $core_scan_delay [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
 

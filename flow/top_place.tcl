@@ -3,8 +3,10 @@ set stage_input 2_scan
 source [file dirname [info script]]/load.tcl
 
 # scan_en and scan_mode are freed here, so that repair buffers them like any
-# other net and times the shift paths along with the functional ones. Both
-# are held in every mode at sign-off, so their own paths are not timed.
+# other net and times the shift paths along with the functional ones. Their
+# own paths are false here. At sign-off the functional mode holds both, and the
+# shift mode holds scan_mode and the scan flops' enable pins and times scan_en
+# from the port to the clock gates' test enables.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports {scan_en scan_mode}]
 

@@ -96,16 +96,8 @@ names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awa
 reason = "byte address bits below the 32-bit word, unused by word-wide registers"
 
 # Resets
-# The handshake flops take a transfer through the same raw reset gating as the
-# ready and valid outputs, so that the two ends of a port always agree. The
-# core side of the bridge likewise takes no request once core_rst_n falls.
-[[crossing]]
-scheme = "other"
-from = ["axi_rst_n", "core_rst_n"]
-to = ["u_axil.*", "u_ingress.u_skid.*", "u_regs.*"]
-modes = ["func"]
-reason = "raw reset gating of the AXI4-Lite and AXI4-Stream handshakes and of the core side of the bridge, which takes no new request once core_rst_n falls; only the falling edge is asynchronous here, since the rising edge acts through the synchronized reset, which returns these state machines to idle two cycles after the falling edge, and the reset_core and reset_axi runs assert each reset in mid-traffic"
-
+# The raw core and AXI reset ports also gate the handshake outputs, but only
+# combinationally: no register reads them except its synchronizer's first stage.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n", "dac_rst_n*"]
