@@ -23,9 +23,13 @@ Clock              Frequency     Requirement
                                  beside its port. Each must be frequency-locked
                                  to ``core_clk`` / 9 by the payload's
                                  reference. The output FIFO absorbs phase
-                                 wander only. A converter clock that runs off
-                                 frequency overflows or underflows the FIFO,
-                                 which sets a flag and restarts the FIFO.
+                                 wander only. From its start level it takes
+                                 about one converter period with the
+                                 converter clock running ahead and three with
+                                 it falling behind. More wander, or a
+                                 converter clock that runs off frequency,
+                                 overflows or underflows the FIFO, which sets
+                                 a flag and restarts the FIFO.
 =================  ============  ==============================================
 
 The core insertion delay inside the block is at most 595 ps at SS from the
@@ -65,13 +69,27 @@ Stream source
 
 The source must load the header of slot 0 and symbol 0 of every beam before
 setting ``CTRL.run``, send the header of slot *m* + 1 during slot *m*, and
-deliver each beam's symbol before its symbol start. A beam's grid bank holds
-one symbol and 58 words of the next, so a source that runs ahead is stalled
-with ``s_axis_tready``, and the stall holds every beam behind it in the
-stream. A symbol or header that misses its start is dropped whole and flagged
-in ``STATUS``. A symbol or header that breaks the framing is flagged and costs
-its own symbol or slot only. The source must not send it again, since the next
-one that it sends is taken as the following symbol or slot.
+deliver each beam's symbol before its symbol start. A word counts as
+delivered once it has entered its bank, not when the port takes it. A beam's
+grid bank holds one symbol and 58 words of the next, so a source that runs
+ahead is stalled with ``s_axis_tready``. A word that waits for its bank holds
+every word behind it in the stream, including the one that the skid buffer
+takes before ``s_axis_tready`` falls, and those reach their banks only after
+it. A source that needs every beam on time must therefore send no word that
+must wait (the 59th word of a beam's next symbol, before the start that frees
+its bank) ahead of words that other beams need sooner.
+
+A symbol or header that misses its start is dropped whole and flagged in
+``STATUS``. A symbol or header that breaks the framing is flagged and costs
+its own symbol or slot only. The source must not send it again, since the
+next one that it sends is taken as the following symbol or slot.
+
+The source must be reset with ``core_rst_n``. It leaves a packet that the
+reset cut unfinished, and then starts again with the header of slot 0 and
+symbol 0 of every beam. Finishing the cut packet, or keeping a word on offer
+through the reset, leaves a broken symbol or header that keeps its place in
+the sequence. That costs slot 0, stalls the reload of symbol 0, or shifts
+every later header by a slot.
 
 Timing views
 ------------
@@ -103,7 +121,9 @@ exactly two samples from before the stop, the two that were due next, in
 order and with ``dac_validN`` high but about 1 us old. Then ``dac_validN`` is
 low for 7 or 8 cycles while the FIFO is flushed and refilled to its start
 level, and the samples then follow in order with the lane's usual latency.
-The samples made during the stop and the flush are lost. The overflow flag in
+The samples made during the stop and the flush are lost. If ``core_rst_n``
+is asserted while the converter clock is stopped, up to three samples from
+before the stop come out before the flush. The overflow flag in
 ``FIFO`` is set. A converter that stops its clock should discard what it
 receives until ``dac_validN`` has been low once. The ``fifo_slip`` bench run
 checks each of these steps against the model.
@@ -118,14 +138,15 @@ the lane or the other beams. A muted converter keeps receiving exactly the
 word is zero. The stream source and the flags are not affected, so nothing
 else in the SoC needs to know about the mute.
 
-A change takes effect at one sample boundary. After the write's BVALID the
-converter receives 3 or 4 more samples with the old setting, never more than
-4 while the converter clock is locked, and then only samples with the new
-setting. In time, the first sample with the new setting arrives 26 to 40 ns
-after BVALID. A controller that needs a beam silent from a given sample on should
-therefore have the write's BVALID at least 5 samples before it. On unmuting, the beam
-resumes with the sample it would be playing anyway, so it stays aligned with
-the other beams.
+A change takes effect at one sample boundary. With the FIFO at its start
+level, the converter receives 3 or 4 more samples with the old setting after
+the write's BVALID, and then only samples with the new setting. The first
+sample with the new setting then arrives 26 to 40 ns after BVALID. Each word
+that phase wander has added above the start level adds one old sample, so at
+most 8 old samples follow BVALID (:doc:`plan`, Beam mute). A controller that
+needs a beam silent from a given sample on should therefore have the write's
+BVALID at least 9 samples before it. On unmuting, the beam resumes with the
+sample it would be playing anyway, so it stays aligned with the other beams.
 
 MUTE is cleared by ``core_rst_n`` only. It keeps its value through
 ``axi_rst_n`` and through a converter reset or a FIFO restart.

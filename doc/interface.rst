@@ -75,8 +75,9 @@ Port                   Dir    Width   Description
 =====================  =====  ======  =============================================
 
 The slave handles one access at a time. When a write address and a read
-address are offered in the same cycle, the write is taken first. A write with
-a ``s_axil_wstrb`` other than 4'hF ends with SLVERR and no effect.
+address are offered in the same cycle, the write is taken first. The slave
+issues an access three ``axi_clk`` edges after the edge on which its last
+handshake completes (AW and W for a write, AR for a read).
 
 Converter ports (``dac_clkN``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -84,8 +85,8 @@ Converter ports (``dac_clkN``)
 =====================  =====  ======  =============================================
 Port                   Dir    Width   Description
 =====================  =====  ======  =============================================
-``dac_data0`` .. ``7``  out   32      sample, Q in 31:16 and I in 15:0, or zero
-``dac_valid0`` .. 7     out   1       high in each converter cycle with a sample
+``dac_data0`` .. 7     out    32      sample, Q in 31:16 and I in 15:0, or zero
+``dac_valid0`` .. 7    out    1       high in each converter cycle with a sample
 =====================  =====  ======  =============================================
 
 Lane ports
@@ -100,7 +101,8 @@ Port                   Dir    Width   Description
 ``core_clk``           in     1
 ``rst_n``              in     1       synchronous reset, active low, from the top
 ``sym_start``          in     1       one-cycle symbol start
-``feed_valid``         in     1       high for 256 consecutive cycles per symbol
+``feed_valid``         in     1       high for 256 consecutive cycles per start,
+                                      fewer if a later start cuts the feed
 ``feed_data``          in     128     feed word, groups of four (plan, Feed engines)
 ``prm_valid``          in     1       parameter entry present; steady during feed
 ``prm_data``           in     64      parameter entry; steady during feed
@@ -122,8 +124,12 @@ Port                   Dir    Width   Description
 Address map
 -----------
 
-Byte addresses on the AXI4-Lite port. Every register is 32 bits wide.
-An address that maps to nothing reads zero and ignores writes, with OKAY.
+Byte addresses on the AXI4-Lite port. Every register is 32 bits wide, and
+address bits 1:0 are ignored for reads and writes. Bits that the register
+tables don't list read as zero and ignore writes. An address that maps to
+nothing reads zero and ignores writes, with OKAY. A write with a
+``s_axil_wstrb`` other than 4'hF ends with SLVERR and no effect at every
+address, mapped or not.
 
 ================  ==============================================================
 Range             Target
@@ -151,13 +157,19 @@ Address       Name      Dom.  Fields
 0x0024        MUTE      core  RW: 7:0 mute per beam, reset 0
 ============  ========  ====  =================================================
 
-POSITION holds the symbol index and slot number of the latest symbol start.
-It reads zero before the first one and while the run bit is clear. A STATUS
-or FIFO flag that is set in the same cycle as a write clears it stays set.
+Writing 1 to ``CTRL.run`` while it is set has no effect. POSITION holds the
+symbol index and slot number of the latest symbol start. It reads zero before
+the first start of each run and while the run bit is clear. A STATUS or FIFO
+flag that is set in the same cycle as a write clears it stays set.
 
-The ``core`` registers are reached through the bridge. Such an access while
-the core domain is in reset, or one under way when the core reset arrives,
-ends with SLVERR and no effect; a read then returns zero.
+The ``core`` registers and the lane windows are reached through the bridge.
+An access issued while the core domain is in reset ends with SLVERR and no
+effect, and a read returns zero. An access that is under way when
+``core_rst_n`` falls can end with SLVERR, with or without its effect, or with
+OKAY once the core domain has executed it. For example, a TWIDDLE write whose
+reset falls after the write has reached its lane ends with SLVERR, and the
+table holds the written word. A read that the core domain executed on the
+edge of the fall ends with OKAY and the data from before the reset.
 
 MUTE came with release 1.1's beam mute ECO. While bit *n* is set, ``dac_dataN``
 carries a zero word in place of every sample and ``dac_validN`` keeps exactly
@@ -186,7 +198,9 @@ Offset          Name          Fields
 ==============  ============  =================================================
 
 A write of COEF bits 31:0 is held in the lane and written to the table with
-the next write of bits 63:32 of any word; a read returns the table's bits.
+the next write of bits 63:32, of any word. The held bits stay held, and are
+used again by every later write of bits 63:32, until the next write of bits
+31:0. A read returns the table's bits.
 A LSTATUS flag that is set in the same cycle as a write clears it stays set,
 and a transform count that arrives with a write to XFORM_MAX becomes its new
 value.
@@ -214,16 +228,29 @@ Write and read offered together on    The write is taken first.
 AXI4-Lite
 AXI4-Lite access to a core resource   SLVERR, no effect, read data zero.
 in core reset
-A core access under way when          Ends with SLVERR.
-``core_rst_n`` falls
-A core access under way when          The response is discarded; the next core
-``axi_rst_n`` falls                   access waits until it has arrived.
+A core access under way when          SLVERR with or without the access's
+``core_rst_n`` falls                  effect, or OKAY once the core domain
+                                      has executed it (see Top registers).
+                                      The core domain starts no access once
+                                      the reset's synchronizer shows the
+                                      fall, two ``core_clk`` edges after it.
+An access taken by the AXI4-Lite      Issued if ``axi_rst_n`` is still high at
+slave when ``axi_rst_n`` falls        the first ``axi_clk`` edge after the
+                                      edge of its last handshake, dropped with
+                                      no effect if the port falls before that
+                                      edge. A fall at that edge may do either.
+                                      A transfer is taken whole or refused
+                                      whole, and nothing reaches the core
+                                      domain that the port did not take.
+A core access issued before           It completes in the core domain and its
+``axi_rst_n`` falls                   response is lost. The next core access
+                                      waits until it has completed.
 Header for a slot that is still in    Cannot happen: headers go to the inactive
 use                                   bank only, and wait while it is loaded.
 Transfer offered in the cycle a       Refused: its ready output is already low.
 reset port falls
 MUTE write and a sample of a beam     The sample follows the setting in force
-whose bit it changes                 when its word is written into the FIFO,
+whose bit it changes                  when its word is written into the FIFO,
                                       whole. Words written up to the core edge
                                       on which BVALID rises follow the old
                                       setting, later ones the new.

@@ -129,29 +129,46 @@ The ingress is an AXI4-Stream slave with a skid buffer, so ``s_axis_tready``
 comes from a register. Header words (``s_axis_tuser[0]`` high) go to the
 inactive slot bank, two entries per word, so header words are taken at most
 one every two cycles. Symbol words go to the grid bank of beam
-``s_axis_tdest``.
+``s_axis_tdest``. Words of different beams and header words may be
+interleaved in any order, and each beam and the header keep their own
+framing.
 
 A beam's grid bank is a circular buffer of 256 words with a write pointer, a
 read pointer and a count of complete symbols. A symbol is complete when its
-198th word arrives with ``s_axis_tlast``. The bank holds one complete symbol
-plus 58 words of the next. When a word would overwrite an unfed symbol, or
-while the bank's feed engine is reading, the word waits and ``s_axis_tready``
-is low, which stalls the whole stream.
+198th word arrives with ``s_axis_tlast``. The bank holds one complete symbol,
+good or bad (see below), plus 58 words of the next. A word waits while its
+bank holds a complete symbol and 58 words of the next, or while the bank's
+feed engine is reading. A waiting word keeps ``s_axis_tready`` low, which
+stalls the whole stream.
+
+A word counts as delivered for a symbol start once it has entered its bank,
+not when the port takes it. A waiting word holds up every word behind it in
+the stream, including the one that the skid buffer takes before
+``s_axis_tready`` falls, and those words enter their own banks only after the
+waiting word has entered its bank. For example, if the 59th word of beam 5's
+next symbol waits for the start that frees beam 5's bank, and the word behind
+it is the last word of beam 2's symbol for that start, beam 2 misses the
+start although the port took every word in time.
 
 A symbol word that breaks the framing (``s_axis_tlast`` before the 198th word,
 or a 198th word without it) sets the beam's framing flag, and the words of that
 symbol, those already stored included, are dropped up to and including its
-``s_axis_tlast``.
+``s_axis_tlast``. The symbol counts as a bad complete symbol from the word
+that breaks it, so a 198th word without ``s_axis_tlast`` completes it at once
+and not at the ``s_axis_tlast`` that follows.
 
 A symbol dropped for framing keeps its place in the beam's sequence. The bank
-holds it as a bad complete symbol that takes no words of storage, and at the
-symbol start that it was due for, the lane is fed zeros with its parameters
-marked missing. That start sets no underrun flag and counts nothing to discard,
-so the symbols after it keep their own starts whatever the source's lead. The
-source does not send a broken symbol again: the next symbol it sends for the
-beam is taken as the following one. If the bank already holds a complete
-symbol when the next one breaks (the break then lies within the 58 words that
-the bank takes behind it), the bad symbol waits behind the complete one, and
+holds it as a bad complete symbol, which takes no storage but counts as the
+bank's one complete symbol. Behind it the bank takes 58 words of the next
+symbol, and further words wait until the bad symbol's start, as they would
+behind a good one. At the symbol start that the bad symbol was due for, the
+lane is fed zeros with its parameters marked missing. That start sets no
+underrun flag and counts nothing to discard, so the symbols after it keep
+their own starts whatever the source's lead. The source does not send a
+broken symbol again, and the next symbol it sends for the beam is taken as
+the following one. If the bank already holds a complete symbol, good or bad,
+when the next one breaks (the break then lies within the 58 words that the
+bank takes behind it), the bad symbol waits behind the complete one, and
 further words of that beam wait with ``s_axis_tready`` low until the next
 symbol start. For example, if beam 3's symbol *n* ends with ``s_axis_tlast`` on
 word 150 and the source is just in time for every start, symbol *n* plays as
@@ -169,6 +186,9 @@ discarded up to ``s_axis_tlast`` as they arrive. A beam that has no word of the
 missed symbol yet counts one symbol to discard, and then drops the next whole
 symbol that arrives. The count saturates at 15. In this way a stall of the
 source costs its beams the symbols that were late and nothing after them.
+
+Discarded words are not checked for framing and set no framing flag. A
+discard ends at the first ``s_axis_tlast``, whatever the word count.
 
 Slot banks
 ~~~~~~~~~~
@@ -209,13 +229,24 @@ word, or every word of a missed symbol, is sent as zero. ``prm_data`` holds
 the symbol's parameter entry and ``prm_valid`` says whether it is present; both
 are steady while ``feed_valid`` is high.
 
+A symbol start ends a feed that is still under way. The engine stops, no word
+of the cut feed reaches the lane after the new ``sym_start``, and the cut
+symbol counts as fed, so the engine's origin steps past it. Starts are at
+least 14 cycles apart (the sequencer's lead), so the parameter entry of each
+start has arrived before the next one. A lane therefore sees ``feed_valid``
+high for 256 consecutive cycles per start, unless a later start cuts the
+feed. This happens only when the run bit is cleared and set again within a
+symbol period.
+
 Sequencer and run control
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Setting ``CTRL.run`` gives a symbol start 16 cycles later and every 9,864
 cycles after it, with symbol index 0 and slot number 0 first. Clearing it
-stops the symbol starts. The slot header of slot 0 and symbol 0 of every beam
-should be loaded before the run bit is set.
+stops the symbol starts. A start that is due within 3 core cycles after the
+write that clears ``CTRL.run`` executes may still be issued, and no later one
+is. The slot header of slot 0 and symbol 0 of every beam should be loaded
+before the run bit is set.
 
 Output FIFOs and converter registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,13 +262,22 @@ The write side sets the lane's overflow flag when a sample arrives while the
 FIFO is full, and the read side sets the underflow flag when it has started
 and finds the FIFO empty. On either, both pointers are flushed through the
 FIFO's reset handshake and the read side waits for its start level again.
+A reset of either side flushes in the same way: the side raises its flush
+request first and zeroes its Gray pointer from the next edge. The other side
+therefore sees the request before the pointer steps back, and no flag is set.
 While flushed or not yet started, ``dac_dataN`` is zero and ``dac_validN`` is
 low. A sample is never repeated. The FIFO also runs empty once its lane stops
 at the end of a run, so every lane that played has its underflow flag set
 then.
 
 Every ``dac_clkN`` is frequency-locked to ``core_clk`` / 9, and the FIFO
-absorbs phase wander only.
+absorbs phase wander only (amounts in :doc:`integration`, Clocks).
+
+An early symbol start (lane, Output timing) leaves a longer gap in the lane's
+samples. If the gap is longer than the FIFO's fill, the FIFO underflows, sets
+its flag, flushes and refills, and the samples written during the flush are
+lost. A FIFO that does not underflow keeps the lower fill, and so less margin
+for phase wander, until it next restarts.
 
 Beam mute
 ~~~~~~~~~
@@ -255,10 +295,11 @@ on with the model's next sample, with none lost or repeated.
 
 A change of a bit takes effect at one sample boundary. Every sample before it
 follows the old setting and every sample after it the new one, because the
-setting is taken once per word when the word is written. The boundary lies at
-most 4 samples after the write's response, which is the bound that
-verification holds the port to. We count it from the register outwards, with
-E the core edge on which the core domain executes the write:
+setting is taken once per word when the word is written. With the FIFO at its
+start level the boundary lies at most 4 samples after the write's response,
+and phase wander can add up to 4 more (see below). We count it from the
+register outwards, with E the core edge on which the core domain executes the
+write:
 
 - MUTE and the bridge's acknowledge change together on edge E. The AXI side
   launched the request on one of its own edges, and the core takes it on the
@@ -618,26 +659,39 @@ run for at least 3 cycles while ``dac_rst_nN`` is low.
 No port accepts a transfer while the logic behind it is in reset. Every
 handshake output (``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready``,
 ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid``) is low from the cycle
-its reset port falls until the stretched reset of its domain has ended.
+its reset port falls until the stretched reset of its domain has ended, for
+every reset pulse of 2 cycles or more. The gate of these outputs is held
+closed by the raw port, by the synchronizer's output and by the stretched
+reset, so it cannot open between a short pulse's end and the start of the
+stretched reset.
 
 ================  ============================================================
 Reset             Effect
 ================  ============================================================
 ``core_rst_n``    Clears the sequencer and run bit, the ingress, banks'
                   pointers, flags, all lanes and the write sides of the output
-                  FIFOs. Each FIFO's read side sees it through the FIFO's
-                  reset handshake, outputs zero with ``dac_validN`` low, and
-                  starts again at its start level. An AXI4-Lite access to a
-                  core-domain resource that is under way, or that arrives while
-                  the core domain is in reset, ends with SLVERR and no effect.
-``axi_rst_n``     Clears the AXI4-Lite slave. A core access that is under way
-                  completes in the core domain and its response is discarded;
-                  no new core access starts until it has. Core-domain registers
-                  keep their values.
+                  FIFOs. In the lanes it clears ``XFORM_LAST`` and
+                  ``XFORM_MAX``, and the TWIDDLE and COEF tables keep their
+                  contents. Each FIFO's read side sees the reset through the
+                  FIFO's reset handshake. After ``core_rst_n`` falls, each
+                  converter port gives at most 4 more samples, in order. Then
+                  ``dac_validN`` goes low with ``dac_dataN`` zero, and the
+                  port starts again at its start level. An AXI4-Lite
+                  access to a core-domain resource that is issued while the
+                  core domain is in reset ends with SLVERR and no effect. One
+                  that is under way when the port falls can end in other ways
+                  (:doc:`interface`, Where requests meet).
+``axi_rst_n``     Clears the AXI4-Lite slave. An access that the slave has
+                  taken but not yet issued is issued or dropped whole,
+                  depending on when the port falls (:doc:`interface`, Where
+                  requests meet). A core access that has been issued
+                  completes in the core domain and its response is
+                  discarded. No new core access starts until it has.
+                  Core-domain registers keep their values.
 ``dac_rst_nN``    Clears FIFO N's read side and converter register N. The write
                   side sees it through the reset handshake, drops its samples
                   and flushes its pointer until both sides are out of reset.
-                  The other lanes are not affected.
+                  It sets neither FIFO flag. The other lanes are not affected.
 ================  ============================================================
 
 Floorplan and clocking

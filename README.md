@@ -93,9 +93,10 @@ the cells' pins only.
 ## Beam mute
 
 MUTE (0x0024, one bit per beam) zeroes a beam's converter samples while
-`dac_validN` keeps its pattern; a change takes effect at one sample boundary,
-at most 4 samples after the write's response (`doc/plan.rst`, Beam mute;
-`doc/interface.rst`; `doc/integration.rst`). It came with release 1.1 as an
+`dac_validN` keeps its pattern. A change takes effect at one sample boundary,
+at most 4 samples after the write's response with the FIFO at its start level
+and at most 8 when phase wander has raised the FIFO above it (design plan,
+Beam mute). It came with release 1.1 as an
 ECO on release 1.0's routed top (`runs/eco_mute.rst`) and is part of the
 top's RTL, model and bench since release 1.3, with release 1.1's function.
 Its five planted faults are in the top's list, and the top's pins and outline
