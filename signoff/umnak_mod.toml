@@ -102,7 +102,7 @@ reason = "byte address bits below the 32-bit word, unused by word-wide registers
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n", "dac_rst_n*"]
 modes = ["func"]
-reason = "asynchronous reset ports, each taken through the two-flop synchronizer of its own domain"
+reason = "asynchronous reset ports, each taken through the two-flop synchronizer of its own domain, and axi_rst_n also through one of core_clk, which the AXI4-Lite slave reads before it issues an access"
 
 # Output FIFOs
 [[crossing]]

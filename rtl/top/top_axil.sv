@@ -9,7 +9,7 @@
 module top_axil (
   input  logic        clk,
   input  logic        rst,
-  input  logic        sync_n,
+  input  logic        seen_n,
   input  logic        open,
   input  logic        core_rst,
   input  logic        test_enable,
@@ -71,7 +71,6 @@ module top_axil (
   logic        r_fire;
   logic        have_addr;
   logic        have_data;
-  logic [1:0]  age;
   logic        issue_now;
 
   logic        access_write;
@@ -114,12 +113,11 @@ module top_axil (
   assign b_fire  = bvalid_q && s_axil_bready;
   assign r_fire  = rvalid_q && s_axil_rready;
 
-  // An access is issued two edges after its capture edge, once sync_n shows
-  // the port's level one edge after the capture: axi_rst_n stays low for at
-  // least two cycles, so a fall before the capture edge, which closed the
-  // port, shows there and the access is dropped; the reset then clears the
-  // slave. An access taken within a cycle before the fall may be dropped too.
-  assign issue_now = (state == ISSUE) && age[1] && sync_n;
+  // seen_n is axi_rst_n as a core_clk synchronizer sampled it on the capture
+  // edge. An access is issued only if that shows the port high, so one whose
+  // handshake the port refused, since it had fallen before that edge, is
+  // dropped, and the reset then clears the slave.
+  assign issue_now = (state == ISSUE) && seen_n;
 
   // Address decode. Address bits 1:0 are ignored because every register is a
   // whole word.
@@ -153,7 +151,6 @@ module top_axil (
       rvalid_q  <= 1'b0;
       have_addr <= 1'b0;
       have_data <= 1'b0;
-      age       <= '0;
       resp      <= OKAY;
       rdata     <= '0;
     end else begin
@@ -182,7 +179,6 @@ module top_axil (
           end
           if ((have_addr || aw_fire) && (have_data || w_fire)) begin
             state <= ISSUE;
-            age   <= '0;
           end
         end
 
@@ -190,12 +186,10 @@ module top_axil (
           if (ar_fire) begin
             arready_q <= 1'b0;
             state     <= ISSUE;
-            age       <= '0;
           end
         end
 
         ISSUE: begin
-          age <= {age[0], 1'b1};
           if (issue_now) begin
             if (refused || (core_access && core_down)) begin
               resp     <= SLVERR;

@@ -102,7 +102,6 @@ module umnak_mod (
   logic core_sync_n;
   logic core_open;
   logic axi_rst;
-  logic axi_sync_n;
   logic axi_open;
 
   reset_sync u_core_reset (
@@ -113,12 +112,24 @@ module umnak_mod (
     .open      (core_open)
   );
 
+  // verilator lint_off PINCONNECTEMPTY
   reset_sync u_axi_reset (
     .clk       (axi_clk),
     .rst_n_raw (axi_rst_n),
     .rst       (axi_rst),
-    .sync_n    (axi_sync_n),
+    .sync_n    (),
     .open      (axi_open)
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  // AXI reset port as core_clk sees it. Sampled on every axi_clk edge and
+  // once between, it reaches the AXI4-Lite slave by the next axi_clk edge.
+  logic axi_seen_n;
+
+  sync_2ff #(.WIDTH(1)) u_axi_reset_seen (
+    .clk (core_clk),
+    .d   (axi_rst_n),
+    .q   (axi_seen_n)
   );
 
   for (genvar n = 0; n < 8; n++) begin : g_dac_reset
@@ -253,7 +264,7 @@ module umnak_mod (
   top_axil u_axil (
     .clk            (axi_clk),
     .rst            (axi_rst),
-    .sync_n         (axi_sync_n),
+    .seen_n         (axi_seen_n),
     .open           (axi_open),
     .core_rst       (core_rst),
     .test_enable    (scan_en),
