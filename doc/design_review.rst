@@ -62,14 +62,19 @@ First review
      - With resets acting through synchronizers, the ready outputs stay high
        for up to three cycles after a reset port falls, so a beat or a write
        can be taken and lost.
-     - Every handshake output is gated by its raw reset port and the
-       stretched reset; the bridge drops a request that arrives in reset.
-       Only the handshake flops see a raw port. The bridge's launch and its
-       view of the core reset take the synchronized resets, so that a reset
-       edge cannot toggle a request whose fields missed it.
+     - Every handshake output is gated by its raw reset port, by the
+       reset synchronizer's output and by the stretched reset, so the gate
+       stays closed after a pulse of 2 cycles until the stretched reset
+       ends. The bridge drops a request that arrives in reset. No register
+       reads a raw port except its synchronizer's first stage: the slave
+       takes an access whole without the gate and issues it on the next
+       edge only if a ``core_clk`` synchronizer shows that the AXI reset
+       port was high on the capture edge, and the core side starts a
+       request only while its synchronizer shows the core reset high.
      - Bench runs ``test=reset_core``, ``test=reset_axi`` and
-       ``test=reset_dac``; the crossings check of the top's sign-off, with
-       the raw gating listed.
+       ``test=reset_dac``; directed test ``make unit-resets``; the crossings
+       check of the top's sign-off, in which the raw ports have only the
+       reset scheme.
    * - R4
      - major
      - With 125 x 130 um lanes a 2:1 die leaves 17.5 um for a bank column, so

@@ -76,7 +76,7 @@ Port                   Dir    Width   Description
 
 The slave handles one access at a time. When a write address and a read
 address are offered in the same cycle, the write is taken first. The slave
-issues an access three ``axi_clk`` edges after the edge on which its last
+issues an access on the ``axi_clk`` edge after the one on which its last
 handshake completes (AW and W for a write, AR for a read).
 
 Converter ports (``dac_clkN``)
@@ -235,13 +235,12 @@ A core access under way when          SLVERR with or without the access's
                                       the reset's synchronizer shows the
                                       fall, two ``core_clk`` edges after it.
 An access taken by the AXI4-Lite      Issued if ``axi_rst_n`` is still high at
-slave when ``axi_rst_n`` falls        the first ``axi_clk`` edge after the
-                                      edge of its last handshake, dropped with
-                                      no effect if the port falls before that
-                                      edge. A fall at that edge may do either.
-                                      A transfer is taken whole or refused
-                                      whole, and nothing reaches the core
-                                      domain that the port did not take.
+slave when ``axi_rst_n`` falls        the edge of its last handshake, dropped
+                                      with no effect if the port fell before
+                                      that edge. A fall at that edge may do
+                                      either. A transfer is taken whole or
+                                      refused whole, and nothing reaches the
+                                      core domain that the port did not take.
 A core access issued before           It completes in the core domain and its
 ``axi_rst_n`` falls                   response is lost. The next core access
                                       waits until it has completed.

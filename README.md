@@ -195,11 +195,15 @@ equal release 1.1's (`make check-top-lef`, `runs/top_lef.txt`).
   gated lane and 297 of 633 on the top with the mute in its RTL. `make
   check-lane-lef` and `make check-top-lef` read their references from those
   commits, so they need the repository's history.
-- The raw reset gating of the handshake flops is listed as a crossing of
-  scheme `other` in `signoff/umnak_mod.toml`. The crossings check takes it on
-  its reason and does not verify it. The bench does: without the gating of
-  `s_axis_tready` the reset_core run fails, and without that of the AXI4-Lite
+- The raw reset ports gate the handshake outputs combinationally, which the
+  crossings check does not see; it sees only that no register reads a raw
+  port except its synchronizer. The bench covers the gating: without it on
+  `s_axis_tready` the reset_core run fails, and without it on the AXI4-Lite
   handshakes reset_axi fails (planted faults in `tests/faults/`).
+- A reset pulse of exactly 2 cycles whose fall lands inside the first
+  synchronizer stage's aperture, and which that stage misses, rises within
+  that aperture before the edge that sees it. The handshake gate can then be
+  open for less than the aperture before that edge.
 - R2's fix is partial: after a converter clock stop exactly two in-order
   samples from before the stop still come out before the flush (design review
   R2; integration notes, Converter ports). The fifo_slip run checks the count,
