@@ -132,7 +132,7 @@ test-simulation:
 
 test-flow: check-designs model-test place-lane eqcheck-lane early \
 	test-checks check-xstate scan-placed-lane test-lane-power-table test-block-power-table check-lane-reset \
-	unit-slot-ctrl unit-slot-ctrl-mutant unit-top-bad unit-top
+	unit-slot-ctrl unit-slot-ctrl-mutant unit-top-bad unit-top-feed-restart-bad unit-top
 
 # Self-checks of the reference model, which the bench compares with
 .PHONY: model-test

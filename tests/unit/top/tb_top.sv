@@ -197,21 +197,96 @@ module tb_top;
     end
   endtask
 
+  // Every symbol word the source sends is kept for the feed checks
+  logic [127:0] sent [8][16][198];
+  bit           sent_whole [8][16];
+
   task automatic send_symbol(input int beam, input int symbol, input int words);
     for (int w = 0; w < words; w++) begin
-      send_word(1'b0, beam, w == words - 1, symbol_word(beam, symbol, w));
+      sent[beam][symbol][w] = symbol_word(beam, symbol, w);
+      send_word(1'b0, beam, w == words - 1, sent[beam][symbol][w]);
     end
+    sent_whole[beam][symbol] = (words == 198);
   endtask
 
-  // Feed check of every lane at each symbol start. expect_symbol[n] is the
-  // symbol number whose words lane n must get, or -1 for zeros.
+  // Feed word w of a start: bin word q = 64 (w mod 4) + floor(w / 4), which
+  // is grid word q + 99 modulo 256 and zero from 99 to 156
+  function automatic logic [127:0] feed_word(int beam, int symbol, int word);
+    int q;
+    q = (word % 4) * 64 + word / 4;
+    if (symbol < 0 || (q >= 99 && q <= 156)) return '0;
+    return sent[beam][symbol][(q + 99) % 256];
+  endfunction
+
+  function automatic string symbol_name(int symbol);
+    return (symbol < 0) ? "a missed symbol" : $sformatf("symbol %0d", symbol);
+  endfunction
+
+  function automatic logic [127:0] buffer_word(int n, int i);
+    case (n)
+      0: return dut.u_lane0.buffer[i];
+      1: return dut.u_lane1.buffer[i];
+      2: return dut.u_lane2.buffer[i];
+      3: return dut.u_lane3.buffer[i];
+      4: return dut.u_lane4.buffer[i];
+      5: return dut.u_lane5.buffer[i];
+      6: return dut.u_lane6.buffer[i];
+      default: return dut.u_lane7.buffer[i];
+    endcase
+  endfunction
+
+  function automatic int buffer_words(int n);
+    case (n)
+      0: return dut.u_lane0.buffer_words;
+      1: return dut.u_lane1.buffer_words;
+      2: return dut.u_lane2.buffer_words;
+      3: return dut.u_lane3.buffer_words;
+      4: return dut.u_lane4.buffer_words;
+      5: return dut.u_lane5.buffer_words;
+      6: return dut.u_lane6.buffer_words;
+      default: return dut.u_lane7.buffer_words;
+    endcase
+  endfunction
+
+  // Feed check of every lane. A lane takes its expectation at each sym_start:
+  // expect_symbol[n] is the symbol whose words it must get, or -1 for zeros,
+  // and expect_entry[n] its parameter entry in the header of slot
+  // expect_slot[n], or -1 for none. The feed must be 256 consecutive words
+  // from FEED_LEAD cycles after sym_start, with no word before it, and the
+  // stand-in's symbol buffer must then hold exactly those words.
+  localparam int FEED_LEAD    = 15;
+  localparam int BUFFER_CHECK = 300;
+
   int expect_symbol [8];
   int expect_entry [8];
+  int expect_slot [8];
   int feeds_seen = 0;
 
+  // A sym_start may end a feed under way only while cut_allowed is set. The
+  // restart case waits RESTART_WAIT cycles after a start before its two CTRL
+  // writes, which puts the new start 76 cycles after the old one.
+  localparam int RESTART_WAIT = 28;
+
+  bit cut_allowed = 0;
+  int feeds_cut = 0;
+  int cut_since [8];
+  int cut_word [8];
+
   for (genvar n = 0; n < 8; n++) begin : g_feed_check
-    int since_start = -1;
-    int word = 0;
+    int           since_start = -1;
+    int           word = 0;
+    int           early = 0;
+    bit           stray = 0;
+    int           symbol = -1;
+    int           entry_index = -1;
+    int           slot = 0;
+    int           wrong_words = 0;
+    int           wrong_params = 0;
+    int           first_wrong = 0;
+    logic [127:0] first_got;
+    logic [127:0] first_want;
+    logic         first_pvalid;
+    logic [63:0]  first_pdata;
 
     always @(posedge core_clk) begin
       logic [127:0] feed;
@@ -230,34 +305,115 @@ module tb_top;
         default: begin valid = dut.u_lane7.feed_valid; feed = dut.u_lane7.feed_data; start = dut.u_lane7.sym_start; pvalid = dut.u_lane7.prm_valid; pdata = dut.u_lane7.prm_data; end
       endcase
 
-      if (start) begin
-        since_start = 0;
-        word = 0;
-      end else if (since_start >= 0) begin
-        since_start++;
+      if (since_start >= 0) since_start++;
+
+      if (since_start == FEED_LEAD && early > 0) begin
+        fail($sformatf("lane %0d got %0d feed words in the %0d cycles between sym_start and the feed of %s",
+                       n, early, FEED_LEAD - 1, symbol_name(symbol)));
       end
 
+      // Feed words
       if (valid) begin
-        int q;
-        logic [127:0] want;
-        if (word == 0 && since_start != 15) begin
-          fail($sformatf("lane %0d feed starts %0d cycles after sym_start", n, since_start));
-        end
-        q = (word % 4) * 64 + word / 4;
-        if (expect_symbol[n] < 0 || (q >= 99 && q <= 156)) begin
-          want = '0;
+        if (since_start < 0) begin
+          if (!stray) fail($sformatf("lane %0d got a feed word before any sym_start", n));
+          stray = 1;
+        end else if (since_start < FEED_LEAD) begin
+          early++;
+        end else if (word == 256 || since_start != FEED_LEAD + word) begin
+          if (!stray) begin
+            fail($sformatf("lane %0d got a feed word %0d cycles after sym_start, outside the 256 of %s",
+                           n, since_start, symbol_name(symbol)));
+          end
+          stray = 1;
         end else begin
-          want = symbol_word(n, expect_symbol[n], (q + 99) % 256);
+          if (feed !== feed_word(n, symbol, word)) begin
+            if (wrong_words == 0) begin
+              first_wrong = word;
+              first_got   = feed;
+              first_want  = feed_word(n, symbol, word);
+            end
+            wrong_words++;
+          end
+          if (pvalid !== (entry_index >= 0) || (pvalid && pdata !== entry(slot, entry_index))) begin
+            if (wrong_params == 0) begin
+              first_pvalid = pvalid;
+              first_pdata  = pdata;
+            end
+            wrong_params++;
+          end
+          word++;
+          if (word == 256) begin
+            feeds_seen++;
+            if (wrong_words > 0) begin
+              fail($sformatf("lane %0d feed of %s has %0d wrong words, first word %0d is %h, expected %h",
+                             n, symbol_name(symbol), wrong_words, first_wrong, first_got, first_want));
+            end
+            if (wrong_params > 0) begin
+              fail($sformatf("lane %0d parameters of %s are %0d/%h on %0d words, expected entry %0d of slot %0d",
+                             n, symbol_name(symbol), first_pvalid, first_pdata, wrong_params, entry_index, slot));
+            end
+          end
         end
-        if (feed !== want) begin
-          fail($sformatf("lane %0d feed word %0d is %h, expected %h", n, word, feed, want));
+      end else if (!start && since_start == FEED_LEAD + word && word < 256) begin
+        if (word == 0) begin
+          fail($sformatf("lane %0d feed of %s does not start %0d cycles after sym_start", n, symbol_name(symbol), FEED_LEAD));
+        end else begin
+          fail($sformatf("lane %0d feed of %s stops after %0d words", n, symbol_name(symbol), word));
         end
-        if (pvalid !== (expect_entry[n] >= 0) || (pvalid && pdata !== entry(0, expect_entry[n]))) begin
-          fail($sformatf("lane %0d parameters %0d/%h, expected entry %0d", n, pvalid, pdata, expect_entry[n]));
+      end
+
+      // Symbol buffer of the start, once its feed is written
+      if (since_start == BUFFER_CHECK) begin
+        int wrong;
+        int first;
+        wrong = 0;
+        first = 0;
+        for (int i = 0; i < 256; i++) begin
+          if (buffer_word(n, i) !== feed_word(n, symbol, i)) begin
+            if (wrong == 0) first = i;
+            wrong++;
+          end
         end
-        word++;
-        if (word == 256) begin
-          feeds_seen++;
+        if (buffer_words(n) != 256) begin
+          fail($sformatf("lane %0d symbol buffer of %s took %0d words", n, symbol_name(symbol), buffer_words(n)));
+        end
+        if (wrong > 0) begin
+          fail($sformatf("lane %0d symbol buffer of %s holds %0d wrong words, first word %0d is %h, expected %h",
+                         n, symbol_name(symbol), wrong, first, buffer_word(n, first), feed_word(n, symbol, first)));
+        end
+      end
+
+      // New start, and the end of a feed it cuts. A word in the sym_start
+      // cycle still belongs to the feed before, as in the lane's feed writer.
+      if (start) begin
+        if (word > 0 && word < 256) begin
+          cut_since[n] = since_start;
+          cut_word[n]  = word;
+          if (cut_allowed) begin
+            feeds_cut++;
+          end else begin
+            fail($sformatf("lane %0d feed of %s cut after %0d words by a sym_start", n, symbol_name(symbol), word));
+          end
+          if (wrong_words > 0) begin
+            fail($sformatf("lane %0d cut feed of %s has %0d wrong words, first word %0d is %h, expected %h",
+                           n, symbol_name(symbol), wrong_words, first_wrong, first_got, first_want));
+          end
+          if (wrong_params > 0) begin
+            fail($sformatf("lane %0d parameters of the cut feed of %s are %0d/%h on %0d words, expected entry %0d of slot %0d",
+                           n, symbol_name(symbol), first_pvalid, first_pdata, wrong_params, entry_index, slot));
+          end
+        end
+        since_start = 0;
+        word        = 0;
+        early       = 0;
+        stray       = 0;
+        symbol      = expect_symbol[n];
+        entry_index = expect_entry[n];
+        slot        = expect_slot[n];
+        wrong_words  = 0;
+        wrong_params = 0;
+        if (symbol >= 0 && !sent_whole[n][symbol]) begin
+          fail($sformatf("lane %0d is due symbol %0d, which the source never sent whole", n, symbol));
         end
       end
     end
@@ -416,6 +572,7 @@ module tb_top;
     for (int n = 0; n < 8; n++) begin
       expect_symbol[n] = -1;
       expect_entry[n]  = -1;
+      expect_slot[n]   = 0;
       dac_samples[n]   = 0;
     end
 
@@ -648,6 +805,109 @@ module tb_top;
     repeat (40 * 9) @(posedge core_clk);
     for (int n = 0; n < 8; n++) begin
       if (dac_samples[n] < 30) fail($sformatf("converter %0d gave %0d samples after the axi reset", n, dac_samples[n]));
+    end
+
+    // Run restarted during a feed. After a core reset symbols 4 and 5 play
+    // at starts S0 and S1, and CTRL is then cleared and set again so that the
+    // new start S' comes about 76 cycles after S1, near word 64 of symbol 5's
+    // feed. Symbol 6 is only on its way at S', so every beam misses S' and
+    // drops symbol 6, beam 3 the 40 words it already holds included. Symbols
+    // 7 and 8 must then play at the next two starts with the entries of the
+    // header sent for the new slot.
+    $display("%0t: Run restarted during a feed", $time);
+    for (int n = 0; n < 8; n++) begin
+      loose[n] = 1;
+    end
+    core_rst_n <= 1'b0;
+    repeat (10) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    repeat (20) @(posedge core_clk);
+
+    send_header(0, 56);
+    for (int b = 0; b < 8; b++) begin
+      send_symbol(b, 4, 198);
+    end
+    for (int n = 0; n < 8; n++) begin
+      if (dac_valid[n]) fail($sformatf("converter %0d still valid long after the core reset", n));
+      lane_words[n].delete();
+      loose[n]         = 0;
+      mute_now[n]      = 0;
+      dac_samples[n]   = 0;
+      expect_symbol[n] = 4;
+      expect_entry[n]  = n;
+      expect_slot[n]   = 0;
+    end
+    mute_value = '0;
+    feeds_seen = 0;
+    expect_write(16'h0010, 32'h1, 4'hF, 2'b00);
+
+    wait (feeds_seen == 8);
+    for (int n = 0; n < 8; n++) begin
+      expect_symbol[n] = 5;
+      expect_entry[n]  = 8 + n;
+    end
+    send_header(1, 56);
+    for (int b = 0; b < 8; b++) begin
+      send_symbol(b, 5, 198);
+    end
+    for (int w = 0; w < 40; w++) begin
+      send_word(1'b0, 3, 1'b0, symbol_word(3, 6, w));
+    end
+
+    @(posedge core_clk iff dut.u_lane0.sym_start);
+    #1;
+    for (int n = 0; n < 8; n++) begin
+      expect_symbol[n] = -1;
+      expect_entry[n]  = -1;
+      expect_slot[n]   = 1;
+    end
+    cut_allowed = 1;
+    fork
+      begin
+        repeat (RESTART_WAIT) @(posedge core_clk);
+        expect_write(16'h0010, 32'h0, 4'hF, 2'b00);
+        expect_write(16'h0010, 32'h1, 4'hF, 2'b00);
+        @(posedge core_clk iff dut.u_lane0.sym_start);
+        #1;
+        cut_allowed = 0;
+        for (int n = 0; n < 8; n++) begin
+          expect_symbol[n] = 7;
+          expect_entry[n]  = 8 + n;
+        end
+      end
+      begin
+        for (int b = 0; b < 8; b++) begin
+          if (b == 3) begin
+            for (int w = 40; w < 198; w++) begin
+              send_word(1'b0, 3, w == 197, symbol_word(3, 6, w));
+            end
+          end else begin
+            send_symbol(b, 6, 198);
+          end
+        end
+        for (int b = 0; b < 8; b++) begin
+          send_symbol(b, 7, 198);
+        end
+      end
+    join
+    $display("Restart: sym_start %0d cycles after the one before, at feed word %0d", cut_since[0], cut_word[0]);
+
+    wait (feeds_seen == 24);
+    for (int n = 0; n < 8; n++) begin
+      expect_symbol[n] = 8;
+      expect_entry[n]  = 16 + n;
+    end
+    for (int b = 0; b < 8; b++) begin
+      send_symbol(b, 8, 198);
+    end
+    wait (feeds_seen == 32);
+    repeat (BUFFER_CHECK) @(posedge core_clk);
+    expect_read(16'h0014, 32'h0000_00FF, 2'b00);
+    expect_read(16'h0018, 32'h0000_0002, 2'b00);
+    expect_write(16'h0010, 32'h0, 4'hF, 2'b00);
+    if (feeds_cut != 8) fail($sformatf("the restart cut %0d feeds, expected one on every lane", feeds_cut));
+    if (cut_since[0] < 60 || cut_since[0] > 250) begin
+      fail($sformatf("the restart came %0d cycles after its symbol start, outside 60 to 250", cut_since[0]));
     end
 
     $display("MUTE: %0d switches reached the ports, %0d expected, from %0d to %0d samples after BVALID",

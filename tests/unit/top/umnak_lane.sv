@@ -1,4 +1,4 @@
-// Lane stand-in for the top's unit test: answers configuration accesses and plays numbered samples
+// Lane stand-in for the top's unit test: answers configuration accesses, keeps each start's feed words and plays numbered samples
 module umnak_lane #(
   parameter int TAPS = 12
 ) (
@@ -78,6 +78,27 @@ module umnak_lane #(
           count     <= count + 24'd1;
         end
       end
+    end
+  end
+
+  // Symbol buffer of the latest start, in feed order. Like the lane's feed
+  // writer it is armed by sym_start and takes the next 256 feed words,
+  // whenever they come.
+  logic [127:0] buffer [256];
+  int           buffer_words = 0;
+  bit           buffer_armed = 0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      buffer_armed <= 0;
+      buffer_words <= 0;
+    end else if (sym_start) begin
+      buffer_armed <= 1;
+      buffer_words <= 0;
+    end else if (buffer_armed && feed_valid) begin
+      buffer[buffer_words] <= feed_data;
+      buffer_words         <= buffer_words + 1;
+      if (buffer_words == 255) buffer_armed <= 0;
     end
   end
 

@@ -179,10 +179,11 @@ equal release 1.1's (`make check-top-lef`, `runs/top_lef.txt`).
 - The top's directed test (`make unit-top`) runs over a stand-in lane that
   plays numbered samples, so it says nothing of the lane's arithmetic or of
   the real lane's output timing, and its converter clocks keep fixed phases
-  against `core_clk`. Of 14 planted faults of the top's list tried on it, it
-  misses `header_framing_unheld` and `slot_swap_any_start`, since it sends
-  one good header and misses one slot whole. The bench's `framing` and
-  `workload` runs catch them.
+  against `core_clk`. Of the 17 planted faults of the top's list that apply
+  to the RTL, it misses `header_framing_unheld`,
+  `slot_swap_on_partial_header` and `header_skip_first_word_only`, since
+  every header it sends is whole and comes before its slot. The bench's
+  `framing` and `header_late` runs catch them.
 - Calling `make check-clock-tree` alone reads whatever sign-off parasitics
   lie in the build folder; after a new layout, `make parasitics` (or `make
   checks`) must come first. A stale SPEF gave 578.5 ps where the first
@@ -262,10 +263,14 @@ seen it fail on the planted fault `gate_without_reset` (about a second).
 `make unit-top` runs the directed test of the top over a stand-in lane
 (`tests/unit/top/`): registers, a slot header and symbols through the
 ingress to every lane's feed, each converter sample against its own lane's,
-the beam mute's boundary at every phase, FIFO overflow and underflow, and
-core and AXI resets. `make unit-top-bad` first sees it fail on a copy of the
-RTL with the two low bytes of every sample swapped on their way into the
-FIFO. Each takes about 20 s, and both are in `make test`.
+the beam mute's boundary at every phase, FIFO overflow and underflow, core
+and AXI resets, and a run restarted in the middle of a feed, after which
+every lane's feed and symbol buffer must hold exactly the symbols sent.
+`make unit-top-bad` first sees it fail on a copy of the RTL with the two low
+bytes of every sample swapped on their way into the FIFO, and `make
+unit-top-feed-restart-bad` on a copy whose feed engines let a symbol start
+leave their feed running (`tests/cases/feed_restart/`). Each takes about
+25 s, and all three are in `make test`.
 `make lane-power-table` prints a sign-off run's lane power by kind and unit
 (`LANE_POWER_RUN`, default `build/signoff/umnak_lane`), and `make
 lane-activity` writes lane 0's register and SRAM activity on the workload to
