@@ -180,11 +180,13 @@ equal release 1.1's (`make check-top-lef`, `runs/top_lef.txt`).
 - The top's directed test (`make unit-top`) runs over a stand-in lane that
   plays numbered samples, so it says nothing of the lane's arithmetic or of
   the real lane's output timing, and its converter clocks keep fixed phases
-  against `core_clk`. Of the 17 planted faults of the top's list that apply
-  to the RTL, it misses `header_framing_unheld`,
-  `slot_swap_on_partial_header` and `header_skip_first_word_only`, since
-  every header it sends is whole and comes before its slot. The bench's
-  `framing` and `header_late` runs catch them.
+  against `core_clk`. Of the 19 planted faults of the top's list outside the
+  lane, it misses `header_framing_unheld`, `slot_swap_on_partial_header` and
+  `header_skip_first_word_only`, since every header it sends is whole and
+  comes before its slot, and `stream_ready_no_raw_reset` and
+  `axil_ready_no_raw_reset`, since it offers no transfer as a reset port
+  falls. The bench's `framing`, `header_late`, `reset_core` and `reset_axi`
+  runs catch them.
 - Calling `make check-clock-tree` alone reads whatever sign-off parasitics
   lie in the build folder; after a new layout, `make parasitics` (or `make
   checks`) must come first. A stale SPEF gave 578.5 ps where the first
