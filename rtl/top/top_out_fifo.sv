@@ -5,9 +5,12 @@
 // reset of either side flushes both pointers through a four-phase handshake:
 // a side raises its flush request and holds it until the other side has
 // acknowledged, and both sides stay flushed until request and acknowledge
-// are low again. A side zeroes its Gray pointer only from the edge after its
-// flush request or the other side's is up, in a reset as in a flush, so the
-// other side sees the request before the pointer's step.
+// are low again. In a reset as in a flush, the read side zeroes its Gray
+// pointer from the converter edge after a request is up, and the write side
+// only once the read side shows its own request or its acknowledge, so each
+// side sees the other's request before that pointer's step. A core cycle after
+// its own request would leave the write side's step within the crossing's
+// skew bound of it.
 module top_out_fifo (
   input  logic        core_clk,
   input  logic        core_rst,
@@ -32,6 +35,7 @@ module top_out_fifo (
   logic        write_flush;
   logic        write_ack;
   logic        write_busy;
+  logic        read_side_busy;
   logic        write_full;
   logic [3:0]  read_gray_w;
   logic        read_flush_w;
@@ -79,7 +83,8 @@ module top_out_fifo (
   );
 
   // Write side
-  assign write_busy = write_flush || write_ack || read_flush_w || read_ack_w;
+  assign write_busy     = write_flush || write_ack || read_flush_w || read_ack_w;
+  assign read_side_busy = read_flush_w || read_ack_w;
   assign write_full = (write_gray == {~read_gray_w[3:2], read_gray_w[1:0]});
 
   always_ff @(posedge core_clk) begin
@@ -87,7 +92,7 @@ module top_out_fifo (
       write_flush  <= 1'b1;
       write_ack    <= 1'b0;
       overflow_set <= 1'b0;
-      if (write_busy) begin
+      if (read_side_busy) begin
         write_bin  <= '0;
         write_gray <= '0;
       end
@@ -100,8 +105,10 @@ module top_out_fifo (
       end
 
       if (write_busy) begin
-        write_bin  <= '0;
-        write_gray <= '0;
+        if (read_side_busy) begin
+          write_bin  <= '0;
+          write_gray <= '0;
+        end
       end else if (write_valid && write_full) begin
         overflow_set <= 1'b1;
         write_flush  <= 1'b1;
