@@ -132,7 +132,7 @@ test-simulation:
 
 test-flow: check-designs model-test place-lane eqcheck-lane early \
 	test-checks check-xstate scan-placed-lane test-lane-power-table test-block-power-table check-lane-reset \
-	unit-slot-ctrl unit-slot-ctrl-mutant unit-top-bad unit-top
+	unit-slot-ctrl unit-slot-ctrl-mutant unit-top-bad unit-top unit-resets-bad unit-resets
 
 # Self-checks of the reference model, which the bench compares with
 .PHONY: model-test
@@ -167,6 +167,7 @@ include scripts/lane_hold.mk
 include tests/unit/lane_reset/lane_reset.mk
 include tests/unit/slot_ctrl/slot_ctrl.mk
 include tests/unit/top/unit_top.mk
+include tests/unit/resets/resets.mk
 
 # Skew schedule tables
 include scripts/skew.mk

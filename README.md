@@ -183,6 +183,15 @@ equal release 1.1's (`make check-top-lef`, `runs/top_lef.txt`).
   misses `header_framing_unheld` and `slot_swap_any_start`, since it sends
   one good header and misses one slot whole. The bench's `framing` and
   `workload` runs catch them.
+- The reset test (`make unit-resets`) runs without delays, so it stands in
+  for the paths that make a reset fall split a transfer or a crossing. For a
+  pin falling 350 ps before a handshake edge it runs three tops in lockstep,
+  one seeing the fall before the edge, one after it and one with the
+  registers of both, and in the output FIFO the flag bits of each crossing
+  reach their synchronizer 300 ps after the pointer bits. That is less than
+  the one core period between the write side's flush request and the zeroing
+  of its pointer. Wider skews and splits between other registers are not
+  covered.
 - Calling `make check-clock-tree` alone reads whatever sign-off parasitics
   lie in the build folder; after a new layout, `make parasitics` (or `make
   checks`) must come first. A stale SPEF gave 578.5 ps where the first
@@ -266,6 +275,14 @@ the beam mute's boundary at every phase, FIFO overflow and underflow, and
 core and AXI resets. `make unit-top-bad` first sees it fail on a copy of the
 RTL with the two low bytes of every sample swapped on their way into the
 FIFO. Each takes about 20 s, and both are in `make test`.
+`make unit-resets` runs the directed test of the top's resets
+(`tests/unit/resets/`): every handshake output through reset pulses of two
+and three cycles, transfers whose reset pin falls at their handshake edge, and
+the output FIFO through converter and core resets at its start level. `make
+unit-resets-bad` first sees each of its three parts fail on a copy of the RTL
+with that part's fault from `tests/cases/reset_gate`,
+`tests/cases/axil_reset_split` and `tests/cases/fifo_reset_order`. The test
+takes about 20 s and its bad cases about 40 s, and both are in `make test`.
 `make lane-power-table` prints a sign-off run's lane power by kind and unit
 (`LANE_POWER_RUN`, default `build/signoff/umnak_lane`), and `make
 lane-activity` writes lane 0's register and SRAM activity on the workload to
