@@ -187,6 +187,15 @@ equal release 1.1's (`make check-top-lef`, `runs/top_lef.txt`).
   `axil_ready_no_raw_reset`, since it offers no transfer as a reset port
   falls. The bench's `framing`, `header_late`, `reset_core` and `reset_axi`
   runs catch them.
+- The reset test (`make unit-resets`) runs without delays, so it stands in
+  for the paths that make a reset fall split a transfer or a crossing. For a
+  pin falling 350 ps before a handshake edge it runs three tops in lockstep,
+  one seeing the fall before the edge, one after it and one with the
+  registers of both, and in the output FIFO the flag bits of each crossing
+  reach their synchronizer 300 ps after the pointer bits. That is less than
+  the one core period between the write side's flush request and the zeroing
+  of its pointer. Wider skews and splits between other registers are not
+  covered.
 - Calling `make check-clock-tree` alone reads whatever sign-off parasitics
   lie in the build folder; after a new layout, `make parasitics` (or `make
   checks`) must come first. A stale SPEF gave 578.5 ps where the first
@@ -278,6 +287,14 @@ bytes of every sample swapped on their way into the FIFO, and `make
 unit-top-feed-restart-bad` on a copy whose feed engines let a symbol start
 leave their feed running (`tests/cases/feed_restart/`). Each takes about
 25 s, and all three are in `make test`.
+`make unit-resets` runs the directed test of the top's resets
+(`tests/unit/resets/`): every handshake output through reset pulses of two
+and three cycles, transfers whose reset pin falls at their handshake edge, and
+the output FIFO through converter and core resets at its start level. `make
+unit-resets-bad` first sees each of its three parts fail on a copy of the RTL
+with that part's fault from `tests/cases/reset_gate`,
+`tests/cases/axil_reset_split` and `tests/cases/fifo_reset_order`. The test
+takes about 20 s and its bad cases about 40 s, and both are in `make test`.
 `make lane-power-table` prints a sign-off run's lane power by kind and unit
 (`LANE_POWER_RUN`, default `build/signoff/umnak_lane`), and `make
 lane-activity` writes lane 0's register and SRAM activity on the workload to
