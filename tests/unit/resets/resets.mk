@@ -28,4 +28,5 @@ unit-resets-bad:
 	@$(call resets_also,axil_reset_split,top,^FAIL axil_reset_split: register block registers after the request edge differ)
 	@$(call resets_also,axil_reset_split,top,^FAIL axil_reset_split: skid buffer registers after the offer edge differ)
 	@$(call resets_bad,fifo_reset_order,pointer_with_flush.patch,^FAIL fifo_reset_order: converter reset set overflow_set)
-	@$(call resets_also,fifo_reset_order,fifo,^FAIL fifo_reset_order: core reset set underflow_set)
+	@$(call resets_also,fifo_reset_order,fifo,^FAIL fifo_reset_order: .*write_gray went [01]* to 0000 on a core edge with no flush up)
+	@$(call resets_bad,fifo_reset_order,pointer_after_own_request.patch,^FAIL fifo_reset_order: core reset set underflow_set)

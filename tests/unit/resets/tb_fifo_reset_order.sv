@@ -12,10 +12,10 @@ module tb_fifo_reset_order (
   // The flag bits of each crossing reach their synchronizer FLAG_LAG later
   // than the pointer bits, so a change that lands less than FLAG_LAG before a
   // destination edge is taken there on the pointer and one edge later on the
-  // flags, as two synchronizers can split one source edge. We keep it below
-  // one core period, which is all the write side leaves between raising its
-  // flush request and zeroing its pointer.
-  localparam int FLAG_LAG = 300;
+  // flags, as two synchronizers can split one source edge. The lag is four
+  // core periods and about half a converter period, well beyond the
+  // crossing's one-period bound.
+  localparam int FLAG_LAG = 4000;
 
   logic        core_clk = 1'b0;
   logic        dac_clk = 1'b0;

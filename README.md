@@ -192,9 +192,8 @@ equal release 1.1's (`make check-top-lef`, `runs/top_lef.txt`).
   pin falling 350 ps before a handshake edge it runs three tops in lockstep,
   one seeing the fall before the edge, one after it and one with the
   registers of both, and in the output FIFO the flag bits of each crossing
-  reach their synchronizer 300 ps after the pointer bits. That is less than
-  the one core period between the write side's flush request and the zeroing
-  of its pointer. Wider skews and splits between other registers are not
+  reach their synchronizer 4 ns after the pointer bits, four core periods and
+  so beyond the crossing's bound. Splits between other registers are not
   covered.
 - Calling `make check-clock-tree` alone reads whatever sign-off parasitics
   lie in the build folder; after a new layout, `make parasitics` (or `make
@@ -293,7 +292,9 @@ and three cycles, transfers whose reset pin falls at their handshake edge, and
 the output FIFO through converter and core resets at its start level. `make
 unit-resets-bad` first sees each of its three parts fail on a copy of the RTL
 with that part's fault from `tests/cases/reset_gate`,
-`tests/cases/axil_reset_split` and `tests/cases/fifo_reset_order`. The test
+`tests/cases/axil_reset_split` and `tests/cases/fifo_reset_order` (two there:
+a pointer zeroed with its own flush request, and a write pointer zeroed one
+core cycle after it). The test
 takes about 20 s and its bad cases about 40 s, and both are in `make test`.
 `make lane-power-table` prints a sign-off run's lane power by kind and unit
 (`LANE_POWER_RUN`, default `build/signoff/umnak_lane`), and `make
