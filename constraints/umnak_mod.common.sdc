@@ -101,15 +101,14 @@ foreach n {0 1 2 3 4 5 6 7} {
 }
 
 # core_rst_n is asynchronous. Besides its synchronizer it gates s_axis_tready
-# and the core side of the bridge directly, so every path from it gets one core
-# period.
+# directly, so every path from it gets one core period.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_bound
 # An asynchronous reset has no hold relation to core_clk.
 set_false_path -hold -from [get_ports core_rst_n]
 
-# axi_rst_n is asynchronous. Besides its synchronizer it gates the AXI4-Lite
-# ready and valid outputs directly, so every path from it gets one axi_clk
-# period.
+# axi_rst_n is asynchronous. Besides its synchronizers, of axi_clk and of
+# core_clk, it gates the AXI4-Lite ready and valid outputs directly, so every
+# path from it gets one axi_clk period.
 set_max_delay -ignore_clock_latency -from [get_ports axi_rst_n] $axi_bound
 # An asynchronous reset has no hold relation to axi_clk.
 set_false_path -hold -from [get_ports axi_rst_n]
