@@ -262,9 +262,12 @@ The write side sets the lane's overflow flag when a sample arrives while the
 FIFO is full, and the read side sets the underflow flag when it has started
 and finds the FIFO empty. On either, both pointers are flushed through the
 FIFO's reset handshake and the read side waits for its start level again.
-A reset of either side flushes in the same way: the side raises its flush
-request first and zeroes its Gray pointer from the next edge. The other side
-therefore sees the request before the pointer steps back, and no flag is set.
+A reset of either side flushes in the same way. A side raises its flush
+request first, and steps its Gray pointer back to zero only once the other
+side surely ignores it: the read side from the next converter edge, and the
+write side once it sees the read side's request or acknowledge, since one
+core cycle is within the crossing's skew bound. The other side therefore sees
+the request before the pointer steps back, and no flag is set.
 While flushed or not yet started, ``dac_dataN`` is zero and ``dac_validN`` is
 low. A sample is never repeated. The FIFO also runs empty once its lane stops
 at the end of a run, so every lane that played has its underflow flag set
