@@ -22,17 +22,20 @@ proc extract_and_count {title} {
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
   puts "limit violations $limits"
-  set late [expr {[sta::worst_slack -max] < 0}]
+  set late [expr {[sta::worst_slack -max] < $::eco_setup_margin}]
   set early [expr {[sta::worst_slack -min] < $::eco_hold_margin}]
   return [expr {$late || $early || $limits > 0}]
 }
 
-# Repair only what the extracted routes still miss
+# Repair only what the extracted routes still miss. The sign-off's extraction
+# read the worst port path of the routed top 9.6 ps slower than this SPEF, so
+# setup is repaired to a margin.
+set eco_setup_margin 15
 if {[extract_and_count "routed"]} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $eco_setup_margin
   repair_timing -hold -skip_buffer_removal -hold_margin $eco_hold_margin
   detailed_placement
   check_placement -verbose
