@@ -15,16 +15,16 @@ umnak_lane,timed_endpoints,22785
 umnak_lane,wire_length_um,175291
 umnak_mod,bench_sample_cycles,9
 umnak_mod,bench_transform_cycles,5515
-umnak_mod,cell_area_um2,6194.39
+umnak_mod,cell_area_um2,6272.86
 umnak_mod,core_area_um2,230774
 umnak_mod,die_area_um2,231930
-umnak_mod,excepted_endpoints,2296
+umnak_mod,excepted_endpoints,1508
 umnak_mod,exceptions,13
-umnak_mod,hold_slack_ns,0.021324
+umnak_mod,hold_slack_ns,0.021613
 umnak_mod,max_delays_ns,10.8506
 umnak_mod,period_ns,0.9042
-umnak_mod,power_mw,225.875
-umnak_mod,setup_slack_ns,0.021928
-umnak_mod,synth_cells,22427
-umnak_mod,timed_endpoints,38525
-umnak_mod,wire_length_um,728575
+umnak_mod,power_mw,226.093
+umnak_mod,setup_slack_ns,0.006354
+umnak_mod,synth_cells,22516
+umnak_mod,timed_endpoints,38533
+umnak_mod,wire_length_um,735921
