@@ -1,6 +1,41 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 (commit b544f2a) mends four defects of release 1.3's top RTL and
+lays the top out again from synthesis. The lane's RTL and layout are release
+1.3's. Its whole runs are in runs/top_repair_1_4.rst; it has no clean-clone
+release run.
+
+- A symbol start during a feed ends the feed: the engine stops its valid
+  pipeline at the start, so no word of the cut feed reaches the lane after
+  its ``sym_start``, and steps past the cut symbol, so every later symbol of
+  every beam is fed from its own place in the grid bank (plan, Feed engines).
+- Every handshake output stays low after a reset pulse of two cycles until
+  the stretched reset ends: the gate is held by the raw port, the reset
+  synchronizer's output and the stretched reset (plan, Resets).
+- No register reads a raw reset port except its synchronizer. The AXI4-Lite
+  slave takes an access whole and issues it on the next edge only if a
+  ``core_clk`` synchronizer shows that ``axi_rst_n`` was high on the capture
+  edge, so an access is taken whole or refused whole and nothing reaches the
+  core domain that the port did not take (interface, Where requests meet).
+  The crossing entry that let the raw ports into the slave, the skid buffer
+  and the register block is gone.
+- A reset of either side of an output FIFO raises its flush request before
+  its Gray pointer steps back, and the write side steps back only once the
+  read side shows the request or its acknowledge, in a reset as in a flush,
+  so a converter reset sets no FIFO flag (plan, Output FIFOs).
+- Each mend has a directed test in ``make test`` with a bad case
+  (``make unit-top`` with ``unit-top-feed-restart-bad``, ``make unit-resets``
+  with ``unit-resets-bad``).
+- The specification states the port behaviour that readers had to guess
+  (ingress delivery and framing, the stream source across a core reset,
+  resets against accesses, the beam mute bound with phase wander, address
+  and strobe rules), and the skew schedule is written from the layouts
+  handed over.
+
 Release 1.3
 -----------
 

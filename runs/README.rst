@@ -56,6 +56,8 @@ Run                     Stage             WNS func/shift   TNS func  Hold     Ov
 `shift_constraints`_    top, signed off   +53.1 / +251.5   0         +21.7    n/a       0      5,967      71.0%
 `lane_power_3`_         29 gates, routed  +21.3 / +1661    0         +7.5     n/a       0      4,355      52.3%
 `clock_trunk`_          trunk at 0.16 um  +12.7 / +267.0   0         +20.6    n/a       0      n/a        n/a
+`top_repair_1_4`_       top, FAIL slack   -6.0 / n/a       -11.1     +21.6    n/a       0      6,273      71.1%
+`top_repair_1_4`_       top, signed off   +6.4 / +275.6    0         +21.6    n/a       0      6,273      71.1%
 ======================  ================  ===============  ========  =======  ========  =====  =========  ===========
 
 Utilization counts cells, taps and macros over the core. At the top the lanes
@@ -81,6 +83,7 @@ the ``clock_trunk`` row the package's sessions on the sign-off parasitics.
 .. _lane_power_2: lane_power_2.rst
 .. _lane_power_3: lane_power_3.rst
 .. _clock_trunk: clock_trunk.rst
+.. _top_repair_1_4: top_repair_1_4.rst
 
 Other records
 -------------
@@ -118,6 +121,9 @@ Record                     What it holds
                            leaf
 `respin_1_3`_              the release 1.3 candidate's whole runs, own
                            checks and power against release 1.2
+`top_repair_1_4`_          release 1.4's four top RTL repairs, their tests,
+                           the runs that decided the mends, and the top's
+                           whole runs against release 1.3
 =========================  ==================================================
 
 .. _lane_flat_hold: lane_flat_hold.rst
@@ -132,3 +138,4 @@ Record                     What it holds
 .. _shift_constraints: shift_constraints.rst
 .. _hold_buffers_1_3: hold_buffers_1_3.rst
 .. _respin_1_3: respin_1_3.rst
+.. _top_repair_1_4: top_repair_1_4.rst

@@ -13,7 +13,7 @@ Doppler rotator. Each lane delivers a sample every 9 core cycles
 ![Routed top](doc/top_routed.png)
 
 *The routed top, with clock gates in magenta and spare clusters in white frames
-(`make doc-picture-top-routed` at commit afb96a5).*
+(`make doc-picture-top-routed` at commit edaabdc).*
 
 The specification is `doc/plan.rst` with `doc/interface.rst`,
 `doc/physical.rst`, `doc/skew_schedule.rst`, `doc/integration.rst`,
@@ -25,15 +25,16 @@ after the freeze: a symbol or header dropped for framing now keeps its place
 in the sequence, so one framing error costs only the symbol or slot that it
 hit (`runs/top_signoff_3.rst`).
 
-**Status: release 1.3 (commit 2b14543) is signed off.** It respins the block
-(plan, After release 1.2). The beam mute is in the top's RTL, model and
-bench, and the ECO's flow has left the tree. The top gates its clocks with
-115 gates (6,174 of 7,767 flops and all ten SRAMs), the lane gates its
-coefficient table (its 29th gate), both levels carry spare cells, the scan
-chains are stitched again by clock leaf after the tree, and the top's clock
-trunk is drawn at its rule. From a clean clone, `make signoff RELEASE=1` read
-SIGNOFF PASS for the lane and the top, and every own check passed
-(`runs/release_1_3.rst`). The figures below are from that run.
+**Status: release 1.4 is signed off by whole runs in one build folder.** It
+mends four defects of release 1.3's top RTL (a symbol start during a feed,
+the handshake gate after a two-cycle reset pulse, an AXI reset across a
+write, and the order of an output FIFO's reset) and lays the top out again
+from synthesis; the lane's RTL and layout are release 1.3's. The lane's whole
+run read SIGNOFF PASS (31 passed) and the top's SIGNOFF PASS (32 passed), and
+every check of `make checks` passed (`runs/top_repair_1_4.rst`). Release 1.4
+has no clean-clone `make signoff RELEASE=1` run yet; release 1.3 (commit
+2b14543) was the last to have one. The figures below are from the whole
+runs.
 
 Releases, each rebuilt from its own commit by `make signoff RELEASE=1`:
 
@@ -43,43 +44,47 @@ Releases, each rebuilt from its own commit by `make signoff RELEASE=1`:
 | 1.1 | facfdad | release 1.0's lane, and the beam mute ECO on release 1.0's top | `runs/release_1_1.rst` |
 | 1.2 | d495d0f | the gated lane, the top and the ECO rebuilt on it | `runs/release_1_2.rst` |
 | 1.3 | 2b14543 | the respin: mute in the RTL, top clock gating, spares, chains by clock leaf | `runs/release_1_3.rst` |
+| 1.4 | b544f2a | four top RTL repairs, the top laid out again, release 1.3's lane; whole runs, no release run | `runs/top_repair_1_4.rst` |
 
 An earlier release is rebuilt from its own commit, not from a later one.
-Release 1.2 changed the lane's RTL and layout scripts, and release 1.3 the
+Release 1.2 changed the lane's RTL and layout scripts, release 1.3 the
 top's RTL and both levels' scripts and removed the ECO's flow
-(`eco/mute/`, `signoff/umnak_mod_mute.toml`), so this tree gives neither
-release 1.1's nor 1.2's layouts, and `make handoff-mute` exists only in
-those commits.
+(`eco/mute/`, `signoff/umnak_mod_mute.toml`), and release 1.4 the top's RTL
+and its ECO stage's setup margin, so this tree gives none of the earlier
+tops, and `make handoff-mute` exists only in the commits of releases 1.1 and
+1.2 (facfdad, d495d0f). Release 1.4 was laid out in one new run, with no ECO
+on release 1.3's routed top.
 
 ## Targets against results
 
-Figures of release 1.3 are from its release run (`runs/release_1_3.rst`,
-commit 2b14543), release 1.2's in parentheses from its own
-(`runs/release_1_2.rst`). "Sign-off" means the whole runs; the other names
-are make targets of `make checks`.
+Figures of release 1.4 are from its whole runs and `make checks` on commit
+b544f2a's build (`runs/top_repair_1_4.rst`), release 1.3's in
+parentheses from its release run (`runs/release_1_3.rst`). The lane is
+release 1.3's, and its whole run gave the same figures again. "Sign-off"
+means the whole runs; the other names are make targets of `make checks`.
 
-| Target | Limit | Lane 1.3 (1.2) | Top 1.3 (1.2) | Run |
+| Target | Limit | Lane 1.4 = 1.3 | Top 1.4 (1.3) | Run |
 |---|---|---|---|---|
 | Sample interval | 9 cycles | 9 | 9 | bench workload (12 taps); 9 at 8 taps (`tb/run_taps8.sh`) |
 | Transform | 9,864 cycles | 5,515 | | bench workload |
 | Outline and pins | release 1.0's lane, release 1.1's top | equal, 321 pins | equal, 633 pins | check-lane-lef, check-top-lef |
-| Power, TT workload (goal) | lane 25.0, block 250 mW | 24.14 (26.50) mW | 225.87 (287.09) mW | sign-off (power, goals), each lane at its own run's figure |
-| Setup WNS, SS, func / shift | >= 0 | +22.3 / +1,687.8 (+19.4 / +1,747.5) ps | +21.9 / +264.9 (+53.1 / +251.5) ps | sign-off |
-| Hold WNS, FF | >= 0 | +5.1 (+7.0) ps | +21.3 (+21.7) ps | sign-off |
-| Flat timing, setup SS / hold FF, func | >= 0 | | +7.8 / +7.4 (+14.1 / +8.2) ps | check-flat-timing |
-| Flat timing, setup SS / hold FF, shift | >= 0, every scan input timed | | +264.9 / +7.4 ps, 50,855 timed | check-flat-timing |
-| Core insertion delay, SS | 595 ps | | 566.8 (585.0) ps | check-clock-tree |
-| Skew, SS / FF | 100 ps | 24.7 (31.9) ps, lane alone | 40.0 / 52.9 (53.6 / 43.2) ps | sign-off (lane), check-clock-tree |
+| Power, TT workload (goal) | lane 25.0, block 250 mW | 24.14 mW | 226.09 (225.87) mW | sign-off (power, goals), each lane at its own run's figure |
+| Setup WNS, SS, func / shift | >= 0 | +22.3 / +1,687.8 ps | +6.4 / +275.6 (+21.9 / +264.9) ps | sign-off |
+| Hold WNS, FF | >= 0 | +5.1 ps | +21.6 (+21.3) ps | sign-off |
+| Flat timing, setup SS / hold FF, func | >= 0 | | +7.8 / +7.4 (+7.8 / +7.4) ps | check-flat-timing |
+| Flat timing, setup SS / hold FF, shift | >= 0, every scan input timed | | +275.6 / +7.4 ps, 50,857 timed | check-flat-timing |
+| Core insertion delay, SS | 595 ps | | 577.2 (566.8) ps | check-clock-tree |
+| Skew, SS / FF | 100 ps | 24.7 ps, lane alone | 57.4 / 57.5 (40.0 / 52.9) ps | sign-off (lane), check-clock-tree |
 | Hand-off timing against sign-off | within 1 ps | 0.00 ps, both modes, every corner | 0.00 ps | check-parasitics-agreement |
-| Hold buffers (goal: below 1.2) | < 10% of cell area | 1.75% (4.02%) | 7.15% (7.68%), scan inputs 1.32% (3.95%) | check-cell-mix, hold-classes |
-| SLVT cells | <= 32% | 10.03% (10.30%) | 11.37% (10.61%) | check-cell-mix |
-| Spare gates | >= 0.5% of placed cells | 0.61% | 0.60% | check-spares-lane, check-spares-top |
-| Lane utilization | 52% | 52.2% (52.7%) | | sign-off, check-utilization |
+| Hold buffers (goal: below 1.2) | < 10% of cell area | 1.75% | 7.53% (7.15%), scan inputs 1.27% (1.32%) | check-cell-mix, hold-classes |
+| SLVT cells | <= 32% | 10.03% | 11.63% (11.37%) | check-cell-mix |
+| Spare gates | >= 0.5% of placed cells | 0.61% | 0.59% (0.60%) | check-spares-lane, check-spares-top |
+| Lane utilization | 52% | 52.2% | | sign-off, check-utilization |
 | Channels | <= 12 um | | 12.0 um | check-channels |
-| IR drop | 1% lane, 2% top, 3% sum | 0.28% (0.57%) | sum 1.26% VDD, 1.36% VSS (1.68 / 1.65%) | sign-off, check-ir-drop |
-| Cells | about 26,000 / 15,000 | 25,189 synthesized | 22,427 synthesized | sign-off |
-| Coverage lines / branches | 90% | 99.9 / 98.5% | 99.9 / 98.5% | sign-off |
-| Mutants all / control | 85% / 70% | 96.7 / 100% | 93.3 / 95.0%, 3 survivors | sign-off |
+| IR drop | 1% lane, 2% top, 3% sum | 0.28% | sum 1.26% VDD, 1.36% VSS (same) | sign-off, check-ir-drop |
+| Cells | about 26,000 / 15,000 | 25,189 synthesized | 22,516 (22,427) synthesized | sign-off |
+| Coverage lines / branches | 90% | 99.9 / 98.5% | 99.8 / 98.2% (99.9 / 98.5%) | sign-off |
+| Mutants all / control | 85% / 70% | 96.7 / 100% | 93.3 / 95.0%, 3 survivors (same) | sign-off |
 | Planted faults caught | all | 15 of 15 | 23 of 23 | sign-off (faults) |
 | Levels (lane run covers the top's inputs) | PASS | | PASS | sign-off (levels) |
 | Committed views equal rebuilt | 1% / 0.5 ps | equal | equal | sign-off (rebuilt) |
@@ -119,11 +124,17 @@ equal release 1.1's (`make check-top-lef`, `runs/top_lef.txt`).
   goals are met only on that model: without the SRAM part of release 1.3's
   savings the lane stands at 26.40 mW (goal 25.0) and the block at 273.0 mW
   (goal 250); `runs/release_1_3.rst` gives both.
-- The chains by clock leaf took the scan input hold buffers from 3,159 to
-  1,101 at the top, but its other hold buffer classes grew by 1,482 (flop
-  data pins, memory and lane inputs), which we take to come from hold paths
-  between the gated branches. It was not traced path by path
-  (`runs/release_1_3.rst`, Hold buffers by class).
+- The chains by clock leaf took the top's scan input hold buffers from
+  release 1.2's 3,159 to 1,069 in release 1.4, but its other hold buffer
+  classes hold 4,844 buffers against release 1.2's 2,771 (flop data pins,
+  memory and lane inputs, others), which we take to come from hold paths
+  between the gated branches. It was not traced path by path (`make
+  hold-classes`; `runs/release_1_3.rst`, Hold buffers by class).
+- The top's setup margin at SS is +6.4 ps, against +21.9 ps in release 1.3.
+  Its worst path runs from `s_axis_tvalid` into the skid buffer's word
+  register through five hold buffers, and the ECO stage repairs setup to a
+  15 ps margin on the layout tool's extraction, which read that path 9.6 ps
+  kinder than the sign-off (`runs/top_repair_1_4.rst`).
 - The shift constraints hold the scan enable pin of every scan flop rather
   than the `scan_en` port, since OpenSTA passes no clock edge through a clock
   gate whose test enable is held high (`runs/shift_constraints.rst`). The
@@ -212,9 +223,15 @@ equal release 1.1's (`make check-top-lef`, `runs/top_lef.txt`).
   `s_axis_tready` the reset_core run fails, and without it on the AXI4-Lite
   handshakes reset_axi fails (planted faults in `tests/faults/`).
 - A reset pulse of exactly 2 cycles whose fall lands inside the first
-  synchronizer stage's aperture, and which that stage misses, rises within
-  that aperture before the edge that sees it. The handshake gate can then be
-  open for less than the aperture before that edge.
+  synchronizer stage's aperture, and which that stage misses, can leave the
+  handshake gate open for less than that aperture just before the edge at
+  which the synchronizer's output falls.
+- The AXI4-Lite slave decides whether its port took an access from
+  `axi_rst_n` as a `core_clk` synchronizer sampled it on the capture edge.
+  If the reset's path to that synchronizer were slower than its path through
+  the output gate to the master's flops, a fall just before the edge could
+  close the port and still let the access be issued. The constraints bound
+  both paths to one `axi_clk` period but do not order them.
 - R2's fix is partial: after a converter clock stop exactly two in-order
   samples from before the stop still come out before the flush (design review
   R2; integration notes, Converter ports). The fifo_slip run checks the count,
@@ -294,8 +311,8 @@ unit-resets-bad` first sees each of its three parts fail on a copy of the RTL
 with that part's fault from `tests/cases/reset_gate`,
 `tests/cases/axil_reset_split` and `tests/cases/fifo_reset_order` (two there:
 a pointer zeroed with its own flush request, and a write pointer zeroed one
-core cycle after it). The test
-takes about 20 s and its bad cases about 40 s, and both are in `make test`.
+core cycle after it). The test takes about 20 s and its bad cases about
+90 s, and both are in `make test`.
 `make lane-power-table` prints a sign-off run's lane power by kind and unit
 (`LANE_POWER_RUN`, default `build/signoff/umnak_lane`), and `make
 lane-activity` writes lane 0's register and SRAM activity on the workload to
