@@ -256,10 +256,11 @@ equal release 1.1's (`make check-top-lef`, `runs/top_lef.txt`).
 
 The test command is `make test` (CI runs `.ci/run`, which calls it). It
 runs the bench, coverage and mutant runs beside the flow, the unit tests and
-the own checks' bad cases. In a clean clone of commit 5fdd943 with an empty
-HOME and nothing else running, `.ci/run` passed in 1,141 s (`make test took
-1141 s`); the later commits change documents only (`runs/release_1_3.rst`,
-CI).
+the own checks' bad cases. In a clean clone of commit b544f2a with an empty
+HOME, `.ci/run` passed in 1,592 s (`make test took 1592 s`), with `make
+checks` running in another build for its first seven minutes; the later
+commits change documents only. Alone, release 1.3's commit 5fdd943 took
+1,141 s.
 `make signoff` rebuilds both levels to GDS, builds the hand-off views and
 runs the whole sign-off of the lane, then of the top, then `make checks`; it
 prints the free disk first and stops below 60 GB, since the faults checks copy
